@@ -7,16 +7,16 @@ CHECKS := $(BUILD)/checks
 checks: scan-shift-lane scan-shift-chip xcheck-chip
 checks-bad: scan-shift-lane-bad xcheck-chip-bad
 
-# scan shift through every chain, in shift mode from the core_clk pad
+# scan shift through every chain of the final netlists, in shift mode from the core_clk pad
 SCAN_SHIFT := scripts/scan_shift/scan_shift.py
 SCAN_SHIFT_FILES := $(SCAN_SHIFT) scripts/scan_shift/scan_shift_tb.sv
-SCAN_LANE_NETLIST ?= $(LANE)/3_4_detail.v
-SCAN_LANE_PREREQUISITE ?= $(LANE)/3_4_detail.odb
+SCAN_LANE_NETLIST ?= $(LANE_BACKEND)/6_1_final.v
+SCAN_LANE_PREREQUISITE ?= $(LANE_BACKEND)/6_1_final.odb
 SCAN_LANE_REPORTS ?= $(LANE)/3_2_stitch.rpt
 SCAN_LANE_MODELS := $(CELL_MODELS) $(LANE_MACRO_MODELS)
-SCAN_CHIP_NETLIST ?= $(CHIP)/3_place.v
-SCAN_CHIP_PREREQUISITE ?= $(CHIP)/3_place.odb
-SCAN_CHIP_REPORTS ?=
+SCAN_CHIP_NETLIST ?= $(CHIP_BACKEND)/6_1_final.v
+SCAN_CHIP_PREREQUISITE ?= $(CHIP_BACKEND)/6_1_final.odb
+SCAN_CHIP_REPORTS ?= $(CHIP)/3_2_stitch.rpt
 SCAN_CHIP_MODELS := $(SCAN_LANE_MODELS) $(SRAM_DIR)/verilog/$(CHIP_TABLE).v flow/chip/pad_models.v
 
 # $(call scan_shift,OUTDIR,TOP,NETLISTS,MODELS,REPORTS)

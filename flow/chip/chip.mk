@@ -93,14 +93,41 @@ $(CHIP)/2_1_floorplan.odb: $(CHIP)/synth.v flow/common/plan.mk flow/chip/floorpl
 flow/chip/pad_list.csv: $(CHIP)/2_1_floorplan.odb flow/chip/pad_list.py
 	python3 flow/chip/pad_list.py $(CHIP)/2_1_floorplan.def $@
 
-$(CHIP)/2_3_pdn.odb: $(CHIP)/2_1_floorplan.odb flow/chip/pdn.tcl
+# scan flops in place of plain ones, before the grid
+CHIP_SCAN_MAP := $(LANE_SCAN_MAP)
+CHIP_SCAN_ENABLE := u_pad_scan_en.u_cell/p2c
+
+$(CHIP)/2_2_scan.odb: $(CHIP)/2_1_floorplan.odb flow/common/scan_swap.tcl
+	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/2_2_scan SCAN_ENABLE=$(CHIP_SCAN_ENABLE) SCAN_MAP="$(CHIP_SCAN_MAP)" \
+		$(call layout,flow/common/scan_swap.tcl,$(CHIP)/2_2_scan.log)
+	@cat $(CHIP)/2_2_scan.rpt
+
+$(CHIP)/2_3_pdn.odb: $(CHIP)/2_2_scan.odb flow/chip/pdn.tcl
 	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/2_3_pdn \
 		$(call layout,flow/chip/pdn.tcl,$(CHIP)/2_3_pdn.log)
 
-# global placement, repair and detailed placement
-$(CHIP)/3_place.odb: $(CHIP)/2_3_pdn.odb flow/chip/place.tcl flow/chip/chip.mk
+$(CHIP)/3_1_place.odb: $(CHIP)/2_3_pdn.odb flow/chip/place.tcl
+	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/3_1_place \
+		$(call layout,flow/chip/place.tcl,$(CHIP)/3_1_place.log)
+
+# four chains by location after global placement: each chip flop goes to the chain that is shortest with its
+# lane's own chain counted
+CHIP_SCAN_COLUMN := 60
+CHIP_SCAN_LANE_REPORT := $(LANE)/3_2_stitch.rpt
+CHIP_SCAN_PADS := SCAN_IN_PAD="g_pad_scan_in[%d].u_pad.u_cell" SCAN_OUT_PAD="g_pad_scan_out[%d].u_pad.u_cell" \
+	SCAN_TEST_PAD=u_pad_test_mode.u_cell
+
+$(CHIP)/3_2_stitch.odb: $(CHIP)/3_1_place.odb flow/chip/scan_stitch.tcl $(CHIP_SCAN_LANE_REPORT)
+	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/3_2_stitch SCAN_COLUMN=$(CHIP_SCAN_COLUMN) $(CHIP_SCAN_PADS) \
+		SCAN_LANE_LENGTH=$$(awk '$$1 == "flops" {print $$2}' $(CHIP_SCAN_LANE_REPORT)) \
+		SCAN_TIE_HIGH=sg13g2_tiehi SCAN_LOCKUP=$(LANE_SCAN_LOCKUP) SCAN_BUFFERS="sg13g2_buf_*" SCAN_INVERTERS="sg13g2_inv_*" \
+		$(call layout,flow/chip/scan_stitch.tcl,$(CHIP)/3_2_stitch.log)
+	@cat $(CHIP)/3_2_stitch.summary.rpt
+
+# repair and detailed placement
+$(CHIP)/3_place.odb: $(CHIP)/3_2_stitch.odb flow/chip/repair.tcl
 	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/3_place \
-		$(call layout,flow/chip/place.tcl,$(CHIP)/3_place.log)
+		$(call layout,flow/chip/repair.tcl,$(CHIP)/3_place.log)
 	@grep -h "worst slack\|tns" $(CHIP)/3_place.setup.rpt
 	@cat $(CHIP)/3_place.area.rpt
 

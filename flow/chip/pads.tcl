@@ -95,5 +95,22 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 $ring_pads -offset [list 5.0 [expr {-$bond_depth}]]
+
+# signal ports on Metal5 of their bond pads
+# the bond pad stacks every metal from Metal2 to TopMetal2 under its opening, so a signal port there needs no
+# pin above the signal layers; supply ports stay on TopMetal2
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $port_layer {*}$rect
+        }
+    }
+}
 remove_io_rows
 global_connect

@@ -2,7 +2,14 @@ source [file join [file dirname [info script]] open_stage.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+# the enable is a port, or at a chip an instance pin behind its pad
+if {[string first / $::env(SCAN_ENABLE)] >= 0} {
+    set split [string last / $::env(SCAN_ENABLE)]
+    set enable_inst [$block findInst [string range $::env(SCAN_ENABLE) 0 [expr {$split - 1}]]]
+    set enable [[$enable_inst findITerm [string range $::env(SCAN_ENABLE) [expr {$split + 1}] end]] getNet]
+} else {
+    set enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+}
 
 set scan_masters {}
 foreach {plain scan} $::env(SCAN_MAP) {

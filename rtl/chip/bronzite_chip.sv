@@ -450,13 +450,15 @@ module bronzite_chip #(
     end
 
     // scan outputs show only in test mode
+    // a chain without a lane runs straight from its input here, and the chip's own flops are stitched into it
+    // in layout
     for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
         if (chain + 4 < NUM_LANES) begin : g_two
             assign pad_scan_out[chain] = pad_test_mode & lane_scan_out[chain + 4];
         end else if (chain < NUM_LANES) begin : g_one
             assign pad_scan_out[chain] = pad_test_mode & lane_scan_out[chain];
         end else begin : g_none
-            assign pad_scan_out[chain] = 1'b0;
+            assign pad_scan_out[chain] = pad_test_mode & pad_scan_in[chain];
         end
     end
 

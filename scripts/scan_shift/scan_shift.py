@@ -322,6 +322,26 @@ def trace_chain(design, scan_in, scan_out, held):
     return flops, latches, inverted
 
 
+def falling_edge(design, pins):
+    falling = False
+    net = pins["CLK"][0]
+    for _ in range(256):
+        driver = design.drivers.get(design.find(net))
+        if driver is None or driver[0] == "port":
+            break
+        cell, _, driver_pins = design.cells[driver[0]]
+        if re.match(r"sg13g2_(buf|dlygate|dlyb)", cell):
+            net = driver_pins["A"][0]
+        elif re.match(r"sg13g2_inv_", cell):
+            falling = not falling
+            net = driver_pins["A"][0]
+        elif re.match(r"sg13g2_s?lgcp_", cell):
+            net = driver_pins["CLK"][0]
+        else:
+            break
+    return falling
+
+
 def held_value(design, net, held):
     # a net that reaches a held port through buffers and inverters
     invert = 0
@@ -431,6 +451,7 @@ def prepare(args):
     design = Design(modules, args.top, directions)
     held = {"test_mode": 1, "scan_en": 1, args.reset: 1}
     scan_flops = {name for _, name, pins in design.cells if is_scan_flop(pins)}
+    pins_of = {name: pins for _, name, pins in design.cells}
     plain_flops = sorted(name for cell, name, pins in design.cells
                          if re.match(r"sg13g2_df", cell) and not is_scan_flop(pins))
 
@@ -448,10 +469,16 @@ def prepare(args):
             if flop in on_chain:
                 failures.append(f"{flop} is on the chains to {on_chain[flop]} and {scan_out}")
             on_chain[flop] = scan_out
+
+        # a falling-edge flop between rising-edge ones takes its bit half a cycle after its neighbour, so it
+        # adds no cycle, and at either end of a chain it would meet the tester's edge
+        falling = [flop for flop in flops if falling_edge(design, pins_of[flop])]
+        if flops and (falling_edge(design, pins_of[flops[0]]) or falling_edge(design, pins_of[flops[-1]])):
+            failures.append(f"the chain to {scan_out} starts or ends on a falling-edge flop")
         chains.append({"scan_in": scan_in, "scan_out": scan_out, "flops": flops, "latches": latches,
-                       "inverted": inverted, "length": len(flops)})
+                       "inverted": inverted, "falling": falling, "length": len(flops) - len(falling)})
         print(f"chain {scan_in} to {scan_out}: {len(flops)} flops, {len(latches)} lockup latches"
-              f"{', inverted' if inverted else ''}")
+              f"{f', {len(falling)} on the falling edge' if falling else ''}{', inverted' if inverted else ''}")
 
     missing = sorted(scan_flops - set(on_chain))
     if missing:
@@ -469,7 +496,7 @@ def prepare(args):
             failures.append(f"{path}: the chain to {report['chain'][1]} was not traced")
             continue
         chain = matched[0]
-        chain["length"] = report["flops"]
+        chain["length"] = report["flops"] - len(chain["falling"])
         if report["flops"] != len(chain["flops"]):
             failures.append(f"{path}: {report['flops']} flops stitched, {len(chain['flops'])} traced")
         if report["latches"] != len(chain["latches"]):
