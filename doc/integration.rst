@@ -125,7 +125,8 @@ For scan test, ``test_mode`` is held at 1, which puts all registers on the
 ``core_clk`` pad and bypasses the reset synchronisers. The four chains shift
 with ``scan_en`` at 1 at up to 25 MHz, from ``scan_in[k]`` to
 ``scan_out[k]``, and capture with ``scan_en`` at 0. Chains 0 to 2 each pass
-one lane, and chain 3 holds chip registers only, so it is the shortest.
+one lane and shift in 2,595 cycles. Chain 3 holds the chip's own registers
+and shifts in 1,558 cycles, so a tester pads it with 1,037 leading bits.
 
 Package
 -------

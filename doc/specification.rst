@@ -859,12 +859,24 @@ of the ``if_clk`` and ``spi_sck`` trees. It also bypasses the reset
 synchronisers, each through one kit multiplexer cell in
 ``bronzite_reset_mux``. ``scan_out`` is gated by ``test_mode``.
 
-There are four scan chains. Chain k enters at ``scan_in[k]``, passes a share
-of the chip's registers and lane k, and leaves at ``scan_out[k]``. With three
-lanes, chain 3 passes no lane and holds chip registers only. A fifth lane
-would join chain 0 behind lane 0. A lockup latch is placed wherever a chain
-changes clock tree. The chains are stitched in the layout, so the RTL ties the
-lane's ``scan_out`` to 0.
+There are four scan chains. Chain k enters at ``scan_in[k]``, passes its
+share of the chip's registers and then lane k, and leaves at ``scan_out[k]``.
+The shares are chosen after global placement so that the longest chain is as
+short as it can be: each run of chip registers goes to the chain that is
+shortest with its lane's own chain counted. With three lanes of 2,595 scan
+flops each, chain 3 passes no lane and takes all 1,559 chip registers, and
+the shares of chains 0 to 2 are empty. A fifth lane would join chain 0 behind
+lane 0.
+
+A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) is
+placed wherever a chain changes clock tree, where a tree is a pad or clock
+multiplexer output with the clock gates and inverters below it. The one
+falling-edge register (``spi_miso``) sits between two rising-edge registers
+of its own tree and adds no shift cycle, so chain 3 shifts in 1,558 cycles. A
+register whose output feeds only the data input of another register of its
+tree (a synchroniser stage) is placed right before it in the chain. The
+chains are stitched in the layout, so the RTL ties each lane's ``scan_out``
+to 0 and runs ``scan_in[3]`` straight to its ``test_mode`` gate.
 
 Register banks of 16 or more flops with one enable (FIFO storage,
 configuration, predictor banks) are clock-gated by the kit's
@@ -1215,6 +1227,11 @@ Package pins are numbered anticlockwise from the north end of the west side,
 therefore pin s, south slot s is pin 16 + s, east slot s is pin 48 - s and
 north slot s is pin 64 - s. The pad list, with the bond pad positions, is
 written from the chip floorplan.
+
+Each bond pad abuts its pad cell, so the two join without a wire. The bond
+pad stacks every metal from Metal2 to TopMetal2, and the wire bond lands on
+TopMetal2. A signal port is a pin on the bond pad's Metal5 and a supply port a
+pin on its TopMetal2, so no signal port counts above the signal layers.
 
 Power grid
 ~~~~~~~~~~

@@ -38,6 +38,9 @@ CHIP_SEAL_BAND := 50
 # scan_en stays free in layout so that repair gives it a buffer tree; test_mode stays held, since it selects the
 # clocks of the if_clk and spi_sck domains
 CHIP_FREE_PORTS := scan_en
+# clock muxes placed at the core edge by their functional clock's pad; the spi_sck mux stands by its output
+# register instead
+CHIP_PAD_CLOCK_MUXES := u_if_clock_mux.u_cell
 CHIP_SIGNAL_LAYERS := Metal2-Metal5
 CHIP_PLACE_DENSITY := 0.55
 CHIP_SETUP_MARGIN := 0.05
@@ -45,7 +48,8 @@ CHIP_SETUP_MARGIN := 0.05
 CHIP_STAGE_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(CHIP_TECH_LEF) CELL_LEF=$(CHIP_CELL_LEF) \
 	MACRO_LEFS="$(CHIP_MACRO_LEFS)" TIMING_LIBS="$(CHIP_LIBS_SLOW)" RC_TCL=$(RC_TCL) \
 	STAGE_SDC=$(abspath $(CHIP_SDC_FUNC)) DESIGN_TOP=$(CHIP_TOP) SIGNAL_LAYERS=$(CHIP_SIGNAL_LAYERS) \
-	PLACE_DENSITY=$(CHIP_PLACE_DENSITY) SETUP_MARGIN=$(CHIP_SETUP_MARGIN) FREE_PORTS="$(CHIP_FREE_PORTS)"
+	PLACE_DENSITY=$(CHIP_PLACE_DENSITY) SETUP_MARGIN=$(CHIP_SETUP_MARGIN) FREE_PORTS="$(CHIP_FREE_PORTS)" \
+	PAD_CLOCK_MUXES="$(CHIP_PAD_CLOCK_MUXES)"
 
 .PHONY: chip plan synth-chip chip-synth floorplan-chip pdn-chip place-chip check-chip timing-chip check-floorplan-chip \
 	picture-chip pad-list-chip

@@ -39,7 +39,7 @@ foreach iterm $test_inputs {
 puts "[llength $test_inputs] test clock inputs taken off [$core_root getName]"
 
 # the tree builder moves gates of the clock network, so a mux that clocks an output register is held beside it
-foreach name $::env(OUTPUT_CLOCK_MUXES) {
+foreach name [concat $::env(OUTPUT_CLOCK_MUXES) $::env(PAD_CLOCK_MUXES)] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -52,7 +52,7 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 report_cts -out_file $::env(STAGE_OUT).cts.rpt
-foreach name $::env(OUTPUT_CLOCK_MUXES) {
+foreach name [concat $::env(OUTPUT_CLOCK_MUXES) $::env(PAD_CLOCK_MUXES)] {
     [$block findInst $name] setPlacementStatus PLACED
 }
 estimate_parasitics -placement

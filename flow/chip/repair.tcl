@@ -4,8 +4,41 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
-# the chains' latches join the placement
-global_placement -incremental -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# no incremental global placement after stitching: the scan nets would pull registers off their pads, as
+# they did spi_miso by 700 um, and the chains' few latches stand beside their flops already
+# clock muxes at their pads
+# a functional clock's mux stands at the core edge nearest its pad, so that its tree starts there rather than
+# where the registers drew it; placed among the egress registers, the if_clk mux made the tree run back north
+# and took insertion from 1.6 to 2.1 ns
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach name $::env(PAD_CLOCK_MUXES) {
+    set mux [$block findInst $name]
+    set net [[$mux findITerm A0] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq ""} {
+        error "no pad drives $name"
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    puts "$name placed at the core edge by [$driver getName]"
+}
 
 # the tables' pins allow only 0.06 pF and 0.6 ns, which legalizing can push a driver past, so slew and load are
 # repaired with a margin
