@@ -2,10 +2,10 @@ include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip xcheck-chip xcheck-chip-bad checks checks-bad
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad checks checks-bad
 
 checks: scan-shift-lane scan-shift-chip xcheck-chip
-checks-bad: scan-shift-lane-bad xcheck-chip-bad
+checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad
 
 # scan shift through every chain of the final netlists, in shift mode from the core_clk pad
 SCAN_SHIFT := scripts/scan_shift/scan_shift.py
@@ -19,10 +19,10 @@ SCAN_CHIP_PREREQUISITE ?= $(CHIP_BACKEND)/6_1_final.odb
 SCAN_CHIP_REPORTS ?= $(CHIP)/3_2_stitch.rpt
 SCAN_CHIP_MODELS := $(SCAN_LANE_MODELS) $(SRAM_DIR)/verilog/$(CHIP_TABLE).v flow/chip/pad_models.v
 
-# $(call scan_shift,OUTDIR,TOP,NETLISTS,MODELS,REPORTS)
+# $(call scan_shift,OUTDIR,TOP,NETLISTS,MODELS,REPORTS,OPTIONS)
 define scan_shift
 	rm -rf $(1) && mkdir -p $(1)
-	python3 $(SCAN_SHIFT) prepare --top $(2) --netlist $(3) --models $(4) $(if $(5),--report $(5)) --out $(1) \
+	python3 $(SCAN_SHIFT) prepare --top $(2) --netlist $(3) --models $(4) $(if $(5),--report $(5)) $(6) --out $(1) \
 		> $(1)/prepare.log; status=$$?; cat $(1)/prepare.log; exit $$status
 	$(call simulate_check,scan_shift_tb,$(1)/files.f,$(1),,$(1)/simulation.log)
 	python3 $(SCAN_SHIFT) judge --out $(1) --log $(1)/simulation.log > $(1)/result.log; status=$$?; \
@@ -34,7 +34,7 @@ scan-shift-lane: $(SCAN_LANE_PREREQUISITE) $(SCAN_SHIFT_FILES)
 
 # the chip's chains run through the lanes, so the lane netlist stands in for each lane instance
 scan-shift-chip: $(SCAN_CHIP_PREREQUISITE) $(SCAN_LANE_PREREQUISITE) $(SCAN_SHIFT_FILES)
-	$(call scan_shift,$(CHECKS)/scan_shift_chip,$(CHIP_TOP),$(SCAN_CHIP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_CHIP_MODELS),$(SCAN_CHIP_REPORTS))
+	$(call scan_shift,$(CHECKS)/scan_shift_chip,$(CHIP_TOP),$(SCAN_CHIP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_CHIP_MODELS),$(SCAN_CHIP_REPORTS),--gated)
 
 # two scan inputs swapped must fail both the trace and the shift itself
 SCAN_BAD := $(CHECKS)/scan_shift_lane_bad
@@ -47,6 +47,16 @@ scan-shift-lane-bad: $(SCAN_LANE_PREREQUISITE) $(SCAN_SHIFT_FILES)
 	! python3 $(SCAN_SHIFT) judge --out $(SCAN_BAD) --log $(SCAN_BAD)/simulation.log > $(SCAN_BAD)/result.log
 	grep "FAIL .* flops stitched, .* traced" $(SCAN_BAD)/result.log
 	grep "FAIL chain .* bits wrong" $(SCAN_BAD)/result.log
+
+# a scan output whose test_mode gate is tied open must fail the trace
+SCAN_UNGATED := $(CHECKS)/scan_shift_chip_ungated
+scan-shift-chip-bad: $(SCAN_CHIP_PREREQUISITE) $(SCAN_LANE_PREREQUISITE) $(SCAN_SHIFT_FILES)
+	rm -rf $(SCAN_UNGATED) && mkdir -p $(SCAN_UNGATED)
+	python3 $(SCAN_SHIFT) ungate $(SCAN_CHIP_NETLIST) $(SCAN_UNGATED)/ungated.v --top $(CHIP_TOP) \
+		--models $(SCAN_CHIP_MODELS) --others $(SCAN_LANE_NETLIST)
+	python3 $(SCAN_SHIFT) prepare --top $(CHIP_TOP) --netlist $(SCAN_UNGATED)/ungated.v $(SCAN_LANE_NETLIST) \
+		--models $(SCAN_CHIP_MODELS) --gated --out $(SCAN_UNGATED) > $(SCAN_UNGATED)/prepare.log
+	grep "FAIL scan_out.* is not gated by test_mode" $(SCAN_UNGATED)/prepare.log
 
 # four-state run of the chip RTL from an unknown start: no control output may be unknown after rst_n
 XCHECK_TB := scripts/reset_xcheck/reset_xcheck_tb.sv

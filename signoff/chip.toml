@@ -100,6 +100,12 @@ name = ["u_pad_in_ready.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_out_st
         "g_pad_out_data_*.u_pad.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "g_pad_scan_out*.u_pad.u_cell/pad"]
 reason = "every output drives 10 pF on the board, which the pad cells' Liberty limits to about 2 pF"
 
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the scan bit for half a cycle wherever a chain passes from one clock tree to another"
+
 # scan chains are stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }

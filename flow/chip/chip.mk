@@ -124,7 +124,7 @@ CHIP_SCAN_PADS := SCAN_IN_PAD="g_pad_scan_in[%d].u_pad.u_cell" SCAN_OUT_PAD="g_p
 $(CHIP)/3_2_stitch.odb: $(CHIP)/3_1_place.odb flow/chip/scan_stitch.tcl $(CHIP_SCAN_LANE_REPORT)
 	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/3_2_stitch SCAN_COLUMN=$(CHIP_SCAN_COLUMN) $(CHIP_SCAN_PADS) \
 		SCAN_LANE_LENGTH=$$(awk '$$1 == "flops" {print $$2}' $(CHIP_SCAN_LANE_REPORT)) \
-		SCAN_TIE_HIGH=sg13g2_tiehi SCAN_LOCKUP=$(LANE_SCAN_LOCKUP) SCAN_BUFFERS="sg13g2_buf_*" SCAN_INVERTERS="sg13g2_inv_*" \
+		SCAN_TIE_HIGH=sg13g2_tiehi SCAN_LOCKUP=$(LANE_SCAN_LOCKUP) SCAN_BUFFERS="sg13g2_buf_*" SCAN_INVERTERS="sg13g2_inv_*" SCAN_GATE="sg13g2_and2_*" \
 		$(call layout,flow/chip/scan_stitch.tcl,$(CHIP)/3_2_stitch.log)
 	@cat $(CHIP)/3_2_stitch.summary.rpt
 

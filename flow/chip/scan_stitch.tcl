@@ -101,7 +101,10 @@ set test_net [pin_net [$block findInst $::env(SCAN_TEST_PAD)] p2c]
 set chains {}
 for {set chain 0} {$chain < 4} {incr chain} {
     set head [pin_net [$block findInst [format $::env(SCAN_IN_PAD) $chain]] p2c]
-    set gate [[net_driver [pin_net [$block findInst [format $::env(SCAN_OUT_PAD) $chain]] c2p]] getInst]
+    set gate [[net_driver [source_net [pin_net [$block findInst [format $::env(SCAN_OUT_PAD) $chain]] c2p]]] getInst]
+    if {![string match $::env(SCAN_GATE) [[$gate getMaster] getName]]} {
+        error "scan_out\[$chain\] is driven by [$gate getName], not by a test_mode gate"
+    }
     set tail ""
     foreach pin {A B} {
         set iterm [$gate findITerm $pin]

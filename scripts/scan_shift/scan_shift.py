@@ -273,6 +273,7 @@ def is_scan_flop(pins):
 def trace_chain(design, scan_in, scan_out, held):
     flops = []
     latches = []
+    gates = []
     inverted = False
     seen = set()
     net = scan_out
@@ -307,6 +308,7 @@ def trace_chain(design, scan_in, scan_out, held):
             if len(through) != 1:
                 raise NetlistError(f"chain to {scan_out} meets gate {name} ({cell}) that shift mode does not open")
             inverted ^= cell.startswith("sg13g2_nand")
+            gates.extend(pins[pin][0] for pin in ("A", "B") if pin != through[0])
             net = pins[through[0]][0]
         elif re.match(r"sg13g2_mux2_", cell):
             select = held_value(design, pins["S"][0], held)
@@ -319,7 +321,7 @@ def trace_chain(design, scan_in, scan_out, held):
             raise NetlistError(f"chain to {scan_out} meets {name} ({cell}) on pin {pin}")
     flops.reverse()
     latches.reverse()
-    return flops, latches, inverted
+    return flops, latches, inverted, gates
 
 
 def falling_edge(design, pins):
@@ -461,7 +463,7 @@ def prepare(args):
     on_chain = {}
     for scan_in, scan_out in chain_ports(design, args.scan_in, args.scan_out):
         try:
-            flops, latches, inverted = trace_chain(design, scan_in, scan_out, held)
+            flops, latches, inverted, gates = trace_chain(design, scan_in, scan_out, held)
         except NetlistError as error:
             failures.append(str(error))
             continue
@@ -469,6 +471,11 @@ def prepare(args):
             if flop in on_chain:
                 failures.append(f"{flop} is on the chains to {on_chain[flop]} and {scan_out}")
             on_chain[flop] = scan_out
+
+        # the output must be blocked in functional mode
+        functional = {"test_mode": 0, "scan_en": 0, args.reset: 1}
+        if args.gated and not any(held_value(design, net, functional) == 0 for net in gates):
+            failures.append(f"{scan_out} is not gated by test_mode")
 
         # a falling-edge flop between rising-edge ones takes its bit half a cycle after its neighbour, so it
         # adds no cycle, and at either end of a chain it would meet the tester's edge
@@ -590,6 +597,36 @@ def swap(args):
     return 0
 
 
+def ungate(args):
+    directions = model_directions(args.models)
+    modules = {}
+    with open(args.netlist) as handle:
+        text = handle.read()
+    modules.update(Parser(text, args.netlist).modules())
+    for path in args.others:
+        with open(path) as handle:
+            modules.update(Parser(handle.read(), path).modules())
+    design = Design(modules, args.top, directions)
+    functional = {"test_mode": 0, "scan_en": 0, "rst_n": 1}
+    for cell, name, pins in design.cells:
+        if not re.match(r"sg13g2_and2_", cell) or "scan_out" not in name:
+            continue
+        blocked = [pin for pin in ("A", "B") if held_value(design, pins[pin][0], functional) == 0]
+        if len(blocked) != 1:
+            continue
+        instance = re.search(re.escape("\\" + name) + r"\s*\((.*?)\);", text, re.DOTALL)
+        if instance is None:
+            continue
+        body = re.sub(r"\." + blocked[0] + r"\([^()]*\)", f".{blocked[0]}(1'b1)", instance.group(1))
+        text = text[:instance.start(1)] + body + text[instance.end(1):]
+        with open(args.output, "w") as handle:
+            handle.write(text)
+        print(f"tied the test_mode input {blocked[0]} of {name} high")
+        return 0
+    print(f"FAIL no test_mode gate of a scan output in {args.netlist}")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -601,6 +638,7 @@ def main():
     setup.add_argument("--scan-in", default="scan_in")
     setup.add_argument("--scan-out", default="scan_out")
     setup.add_argument("--reset", default="rst_n")
+    setup.add_argument("--gated", action="store_true", help="each scan output must be blocked while test_mode is 0")
     setup.add_argument("--testbench", default=os.path.join(os.path.dirname(__file__), "scan_shift_tb.sv"))
     setup.add_argument("--extra", type=int, default=257)
     setup.add_argument("--seed", type=int, default=1)
@@ -611,9 +649,15 @@ def main():
     broken = commands.add_parser("swap")
     broken.add_argument("netlist")
     broken.add_argument("output")
+    opened = commands.add_parser("ungate")
+    opened.add_argument("netlist")
+    opened.add_argument("output")
+    opened.add_argument("--top", required=True)
+    opened.add_argument("--models", nargs="+", required=True)
+    opened.add_argument("--others", nargs="*", default=[])
     args = parser.parse_args()
     try:
-        return {"prepare": prepare, "judge": judge, "swap": swap}[args.command](args)
+        return {"prepare": prepare, "judge": judge, "swap": swap, "ungate": ungate}[args.command](args)
     except (NetlistError, OSError, ValueError, KeyError) as error:
         print(f"FAIL {error}")
         return 1
