@@ -1,6 +1,7 @@
 module bronzite_decider (
     input  logic        core_clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
 
     input  logic        decide,
@@ -217,9 +218,11 @@ module bronzite_decider (
     // taken from the parser when a macroblock comes up for decision
     logic mb_clk;
 
+    // the gate stays open in reset, so that these registers also clear on a clock edge when
+    // the reset was already low at power-up and never had a falling edge
     bronzite_clock_gate u_mb_gate (
         .clk         (core_clk),
-        .enable      ((state_q == IDLE) && decide),
+        .enable      (((state_q == IDLE) && decide) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (mb_clk)
     );
@@ -353,7 +356,7 @@ module bronzite_decider (
 
     // a converted macroblock leaves the decoder with the predictors of the input stream
     always_ff @(posedge core_clk) begin
-        if (rst_n && (state_q == DECIDE) && convert && !emergency && (picture_type == 3'd2)) begin
+        if (rst_n && port_rst_n && (state_q == DECIDE) && convert && !emergency && (picture_type == 3'd2)) begin
             assert (predictors_zero) else $error("predictors differ after a converted P macroblock");
         end
     end

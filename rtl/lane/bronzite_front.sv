@@ -1,6 +1,7 @@
 module bronzite_front (
     input  logic        core_clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
     input  logic        cfg_enable,
 
@@ -259,6 +260,7 @@ module bronzite_front (
     bronzite_decider u_decider (
         .core_clk             (core_clk),
         .rst_n                (rst_n),
+        .port_rst_n           (port_rst_n),
         .scan_en              (scan_en),
         .decide               (decide),
         .decide_last          (decide_last),
@@ -321,6 +323,7 @@ module bronzite_front (
     bronzite_front_output u_output (
         .core_clk       (core_clk),
         .rst_n          (rst_n),
+        .port_rst_n     (port_rst_n),
         .scan_en        (scan_en),
         .req_length     (decider_request ? decider_length : parser_length),
         .req_append     (parser_append || decider_append),
@@ -354,7 +357,7 @@ module bronzite_front (
     assign front_idle = parser_waiting && !pf_valid && out_drained && !decider_busy && !rs_req && !pic_req;
 
     always_ff @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && port_rst_n) begin
             assert (!(decider_request && parser_request)) else $error("front output requested twice in one cycle");
             assert (!(decider_record && parser_record)) else $error("front records requested twice in one cycle");
         end

@@ -1,6 +1,7 @@
 module bronzite_front_output (
     input  logic        core_clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
 
     input  logic [5:0]  req_length,
@@ -171,7 +172,7 @@ module bronzite_front_output (
     assign drained = (word_count_q == 3'd0) && !stage_busy;
 
     always_ff @(posedge core_clk) begin
-        if (rst_n) begin
+        if (rst_n && port_rst_n) begin
             assert (word_count_next <= 3'd4) else $error("front output word queue overflow");
             assert (!(residue_flush_q && stage_append)) else $error("front output bits behind a pending flush");
             assert (!(ring_mark && (word_count_q != 3'd0))) else $error("front output mark behind unwritten words");

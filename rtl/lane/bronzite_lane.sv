@@ -122,6 +122,8 @@ module bronzite_lane (
     // scan chains are stitched in layout
     assign scan_out = 1'b0;
 
+    // the units' assertions also take rst_n itself, because a simulation that starts with rst_n
+    // already low leaves the re-timed reset at its start value until the first clock edge
     bronzite_reset_sync u_reset_sync (
         .clk       (core_clk),
         .rst_n_in  (rst_n),
@@ -196,6 +198,7 @@ module bronzite_lane (
     bronzite_front u_front (
         .core_clk           (core_clk),
         .rst_n              (lane_rst_n),
+        .port_rst_n         (rst_n),
         .scan_en            (scan_en),
         .cfg_enable         (cfg_enable),
         .pf_valid           (pf_valid),
@@ -236,6 +239,7 @@ module bronzite_lane (
     bronzite_ring u_ring (
         .core_clk           (core_clk),
         .rst_n              (lane_rst_n),
+        .port_rst_n         (rst_n),
         .scan_en            (scan_en),
         .ring_wr_valid      (ring_wr_valid),
         .ring_wr_data       (ring_wr_data),
@@ -279,6 +283,7 @@ module bronzite_lane (
     bronzite_packer u_packer (
         .core_clk        (core_clk),
         .rst_n           (lane_rst_n),
+        .port_rst_n      (rst_n),
         .scan_en         (scan_en),
         .head_valid      (head_valid),
         .head_data       (head_data),

@@ -1,6 +1,7 @@
 module bronzite_packer (
     input  logic        core_clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
 
     input  logic        head_valid,
@@ -463,9 +464,11 @@ module bronzite_packer (
         end
     end
 
+    // the gate stays open in reset, so that these registers also clear on a clock edge when
+    // the reset was already low at power-up and never had a falling edge
     bronzite_clock_gate u_assembly_gate (
         .clk         (core_clk),
-        .enable      (take || fifo_write),
+        .enable      (take || fifo_write || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (assembly_clk)
     );
@@ -631,15 +634,15 @@ module bronzite_packer (
     end
 
     // the count holds the counted cycles before this one, so the cycle that takes the header adds one unless the fifo is full
-    assert property (@(posedge core_clk) disable iff (!rst_n)
+    assert property (@(posedge core_clk) disable iff (!rst_n || !port_rst_n)
         latency_used != 4'd0 |-> latency[0] <= 5'd10 && !(latency_pop && !fifo_full && latency[0] == 5'd10))
         else $error("macroblock header later than 10 cycles after its last code");
 
-    assert property (@(posedge core_clk) disable iff (!rst_n)
+    assert property (@(posedge core_clk) disable iff (!rst_n || !port_rst_n)
         !(latency_push && latency_used_after_pop == 4'd8))
         else $error("more than eight macroblock headers awaited");
 
-    assert property (@(posedge core_clk) disable iff (!rst_n)
+    assert property (@(posedge core_clk) disable iff (!rst_n || !port_rst_n)
         !(mb_done && mb_emitted && !latency_waiting))
         else $error("macroblock decided without its last code");
 

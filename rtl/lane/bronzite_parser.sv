@@ -1303,9 +1303,11 @@ module bronzite_parser (
 
     assign extension_load = (state_q[RESUME_READ] && rs_ack) || (state_q[COPY] && copy_first_q && (unit_value_q == 8'hB5));
 
+    // the gate stays open in reset, so that these registers also clear on a clock edge when
+    // the reset was already low at power-up and never had a falling edge
     bronzite_clock_gate u_extension_gate (
         .clk         (core_clk),
-        .enable      (extension_load),
+        .enable      (extension_load || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (extension_clk)
     );

@@ -1,6 +1,7 @@
 module bronzite_ring (
     input  logic        core_clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
 
     input  logic        ring_wr_valid,
@@ -107,7 +108,7 @@ module bronzite_ring (
     end
 
     // a word offered in a drop cycle would be counted before the rollback
-    assert property (@(posedge core_clk) disable iff (!rst_n) ring_drop |-> !accept);
+    assert property (@(posedge core_clk) disable iff (!rst_n || !port_rst_n) ring_drop |-> !accept);
 
     // packer read-ahead
     // the late grant only picks between two sums, and a copied word leaves the backlog a cycle after its pop

@@ -40,9 +40,11 @@ module bronzite_tracker (
     // the differential less one, whose missing one enters the sum as its carry
     logic stage_clk;
 
+    // the gate stays open in reset, so that these registers also clear on a clock edge when
+    // the reset was already low at power-up and never had a falling edge
     bronzite_clock_gate u_stage_gate (
         .clk         (core_clk),
-        .enable      (component_valid),
+        .enable      (component_valid || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
     );
@@ -114,7 +116,7 @@ module bronzite_tracker (
 
     bronzite_clock_gate u_pmv_gate (
         .clk         (core_clk),
-        .enable      (reset_predictors || stage_valid),
+        .enable      (reset_predictors || stage_valid || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (pmv_clk)
     );
