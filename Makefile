@@ -17,8 +17,8 @@ define shrink_picture
 	ffmpeg -loglevel error -nostdin -y -i $(1) -vf "split[a][b];[a]palettegen=max_colors=64[p];[b][p]paletteuse=dither=none" $(2)
 endef
 
-# the function checks that CI runs at both levels
-BENCH_CHECKS ?= lock,design,bench,mutants
+# the function checks that CI runs at both levels; coverage joined them at RTL freeze
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all lane ci ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan \
 	check-floorplan-bad rtl-check clean-lane
