@@ -108,13 +108,13 @@ $(CHIP_BACKEND)/6_1_final.odb: $(CHIP_BACKEND)/5_2_route.odb flow/chip/finish.tc
 	@cat $(CHIP_BACKEND)/6_1_final.summary.rpt
 
 # stream out with KLayout: cells, tables, pads and bond pads from the kit, the lanes from their own layout,
-# then the kit's seal ring and metal fill
+# then the kit's seal ring and the project's own fill of device and metal layers
 CHIP_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 CHIP_PAD_GDS := $(CHIP_PLATFORM)/gds/sg13g2_io.gds $(CHIP_PLATFORM)/gds/bondpad_70x70.gds
 CHIP_TABLE_GDS := $(SRAM_DIR)/gds/$(CHIP_TABLE).gds
 CHIP_LANE_MACRO_GDS := $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-$(CHIP_BACKEND)/bronzite_chip.gds: $(CHIP_BACKEND)/6_1_final.odb flow/chip/gds.py $(CHIP_LANE_GDS)
+$(CHIP_BACKEND)/bronzite_chip.gds: $(CHIP_BACKEND)/6_1_final.odb flow/chip/gds.py flow/chip/fill.py $(CHIP_LANE_GDS)
 	@$(call chip_backend_start,stream_out)
 	python3 flow/chip/gds.py --def $(CHIP_BACKEND)/6_1_final.def --top $(CHIP_TOP) \
 		--lef $(CHIP_TECH_LEF) $(CHIP_CELL_LEF) $(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(CHIP_LANE_LEF) \

@@ -6,13 +6,15 @@ import sys
 
 import klayout.db as db
 
-def kit_script(args, script, options, log, layouts=()):
+import fill
+
+
+def kit_script(args, script, options, log):
     environment = dict(os.environ, KLAYOUT_PATH=args.kit_scripts, PDK_ROOT=os.path.dirname(os.path.dirname(
         os.path.dirname(args.kit_scripts))), PDK="ihp-sg13g2")
     command = ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(args.kit_scripts, "tech", "scripts", script)]
     for option in options:
         command += ["-rd", option]
-    command += list(layouts)
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
                                 cwd=args.work)
@@ -97,35 +99,16 @@ def main():
         top.shapes(target).insert(db.Region(ring_top.begin_shapes_rec(layer)))
     print(f"seal ring of {args.die} um added")
 
-    # metal fill from the kit's scripts, inside the seal ring
-    # no device fill: it may not lie over a cell, and cells, lanes, tables and pads cover the die but for the ring
-    # gap, while the kit's script reads the whole chip flat for it and took over 15 GB before it was stopped
-    sealed = os.path.join(args.work, "sealed.gds")
-    filled = os.path.join(args.work, "filled.gds")
-    layout.write(sealed)
-    kit_script(args, "filler.py", [f"output_file={filled}", "no_activ"], os.path.join(args.work, "filler.log"),
-               [sealed])
+    # fill inside the seal ring, in tiles
+    for line in fill.fill_chip(layout, top):
+        print(line)
 
-    # fill cells become shapes of the top cell
-    result = db.Layout()
-    result.read(filled)
-    chip = result.cell(args.top)
-    fill_cells = [cell.cell_index() for cell in result.each_cell() if cell.name.endswith("_FILL_CELL")]
-    for layer in result.layer_indexes():
-        if all(result.cell(index).shapes(layer).is_empty() for index in fill_cells):
-            continue
-        walk = db.RecursiveShapeIterator(result, chip, layer)
-        walk.unselect_all_cells()
-        walk.select_cells(fill_cells)
-        chip.shapes(layer).insert(walk)
-    for index in fill_cells:
-        result.cell(index).prune_cell()
-
-    # no PCell context in the stream
+    # no PCell context and no time stamps in the stream
     save = db.SaveLayoutOptions()
     save.write_context_info = False
-    result.write(args.out, save)
-    print(f"wrote {args.out}: top cell {args.top}, {len(chip.called_cells())} cells below it")
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
+    print(f"wrote {args.out}: top cell {args.top}, {len(top.called_cells())} cells below it")
 
 
 if __name__ == "__main__":
