@@ -1308,10 +1308,10 @@ current synthesis. SRAM sizes and SRAM timing are the kit's.
 Core and die
 ~~~~~~~~~~~~
 
-The chip plan derives the trial floorplan from the synthesized netlists of
-both levels. Each plain flop is counted as the scan flop that replaces it
-before placement. The plan is made again after each synthesis that changes
-the areas, until RTL freeze.
+The chip plan derives the floorplan from the synthesized netlists of both
+levels. Each plain flop is counted as the scan flop that replaces it before
+placement. The figures below are those of the frozen RTL (commit de7780a), and
+the outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -1326,21 +1326,21 @@ the areas, until RTL freeze.
    * - 64x64 (784.48 x 64.36 um)
      - 50,489 um²
    * - Lane standard cells after synthesis
-     - 218,624 um²
+     - 218,976 um²
    * - Lane scan flops in place of plain ones
-     - +37,761 um²
+     - +37,725 um²
    * - Chip-level standard cells after synthesis
-     - 120,061 um²
+     - 120,195 um²
    * - Chip-level scan flops in place of plain ones
      - +22,629 um²
-   * - Flat area, 3 x (256,385 + 129,208) + 142,690 + 100,978
-     - 1,400,450 um²
-   * - Core side at 56%, sqrt(1,400,450 / 0.56)
-     - 1,581.4 um
+   * - Flat area, 3 x (256,701 + 129,208) + 142,824 + 100,978
+     - 1,401,530 um²
+   * - Core side at 56%, sqrt(1,401,530 / 0.56)
+     - 1,582.0 um
    * - Core, 419 rows of 3.78 um
      - 1,584.00 x 1,583.82 um
    * - Utilization of the core as built
-     - 55.8%
+     - 55.9%
    * - North strip, 64x64, 10 um halo and 10 rows
      - 30 rows, 113.40 um
    * - South strip, the same and the rows left over
@@ -1351,12 +1351,14 @@ the areas, until RTL freeze.
      - 1,383.84 um
    * - West and east columns
      - 99.84 and 100.32 um
-   * - Die, core plus 2 x (40 + 180 + 70 + 50) um
-     - 2,264 um
+   * - Die, core plus 2 x (40 + 180 + 70 + 60) um
+     - 2,284 um
 
 On each side of the core, the die holds a 40 um gap for the core ring, the
-180 um pad cell, the 70 um bond pad outside it and a 50 um band for the seal
-ring. The pad row therefore starts 300 um from each die edge. Fifteen 80 um
+180 um pad cell, the 70 um bond pad outside it and a 60 um band for the seal
+ring. The kit's seal ring ends 36.4 um from the die edge, and the band keeps
+the pad openings the recommended 25 um from it for wire bonding. The pad row
+therefore starts 310 um from each die edge. Fifteen 80 um
 pads and two such corners need 1,800 um before the fillers, so the core sets
 the die. The 1,664 um between the corners give the 110 um pad slots.
 

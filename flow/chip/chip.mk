@@ -29,10 +29,12 @@ CHIP_TABLE_BAND_ROWS := 10
 CHIP_HALO_PIN := 10
 CHIP_HALO := 5
 # pad ring from the core edge out: gap for the core ring, pad cell, bond pad and seal ring band
+# the kit's seal ring ends 36.4 um in from the die edge, and the recommended 25 um from it to a pad opening
+# (Pad.dR, for wire bonding) needs a band of 60 um; 50 um left 15.6 um
 CHIP_RING_GAP := 40
 CHIP_PAD_DEPTH := 180
 CHIP_BOND_DEPTH := 70
-CHIP_SEAL_BAND := 50
+CHIP_SEAL_BAND := 60
 
 # placement
 # scan_en stays free in layout so that repair gives it a buffer tree; test_mode stays held, since it selects the

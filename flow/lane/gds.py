@@ -53,7 +53,10 @@ def main():
         if cell_index not in keep and layout.is_valid_cell_index(cell_index):
             layout.cell(cell_index).prune_cell()
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout gives the same stream and its sign-off stands
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     used = len(top.called_cells())
     print(f"wrote {args.out}: top cell {args.top}, {used} cells below it, "
           f"{len(abstracts)} taken from the kit's layouts")
