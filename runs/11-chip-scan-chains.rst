@@ -57,14 +57,14 @@ Results
 -------
 
 Routed and flat, from the clock report of each run (slow corner for setup,
-fast for hold):
+fast for hold). The first run stopped at global route on ``spi_miso``:
 
 =========================== ======== ======== ======== ========= ========= =========
 run                         core_clk if_clk   spi_sck  hold      if_clk    core_clk
                             setup    setup    setup    (ns)      insertion skew
                             (ns)     (ns)     (ns)               (ns)      (ns)
 =========================== ======== ======== ======== ========= ========= =========
-incremental placement       stopped at global route, -0.104 ns on spi_miso
+incremental placement       -        -        -0.104   -         -         -
 stitched flops kept         +0.907   +0.484   +0.482   +0.064    1.99-2.10 0.235
 if_clk mux at its pad       +0.668   +2.963   +0.198   +0.095    1.96-2.01 0.402
 =========================== ======== ======== ======== ========= ========= =========

@@ -54,3 +54,11 @@ has 12,719 cells after synthesis, and the outline is unchanged.
 Left open: a random start of the whole chip in RTL (not a sign-off run) still
 fires the packer's assertion from seed 23, because there the chip's own reset
 flop can start low without an edge.
+
+The lane's whole run on the frozen RTL (commit de7780a) then ended::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with setup slack +0.712 ns (+0.915 ns before the change, the figure the
+record check held it to), hold slack +0.109 ns, 12,719 cells and 7.79 mW, and
+was recorded with ``--record``.

@@ -119,6 +119,33 @@ produced by that run.
      - 0
      - not run
      - 163,350
+   * - 11
+     - chip
+     - scan chains stitched, routed, flat
+     - +0.183
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - -
+   * - 12
+     - lane
+     - whole sign-off run, frozen RTL
+     - +0.712
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 289,530
+   * - 13
+     - chip
+     - whole sign-off run, SIGNOFF PASS
+     - +0.137
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 187,856
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
