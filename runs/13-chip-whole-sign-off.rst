@@ -53,8 +53,9 @@ die                                       2,284 x 2,284 um      1,383.84 x
                                                                 449.82 um
 ========================================= ===================== ================
 
-Flat across both levels, with each level's extracted parasitics (clock
-report of the same layout):
+Flat across both levels, with each level's extracted parasitics, at each of
+the three corners (clock report of the same layout; the typical corner was
+added to the report after the sign-off run, on the same database):
 
 ====== ====== ========== =========== ========= ========== =========
 corner mode   domain     insertion   skew (ns) setup WNS  hold WNS
@@ -64,6 +65,9 @@ slow   func   core_clk   2.218-2.506 0.289     +0.668     +0.243
 slow   func   if_clk     1.962-2.144 0.182     +3.560     +0.368
 slow   func   spi_sck    1.688-2.170 0.482     +0.174     +0.379
 slow   shift  core_clk   2.218-2.506 0.289     +3.770     +0.243
+typ    func   core_clk   1.429-1.633 0.204     +2.693     +0.156
+typ    func   if_clk     1.267-1.387 0.120     +6.042     +0.206
+typ    func   spi_sck    1.069-1.400 0.331     +2.796     +0.214
 fast   func   core_clk   0.963-1.119 0.156     +3.131     +0.086
 fast   func   if_clk     0.867-0.941 0.074     +7.199     +0.112
 fast   func   spi_sck    0.705-0.936 0.232     +4.101     +0.121

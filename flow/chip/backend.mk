@@ -12,6 +12,8 @@ chip_lane_lib = $(CHIP_LANE_VIEWS)/bronzite_lane_$(1).lib
 
 CHIP_PAD_LIB_FAST := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 CHIP_TABLE_LIB_FAST := $(SRAM_DIR)/lib/$(CHIP_TABLE)_fast_1p32V_m55C.lib
+CHIP_PAD_LIB_TYP := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+CHIP_TABLE_LIB_TYP := $(SRAM_DIR)/lib/$(CHIP_TABLE)_typ_1p20V_25C.lib
 CHIP_BACKEND_LIBS_SLOW := $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(call chip_lane_lib,slow_1p08V_125C)
 CHIP_BACKEND_LIBS_FAST := $(CELL_LIB_FAST) $(CHIP_PAD_LIB_FAST) $(CHIP_TABLE_LIB_FAST) $(call chip_lane_lib,fast_1p32V_m40C)
 
@@ -139,6 +141,8 @@ $(CHIP_BACKEND)/clock_report.txt: $(CHIP_BACKEND)/6_1_final.odb scripts/flat_clo
 		--mode func $(CHIP_SDC_FUNC) --mode shift $(CHIP_SDC_SHIFT) \
 		--corner slow_1p08V_125C $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(LANE_MACRO_LIBS_SLOW) \
 			$(CHIP_BOND_PAD_VIEW)_slow_1p08V_125C.lib \
+		--corner typ_1p20V_25C $(CELL_LIB_TYP) $(CHIP_PAD_LIB_TYP) $(CHIP_TABLE_LIB_TYP) $(LANE_MACRO_LIBS_TYP) \
+			$(CHIP_BOND_PAD_VIEW)_typ_1p20V_25C.lib \
 		--corner fast_1p32V_m40C $(CELL_LIB_FAST) $(CHIP_PAD_LIB_FAST) $(CHIP_TABLE_LIB_FAST) $(LANE_MACRO_LIBS_FAST) \
 			$(CHIP_BOND_PAD_VIEW)_fast_1p32V_m40C.lib \
 		--cells $(CHIP_BACKEND)/6_1_final.cells.tsv --block-cells $(CHIP_LANE_CELLS) \
