@@ -117,8 +117,8 @@ Findings
      - SRAM clock pins are tapped level with the flops, with one delay cell
        per SRAM input. Skew is split as 0.3 ns in the lane, 0.2 ns between
        chip and lanes and 0.1 ns margin.
-     - insertion and skew script, hold-buffer share script (runs 06, 13:
-       core_clk skew with all eight SRAM clock pins 0.29 ns at slow)
+     - insertion and skew script, hold-buffer share script (runs 06, 14:
+       core_clk skew with all eight SRAM clock pins 0.34 ns at slow)
    * - 12
      - The chip's own registers and the 64x64 clock pins were leaves at
        1.5 ns while lane flops are at 2.8 ns, 1.3 ns apart.
@@ -126,8 +126,8 @@ Findings
      - They are balanced to the lane flop arrival, taken from the lane's
        timing views at each corner.
      - flat timing and skew across the levels at every corner (runs 08,
-       13: the chip's own registers 2.22 to 2.43 ns, lane flops 2.24 to
-       2.51 ns at slow)
+       14: the chip's own registers 2.38 to 2.72 ns, lane flops 2.38 to
+       2.56 ns at slow)
    * - 13
      - The 784 um resume table crosses the core midline and lies under five
        or six of the north-middle pads.
@@ -303,11 +303,11 @@ These were found by tests, mutants or reading, and are not closed.
    * - The header is counted as entering the output FIFO when the packer
        takes it into its bit assembly; the FIFO row is written later.
      - open
-   * - if_clk reaches its registers at 1.96 to 2.14 ns against the planned
-       1.5 ns, and spi_sck registers at 1.7 to 2.2 ns with 0.48 ns of skew,
-       since ``spi_miso`` is clocked straight from its mux beside its pad
-       while the other SPI registers lie in the east column. Both meet the
-       3.5 ns and 0.6 ns limits and their timing.
+   * - if_clk reaches its registers at 2.05 to 2.15 ns against the planned
+       1.5 ns: the tree spans the west and east columns from a north pad. The
+       SPI registers behind clock gates sit four buffers below the spi_sck
+       mux, against one or two planned. Both meet the 3.5 ns and 0.6 ns
+       limits and their timing.
      - accepted
    * - The lane's chain puts a lockup latch at every change of gated clock
        net (45 latches), where one per clock tree would do.
@@ -319,7 +319,7 @@ These were found by tests, mutants or reading, and are not closed.
    * - Timing is extracted before fill, so the coupling of the metal fill
        (0.5 to 1.0 um from the wires on Metal2 and Metal3, 1.0 um elsewhere)
        is not in any slack.
-     - open; the chip's sign-off setup slack is +0.137 ns at slow
+     - open; the chip's sign-off setup slack is +0.421 ns at slow
    * - The lanes get metal fill from the chip but no device fill, since
        device fill keeps out of every placed cell outline; the chip passes
        its density rules without it.

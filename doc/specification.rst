@@ -1113,6 +1113,13 @@ placed east of the table's end, and the signals of the pads above the table
 run in the gap between the pads and the core. The ``core_clk`` trunk to the
 west column runs through the band under the table, where it can be buffered.
 
+The SPI slave and its clock multiplexer are fenced in the north strip east of
+the resume table, in a region 300 um wide starting 10 um past the table's
+end, beside the ``spi_miso`` pad. Placed freely they followed the register
+file into the east column, 700 um from their pads, and the ``spi_sck`` tree
+spread over 0.48 ns. The ``if_clk`` multiplexer is placed at the core edge by
+its pad, so that the tree starts there.
+
 No SRAM is rotated. Their pins are on Metal2 along one edge, and their supply
 pins run on Metal4. Each SRAM has a halo of 10 um along a pin edge that faces
 logic and 5 um elsewhere. No two SRAM pin edges face each other across a

@@ -146,6 +146,15 @@ produced by that run.
      - 0
      - 0
      - 187,856
+   * - 14
+     - chip
+     - SPI fence, whole sign-off run, SIGNOFF PASS
+     - +0.421
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 192,945
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).

@@ -1,19 +1,19 @@
 name,figure,value
 chip,bench_input_mbps,400
 chip,bench_lane_bits_per_cycle,3.39
-chip,cell_area_um2,187856
+chip,cell_area_um2,192945
 chip,core_area_um2,2.50877e+06
 chip,die_area_um2,5.21666e+06
 chip,excepted_endpoints,242
 chip,exceptions,18
-chip,hold_slack_ns,0.090347
+chip,hold_slack_ns,0.08295
 chip,max_delays_ns,8.474
 chip,period_ns,8.474
-chip,power_mw,38.7707
-chip,setup_slack_ns,0.137454
+chip,power_mw,38.8482
+chip,setup_slack_ns,0.421043
 chip,synth_cells,6490
 chip,timed_endpoints,9064
-chip,wire_length_um,1.15484e+06
+chip,wire_length_um,1.15423e+06
 lane,bench_input_mbps,400
 lane,bench_lane_bits_per_cycle,3.39
 lane,cell_area_um2,289535
