@@ -44,3 +44,13 @@ and the floorplan check pass on this layout.
 
 At typical, flat: setup +2.718 ns and hold +0.120 ns on ``core_clk``; at fast,
 hold +0.069 ns.
+
+Rebuilt from a clean checkout of this commit with ``make signoff`` (24 minutes
+49 seconds, four threads a layout step), both levels gave SIGNOFF PASS again
+with their record checks, which found every recorded figure within 2%::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+and the scan shift simulations, the four-state reset check and the flat clock
+reports passed.
