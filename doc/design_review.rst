@@ -324,3 +324,7 @@ These were found by tests, mutants or reading, and are not closed.
        device fill keeps out of every placed cell outline; the chip passes
        its density rules without it.
      - accepted
+   * - With three lanes the four scan chains are 2,595, 2,595, 2,595 and
+       1,559 flops long. No chain can be shorter than a lane's own, so every
+       chip flop goes to chain 3 and chains 0 to 2 carry no chip flop.
+     - accepted; a tester pads chain 3 with 1,037 leading bits
