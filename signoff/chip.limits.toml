@@ -95,4 +95,9 @@ min = 1.0                          # each lane takes at least one input bit per 
 
 [[goal]]
 figure = "bench_input_mbps"
-min = 400.0                        # four lanes take the full input rate
+min = 400.0                        # the lanes together take the full input rate
+
+# outline fixed at RTL freeze: 56% utilization gives a 1,584 um square core in a 2,284 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 5216656.0                    # 2,284 x 2,284 um
