@@ -88,3 +88,10 @@ xcheck-chip-bad: $(XCHECK_RTL) $(XCHECK_TB) $(XCHECK_BEATS)
 	$(call xcheck,$(XCHECK_BAD)/run,$(subst $(XCHECK_MUTANT),$(XCHECK_BAD)/rtl/$(notdir $(XCHECK_MUTANT)),$(XCHECK_RTL)))
 	grep -q "^X at .*in_ready" $(XCHECK_BAD)/run/result.log
 	grep -q "^RESET XCHECK FAIL" $(XCHECK_BAD)/run/result.log
+
+# slack of each port interface, read from the chip's sign-off timing, for the README's results table
+.PHONY: port-slack-chip
+port-slack-chip:
+	@mkdir -p $(CHECKS)
+	python3 scripts/port_slack.py $(BUILD)/signoff/chip/timing > $(CHECKS)/port_slack_chip.txt
+	@cat $(CHECKS)/port_slack_chip.txt
