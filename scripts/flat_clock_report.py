@@ -105,6 +105,27 @@ foreach {{master block_spef}} {{{blocks}}} {{
     }}
 }}
 close $out
+
+# the endpoint and capturing clock of each hold buffer's shortest path
+set out [open {hold} w]
+foreach cell [get_cells -hierarchical *] {{
+    if {{![regexp {{^{hold_pattern}}} [get_name $cell]]}} {{
+        continue
+    }}
+    set pin [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    set path [lindex [find_timing_paths -through $pin -path_delay min -unique_paths_to_endpoint] 0]
+    set endpoint -
+    set clock -
+    if {{$path ne ""}} {{
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set capture [get_property $path endpoint_clock]
+        if {{$capture ne ""}} {{
+            set clock [get_name $capture]
+        }}
+    }}
+    puts $out "[get_full_name $cell]\\t$endpoint\\t$clock"
+}}
+close $out
 """
 
 
@@ -112,17 +133,18 @@ def run_session(args, corner, libs, mode, sdc):
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
     stem = os.path.join(work, f"{corner}.{mode}")
-    blocks = " ".join(f"{master} {os.path.abspath(spef)}" for master, _, spef in args.block)
+    blocks = " ".join(f"{master} {os.path.abspath(spef.format(corner=corner))}" for master, _, spef in args.block)
     with open(stem + ".tcl", "w") as handle:
         handle.write(SESSION.format(
             libs=" ".join(os.path.abspath(lib) for lib in libs), netlist=os.path.abspath(args.netlist),
             block_netlists=" ".join(os.path.abspath(netlist) for _, netlist, _ in args.block),
-            top=args.top, sdc=os.path.abspath(sdc), spef=os.path.abspath(args.spef), blocks=blocks,
-            macro=args.macro, pins=stem + ".pins.tsv", slacks=stem + ".slacks.tsv", paths=stem + ".paths.rpt",
-            block_pins=stem + ".block_pins.tsv"))
+            top=args.top, sdc=os.path.abspath(sdc), spef=os.path.abspath(args.spef.format(corner=corner)),
+            blocks=blocks, macro=args.macro, pins=stem + ".pins.tsv", slacks=stem + ".slacks.tsv",
+            paths=stem + ".paths.rpt", block_pins=stem + ".block_pins.tsv", hold=stem + ".hold.tsv",
+            hold_pattern=args.hold_pattern))
     with open(stem + ".log", "w") as handle:
         result = subprocess.run(args.timer.split() + [stem + ".tcl"], stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not os.path.exists(stem + ".slacks.tsv"):
+    if result.returncode != 0 or not os.path.exists(stem + ".hold.tsv"):
         sys.exit(f"the timing session for {corner}, {mode} failed, see {stem}.log")
 
     pins = []
@@ -140,10 +162,15 @@ def run_session(args, corner, libs, mode, sdc):
         for line in handle:
             group, delay, worst, total, count = line.rstrip("\n").split("\t")
             slacks.append((group, delay, float(worst), float(total), int(count)))
-    return pins, block_pins, slacks
+    hold = []
+    with open(stem + ".hold.tsv") as handle:
+        for line in handle:
+            hold.append(tuple(line.rstrip("\n").split("\t")))
+    return pins, block_pins, slacks, hold
 
 
 def cell_areas(cells_file, hold_pattern):
+    areas = {}
     hold = 0.0
     total = 0.0
     count = 0
@@ -154,9 +181,25 @@ def cell_areas(cells_file, hold_pattern):
             area = float(row["area_um2"])
             total += area
             if re.match(hold_pattern, row["instance"]):
+                areas[row["instance"]] = area
                 hold += area
                 count += 1
-    return count, hold, total
+    return count, hold, total, areas
+
+
+def hold_domains(sessions):
+    """Domain of each hold buffer: the capturing clock of its path in the functional mode, else the shift clock
+    where it lies only on a path that shift mode times, such as a scan path."""
+    domains = {}
+    for index, (mode, rows) in enumerate(sessions):
+        for name, _, clock in rows:
+            if domains.get(name, "untimed") != "untimed":
+                continue
+            if clock == "-":
+                domains[name] = "untimed"
+            else:
+                domains[name] = clock if index == 0 else mode
+    return domains
 
 
 def main():
@@ -165,7 +208,7 @@ def main():
                     "through hardened blocks, and setup and hold slack of the flat design, by mode and corner")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", required=True, help="parasitics of the top; {corner} stands for the corner's name")
     parser.add_argument("--block", nargs=3, action="append", default=[], metavar=("MASTER", "NETLIST", "SPEF"),
                         help="a hardened block's master, netlist and parasitics; repeat for each block")
     parser.add_argument("--mode", nargs=2, action="append", required=True, metavar=("NAME", "SDC"),
@@ -177,6 +220,7 @@ def main():
     parser.add_argument("--hold-pattern", default=r"hold\d", help="names of the cells added by hold repair")
     parser.add_argument("--timer", default="openroad -no_splash -exit")
     parser.add_argument("--work", default="flat_clock_report")
+    parser.add_argument("--figures", help="every figure again, one a line, for the hand-off reports")
     parser.add_argument("--insertion-limit", type=float)
     parser.add_argument("--skew-limit", type=float)
     parser.add_argument("--hold-limit", type=float, help="largest hold-buffer share of cell area, in percent")
@@ -186,15 +230,29 @@ def main():
     clock_rows = []
     level_rows = []
     slack_rows = []
+    hold_sessions = []
     for corner, *libs in args.corner:
         domains = {}
         for index, (mode, sdc) in enumerate(args.mode):
-            pins, block_pins, slacks = run_session(args, corner, libs, mode, sdc)
+            pins, block_pins, slacks, hold = run_session(args, corner, libs, mode, sdc)
+            if corner == args.corner[0][0]:
+                hold_sessions.append((mode, hold))
             # a domain is named by the functional clock of its pins, so that shift mode, where every tree
             # carries the core clock, is judged tree by tree too
             if index == 0:
                 domains = {pin: clock for _, clock, _, pin, _, _ in pins}
             else:
+                # the whole shift clock, over every tree, for its insertion; its spread between trees is not
+                # skew, since a lockup latch stands wherever a chain passes from one tree to another
+                if pins:
+                    every = [(derate, "all_trees", kind, pin, late, early)
+                             for derate, _, kind, pin, late, early in pins]
+                    figures = domain_figures(every, "all_trees")
+                    clock_rows.append((corner, mode, "all_trees", figures))
+                    limit = args.insertion_limit
+                    if limit is not None and figures["insertion_max"] > limit:
+                        failures.append(f"{corner} {mode} all trees: insertion_max "
+                                        f"{figures['insertion_max']:.3f} ns over {limit} ns")
                 pins = [(derate, domains.get(pin, clock), kind, pin, late, early)
                         for derate, clock, kind, pin, late, early in pins]
             for clock in sorted({row[1] for row in pins}):
@@ -219,9 +277,11 @@ def main():
                     check = "setup" if delay == "max" else "hold"
                     failures.append(f"{corner} {mode} {group}: {check} {worst:.3f} ns, {count} endpoints")
 
+    figure_rows = []
     print("Insertion counts from each clock port through its pad, without derates, to the active edge at every "
           "register and SRAM clock pin of both levels. The derated spread is late less early arrival over the same "
-          "pins. In shift mode each domain is the set of pins of that functional clock.")
+          "pins. In shift mode each domain is the set of pins of that functional clock, and all_trees is the whole "
+          "shift clock.")
     print()
     header = ("corner", "mode", "domain", "registers", "srams", "insertion_min_ns", "insertion_mean_ns",
               "insertion_max_ns", "skew_ns", "sram_offset_ns", "derated_spread_ns")
@@ -230,6 +290,8 @@ def main():
         print("\t".join([corner, mode, clock, str(figures["registers"]), str(figures["srams"])] +
                         [f"{figures[key]:.3f}" for key in ("insertion_min", "insertion_mean", "insertion_max",
                                                            "skew", "sram_offset", "derated_spread")]))
+        for key in ("registers", "srams", "insertion_min", "insertion_max", "skew"):
+            figure_rows.append(("clock", corner, mode, clock, "flat", key, figures[key]))
 
     print()
     print("Arrival by level: at each block's clock pin, and at the sinks of the top and of each block.")
@@ -245,22 +307,32 @@ def main():
     for corner, mode, group, delay, worst, total, count in slack_rows:
         check = "setup" if delay == "max" else "hold"
         print("\t".join((corner, mode, group, check, f"{worst:.3f}", f"{total:.3f}", str(count))))
+        figure_rows.append(("slack", corner, mode, group, "flat", f"{check}_worst", worst))
+        figure_rows.append(("slack", corner, mode, group, "flat", f"{check}_failing", count))
 
     if args.cells:
-        count, hold, total = cell_areas(args.cells, args.hold_pattern)
+        count, hold, total, top_areas = cell_areas(args.cells, args.hold_pattern)
+        top_count, top_hold, top_total = count, hold, total
         print()
         print(f"top_hold_buffers {count}")
         print(f"top_hold_share_pct {100.0 * hold / total:.2f}")
+        block_areas = {}
+        copies = 0
         if args.block_cells:
             masters = {master for master, _, _ in args.block}
             with open(args.netlist) as handle:
                 copies = sum(1 for line in handle if line.split()[:1] and line.split()[0] in masters)
-            block_count, block_hold, block_total = cell_areas(args.block_cells, args.hold_pattern)
+            block_count, block_hold, block_total, block_areas = cell_areas(args.block_cells, args.hold_pattern)
             count += copies * block_count
             hold += copies * block_hold
             total += copies * block_total
             print(f"block_copies {copies}")
             print(f"block_hold_share_pct {100.0 * block_hold / block_total:.2f}")
+            figure_rows.append(("hold", "-", "-", "all", "block", "count", block_count))
+            figure_rows.append(("hold", "-", "-", "all", "block", "area_um2", block_hold))
+            figure_rows.append(("hold", "-", "-", "all", "block", "cell_area_um2", block_total))
+            figure_rows.append(("hold", "-", "-", "all", "block", "share_pct", 100.0 * block_hold / block_total))
+            figure_rows.append(("hold", "-", "-", "all", "block", "copies", copies))
         share = 100.0 * hold / total
         print(f"flat_hold_buffers {count}")
         print(f"flat_hold_buffer_area_um2 {hold:.1f}")
@@ -268,6 +340,48 @@ def main():
         print(f"flat_hold_share_pct {share:.2f}")
         if args.hold_limit is not None and share > args.hold_limit:
             failures.append(f"hold buffers {share:.2f}% of cell area, over {args.hold_limit}%")
+        for level, level_count, level_hold, level_total in (("top", top_count, top_hold, top_total),
+                                                            ("flat", count, hold, total)):
+            figure_rows.append(("hold", "-", "-", "all", level, "count", level_count))
+            figure_rows.append(("hold", "-", "-", "all", level, "area_um2", level_hold))
+            figure_rows.append(("hold", "-", "-", "all", level, "cell_area_um2", level_total))
+            figure_rows.append(("hold", "-", "-", "all", level, "share_pct", 100.0 * level_hold / level_total))
+
+        # each hold buffer by the domain whose hold check it serves; a lane's buffers count once for each copy
+        by_domain = {}
+        unknown = []
+        for name, domain in hold_domains(hold_sessions).items():
+            level, leaf = ("top", name) if "/" not in name else ("block", name.rsplit("/", 1)[1])
+            area = (top_areas if level == "top" else block_areas).get(leaf)
+            if area is None:
+                unknown.append(name)
+                continue
+            entry = by_domain.setdefault((domain, level), [0, 0.0])
+            entry[0] += 1
+            entry[1] += area
+        print()
+        print("Hold buffers by the domain of the hold check that they serve, in the functional mode, or in the "
+              "shift mode where only that mode times their path. The share is of the flat standard-cell area.")
+        print()
+        print("\t".join(("domain", "level", "hold_buffers", "area_um2", "share_pct")))
+        for (domain, level), (number, area) in sorted(by_domain.items()):
+            print("\t".join((domain, level, str(number), f"{area:.1f}", f"{100.0 * area / total:.3f}")))
+            figure_rows.append(("hold", "-", "-", domain, level, "count", number))
+            figure_rows.append(("hold", "-", "-", domain, level, "area_um2", area))
+            figure_rows.append(("hold", "-", "-", domain, level, "share_pct", 100.0 * area / total))
+        traced = sum(number for number, _ in by_domain.values())
+        print(f"hold_buffers_traced {traced}")
+        figure_rows.append(("hold", "-", "-", "all", "traced", "count", traced))
+        if unknown:
+            failures.append(f"{len(unknown)} hold buffers not in the cell lists, such as {unknown[0]}")
+
+    if args.figures:
+        with open(args.figures, "w") as handle:
+            handle.write("section\tcorner\tmode\tdomain\tlevel\tfigure\tvalue\n")
+            for row in figure_rows:
+                value = row[-1]
+                value = f"{value:.6f}" if isinstance(value, float) else str(value)
+                handle.write("\t".join(str(field) for field in row[:-1]) + f"\t{value}\n")
 
     print()
     for failure in failures:
