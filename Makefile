@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/lane/lane.mk
 include flow/chip/chip.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 

@@ -1,0 +1,113 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := $(LANE_CORNERS)
+HANDOFF_MODES := func shift
+
+# the sign-off runs of both levels, which extract each corner and analyse the static drop
+SIGNOFF_LANE := $(BUILD)/signoff/lane
+SIGNOFF_CHIP := $(BUILD)/signoff/chip
+
+$(SIGNOFF_LANE)/report.json: $(LANE_BACKEND)/6_1_final.odb $(LANE_BACKEND)/bronzite_lane.gds
+	@echo "$@ is missing or older than the lane's layout: run make signoff first" && exit 1
+
+$(SIGNOFF_CHIP)/report.json: $(CHIP_BACKEND)/6_1_final.odb $(CHIP_BACKEND)/bronzite_chip.gds $(SIGNOFF_LANE)/report.json
+	@echo "$@ is missing or older than the chip's layout: run make signoff first" && exit 1
+
+.PHONY: handoff handoff-bad
+
+HANDOFF_FILES := $(HANDOFF)/gds/bronzite_lane.gds $(HANDOFF)/gds/bronzite_chip.gds \
+	$(HANDOFF)/lef/bronzite_lane.lef $(HANDOFF)/lef/bronzite_chip.lef \
+	$(foreach level,lane chip,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/bronzite_$(level)_$(corner).lib)) \
+	$(foreach level,lane chip,$(HANDOFF)/verilog/bronzite_$(level).v $(HANDOFF)/verilog/bronzite_$(level)_supply.v) \
+	$(foreach level,lane chip,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/bronzite_$(level)_$(corner).spef)) \
+	$(foreach level,lane chip,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
+
+handoff: $(HANDOFF)/MANIFEST.tsv
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/handoff/manifest_notes.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+		--expect $(words $(HANDOFF_FILES)) --notes flow/handoff/manifest_notes.txt --out $@
+
+# layouts, abstracts, timing views and netlists of the final databases
+$(HANDOFF)/gds/bronzite_lane.gds: $(LANE_BACKEND)/bronzite_lane.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/gds/bronzite_chip.gds: $(CHIP_BACKEND)/bronzite_chip.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lef/bronzite_lane.lef: $(LANE_BACKEND)/bronzite_lane.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lib/bronzite_lane_%.lib: $(LANE_BACKEND)/bronzite_lane_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/verilog/bronzite_lane.v: $(LANE_BACKEND)/6_1_final.odb
+	@mkdir -p $(@D)
+	cp $(LANE_BACKEND)/6_1_final.v $@
+
+$(HANDOFF)/verilog/bronzite_chip.v: $(CHIP_BACKEND)/6_1_final.odb
+	@mkdir -p $(@D)
+	cp $(CHIP_BACKEND)/6_1_final.v $@
+
+HANDOFF_WORK := $(BUILD)/handoff-work
+
+$(HANDOFF)/verilog/bronzite_lane_supply.v: $(LANE_BACKEND)/6_1_final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(LANE_STAGE_ENV) TIMING_LIBS= STAGE_IN=$< FILL_CELLS="$(LANE_FILL_CELLS)" NETLIST_OUT=$@ \
+		$(call layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/lane_supply.log)
+
+$(HANDOFF)/verilog/bronzite_chip_supply.v: $(CHIP_BACKEND)/6_1_final.odb flow/handoff/netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(CHIP_STAGE_ENV) TIMING_LIBS= STAGE_IN=$< FILL_CELLS="$(CHIP_FILL_CELLS)" NETLIST_OUT=$@ \
+		$(call layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/chip_supply.log)
+
+# the chip at its pads, one corner a session, with the lane views of the same corner
+HANDOFF_CHIP_SDC := $(HANDOFF_WORK)/chip_func_view.sdc
+HANDOFF_CHIP_LIBS_slow_1p08V_125C := $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW)
+HANDOFF_CHIP_LIBS_typ_1p20V_25C := $(CELL_LIB_TYP) $(CHIP_PAD_LIB_TYP) $(CHIP_TABLE_LIB_TYP)
+HANDOFF_CHIP_LIBS_fast_1p32V_m40C := $(CELL_LIB_FAST) $(CHIP_PAD_LIB_FAST) $(CHIP_TABLE_LIB_FAST)
+
+$(HANDOFF_CHIP_SDC): $(CHIP_SDC_FUNC)
+	@mkdir -p $(@D)
+	printf 'source %s\nset_propagated_clock [all_clocks]\n' $(abspath $<) > $@
+
+$(HANDOFF)/lib/bronzite_chip_%.lib: $(CHIP_BACKEND)/6_1_final.odb $(HANDOFF_CHIP_SDC) $(LANE_VIEW_SCRIPT) $(call chip_lane_lib,%)
+	@mkdir -p $(@D)
+	$(CHIP_STAGE_ENV) STAGE_SDC=$(abspath $(HANDOFF_CHIP_SDC)) FREE_PORTS= STAGE_IN=$< \
+		TIMING_LIBS="$(HANDOFF_CHIP_LIBS_$*) $(call chip_lane_lib,$*) $(CHIP_BOND_PAD_VIEW)_$*.lib" \
+		VIEW_NAME=bronzite_chip_$* VIEW_LIB=$@ VIEW_SPEF=$(CHIP_BACKEND)/6_1_final.spef \
+		$(call layout,$(LANE_VIEW_SCRIPT),$(HANDOFF_WORK)/chip_view_$*.log)
+
+$(HANDOFF)/lef/bronzite_chip.lef: $(CHIP_BACKEND)/6_1_final.odb $(LANE_VIEW_SCRIPT)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(CHIP_STAGE_ENV) STAGE_IN=$< VIEW_LEF=$@ \
+		$(call layout,$(LANE_VIEW_SCRIPT),$(HANDOFF_WORK)/chip_lef.log)
+
+# parasitics of each corner as the sign-off runs extracted them
+$(HANDOFF)/spef/bronzite_lane_%.spef: $(SIGNOFF_LANE)/report.json
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_LANE)/parasitics/$*.spef $@
+
+$(HANDOFF)/spef/bronzite_chip_%.spef: $(SIGNOFF_CHIP)/report.json
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_CHIP)/parasitics/$*.spef $@
+
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the manifest must refuse a hand-off with a file missing and a file that it can't place
+HANDOFF_BAD := $(BUILD)/handoff-bad
+handoff-bad: $(HANDOFF)/MANIFEST.tsv
+	rm -rf $(HANDOFF_BAD) && cp -al $(HANDOFF) $(HANDOFF_BAD)
+	rm $(HANDOFF_BAD)/MANIFEST.tsv $(HANDOFF_BAD)/spef/bronzite_chip_typ_1p20V_25C.spef
+	echo "stray" > $(HANDOFF_BAD)/notes.txt
+	! python3 scripts/handoff_manifest.py $(HANDOFF_BAD) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+		--expect $(words $(HANDOFF_FILES)) --notes flow/handoff/manifest_notes.txt --out $(HANDOFF_BAD)/MANIFEST.tsv \
+		> $(HANDOFF_BAD)/manifest.log
+	grep "^FAIL notes.txt has no level or kind" $(HANDOFF_BAD)/manifest.log
+	grep "^FAIL $$(( $(words $(HANDOFF_FILES)) - 1 )) files found, $(words $(HANDOFF_FILES)) expected" $(HANDOFF_BAD)/manifest.log
+	test ! -e $(HANDOFF_BAD)/MANIFEST.tsv
