@@ -1,4 +1,5 @@
 HANDOFF := $(BUILD)/handoff
+REPORTS := $(BUILD)/reports
 HANDOFF_CORNERS := $(LANE_CORNERS)
 HANDOFF_MODES := func shift
 
@@ -12,7 +13,7 @@ $(SIGNOFF_LANE)/report.json: $(LANE_BACKEND)/6_1_final.odb $(LANE_BACKEND)/bronz
 $(SIGNOFF_CHIP)/report.json: $(CHIP_BACKEND)/6_1_final.odb $(CHIP_BACKEND)/bronzite_chip.gds $(SIGNOFF_LANE)/report.json
 	@echo "$@ is missing or older than the chip's layout: run make signoff first" && exit 1
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-bad reports reports-bad reports-excerpt
 
 HANDOFF_FILES := $(HANDOFF)/gds/bronzite_lane.gds $(HANDOFF)/gds/bronzite_chip.gds \
 	$(HANDOFF)/lef/bronzite_lane.lef $(HANDOFF)/lef/bronzite_chip.lef \
@@ -111,3 +112,57 @@ handoff-bad: $(HANDOFF)/MANIFEST.tsv
 	grep "^FAIL notes.txt has no level or kind" $(HANDOFF_BAD)/manifest.log
 	grep "^FAIL $$(( $(words $(HANDOFF_FILES)) - 1 )) files found, $(words $(HANDOFF_FILES)) expected" $(HANDOFF_BAD)/manifest.log
 	test ! -e $(HANDOFF_BAD)/MANIFEST.tsv
+
+# clock domains, hold buffers, static drop and utilization, flat across the levels at every corner
+# the specification's 3% static drop applies to each rail summed over the levels
+HANDOFF_IR_LIMIT := 3.0
+REPORT_FIGURES := $(REPORTS)/clocks/figures.tsv
+
+define handoff_summary
+	python3 scripts/handoff_report.py report --figures $(1) --corner $(HANDOFF_CORNERS) --domain core_clk if_clk spi_sck \
+		--signoff chip $(3)/report.json signoff/chip.limits.toml --signoff lane $(SIGNOFF_LANE)/report.json signoff/lane.limits.toml \
+		--power-corner typ_1p20V_25C --cells $(CHIP_BACKEND)/6_1_final.cells.tsv --block-cells $(CHIP_LANE_CELLS) \
+		--block-master $(LANE_TOP) --core $(PLAN_CORE) --band $(PLAN_BAND_WIDTH) $(PLAN_BAND_HEIGHT) \
+		--utilization-plan $(CHIP_UTILIZATION) --insertion-limit $(CHIP_INSERTION_LIMIT) \
+		--skew-limit $(4) --hold-limit $(CHIP_HOLD_SHARE_LIMIT) --ir-limit $(HANDOFF_IR_LIMIT) --build $(BUILD) --out $(2)
+endef
+
+reports: $(REPORTS)/summary.tsv
+
+$(REPORTS)/summary.tsv: $(SIGNOFF_CHIP)/report.json $(SIGNOFF_LANE)/report.json scripts/flat_clock_report.py \
+		scripts/clock_report.py scripts/handoff_report.py $(CHIP_LANE_NETLIST) $(CHIP_LANE_CELLS)
+	rm -rf $(REPORTS) && mkdir -p $(REPORTS)
+	python3 scripts/flat_clock_report.py --top $(CHIP_TOP) --netlist $(CHIP_BACKEND)/6_1_final.v \
+		--spef $(SIGNOFF_CHIP)/parasitics/{corner}.spef --block $(LANE_TOP) $(CHIP_LANE_NETLIST) $(SIGNOFF_LANE)/parasitics/{corner}.spef \
+		--mode func $(CHIP_SDC_FUNC) --mode shift $(CHIP_SDC_SHIFT) \
+		--corner slow_1p08V_125C $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(LANE_MACRO_LIBS_SLOW) \
+			$(CHIP_BOND_PAD_VIEW)_slow_1p08V_125C.lib \
+		--corner typ_1p20V_25C $(CELL_LIB_TYP) $(CHIP_PAD_LIB_TYP) $(CHIP_TABLE_LIB_TYP) $(LANE_MACRO_LIBS_TYP) \
+			$(CHIP_BOND_PAD_VIEW)_typ_1p20V_25C.lib \
+		--corner fast_1p32V_m40C $(CELL_LIB_FAST) $(CHIP_PAD_LIB_FAST) $(CHIP_TABLE_LIB_FAST) $(LANE_MACRO_LIBS_FAST) \
+			$(CHIP_BOND_PAD_VIEW)_fast_1p32V_m40C.lib \
+		--cells $(CHIP_BACKEND)/6_1_final.cells.tsv --block-cells $(CHIP_LANE_CELLS) \
+		--timer "$(LAYOUT)" --work $(REPORTS)/clocks --figures $(REPORT_FIGURES) \
+		--insertion-limit $(CHIP_INSERTION_LIMIT) --skew-limit $(CHIP_SKEW_LIMIT) --hold-limit $(CHIP_HOLD_SHARE_LIMIT) \
+		> $(REPORTS)/clocks.txt; clocks=$$?; \
+	$(call handoff_summary,$(REPORT_FIGURES),$(REPORTS)/summary,$(SIGNOFF_CHIP),$(CHIP_SKEW_LIMIT)); summary=$$?; \
+	if [ $$clocks -ne 0 ]; then tail -5 $(REPORTS)/clocks.txt; fi; \
+	if [ $$clocks -ne 0 ] || [ $$summary -ne 0 ]; then mv $@ $(REPORTS)/summary.failed.tsv; exit 1; fi
+
+# the summary must fail on a missing section, a missing check of the sign-off report and a limit below a figure
+REPORTS_BAD := $(BUILD)/reports-bad
+reports-bad: $(REPORTS)/summary.tsv
+	rm -rf $(REPORTS_BAD) && mkdir -p $(REPORTS_BAD)/signoff
+	grep -v "^clock	typ_1p20V_25C	shift" $(REPORT_FIGURES) > $(REPORTS_BAD)/figures.tsv
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); del report['checks']['ir']; \
+		json.dump(report, open(sys.argv[2], 'w'))" $(SIGNOFF_CHIP)/report.json $(REPORTS_BAD)/signoff/report.json
+	! $(call handoff_summary,$(REPORTS_BAD)/figures.tsv,$(REPORTS_BAD)/summary,$(REPORTS_BAD)/signoff,0.05) > /dev/null
+	grep "^FAIL clock typ_1p20V_25C shift core_clk: no figures in the flat clock report" $(REPORTS_BAD)/summary.txt
+	grep "^FAIL ir chip: no ir check in" $(REPORTS_BAD)/summary.txt
+	grep "^FAIL clock slow_1p08V_125C func core_clk skew .* against 0.05 ns" $(REPORTS_BAD)/summary.txt
+
+# the committed excerpt of the last reports, passed or failed, made again by each release run
+reports-excerpt:
+	@summary=$$(ls $(REPORTS)/summary.tsv $(REPORTS)/summary.failed.tsv 2> /dev/null | head -1); \
+	if [ -z "$$summary" ]; then echo "no summary in $(REPORTS): run make reports first"; exit 1; fi; \
+	python3 scripts/handoff_report.py excerpt --summary $$summary --out runs/18-hand-off-reports.rst
