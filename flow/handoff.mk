@@ -3,23 +3,25 @@ REPORTS := $(BUILD)/reports
 HANDOFF_CORNERS := $(LANE_CORNERS)
 HANDOFF_MODES := func shift
 
-# the sign-off runs of both levels, which extract each corner and analyse the static drop
+# the whole sign-off runs of both levels, which extract each corner and analyse the static drop, come from
+# make signoff and are never started here
 SIGNOFF_LANE := $(BUILD)/signoff/lane
 SIGNOFF_CHIP := $(BUILD)/signoff/chip
 
-$(SIGNOFF_LANE)/report.json: $(LANE_BACKEND)/6_1_final.odb $(LANE_BACKEND)/bronzite_lane.gds
-	@echo "$@ is missing or older than the lane's layout: run make signoff first" && exit 1
+$(SIGNOFF_LANE)/report.json $(SIGNOFF_CHIP)/report.json:
+	@echo "$@ is missing: run make signoff first" && exit 1
 
-$(SIGNOFF_CHIP)/report.json: $(CHIP_BACKEND)/6_1_final.odb $(CHIP_BACKEND)/bronzite_chip.gds $(SIGNOFF_LANE)/report.json
-	@echo "$@ is missing or older than the chip's layout: run make signoff first" && exit 1
+# $(call signoff_after,REPORT,LAYOUT) fails where the sign-off run is older than the layout
+signoff_after = test $(1) -nt $(2) || { echo "$(1) is older than $(2): run make signoff again"; exit 1; }
 
 .PHONY: handoff handoff-bad reports reports-bad reports-excerpt
 
-HANDOFF_FILES := $(HANDOFF)/gds/bronzite_lane.gds $(HANDOFF)/gds/bronzite_chip.gds \
+# the parasitics come first, so that a missing sign-off run stops make handoff before any layout work
+HANDOFF_FILES := $(foreach level,lane chip,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/bronzite_$(level)_$(corner).spef)) \
+	$(HANDOFF)/gds/bronzite_lane.gds $(HANDOFF)/gds/bronzite_chip.gds \
 	$(HANDOFF)/lef/bronzite_lane.lef $(HANDOFF)/lef/bronzite_chip.lef \
 	$(foreach level,lane chip,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/bronzite_$(level)_$(corner).lib)) \
 	$(foreach level,lane chip,$(HANDOFF)/verilog/bronzite_$(level).v $(HANDOFF)/verilog/bronzite_$(level)_supply.v) \
-	$(foreach level,lane chip,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/bronzite_$(level)_$(corner).spef)) \
 	$(foreach level,lane chip,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
 
 handoff: $(HANDOFF)/MANIFEST.tsv
@@ -88,11 +90,13 @@ $(HANDOFF)/lef/bronzite_chip.lef: $(CHIP_BACKEND)/6_1_final.odb $(LANE_VIEW_SCRI
 		$(call layout,$(LANE_VIEW_SCRIPT),$(HANDOFF_WORK)/chip_lef.log)
 
 # parasitics of each corner as the sign-off runs extracted them
-$(HANDOFF)/spef/bronzite_lane_%.spef: $(SIGNOFF_LANE)/report.json
+$(HANDOFF)/spef/bronzite_lane_%.spef: $(SIGNOFF_LANE)/report.json $(LANE_BACKEND)/6_1_final.odb
+	@$(call signoff_after,$<,$(LANE_BACKEND)/6_1_final.odb)
 	@mkdir -p $(@D)
 	cp $(SIGNOFF_LANE)/parasitics/$*.spef $@
 
-$(HANDOFF)/spef/bronzite_chip_%.spef: $(SIGNOFF_CHIP)/report.json
+$(HANDOFF)/spef/bronzite_chip_%.spef: $(SIGNOFF_CHIP)/report.json $(CHIP_BACKEND)/6_1_final.odb
+	@$(call signoff_after,$<,$(CHIP_BACKEND)/6_1_final.odb)
 	@mkdir -p $(@D)
 	cp $(SIGNOFF_CHIP)/parasitics/$*.spef $@
 
@@ -130,7 +134,9 @@ endef
 reports: $(REPORTS)/summary.tsv
 
 $(REPORTS)/summary.tsv: $(SIGNOFF_CHIP)/report.json $(SIGNOFF_LANE)/report.json scripts/flat_clock_report.py \
-		scripts/clock_report.py scripts/handoff_report.py $(CHIP_LANE_NETLIST) $(CHIP_LANE_CELLS)
+		scripts/clock_report.py scripts/handoff_report.py $(CHIP_BACKEND)/6_1_final.odb $(LANE_BACKEND)/6_1_final.odb
+	@$(call signoff_after,$(SIGNOFF_LANE)/report.json,$(LANE_BACKEND)/6_1_final.odb)
+	@$(call signoff_after,$(SIGNOFF_CHIP)/report.json,$(CHIP_BACKEND)/6_1_final.odb)
 	rm -rf $(REPORTS) && mkdir -p $(REPORTS)
 	python3 scripts/flat_clock_report.py --top $(CHIP_TOP) --netlist $(CHIP_BACKEND)/6_1_final.v \
 		--spef $(SIGNOFF_CHIP)/parasitics/{corner}.spef --block $(LANE_TOP) $(CHIP_LANE_NETLIST) $(SIGNOFF_LANE)/parasitics/{corner}.spef \
