@@ -167,8 +167,11 @@ reports-bad: $(REPORTS)/summary.tsv
 	grep "^FAIL ir chip: no ir check in" $(REPORTS_BAD)/summary.txt
 	grep "^FAIL clock slow_1p08V_125C func core_clk skew .* against 0.05 ns" $(REPORTS_BAD)/summary.txt
 
-# the committed excerpt of the last reports, passed or failed, made again by each release run
+# the committed excerpt of the last reports, passed or failed, made again by each release run; LAYOUT_COMMIT names
+# the commit of the make signoff run where the reports were made at a later one
+LAYOUT_COMMIT ?=
 reports-excerpt:
 	@summary=$$(ls $(REPORTS)/summary.tsv $(REPORTS)/summary.failed.tsv 2> /dev/null | head -1); \
 	if [ -z "$$summary" ]; then echo "no summary in $(REPORTS): run make reports first"; exit 1; fi; \
-	python3 scripts/handoff_report.py excerpt --summary $$summary --out runs/18-hand-off-reports.rst
+	python3 scripts/handoff_report.py excerpt --summary $$summary --out runs/18-hand-off-reports.rst \
+		$(if $(LAYOUT_COMMIT),--layout-commit $(LAYOUT_COMMIT))
