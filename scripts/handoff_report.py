@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import textwrap
 import tomllib
 
 
@@ -115,6 +116,12 @@ def ir_group(summary, args):
         if not ir or not ir.get("items"):
             summary.missing("ir", level, f"no ir check in {report_path}")
             continue
+        for note in ir.get("notes", []):
+            skipped = re.match(r"not analysed, (.*): (.*)$", note)
+            if skipped:
+                rails = skipped.group(2).replace(", ", " and ")
+                summary.add("ir", args.power_corner, "func", f"{rails}, {level}", "drop_pct", "-", "-",
+                            "-", f"not analysed by the sign-off command, {skipped.group(1)}")
         for item in ir["items"]:
             match = re.fullmatch(r"drop/(\S+)", item["name"])
             value = re.match(r"([0-9.]+) %", item.get("text", ""))
@@ -203,7 +210,8 @@ def write_summary(summary, args):
             if row["limit"] != "-":
                 line += f" against {row['limit']}"
             handle.write(line + (f": {row['note']}" if row["note"] else "") + "\n")
-        handle.write(f"hand-off reports {'failed' if failed else 'passed'}: {len(summary.rows)} figures, "
+        figures = [row for row in summary.rows if row["value"] != "-" or row["status"] == "FAIL"]
+        handle.write(f"hand-off reports {'failed' if failed else 'passed'}: {len(figures)} figures, "
                      f"{len(failed)} failed\n")
     return not any(row["status"] == "FAIL" for row in summary.rows)
 
@@ -265,7 +273,8 @@ def excerpt(args):
               "scan_en into a clock gate, which both modes hold constant.", ""]
     lines += table(["where", "share (%)", "buffers", "status"], body)
 
-    body = [[row["where"], row["value"], row["limit"], row["status"]] for row in rows if row["group"] == "ir"]
+    body = [[row["where"], row["value"], row["limit"], row["status"]]
+            for row in rows if row["group"] == "ir" and row["value"] != "-"]
     lines += ["Static IR drop of each rail, by level and summed over the levels, against each level's share and",
               "the specification's 3%.", ""]
     lines += table(["rail and level", "drop (%)", "limit", "status"], body)
@@ -275,8 +284,14 @@ def excerpt(args):
               "are reported only.", ""]
     lines += table(["area", "utilization (%)", "content"], body)
 
+    unjudged = ("Not judged: the shift clock's spread between trees, the static drop at the slow and fast corners, "
+                "which the sign-off command does not analyse, and utilization. " +
+                " ".join(f"{row['where'].split(', ')[0]} at the {row['where'].split(', ')[1]} level are "
+                         f"{row['note']}." for row in rows if row["group"] == "ir" and row["value"] == "-"))
+    lines += textwrap.wrap(unjudged, 110) + [""]
     failed = [row for row in rows if row["status"] == "FAIL"]
-    lines.append(f"The reports hold {len(rows)} figures, and {len(failed)} of them failed.")
+    figures = [row for row in rows if row["value"] != "-" or row["status"] == "FAIL"]
+    lines.append(f"The reports hold {len(figures)} figures, and {len(failed)} of them failed.")
     for row in failed:
         lines.append(f"Failed: {row['group']} {row['where']} {row['figure']} {row['value']} against {row['limit']}.")
     with open(args.out, "w") as handle:
