@@ -70,7 +70,7 @@ clean-lane:
 # whole sign-off of both levels from the RTL, outside CI; the lane's run must come first,
 # because the chip's levels check reads its report
 .PHONY: signoff signoff-lane signoff-chip
-signoff: signoff-lane signoff-chip checks
+signoff: signoff-lane signoff-chip checks reports
 
 signoff-lane: lane gds-lane views-lane clock-report-lane
 	signoff run signoff/lane.toml

@@ -16,6 +16,9 @@ signoff_after = test $(1) -nt $(2) || { echo "$(1) is older than $(2): run make 
 
 .PHONY: handoff handoff-bad reports reports-bad reports-excerpt
 
+# the bad inputs of these checks join those of the others
+checks-bad: handoff-bad reports-bad
+
 # the parasitics come first, so that a missing sign-off run stops make handoff before any layout work
 HANDOFF_FILES := $(foreach level,lane chip,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/bronzite_$(level)_$(corner).spef)) \
 	$(HANDOFF)/gds/bronzite_lane.gds $(HANDOFF)/gds/bronzite_chip.gds \
