@@ -8,6 +8,7 @@ include flow/common/plan.mk
 include tools/tools.mk
 include flow/lane/lane.mk
 include flow/chip/chip.mk
+include flow/chip/pads.mk
 include scripts/checks.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v

@@ -131,6 +131,7 @@ and shifts in 1,558 cycles, so a tester pads it with 1,037 leading bits.
 Package
 -------
 
-The die sits in a 64-pin QFN with 60 pads. The package pin of each pad and
-the four pins that are not bonded are given in the Bronzite-TR
-specification, section Pads.
+The die sits in a 64-pin QFN with 60 pads. The package pin of each pad, the
+four pins that are not bonded and the bond pad positions are given in the
+Bronzite-TR bond plan. The body size and pitch there are assumptions, since
+the requirements give neither.

@@ -1229,11 +1229,22 @@ leaves the stream outputs almost no margin and fails ``spi_miso``
 (:ref:`sizes`). ``scan_out`` uses the 4 mA pad, which the 40 ns shift period
 allows.
 
-Package pins are numbered anticlockwise from the north end of the west side,
-16 to a side, and pins 16, 32, 48 and 64 are not bonded. West slot s is
-therefore pin s, south slot s is pin 16 + s, east slot s is pin 48 - s and
-north slot s is pin 64 - s. The pad list, with the bond pad positions, is
-written from the chip floorplan.
+The requirements give a 64-pin QFN but no body size or pitch. The bond plan
+assumes a 9 x 9 mm body with 16 pins a side at 0.5 mm pitch, pin 1 at the
+north end of the west side and the pins numbered anticlockwise, and takes each
+wire to end 0.4 mm in from the body edge. With the die in the middle of the
+package, leaving out the last pin of each side gives the shortest wires, so
+pins 16, 32, 48 and 64 are not bonded. West slot s is therefore pin s, south
+slot s is pin 16 + s, east slot s is pin 48 - s and north slot s is pin
+64 - s.
+
+The pad list and the Bronzite-TR bond plan are written from the routed chip
+database. The pad list gives every package pin with its pad cell, signal,
+bond pad centre and opening in die coordinates. The script that writes them
+fails when a side lacks either supply kind, when a signal pad is on another
+side than the one above, or when two bond wires would cross. The floorplan
+check compares every pad of the chip floorplan with the pad list, so a
+change of the pad order fails until both are written again.
 
 Each bond pad abuts its pad cell, so the two join without a wire. The bond
 pad stacks every metal from Metal2 to TopMetal2, and the wire bond lands on

@@ -4,8 +4,8 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad checks checks-bad
 
-checks: scan-shift-lane scan-shift-chip xcheck-chip
-checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad
+checks: scan-shift-lane scan-shift-chip xcheck-chip bond-plan-check
+checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad bond-plan-bad
 
 # scan shift through every chain of the final netlists, in shift mode from the core_clk pad
 SCAN_SHIFT := scripts/scan_shift/scan_shift.py

@@ -54,7 +54,7 @@ CHIP_STAGE_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(CHIP_TECH_LEF) C
 	PAD_CLOCK_MUXES="$(CHIP_PAD_CLOCK_MUXES)"
 
 .PHONY: chip plan synth-chip chip-synth floorplan-chip pdn-chip place-chip check-chip timing-chip check-floorplan-chip \
-	picture-chip pad-list-chip
+	picture-chip
 
 chip: place-chip check-chip timing-chip check-floorplan-chip picture-chip
 synth-chip: $(CHIP)/synth.v
@@ -65,7 +65,6 @@ place-chip: $(CHIP)/3_place.odb
 timing-chip: $(CHIP)/timing_func.rpt $(CHIP)/timing_shift.rpt
 check-chip: $(CHIP)/layout_check_func.rpt $(CHIP)/layout_check_shift.rpt
 picture-chip: $(CHIP)/chip.png
-pad-list-chip: flow/chip/pad_list.csv
 
 # synthesis with the lanes as black boxes, from the lane's timing view
 $(CHIP)/synth.v: $(CHIP_RTL) $(CHIP_SDC_FUNC) tools/synth.tcl $(LANE_VIEW_LIB) $(LANE_VIEW_LEF)
@@ -95,9 +94,6 @@ $(CHIP)/2_1_floorplan.odb: $(CHIP)/synth.v flow/common/plan.mk flow/chip/floorpl
 		PAD_DEPTH=$(CHIP_PAD_DEPTH) BOND_DEPTH=$(CHIP_BOND_DEPTH) SEAL_BAND=$(CHIP_SEAL_BAND) \
 		$(call layout,flow/chip/floorplan.tcl,$(CHIP)/2_1_floorplan.log)
 	@grep -h "^die\|^lanes" $(CHIP)/2_1_floorplan.log
-
-flow/chip/pad_list.csv: $(CHIP)/2_1_floorplan.odb flow/chip/pad_list.py
-	python3 flow/chip/pad_list.py $(CHIP)/2_1_floorplan.def $@
 
 # scan flops in place of plain ones, before the grid
 CHIP_SCAN_MAP := $(LANE_SCAN_MAP)
