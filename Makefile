@@ -22,14 +22,14 @@ endef
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all lane ci ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan \
-	check-floorplan-bad rtl-check clean-lane
+	ci-chip-floorplan check-floorplan-bad rtl-check clean-lane
 
 all: lane
 
 lane: lane-detail lane-check lane-timing lane-picture lane-views
 
 # continuous integration; each step stands alone, so that make -k reports every failure
-CI_STEPS := ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan
+CI_STEPS := ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan ci-chip-floorplan
 ci: $(CI_STEPS)
 
 ci-lane-bench: lane-bench
@@ -48,6 +48,8 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-floorplan: lane-check-floorplan check-floorplan-bad
+
+ci-chip-floorplan: check-chip-floorplan check-chip-floorplan-bad
 
 # the floorplan check must refuse a DEF with a rotated SRAM, for that reason
 BAD_FLOORPLAN := tests/cases/flow/rotated_macro.def

@@ -134,8 +134,8 @@ Findings
      - minor
      - The clock pads are placed east of the table's end, and the trunk runs
        through the band under the table, buffered.
-     - chip floorplan run (pad order) and its floorplan check, CI's pin-side
-       check
+     - chip floorplan run (pad order) and CI's chip floorplan check (pad
+       sides and order against the pad list)
    * - 14
      - With ``spi_miso`` launched on the falling edge, the 40 ns output delay
        leaves about 0.5 ns at slow with a 16 mA pad, and a 4 mA pad fails.
@@ -258,11 +258,12 @@ checks that need the clock tree, routing or flat timing are planned.
      - layout
      - 10, 13
      - pass
-   * - chip floorplan and placement run and its floorplan check (outline,
-       bands, tables flush with the core edges, keep-outs, 15 pads a side)
+   * - chip floorplan check, in CI on the floorplan stage and in the placed
+       chip (outline, bands, tables flush with the core edges, keep-outs,
+       pad sides, order and supplies against the pad list, port layers)
      - layout
      - 10, 13
-     - pass on the trial floorplan
+     - pass
    * - clock tree, insertion and skew script, hold-buffer share script
      - layout
      - 11

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import fnmatch
 import re
 import sys
@@ -59,8 +60,12 @@ class Def:
                 'net': net.replace('\\', ''), 'layers': layers, 'use': use.group(1) if use else 'SIGNAL',
                 'x': float(place.group(1)) / self.units if place else None,
                 'y': float(place.group(2)) / self.units if place else None}
+        self.blockages = []
+        for match in re.finditer(r'-\s+PLACEMENT\s[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)',
+                                 self.section(text, 'BLOCKAGES')):
+            self.blockages.append(tuple(float(value) / self.units for value in match.groups()))
         self.nets = {}
-        section = self.section(text, 'NETS')
+        section = self.section(text, 'SPECIALNETS') + self.section(text, 'NETS')
         for match in re.finditer(r'-\s+(\S+)(.*?);', section, re.S):
             name, rest = match.groups()
             self.nets[name.replace('\\', '')] = [(inst.replace('\\', ''), pin) for inst, pin in
@@ -83,7 +88,7 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def check_chip(layout, settings, plan, sizes, lane_def, failures, notes):
+def check_chip(layout, settings, plan, sizes, lane_def, pad_list, failures, notes):
     near = 0.005
     die = float(plan['PLAN_DIE'])
     core = [float(value) for value in plan['PLAN_CORE'].split()]
@@ -108,6 +113,8 @@ def check_chip(layout, settings, plan, sizes, lane_def, failures, notes):
     left = core[0] + float(plan['PLAN_WEST_COLUMN'])
     top = core[3] - float(plan['PLAN_NORTH_STRIP'])
     keepouts = []
+    macro_boxes = []
+    pin_strips = []
     for index, name in enumerate(lanes):
         comp = layout.components[name]
         want = (left, top - (index + 1) * band[1])
@@ -118,6 +125,8 @@ def check_chip(layout, settings, plan, sizes, lane_def, failures, notes):
             failures.append(f'lane {name} is {comp["status"]} {comp["orient"]}, not FIXED N')
         x0, y0, x1, y1 = box_of(comp, sizes.get(lane_master, band))
         keepouts.append((name, (x0 - halo_pin, y0, x1 + halo_pin, y1)))
+        macro_boxes.append((name, (x0, y0, x1, y1)))
+        pin_strips += [(name, (x0 - halo_pin, y0, x0, y1)), (name, (x1, y0, x1 + halo_pin, y1))]
 
     # resume table flush north-west with pins south, rate table flush south-east and mirrored with pins north
     for name, comp in layout.components.items():
@@ -139,18 +148,112 @@ def check_chip(layout, settings, plan, sizes, lane_def, failures, notes):
         if comp['status'] != 'FIXED':
             failures.append(f'table {name} is {comp["status"]}, not FIXED')
         keepouts.append((name, keepout))
+        x0, y0, x1, y1 = box_of(comp, (width, height))
+        macro_boxes.append((name, (x0, y0, x1, y1)))
+        if comp['orient'] in ('FS', 'MX'):
+            pin_strips.append((name, (x0, y1, x1, y1 + halo_pin)))
+        else:
+            pin_strips.append((name, (x0, y0 - halo_pin, x1, y0)))
 
-    # pads: fifteen on each side
-    sides = {'west': 0, 'east': 0, 'south': 0, 'north': 0}
+    # pads by side, slots from the north on the west and east sides and from the west on the others
+    pad_masters = settings['CHIP_PAD_CELLS'].split()
+    core_cells = settings['CHIP_CORE_SUPPLY_PADS'].split()
+    io_cells = settings['CHIP_IO_SUPPLY_PADS'].split()
+    port_of = {}
+    for net, connections in layout.nets.items():
+        port = next((pin for inst, pin in connections if inst == 'PIN'), None)
+        for inst, pin in connections:
+            if pin == 'pad' and inst != 'PIN':
+                port_of[inst] = port
+    sides = {'west': [], 'east': [], 'south': [], 'north': []}
     for name, comp in layout.components.items():
-        if not comp['master'].startswith('sg13g2_IOPad') or comp['master'] not in sizes:
+        if not any(fnmatch.fnmatch(comp['master'], pattern) for pattern in pad_masters):
+            continue
+        if comp['master'] not in sizes or comp['status'] != 'FIXED':
+            failures.append(f'pad {name} is {comp["status"]} or has no LEF')
             continue
         x0, y0, x1, y1 = box_of(comp, sizes[comp['master']])
         gaps = {'west': x0, 'east': die - x1, 'south': y0, 'north': die - y1}
-        sides[min(gaps, key=gaps.get)] += 1
-    for side, count in sides.items():
-        if count != 15:
-            failures.append(f'{count} pads on the {side} side, not 15')
+        side = min(gaps, key=gaps.get)
+        supply = comp['master'] in core_cells + io_cells
+        sides[side].append({'instance': name, 'master': comp['master'], 'supply': supply,
+                            'signal': None if supply else port_of.get(name), 'along': (x0 + x1) / 2 if side in
+                            ('south', 'north') else die - (y0 + y1) / 2})
+    per_side = int(settings['CHIP_PADS_PER_SIDE'])
+    for side, pads in sides.items():
+        pads.sort(key=lambda pad: pad['along'])
+        for slot, pad in enumerate(pads, 1):
+            pad['slot'] = slot
+        if len(pads) != per_side:
+            failures.append(f'{len(pads)} pads on the {side} side, not {per_side}')
+        if not any(pad['master'] in core_cells for pad in pads):
+            failures.append(f'the {side} side has no core supply pad')
+        if not any(pad['master'] in io_cells for pad in pads):
+            failures.append(f'the {side} side has no I/O supply pad')
+        for pad in pads:
+            if pad['supply']:
+                continue
+            if pad['signal'] is None:
+                failures.append(f'pad {pad["instance"]} reaches no port')
+                continue
+            base = pad['signal'].split('[')[0]
+            home = [other for other in sides if any(fnmatch.fnmatch(base, pattern)
+                                                    for pattern in settings[f'CHIP_{other.upper()}_PADS'].split())]
+            if home != [side]:
+                failures.append(f'pad {pad["instance"]} ({pad["signal"]}) on the {side} side, not '
+                                f'{" or ".join(home) or "on any side"}')
+
+    # the north signal pads in one run, with supplies at both ends
+    north = ''.join('s' if pad['supply'] else 'p' for pad in sides['north'])
+    if north.strip('s').count('s') or north[:1] == 'p' or north[-1:] == 'p':
+        failures.append(f'the north signal pads are not one run in the middle of the side ({north})')
+
+    # supply pairs of each kind
+    counts = {master: 0 for master in core_cells + io_cells}
+    for pads in sides.values():
+        for pad in pads:
+            if pad['supply']:
+                counts[pad['master']] += 1
+    for cells, key in ((core_cells, 'CHIP_CORE_SUPPLY_PAIRS'), (io_cells, 'CHIP_IO_SUPPLY_PAIRS')):
+        for master in cells:
+            if counts[master] != int(settings[key]):
+                failures.append(f'{counts[master]} {master} pads, not {settings[key]}')
+    notes.append('pads by side: ' + ', '.join(f'{side} {len(pads)}' for side, pads in sides.items()) +
+                 '; supplies: ' + ', '.join(f'{master} {count}' for master, count in counts.items()))
+
+    # side, slot, cell and signal of every pad against the pad list
+    if pad_list:
+        listed = {}
+        with open(pad_list) as handle:
+            for row in csv.DictReader(line for line in handle if not line.startswith('#')):
+                if row['bonded'] == 'yes':
+                    listed[row['instance']] = row
+        placed = {pad['instance']: (side, pad) for side, pads in sides.items() for pad in pads}
+        for name, (side, pad) in sorted(placed.items()):
+            row = listed.get(name)
+            if row is None:
+                failures.append(f'pad {name} is not in the pad list')
+                continue
+            signal = row['signal'] if pad['supply'] else pad['signal']
+            if (row['side'], int(row['slot']), row['pad_cell'], row['signal']) != (side, pad['slot'], pad['master'], signal):
+                failures.append(f'pad {name} ({signal}) is {pad["master"]} in {side} slot {pad["slot"]}, the pad list '
+                                f'has {row["pad_cell"]} ({row["signal"]}) in {row["side"]} slot {row["slot"]}')
+        for name in sorted(set(listed) - set(placed)):
+            failures.append(f'pad {name} of the pad list is not in the layout')
+        notes.append(f'{len(placed)} pads against {len(listed)} bonded pins of the pad list')
+
+    # rows clear of lanes and tables by the halo, pin edges blocked by the wider one
+    halo = float(settings['CHIP_HALO'])
+    for name, box in macro_boxes:
+        grown = (box[0] - halo + near, box[1] - halo + near, box[2] + halo - near, box[3] + halo - near)
+        crossing = [row for row in layout.rows if overlaps((row[0], row[1], row[0] + row[2], row[1] + row_height), grown)]
+        if crossing:
+            failures.append(f'{len(crossing)} rows reach into {name} or its {halo:g} um halo')
+    for name, strip in pin_strips:
+        if not any(b[0] <= strip[0] + near and b[1] <= strip[1] + near and b[2] >= strip[2] - near and
+                   b[3] >= strip[3] - near for b in layout.blockages):
+            failures.append(f'no placement blockage covers the pin edge of {name} '
+                            f'({strip[0]:.2f}, {strip[1]:.2f}) to ({strip[2]:.2f}, {strip[3]:.2f})')
 
     # keep-outs and utilization of the chip's own cells
     cell_area = 0.0
@@ -193,9 +296,19 @@ def check_chip(layout, settings, plan, sizes, lane_def, failures, notes):
         notes.append(f'flat utilization {100 * flat / core_area:.1f}% ({cell_area:.0f} + {tables:.0f} + '
                      f'{len(lanes)} x ({lane_cells:.0f} + {lane_srams:.0f}) um2 over {core_area:.0f} um2)')
 
+    # routing layers of every stage, signal ports within them, supply ports on TopMetal2
+    for key in ('CHIP_SIGNAL_LAYERS', 'CHIP_ROUTE_LAYERS', 'CHIP_CLOCK_LAYERS'):
+        if key not in settings:
+            failures.append(f'no {key} in the settings')
+        elif int(settings[key].split('-')[1][-1]) > 5:
+            failures.append(f'{key} {settings[key]} reaches above Metal5')
     layers = settings['CHIP_SIGNAL_LAYERS'].split('-')
-    if int(layers[1][-1]) > 5:
-        failures.append(f'signal layers {settings["CHIP_SIGNAL_LAYERS"]} reach above Metal5')
+    allowed = [f'Metal{i}' for i in range(int(layers[0][-1]), int(layers[1][-1]) + 1)]
+    for name, pin in layout.pins.items():
+        wanted = ['TopMetal2'] if pin['use'] in ('POWER', 'GROUND') else allowed
+        if not pin['layers'] or any(layer not in wanted for layer in pin['layers']):
+            failures.append(f'port {name} on {" ".join(pin["layers"]) or "no layer"}, not {" or ".join(wanted)}')
+    notes.append(f'{len(layout.pins)} ports on their layers')
 
 
 def main():
@@ -206,6 +319,7 @@ def main():
     parser.add_argument('--plan', help='the chip plan, with the lane outline and the chip outline and bands')
     parser.add_argument('--level', choices=('lane', 'chip'), default='lane')
     parser.add_argument('--lane-def', help='the placed lane, for the flat utilization of the chip')
+    parser.add_argument('--pad-list', help='the pad list, which every pad of the chip must match')
     args = parser.parse_args()
 
     settings = {}
@@ -217,7 +331,7 @@ def main():
     notes = []
 
     if args.level == 'chip':
-        check_chip(layout, settings, read_settings(args.plan), sizes, args.lane_def, failures, notes)
+        check_chip(layout, settings, read_settings(args.plan), sizes, args.lane_def, args.pad_list, failures, notes)
         report(notes, failures)
         return
 

@@ -54,7 +54,7 @@ CHIP_STAGE_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(CHIP_TECH_LEF) C
 	PAD_CLOCK_MUXES="$(CHIP_PAD_CLOCK_MUXES)"
 
 .PHONY: chip plan synth-chip chip-synth floorplan-chip pdn-chip place-chip check-chip timing-chip check-floorplan-chip \
-	picture-chip
+	check-chip-floorplan check-chip-floorplan-bad picture-chip
 
 chip: place-chip check-chip timing-chip check-floorplan-chip picture-chip
 synth-chip: $(CHIP)/synth.v
@@ -142,11 +142,27 @@ $(CHIP)/layout_check_%.rpt: $(CHIP)/3_place.odb flow/common/check_layout.tcl con
 	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ CHECK_SDCS=constraints/chip_$*.sdc CHECK_MACRO_ORIENT="R0 MX" \
 		CHECK_SUPPLIES="VDD VSS" $(call layout,flow/common/check_layout.tcl,$(CHIP)/layout_check_$*.log)
 
-# outline, bands, tables, pads and keep-outs against the plan
+# outline, bands, tables, pads, keep-outs and layers against the plan, the specification and the pad list
+# $(call check_chip_floorplan,DEF)
+check_chip_floorplan = python3 scripts/check_floorplan.py $(1) --level chip --plan flow/common/plan.mk \
+	--settings flow/chip/chip.mk,flow/chip/backend.mk,flow/chip/pads.mk,flow/lane/lane.mk --pad-list $(PAD_LIST) \
+	--lef $(CELL_LEF) $(CHIP_TABLE_LEF) $(LANE_MACRO_LEFS) $(LANE_VIEW_LEF) $(CHIP_PAD_LEFS)
+
 check-floorplan-chip: $(CHIP)/3_place.odb $(LANE)/3_4_detail.odb
-	python3 scripts/check_floorplan.py $(CHIP)/3_place.def --level chip --settings flow/chip/chip.mk,flow/lane/lane.mk \
-		--plan flow/common/plan.mk --lane-def $(LANE)/3_4_detail.def \
-		--lef $(CELL_LEF) $(CHIP_TABLE_LEF) $(LANE_MACRO_LEFS) $(LANE_VIEW_LEF) $(CHIP_PAD_LEFS)
+	$(call check_chip_floorplan,$(CHIP)/3_place.def) --lane-def $(LANE)/3_4_detail.def
+
+# the same on the floorplan stage, which needs no placement
+check-chip-floorplan: $(CHIP)/2_1_floorplan.odb
+	$(call check_chip_floorplan,$(CHIP)/2_1_floorplan.def)
+
+# a stream input traded with a stream output across the die must fail by name
+CHIP_FLOORPLAN_BAD := $(CHIP)/floorplan_bad
+check-chip-floorplan-bad: $(CHIP)/2_1_floorplan.odb
+	rm -rf $(CHIP_FLOORPLAN_BAD) && mkdir -p $(CHIP_FLOORPLAN_BAD)
+	python3 scripts/swap_placements.py $(CHIP)/2_1_floorplan.def $(CHIP_FLOORPLAN_BAD)/2_1_floorplan.def \
+		u_pad_in_valid.u_cell u_pad_out_valid.u_cell IO_BOND_u_pad_in_valid.u_cell IO_BOND_u_pad_out_valid.u_cell
+	! $(call check_chip_floorplan,$(CHIP_FLOORPLAN_BAD)/2_1_floorplan.def) > $(CHIP_FLOORPLAN_BAD)/check.log 2>&1
+	grep "^FAIL pad u_pad_in_valid\.u_cell (in_valid) on the east side, not west" $(CHIP_FLOORPLAN_BAD)/check.log
 
 # placed timing by mode at the slow corner, ideal clocks
 $(CHIP)/timing_%.rpt: $(CHIP)/3_place.odb flow/common/timing_report.tcl constraints/chip_%.sdc
