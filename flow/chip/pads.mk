@@ -10,7 +10,7 @@ CHIP_IO_SUPPLY_PADS := sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
 CHIP_CORE_SUPPLY_PAIRS := 5
 CHIP_IO_SUPPLY_PAIRS := 4
 
-# package, in um; the requirements give neither body nor pitch, and the bond plan states what is taken
+# package sizes in um, assumed because the requirements give neither body nor pitch
 PACKAGE_PINS_PER_SIDE := 16
 PACKAGE_BODY := 9000
 PACKAGE_PITCH := 500
