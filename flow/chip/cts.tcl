@@ -130,8 +130,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 
 # test clock taps
 # in shift mode a domain behind its mux should see the clock level with the core registers, so its test input
-# is tapped from the core_clk tree net near the mux that arrives earlier than the core registers by the
-# domain's own tree below the mux
+# must arrive earlier than the core registers by the domain's own tree below the mux
 foreach iterm $test_inputs {
     set mux [$iterm getInst]
     set name [$mux getName]
@@ -145,28 +144,54 @@ foreach iterm $test_inputs {
     }
     set domain_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set wanted [expr {$core_mean - $domain_mean + [arrival $select]}]
+
+    # source net, the latest tree net within reach that is not later than wanted, else the pad's own net
     lassign [$mux getLocation] mux_x mux_y
-    set best ""
-    set best_miss 1e9
+    set source $core_root
+    foreach pin [$core_root getITerms] {
+        if {[$pin isOutputSignal]} {
+            set source_place [$pin getInst]
+            set source_arrival [arrival [get_pins [$source_place getName]/[[$pin getMTerm] getName]]]
+        }
+    }
     foreach {inst output} $taps {
         lassign [$inst getLocation] x y
         if {(abs($x - $mux_x) + abs($y - $mux_y)) / double([$block getDbUnitsPerMicron]) > $::env(TEST_CLOCK_TAP_REACH)} {
             continue
         }
-        set miss [expr {abs([arrival [get_pins [$inst getName]/[[$output getMTerm] getName]]] - $wanted)}]
-        if {$miss < $best_miss} {
-            set best [$output getNet]
-            set best_miss $miss
+        set tap_arrival [arrival [get_pins [$inst getName]/[[$output getMTerm] getName]]]
+        if {$tap_arrival <= $wanted && $tap_arrival > $source_arrival} {
+            set source [$output getNet]
+            set source_arrival $tap_arrival
+            set source_place $inst
         }
     }
-    if {$best eq ""} {
-        set best $core_root
+    $iterm connect $source
+    estimate_parasitics -placement
+
+    # tap line
+    # buffers go in one at a time before the test input until it arrives within half a buffer's delay of wanted.
+    # The first stands beside the source's driver, so that the tree net takes no long branch, the rest beside the mux.
+    set test_pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set lead [expr {$wanted - [arrival $test_pin]}]
+    set step [expr {2 * $::env(TEST_CLOCK_TAP_TOLERANCE)}]
+    set prefix [regsub -all {[^A-Za-z0-9]} $name _]_test_tap
+    set count 0
+    while {$lead > $step / 2 && $count < $::env(TEST_CLOCK_TAP_MAX_BUFFERS)} {
+        set place [expr {$count == 0 ? $source_place : $mux}]
+        set x [expr {[[$place getBBox] xCenter] / double([$block getDbUnitsPerMicron])}]
+        set y [expr {[[$place getBBox] yCenter] / double([$block getDbUnitsPerMicron])}]
+        set buffer [insert_buffer -buffer_cell $::env(TEST_CLOCK_TAP_BUFFER) -load_pins $test_pin -location [list $x $y] \
+            -buffer_name $prefix -net_name $prefix]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        set step [expr {$lead - ($wanted - [arrival $test_pin])}]
+        set lead [expr {$wanted - [arrival $test_pin]}]
+        incr count
     }
-    $iterm connect $best
-    puts [format "%s: %s domain mean %.3f ns, test input wanted at %.3f ns, tapped from %s (%.3f ns off)" \
-        $name [get_name $domain] $domain_mean $wanted [$best getName] $best_miss]
+    puts [format "%s: %s domain mean %.3f ns, test input wanted at %.3f ns, tapped from %s at %.3f ns through %d buffers, %+.3f ns off" \
+        $name [get_name $domain] $domain_mean $wanted [$source getName] $source_arrival $count [expr {-$lead}]]
 }
-estimate_parasitics -placement
 
 # table clock taps
 # a table clock pin that leads the core registers' mean by more than the tolerance gets buffers of its own
