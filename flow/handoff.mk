@@ -169,6 +169,7 @@ reports-bad: $(REPORTS)/summary.tsv
 	grep "^FAIL clock typ_1p20V_25C shift core_clk: no figures in the flat clock report" $(REPORTS_BAD)/summary.txt
 	grep "^FAIL ir chip: no ir check in" $(REPORTS_BAD)/summary.txt
 	grep "^FAIL clock slow_1p08V_125C func core_clk skew .* against 0.05 ns" $(REPORTS_BAD)/summary.txt
+	grep "^FAIL clock slow_1p08V_125C shift all_trees skew .* against 0.05 ns" $(REPORTS_BAD)/summary.txt
 
 # the committed excerpt of the last reports, passed or failed, made again by each release run; LAYOUT_COMMIT names
 # the commit of the make signoff run where the reports were made at a later one

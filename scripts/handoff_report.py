@@ -58,13 +58,10 @@ def clock_group(summary, figures, args):
                               args.insertion_limit, "ns", note)
                 summary.judge("clock", corner, mode, domain, "insertion_max", figures[key + ("insertion_max",)],
                               args.insertion_limit, "ns", note)
-                skew = figures[key + ("skew",)]
                 if domain == "all_trees":
-                    summary.add("clock", corner, mode, domain, "skew", f"{skew:.3f}", "not judged", "-",
-                                "spread between trees, each crossed through a lockup latch; each tree is judged "
-                                "on its own row")
-                else:
-                    summary.judge("clock", corner, mode, domain, "skew", skew, args.skew_limit, "ns", note)
+                    note += ", the shift clock over every tree"
+                summary.judge("clock", corner, mode, domain, "skew", figures[key + ("skew",)], args.skew_limit, "ns",
+                              note)
 
 
 def hold_group(summary, figures, args):
@@ -262,8 +259,8 @@ def excerpt(args):
         body.append([mode, where, f"{low[0]:.3f} ({low[1]})", f"{high[0]:.3f} ({high[1]})",
                      f"{skew[0]:.3f} ({skew[1]})", "FAIL" if "FAIL" in statuses else "PASS"])
     lines += ["Clock domains, least and greatest insertion and skew over the three corners (ns), against 3.5 ns",
-              "and 0.6 ns. The shift clock's spread over all trees is shown but not judged, because a lockup latch",
-              "stands wherever a chain passes from one tree to another.", ""]
+              "and 0.6 ns. In shift mode every tree is fed from the core_clk pad, and the row all_trees is the skew",
+              "of that one clock over every register and SRAM clock pin.", ""]
     lines += table(["mode", "domain", "least insertion", "greatest insertion", "skew", "status"], body)
 
     body = [[row["where"], row["value"], row["note"].split()[0], row["status"]]
@@ -284,7 +281,7 @@ def excerpt(args):
               "are reported only.", ""]
     lines += table(["area", "utilization (%)", "content"], body)
 
-    unjudged = ("Not judged: the shift clock's spread between trees, the static drop at the slow and fast corners, "
+    unjudged = ("Not judged: the static drop at the slow and fast corners, "
                 "which the sign-off command does not analyse, and utilization. " +
                 " ".join(f"{row['where'].split(', ')[0]} at the {row['where'].split(', ')[1]} level are "
                          f"{row['note']}." for row in rows if row["group"] == "ir" and row["value"] == "-"))
