@@ -284,13 +284,16 @@ def excerpt(args):
     unjudged = ("Not judged: the static drop at the slow and fast corners, "
                 "which the sign-off command does not analyse, and utilization. " +
                 " ".join(f"{row['where'].split(', ')[0]} at the {row['where'].split(', ')[1]} level are "
-                         f"{row['note']}." for row in rows if row["group"] == "ir" and row["value"] == "-"))
+                         f"{row['note']}." for row in rows if row["group"] == "ir" and row["status"] == "-"))
     lines += textwrap.wrap(unjudged, 110) + [""]
     failed = [row for row in rows if row["status"] == "FAIL"]
     figures = [row for row in rows if row["value"] != "-" or row["status"] == "FAIL"]
     lines.append(f"The reports hold {len(figures)} figures, and {len(failed)} of them failed.")
     for row in failed:
-        lines.append(f"Failed: {row['group']} {row['where']} {row['figure']} {row['value']} against {row['limit']}.")
+        if row["value"] == "-":
+            lines.append(f"Failed: {row['group']} {row['where']}, {row['note']}.")
+        else:
+            lines.append(f"Failed: {row['group']} {row['where']} {row['figure']} {row['value']} against {row['limit']}.")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
