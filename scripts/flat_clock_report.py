@@ -242,17 +242,15 @@ def main():
             if index == 0:
                 domains = {pin: clock for _, clock, _, pin, _, _ in pins}
             else:
-                # the whole shift clock, over every tree, for its insertion; its spread between trees is not
-                # skew, since a lockup latch stands wherever a chain passes from one tree to another
+                # the whole shift clock, over every tree, which the core_clk pad feeds in shift mode
                 if pins:
                     every = [(derate, "all_trees", kind, pin, late, early)
                              for derate, _, kind, pin, late, early in pins]
                     figures = domain_figures(every, "all_trees")
                     clock_rows.append((corner, mode, "all_trees", figures))
-                    limit = args.insertion_limit
-                    if limit is not None and figures["insertion_max"] > limit:
-                        failures.append(f"{corner} {mode} all trees: insertion_max "
-                                        f"{figures['insertion_max']:.3f} ns over {limit} ns")
+                    for key, limit in (("insertion_max", args.insertion_limit), ("skew", args.skew_limit)):
+                        if limit is not None and figures[key] > limit:
+                            failures.append(f"{corner} {mode} all trees: {key} {figures[key]:.3f} ns over {limit} ns")
                 pins = [(derate, domains.get(pin, clock), kind, pin, late, early)
                         for derate, clock, kind, pin, late, early in pins]
             for clock in sorted({row[1] for row in pins}):

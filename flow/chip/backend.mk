@@ -140,22 +140,48 @@ CHIP_SKEW_LIMIT := 0.6
 CHIP_HOLD_SHARE_LIMIT := 8
 CHIP_BOND_PAD_VIEW := flow/chip/views/$(CHIP_BOND_PAD)
 
+CHIP_FLAT_CLOCK_VIEWS := --top $(CHIP_TOP) --block $(LANE_TOP) $(CHIP_LANE_NETLIST) $(CHIP_LANE_SPEF) \
+	--mode func $(CHIP_SDC_FUNC) --mode shift $(CHIP_SDC_SHIFT) \
+	--corner slow_1p08V_125C $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(LANE_MACRO_LIBS_SLOW) \
+		$(CHIP_BOND_PAD_VIEW)_slow_1p08V_125C.lib \
+	--corner typ_1p20V_25C $(CELL_LIB_TYP) $(CHIP_PAD_LIB_TYP) $(CHIP_TABLE_LIB_TYP) $(LANE_MACRO_LIBS_TYP) \
+		$(CHIP_BOND_PAD_VIEW)_typ_1p20V_25C.lib \
+	--corner fast_1p32V_m40C $(CELL_LIB_FAST) $(CHIP_PAD_LIB_FAST) $(CHIP_TABLE_LIB_FAST) $(LANE_MACRO_LIBS_FAST) \
+		$(CHIP_BOND_PAD_VIEW)_fast_1p32V_m40C.lib \
+	--timer "$(LAYOUT)"
+
 $(CHIP_BACKEND)/clock_report.txt: $(CHIP_BACKEND)/6_1_final.odb scripts/flat_clock_report.py scripts/clock_report.py \
 		$(CHIP_LANE_NETLIST) $(CHIP_LANE_SPEF)
 	@$(call chip_backend_start,clock_report)
-	python3 scripts/flat_clock_report.py --top $(CHIP_TOP) --netlist $(CHIP_BACKEND)/6_1_final.v \
-		--spef $(CHIP_BACKEND)/6_1_final.spef --block $(LANE_TOP) $(CHIP_LANE_NETLIST) $(CHIP_LANE_SPEF) \
-		--mode func $(CHIP_SDC_FUNC) --mode shift $(CHIP_SDC_SHIFT) \
-		--corner slow_1p08V_125C $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(LANE_MACRO_LIBS_SLOW) \
-			$(CHIP_BOND_PAD_VIEW)_slow_1p08V_125C.lib \
-		--corner typ_1p20V_25C $(CELL_LIB_TYP) $(CHIP_PAD_LIB_TYP) $(CHIP_TABLE_LIB_TYP) $(LANE_MACRO_LIBS_TYP) \
-			$(CHIP_BOND_PAD_VIEW)_typ_1p20V_25C.lib \
-		--corner fast_1p32V_m40C $(CELL_LIB_FAST) $(CHIP_PAD_LIB_FAST) $(CHIP_TABLE_LIB_FAST) $(LANE_MACRO_LIBS_FAST) \
-			$(CHIP_BOND_PAD_VIEW)_fast_1p32V_m40C.lib \
-		--cells $(CHIP_BACKEND)/6_1_final.cells.tsv --block-cells $(CHIP_LANE_CELLS) \
-		--timer "$(LAYOUT)" --work $(CHIP_BACKEND)/clock_report \
+	python3 scripts/flat_clock_report.py $(CHIP_FLAT_CLOCK_VIEWS) --netlist $(CHIP_BACKEND)/6_1_final.v \
+		--spef $(CHIP_BACKEND)/6_1_final.spef --cells $(CHIP_BACKEND)/6_1_final.cells.tsv --block-cells $(CHIP_LANE_CELLS) \
+		--work $(CHIP_BACKEND)/clock_report \
 		--insertion-limit $(CHIP_INSERTION_LIMIT) --skew-limit $(CHIP_SKEW_LIMIT) \
 		--hold-limit $(CHIP_HOLD_SHARE_LIMIT) > $@.part || { cat $@.part; exit 1; }
 	@$(call chip_backend_end,clock_report)
 	mv $@.part $@
 	cat $@
+
+# the same report on the clock tree stage's database, with every corner on the placement estimate of the slow
+# corner, so that a change of the trees can be judged before routing
+.PHONY: cts-report-chip clock-report-chip-bad
+cts-report-chip: $(CHIP_BACKEND)/4_1_cts.clock_report.txt
+
+$(CHIP_BACKEND)/4_1_cts.v: $(CHIP_BACKEND)/4_1_cts.odb flow/chip/estimate.tcl
+	$(CHIP_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP_BACKEND)/4_1_cts \
+		$(call layout,flow/chip/estimate.tcl,$(CHIP_BACKEND)/4_1_cts.estimate.log)
+
+$(CHIP_BACKEND)/4_1_cts.clock_report.txt: $(CHIP_BACKEND)/4_1_cts.v scripts/flat_clock_report.py scripts/clock_report.py \
+		$(CHIP_LANE_NETLIST) $(CHIP_LANE_SPEF)
+	python3 scripts/flat_clock_report.py $(CHIP_FLAT_CLOCK_VIEWS) --netlist $< --spef $(CHIP_BACKEND)/4_1_cts_slow.spef \
+		--work $(CHIP_BACKEND)/cts_clock_report --insertion-limit $(CHIP_INSERTION_LIMIT) --skew-limit $(CHIP_SKEW_LIMIT) \
+		> $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+# the report must fail on the shift clock's skew over all trees above a low limit
+checks-bad: clock-report-chip-bad
+clock-report-chip-bad: $(CHIP_BACKEND)/4_1_cts.v scripts/flat_clock_report.py
+	! python3 scripts/flat_clock_report.py $(CHIP_FLAT_CLOCK_VIEWS) --netlist $< --spef $(CHIP_BACKEND)/4_1_cts_slow.spef \
+		--work $(CHIP_BACKEND)/clock_report_bad --skew-limit 0.05 > $(CHIP_BACKEND)/clock_report_bad.txt
+	grep "^FAIL slow_1p08V_125C shift all trees: skew .* over 0.05 ns" $(CHIP_BACKEND)/clock_report_bad.txt
