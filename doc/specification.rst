@@ -1041,6 +1041,12 @@ and the egress registers at the east. Its insertion target is 1.5 ns, set by
 the input hold budget derived in :ref:`sizes`. The ``spi_sck`` tree is one or
 two buffers deep, which the ``spi_miso`` output budget requires.
 
+In shift mode the three trees are one clock from the ``core_clk`` pad, and its
+skew over all of them must also stay at or below 0.6 ns. The test input of
+each clock multiplexer is therefore fed from the root of the ``core_clk`` tree
+through a line of buffers, sized so that the registers behind the multiplexer
+see the clock level with the core registers.
+
 Floorplan
 ---------
 
