@@ -155,6 +155,15 @@ produced by that run.
      - 0
      - 0
      - 192,945
+   * - 19
+     - chip
+     - test clock lines, routed; sign-off timing and clock checks
+     - +0.421
+     - 0
+     - +0.088
+     - 0
+     - not run
+     - 193,933
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
