@@ -5,6 +5,33 @@ Bronzite-TR sits between the remultiplexer FPGA's two packet ports and a host
 processor on SPI. These notes give what the board and the FPGA must provide.
 Pins, timing and registers are specified in the Bronzite-TR interface.
 
+Pinout
+------
+
+The die sits in a 64-pin QFN with 60 pads, 15 on each side. Package pins are
+numbered anticlockwise from the north end of the west side, and the last pin
+of each side (16, 32, 48 and 64) is not bonded. The 15 pads of a side take
+the first 15 pins of that side in the same order, so no two wires cross.
+
+=====  ===========================================================  ==============
+side   signals                                                      supply pads
+=====  ===========================================================  ==============
+west   ``in_data[7:0]``, ``in_valid``, ``in_start``, ``in_end``,    VDD, VSS,
+       ``in_ready``                                                 IOVDD
+east   ``out_data[7:0]``, ``out_valid``, ``out_start``,             VDD, IOVDD,
+       ``out_end``, ``out_ready``                                   IOVSS
+north  ``core_clk``, ``if_clk``, ``rst_n``, ``spi_sck``,            VDD x2, VSS x2,
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``            IOVDD, IOVSS x2
+south  ``scan_en``, ``test_mode``, ``scan_in[3:0]``,                VDD, VSS x2,
+       ``scan_out[3:0]``                                            IOVDD, IOVSS
+=====  ===========================================================  ==============
+
+The pad of each pin, its slot, its cell and its bond pad centre and opening
+in die coordinates are listed in the pad list, and the bond plan gives the
+wire of each pin. Both are written from the final chip database (see
+Hand-off files). All 18 supply pads must be bonded: five VDD/VSS pairs feed
+the core ring and four IOVDD/IOVSS pairs the pad ring.
+
 Power-up and reset
 ------------------
 
@@ -30,6 +57,18 @@ ports are system-synchronous, so the FPGA and the chip must see ``if_clk``
 with the skew that the port budgets allow. ``spi_sck`` runs at up to 10 MHz,
 idles low and runs only during a frame. The three clocks need no relation to
 each other.
+
+Board loads and drives
+----------------------
+
+The timing of the chip assumes what follows at its pins. Every output drives
+10 pF on the board, and every input switches with the edge of the kit's
+4-times buffer. Stream inputs are valid from 10 ns after the ``if_clk`` edge
+at the pad until 2 ns after the next edge. Stream outputs are valid at the pad
+12 ns after the ``if_clk`` edge and held until the next edge. The SPI pins
+have 40 ns of input and output delay against ``spi_sck``. ``rst_n`` is
+asynchronous and may change at any time. Functional outputs use the 16 mA pad
+and ``scan_out`` the 4 mA pad.
 
 Throughput
 ----------
