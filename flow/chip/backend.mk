@@ -48,6 +48,16 @@ CHIP_BOND_PAD := bondpad_70x70
 
 # finishing
 CHIP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+CHIP_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+CHIP_PAD_GDS := $(CHIP_PLATFORM)/gds/sg13g2_io.gds $(CHIP_PLATFORM)/gds/bondpad_70x70.gds
+CHIP_TABLE_GDS := $(SRAM_DIR)/gds/$(CHIP_TABLE).gds
+# metal fill on every layer outside the lanes, which carry their own below TopMetal2; the kit's seal ring ends
+# 36.4 um in from the die edge, and the fill keeps 3.6 um clear of it
+CHIP_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+CHIP_FILL_INSET := 40
+CHIP_METAL_FILL := FILL_SCRIPT=$(abspath flow/common/fill.py) FILL_GDS="$(CHIP_CELL_GDS) $(CHIP_PAD_GDS) $(CHIP_TABLE_GDS)" \
+	LAYER_MAP=$(CHIP_PLATFORM)/sg13g2.map FILL_LAYERS="$(CHIP_FILL_LAYERS)" FILL_INSET=$(CHIP_FILL_INSET) \
+	FILL_BLOCKS=$(LANE_TOP) FILL_THREADS=$(THREADS)
 
 # the constraints with the clocks propagated, for the stages behind the tree
 $(CHIP_BACKEND)/chip_%_built.sdc: constraints/chip_%.sdc
@@ -99,24 +109,21 @@ $(CHIP_BACKEND)/5_2_route.odb: $(CHIP_BACKEND)/4_1_cts.odb flow/chip/route.tcl
 	@$(call chip_backend_end,routing)
 	@cat $(CHIP_BACKEND)/5_1_global.summary.rpt $(CHIP_BACKEND)/5_2_route.summary.rpt
 
-# antennas left after routing, fill cells, final database, DEF, netlist and parasitics
-$(CHIP_BACKEND)/6_1_final.odb: $(CHIP_BACKEND)/5_2_route.odb flow/chip/finish.tcl
+# antennas left after routing, fill cells, metal fill, final database, DEF, netlist and parasitics
+$(CHIP_BACKEND)/6_1_final.odb: $(CHIP_BACKEND)/5_2_route.odb flow/chip/finish.tcl flow/common/metal_fill.tcl flow/common/fill.py
 	@$(call chip_backend_start,finishing)
 	$(CHIP_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP_BACKEND)/6_1_final \
 		ANTENNA_CELL=$(CHIP_ANTENNA_CELL) ANTENNA_MARGIN=$(CHIP_ANTENNA_MARGIN) FILL_CELLS="$(CHIP_FILL_CELLS)" \
-		RCX_RULES=$(CHIP_RCX_RULES) BOND_PAD=$(CHIP_BOND_PAD) \
+		RCX_RULES=$(CHIP_RCX_RULES) BOND_PAD=$(CHIP_BOND_PAD) $(CHIP_METAL_FILL) \
 		$(call layout,flow/chip/finish.tcl,$(CHIP_BACKEND)/6_1_final.log)
 	@$(call chip_backend_end,finishing)
 	@cat $(CHIP_BACKEND)/6_1_final.summary.rpt
 
-# stream out with KLayout: cells, tables, pads and bond pads from the kit, the lanes from their own layout,
-# then the kit's seal ring and the project's own fill of device and metal layers
-CHIP_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-CHIP_PAD_GDS := $(CHIP_PLATFORM)/gds/sg13g2_io.gds $(CHIP_PLATFORM)/gds/bondpad_70x70.gds
-CHIP_TABLE_GDS := $(SRAM_DIR)/gds/$(CHIP_TABLE).gds
+# stream out with KLayout: cells, tables, pads and bond pads from the kit, the lanes from their own layout, metal
+# fill from the DEF, then the kit's seal ring and the project's own device fill
 CHIP_LANE_MACRO_GDS := $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-$(CHIP_BACKEND)/bronzite_chip.gds: $(CHIP_BACKEND)/6_1_final.odb flow/chip/gds.py flow/chip/fill.py $(CHIP_LANE_GDS)
+$(CHIP_BACKEND)/bronzite_chip.gds: $(CHIP_BACKEND)/6_1_final.odb flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS)
 	@$(call chip_backend_start,stream_out)
 	python3 flow/chip/gds.py --def $(CHIP_BACKEND)/6_1_final.def --top $(CHIP_TOP) \
 		--lef $(CHIP_TECH_LEF) $(CHIP_CELL_LEF) $(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(CHIP_LANE_LEF) \

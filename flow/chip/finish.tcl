@@ -26,6 +26,9 @@ if {[file exists $stem.drc.rpt]} {
     close $drc
 }
 
+# metal fill in the database, so that the DEF carries it and the extraction below sees it
+source [file join $::env(FLOW_COMMON) metal_fill.tcl]
+
 # the database and DEF go first, since extraction drops the router's patches
 source [file join $::env(FLOW_COMMON) save_stage.tcl]
 write_verilog -remove_cells $::env(FILL_CELLS) $stem.v
@@ -63,4 +66,5 @@ close $cells
 set summary [open $stem.summary.rpt a]
 puts $summary "antenna_violations $antennas"
 puts $summary "router_violations $violations"
+puts $summary "fill_shapes $fill_count"
 close $summary

@@ -6,7 +6,8 @@ import sys
 
 import klayout.db as db
 
-import fill
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import fill  # noqa: E402
 
 
 def kit_script(args, script, options, log):
@@ -24,7 +25,7 @@ def kit_script(args, script, options, log):
 
 def main():
     parser = argparse.ArgumentParser(description="stream the routed chip to GDS with the kit's cells, SRAMs, pads "
-                                                 "and bond pads, the lanes' own layout, the seal ring and fill")
+                                                 "and bond pads, the lanes' own layout, the seal ring and device fill")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
@@ -57,6 +58,9 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"the DEF has no cell {args.top}")
+
+    filled = fill.streamed_fill(args.def_file, layout, top)
+    print(f"metal fill of the database: {filled} shapes")
 
     # the LEF abstracts make way for the layouts
     abstracts = set()
@@ -99,9 +103,9 @@ def main():
         top.shapes(target).insert(db.Region(ring_top.begin_shapes_rec(layer)))
     print(f"seal ring of {args.die} um added")
 
-    # fill inside the seal ring, in tiles
-    for line in fill.fill_chip(layout, top):
-        print(line)
+    # Device fill goes into the stream alone, since the layout database holds no Activ or GatPoly. It keeps out of
+    # every placed cell outline, the lanes' too.
+    print(fill.device_fill(layout, top, fill.seal_ring_inside(layout, top)))
 
     # no PCell context and no time stamps in the stream
     save = db.SaveLayoutOptions()

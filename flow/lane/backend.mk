@@ -32,6 +32,12 @@ LANE_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # finishing
 LANE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+LANE_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LANE_MACRO_GDS := $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+# metal fill up to TopMetal1, since the chip's grid crosses the lane on TopMetal2
+LANE_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+LANE_METAL_FILL := FILL_SCRIPT=$(abspath flow/common/fill.py) FILL_GDS="$(LANE_CELL_GDS) $(LANE_MACRO_GDS)" \
+	LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map FILL_LAYERS="$(LANE_FILL_LAYERS)" FILL_INSET=0 FILL_BLOCKS= FILL_THREADS=$(THREADS)
 
 LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_LIBS_FAST := $(CELL_LIB_FAST) $(LANE_MACRO_LIBS_FAST)
@@ -75,12 +81,13 @@ $(LANE_BACKEND)/5_2_route.odb: $(LANE_BACKEND)/4_1_cts.odb flow/lane/route.tcl f
 	@$(call backend_end,routing)
 	@cat $(LANE_BACKEND)/5_1_global.summary.rpt $(LANE_BACKEND)/5_2_route.summary.rpt
 
-# antennas left after routing, fill cells, final database, DEF, netlist and parasitics
-$(LANE_BACKEND)/6_1_final.odb: $(LANE_BACKEND)/5_2_route.odb flow/lane/finish.tcl flow/lane/open_backend.tcl
+# antennas left after routing, fill cells, metal fill, final database, DEF, netlist and parasitics
+$(LANE_BACKEND)/6_1_final.odb: $(LANE_BACKEND)/5_2_route.odb flow/lane/finish.tcl flow/lane/open_backend.tcl \
+		flow/common/metal_fill.tcl flow/common/fill.py
 	@$(call backend_start,finishing)
 	$(LANE_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(LANE_BACKEND)/6_1_final ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) \
 		ANTENNA_CELL=$(LANE_ANTENNA_CELL) ANTENNA_MARGIN=$(LANE_ANTENNA_MARGIN) FILL_CELLS="$(LANE_FILL_CELLS)" \
-		RCX_RULES=$(LANE_RCX_RULES) \
+		RCX_RULES=$(LANE_RCX_RULES) $(LANE_METAL_FILL) \
 		$(call layout,flow/lane/finish.tcl,$(LANE_BACKEND)/6_1_final.log)
 	@$(call backend_end,finishing)
 	@cat $(LANE_BACKEND)/6_1_final.summary.rpt
@@ -100,11 +107,8 @@ $(LANE_BACKEND)/bronzite_lane.lef: $(LANE_BACKEND)/6_1_final.odb $(LANE_VIEW_SCR
 	$(LANE_STAGE_ENV) STAGE_IN=$< VIEW_LEF=$@ \
 		$(call layout,$(LANE_VIEW_SCRIPT),$(LANE_BACKEND)/views_lef.log)
 
-# stream out with KLayout, cells and SRAMs from the kit
-LANE_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-LANE_MACRO_GDS := $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
-
-$(LANE_BACKEND)/bronzite_lane.gds: $(LANE_BACKEND)/6_1_final.odb flow/lane/gds.py
+# stream out with KLayout, cells and SRAMs from the kit, metal fill from the DEF
+$(LANE_BACKEND)/bronzite_lane.gds: $(LANE_BACKEND)/6_1_final.odb flow/lane/gds.py flow/common/fill.py
 	@$(call backend_start,stream_out)
 	python3 flow/lane/gds.py --def $(LANE_BACKEND)/6_1_final.def --top $(LANE_TOP) \
 		--lef $(TECH_LEF) $(CELL_LEF) $(LANE_MACRO_LEFS) --gds $(LANE_CELL_GDS) $(LANE_MACRO_GDS) \

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import fill  # noqa: E402
 
 
 def main():
@@ -33,6 +37,8 @@ def main():
     if top is None:
         sys.exit(f"the DEF has no cell {args.top}")
 
+    filled = fill.streamed_fill(args.def_file, layout, top)
+
     # the LEF abstracts make way for the kit's layouts
     abstracts = set()
     for cell in layout.each_cell():
@@ -59,7 +65,7 @@ def main():
     layout.write(args.out, save)
     used = len(top.called_cells())
     print(f"wrote {args.out}: top cell {args.top}, {used} cells below it, "
-          f"{len(abstracts)} taken from the kit's layouts")
+          f"{len(abstracts)} taken from the kit's layouts, {filled} metal fill shapes")
 
 
 if __name__ == "__main__":
