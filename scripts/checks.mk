@@ -2,10 +2,11 @@ include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad checks checks-bad
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad checks checks-bad \
+	fill-timing-lane fill-timing-chip fill-timing-lane-bad
 
-checks: scan-shift-lane scan-shift-chip xcheck-chip
-checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad
+checks: scan-shift-lane scan-shift-chip xcheck-chip fill-timing-lane fill-timing-chip
+checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad fill-timing-lane-bad
 
 # scan shift through every chain of the final netlists, in shift mode from the core_clk pad
 SCAN_SHIFT := scripts/scan_shift/scan_shift.py
@@ -88,3 +89,38 @@ xcheck-chip-bad: $(XCHECK_RTL) $(XCHECK_TB) $(XCHECK_BEATS)
 	$(call xcheck,$(XCHECK_BAD)/run,$(subst $(XCHECK_MUTANT),$(XCHECK_BAD)/rtl/$(notdir $(XCHECK_MUTANT)),$(XCHECK_RTL)))
 	grep -q "^X at .*in_ready" $(XCHECK_BAD)/run/result.log
 	grep -q "^RESET XCHECK FAIL" $(XCHECK_BAD)/run/result.log
+
+# the worst setup and hold paths of each level timed again with the metal fill as grounded metal in their parasitics,
+# because sign-off's extraction leaves out the fill that the DEF carries
+FILL_TIMING := scripts/fill_timing.py
+LANE_FILL_TIMING := --lef $(TECH_LEF) $(CELL_LEF) $(LANE_MACRO_LEFS) \
+	--mode func $(LANE_SDC_FUNC) --mode shift $(LANE_SDC_SHIFT) \
+	--corner slow $(LANE_LIBS_SLOW) --corner fast $(LANE_LIBS_FAST) --rc $(RC_TCL) $(LANE_RCX_RULES) --timer "$(LAYOUT)"
+CHIP_FILL_TIMING := --lef $(CHIP_TECH_LEF) $(CHIP_CELL_LEF) $(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(CHIP_LANE_LEF) \
+	--mode func $(CHIP_SDC_FUNC) --mode shift $(CHIP_SDC_SHIFT) \
+	--corner slow $(CHIP_BACKEND_LIBS_SLOW) $(CHIP_BOND_PAD_VIEW)_slow_1p08V_125C.lib \
+	--corner fast $(CHIP_BACKEND_LIBS_FAST) $(CHIP_BOND_PAD_VIEW)_fast_1p32V_m40C.lib \
+	--rc $(RC_TCL) $(CHIP_RCX_RULES) --drop-master $(CHIP_BOND_PAD) --timer "$(LAYOUT)"
+
+# $(call fill_timing,OUTDIR,DEF,OPTIONS)
+define fill_timing
+	rm -rf $(1) && mkdir -p $(1)
+	python3 $(FILL_TIMING) --def $(2) $(3) --work $(1) > $(1)/result.log; status=$$?; cat $(1)/result.log; exit $$status
+endef
+
+fill-timing-lane: $(LANE_BACKEND)/6_1_final.odb $(FILL_TIMING)
+	$(call fill_timing,$(CHECKS)/fill_timing_lane,$(LANE_BACKEND)/6_1_final.def,$(LANE_FILL_TIMING))
+
+fill-timing-chip: $(CHIP_BACKEND)/6_1_final.odb $(FILL_TIMING)
+	$(call fill_timing,$(CHECKS)/fill_timing_chip,$(CHIP_BACKEND)/6_1_final.def,$(CHIP_FILL_TIMING))
+
+# the routed lane before finishing has no fill, which must be refused, and a slack floor of 5 ns must fail
+FILL_TIMING_BAD := $(CHECKS)/fill_timing_lane_bad
+fill-timing-lane-bad: $(LANE_BACKEND)/6_1_final.odb $(FILL_TIMING)
+	rm -rf $(FILL_TIMING_BAD) && mkdir -p $(FILL_TIMING_BAD)
+	! python3 $(FILL_TIMING) --def $(LANE_BACKEND)/5_2_route.def $(LANE_FILL_TIMING) --work $(FILL_TIMING_BAD)/unfilled \
+		> $(FILL_TIMING_BAD)/unfilled.log
+	grep "FAIL .* carries no fill" $(FILL_TIMING_BAD)/unfilled.log
+	! python3 $(FILL_TIMING) --def $(LANE_BACKEND)/6_1_final.def $(LANE_FILL_TIMING) --floor 5.0 \
+		--work $(FILL_TIMING_BAD)/floor > $(FILL_TIMING_BAD)/floor.log
+	grep "FAIL func slow setup: .* with the fill grounded, under 5.000 ns" $(FILL_TIMING_BAD)/floor.log
