@@ -51,10 +51,11 @@ CHIP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 CHIP_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 CHIP_PAD_GDS := $(CHIP_PLATFORM)/gds/sg13g2_io.gds $(CHIP_PLATFORM)/gds/bondpad_70x70.gds
 CHIP_TABLE_GDS := $(SRAM_DIR)/gds/$(CHIP_TABLE).gds
-# metal fill on every layer outside the lanes, which carry their own below TopMetal2; the kit's seal ring ends
-# 36.4 um in from the die edge, and the fill keeps 3.6 um clear of it
+# metal fill on every layer outside the lanes, which carry their own below TopMetal2
+# The kit's seal ring ends 36.4 um in from the die edge, and its inner edge steps in to 44.8 um at the corners,
+# where fill from 40 um broke the fill spacing rules (M2Fil.c, M3Fil.c, TM1Fil.c, TM2Fil.c).
 CHIP_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-CHIP_FILL_INSET := 40
+CHIP_FILL_INSET := 48
 CHIP_METAL_FILL := FILL_SCRIPT=$(abspath flow/common/fill.py) FILL_GDS="$(CHIP_CELL_GDS) $(CHIP_PAD_GDS) $(CHIP_TABLE_GDS)" \
 	LAYER_MAP=$(CHIP_PLATFORM)/sg13g2.map FILL_LAYERS="$(CHIP_FILL_LAYERS)" FILL_INSET=$(CHIP_FILL_INSET) \
 	FILL_BLOCKS=$(LANE_TOP) FILL_THREADS=$(THREADS)
