@@ -155,6 +155,25 @@ produced by that run.
      - 0
      - 0
      - 192,945
+   * - 15
+     - lane
+     - metal fill in the database; sign-off timing, DRC and LVS
+     - +0.712
+     - 0
+     - +0.109
+     - -
+     - 0
+     - -
+   * - 15
+     - chip
+     - metal fill in the database, back end again from the clock tree;
+       sign-off timing, DRC and LVS
+     - +0.327
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
