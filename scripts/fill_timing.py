@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set fills [$block getFills]
 puts "fill_shapes [llength $fills]"
 
-# fill as grounded metal: special wiring of the ground net, which the extraction takes as a shield
+# fill as special wiring of the ground net, which the extraction takes as grounded metal
 if {{{grounded}}} {{
     set ground [$block findNet {ground}]
     if {{$ground eq "NULL"}} {{
