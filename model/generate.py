@@ -25,6 +25,9 @@ class Program:
     seed: int
     faults: tuple = ()
     rate: tuple = None
+    packet_bytes: int = PACKET_BYTES
+    unit_cut: float = 0.5
+    split_start_codes: bool = False
 
 
 @dataclass
@@ -97,8 +100,9 @@ def typical_stream(width=96, height=64, gops=1, fields=False, **mix_options):
 
 # packets and their order
 
-def packetize(stream, rng):
+def packetize(stream, rng, largest=PACKET_BYTES, unit_cut=0.5, forced=()):
     # packets of up to 32 bytes; about half of the units start a packet of their own.
+    # A forced cut ends a packet inside a start code prefix, which the cut before a prefix would otherwise move.
     starts = set()
     index = stream.find(START_CODE_PREFIX)
     while index >= 0:
@@ -107,15 +111,19 @@ def packetize(stream, rng):
     packets = []
     position = 0
     while position < len(stream):
-        size = PACKET_BYTES if rng.random() < 0.7 else rng.randint(1, PACKET_BYTES)
+        size = largest if rng.random() < 0.7 else rng.randint(1, largest)
         end = min(len(stream), position + size)
         for cut in range(position + 1, end):
-            if cut in starts and rng.random() < 0.5:
+            if cut in starts and rng.random() < unit_cut:
                 end = cut
                 break
         for start in range(end - 3, end):
             if start in starts:
                 end = start if start > position else start + 4
+                break
+        for cut in forced:
+            if position < cut <= end or (end < cut < end + 4 and cut - 2 in starts and cut - position <= largest):
+                end = cut
                 break
         packets.append(stream[position:end])
         position = end
@@ -127,6 +135,12 @@ def schedule(packets, order, rng, lane_of):
     queues = {program: list(packets[program]) for program in packets}
     if order == "sequential":
         return [Packet(program, data) for program in sorted(queues) for data in queues[program]]
+    if order == "rotation":
+        # one packet of each program in turn; every program must have a lane of its own
+        result = []
+        while any(queues.values()):
+            result += [Packet(program, queues[program].pop(0)) for program in sorted(queues) if queues[program]]
+        return result
 
     lanes = {}
     for program in queues:
@@ -296,6 +310,34 @@ def cases(lanes=NUM_LANES):
     result.append(Case("errors", "Header, framing, switch, map and syntax errors, and reserved start codes.",
                        errors_programs, config=[RegisterWrite(REGISTER_MAP + 9, lanes)], seed=19))
 
+    # program 0 copies long residuals on lane 0 while two small programs on the same lane send
+    # short packets, each a whole unit, so that switch markers and input words crowd the lane's SRAM port
+    crowd = [lanes, 2 * lanes]
+    burst_programs = [Program(0, StreamSpec(width=48, height=32, gops=[frame_gop(closed=True)],
+                                            mix=replace(TYPICAL, coefficients=6.0, blocks=4.0, worst_case=0.04,
+                                                        not_coded=0.05, skip=0.05)), 1200, rate=(0, 0, 2))]
+    burst_programs += [Program(number, StreamSpec(width=16, height=16, progressive=True,
+                                                  gops=[(False, [frame(PICTURE_I, frame_pred_frame_dct=1)]
+                                                         + [frame(PICTURE_P, frame_pred_frame_dct=1)] * 3)] * 2),
+                               1201 + index, rate=(0, 0, 2), packet_bytes=8, unit_cut=1.0)
+                       for index, number in enumerate(crowd)]
+    result.append(Case("burst", "Program 0 with long residuals on lane 0, and programs {} on the same lane in "
+                       "packets of at most 8 bytes that each begin a unit.".format(series(crowd)),
+                       burst_programs, seed=22))
+
+    # program 0 ends slices in an uncoded macroblock with an 11-bit vertical motion code, and where
+    # 5 or 6 stuffing bits follow, its packet ends inside the next start code after the two zero bytes
+    tail_spec = StreamSpec(width=96, height=48, progressive=True, slices_per_row=2,
+                           gops=[(False, [frame(PICTURE_I, frame_pred_frame_dct=1)]
+                                  + [frame(PICTURE_P, frame_pred_frame_dct=1, f_code=((2, 1), (1, 1)))] * 6)],
+                           mix=replace(TYPICAL, long_last=1.0))
+    tail_programs = [Program(0, tail_spec, 1300, rate=(0, 0, 2), split_start_codes=True)]
+    tail_programs += [Program(number, typical_stream(width=48, height=32), 1300 + number, rate=(0, 0, 2),
+                              packet_bytes=4) for number in range(1, lanes)]
+    result.append(Case("start_tail", "Program 0 on lane 0 ends packets after the two zero bytes of a start "
+                       "code that follows a slice's last code by 21 or 22 zero bits, and each other lane carries "
+                       "one program, sent in turn packet by packet.", tail_programs, order="rotation", seed=23))
+
     rate_settings = [(0, 0, 0), (0, 0, 10), (4, 6, 2), (6, 400, 0), (10, 3, 5), (2, 0, 20)]
     rate_programs = []
     for number, setting in enumerate(rate_settings):
@@ -356,7 +398,11 @@ def build(case, lanes=NUM_LANES, check_slices=True):
     for write in config:
         if REGISTER_MAP <= write.address < REGISTER_MAP + 64:
             mapping[write.address - REGISTER_MAP] = write.data
-    packets = {number: packetize(stream, rng) for number, stream in streams.items()}
+    packets = {}
+    for program in case.programs:
+        forced = [point + 2 for point in stats[program.number].split_points] if program.split_start_codes else []
+        packets[program.number] = packetize(streams[program.number], rng, program.packet_bytes, program.unit_cut,
+                                            forced)
     order = schedule(packets, case.order, rng, lambda number: mapping[number] % lanes)
     if case.name == "errors":
         beats = inject_errors(order)
@@ -493,6 +539,18 @@ Notes on single cases
   and ``counts.hex`` of ``reset_second`` holds its own events alone, so the
   counters should be cleared once the reset has ended.
 
+``burst``
+  Programs {lanes} and {crowd_last} share lane 0 with program 0. Their packets hold at most 8
+  bytes and each of their units begins a packet, so a switch marker and a program word
+  go before the words of almost every unit while program 0's residual words are copied.
+
+``start_tail``
+  Program 0 is in P pictures with a vertical f_code of 1, and the last macroblock of
+  each of its slices is uncoded with an 11-bit vertical motion code. Where 5 or 6
+  stuffing bits follow it, the packet ends after the two zero bytes of the next start
+  code, so 21 or 22 zero bits stand behind the last code. The rest of the start code
+  follows one packet of each other program later.
+
 ``errors``
   Map entry 9 points at lane {lanes}, one past the last lane, so every packet of
   program 9 is dropped. The input also holds two packets with a nonzero header
@@ -562,7 +620,7 @@ def main(argv=None):
         print("{:14s} {}".format(case.name, " ".join(rows[-1][1:])))
     if not options.only:
         head = README_HEAD.format(lanes=options.lanes)
-        notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1)
+        notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes)
         text = head + "\n".join(descriptions) + "\n" + table(rows) + notes
         (out / "README.rst").write_text(text)
     return 0

@@ -36,6 +36,7 @@ class Mix:
     worst_case: float = 0.0
     small_residual: float = 0.5
     decoy: float = 0.0
+    long_last: float = 0.0
 
 
 @dataclass
@@ -77,6 +78,7 @@ class StreamStats:
     escapes_increment: int = 0
     escapes_coefficient: int = 0
     faults: list = field(default_factory=list)
+    split_points: list = field(default_factory=list)
 
 
 def start_code(value):
@@ -247,6 +249,7 @@ class MacroblockWriter:
         self.after_worst = 0
         self.sweep = None
         self.sweep_used = {}
+        self.final_code_length = 0
 
     def chance(self, probability):
         return self.rng.random() < probability
@@ -335,7 +338,12 @@ class MacroblockWriter:
             return None
         return self.rng.choice([MOTION_FIELD, MOTION_DUAL_PRIME])
 
-    def write_vectors(self, writer, mb_type, motion_type, s, convertible, decoy=False):
+    def long_vertical(self, prediction):
+        # a vertical vector whose motion code is 11 bits long, for f_code 1
+        code = self.rng.choice([-16, -15, -14, -13, -12, -11, 11, 12, 13, 14, 15])
+        return (prediction + code + 16) % 32 - 16
+
+    def write_vectors(self, writer, mb_type, motion_type, s, convertible, decoy=False, long_last=False):
         picture = self.picture
         concealment = mb_type.intra
         if concealment:
@@ -367,8 +375,13 @@ class MacroblockWriter:
             for t in range(2):
                 f_code = picture.extension.f_code[s][t]
                 prediction = self.predictors.vector_prediction(r, s, t, field_in_frame)
-                motion_code, residual = encode_vector_component(f_code, target[t], prediction)
+                value = target[t]
+                if long_last and t == 1 and f_code == 1:
+                    value = self.long_vertical(prediction)
+                motion_code, residual = encode_vector_component(f_code, value, prediction)
                 writer.write(vlc.MOTION_CODE.encode(motion_code))
+                if long_last and t == 1 and f_code == 1:
+                    self.final_code_length = len(vlc.MOTION_CODE.encode(motion_code))
                 if f_code != 1 and motion_code != 0:
                     writer.write(unsigned(residual, f_code - 1))
                 if dual_prime:
@@ -483,12 +496,16 @@ class MacroblockWriter:
         decoy = (not first and not last and not worst and not fault and not convertible
                  and picture.picture_coding_type == PICTURE_P and self.decoy_motion_type() is not None
                  and self.chance(mix.decoy))
+        # the slice ends in an uncoded macroblock whose vertical motion code is its last code
+        long_last = (mix.long_last > 0 and last and not first and not worst and not fault
+                     and picture.picture_coding_type == PICTURE_P and self.chance(mix.long_last))
+        self.final_code_length = 0
 
         writer = BitWriter()
         writer.write(increment_code(increment))
         if increment > 33:
             self.stats.escapes_increment += 1
-        if decoy:
+        if decoy or long_last:
             mb_type = vlc.MacroblockType(False, True, False, False, False)
         elif fault:
             mb_type = self.fault_type()
@@ -512,7 +529,7 @@ class MacroblockWriter:
             writer.write(unsigned(self.rng.randint(1, 31), 5))
         concealment = mb_type.intra and picture.extension.concealment_motion_vectors
         if mb_type.motion_forward or concealment:
-            self.write_vectors(writer, mb_type, motion_type, 0, convertible, decoy)
+            self.write_vectors(writer, mb_type, motion_type, 0, convertible, decoy, long_last)
         if mb_type.motion_backward:
             self.write_vectors(writer, mb_type, motion_type, 1, convertible)
         if concealment:
@@ -729,6 +746,9 @@ class StreamWriter:
             increment = skipped + 1
             column += increment
         self.stats.slices += 1
+        # 21 or 22 zero bits behind an 11-bit last code fill exactly the 32 bits the parser wants for it
+        zeros = -len(header + body) % 8
+        self.split_here = macroblocks.final_code_length + zeros + 16 >= 32 and zeros + 16 < 23
         data = bits_to_bytes(header + body)
         return start_code(row + 1) + data
 
@@ -759,6 +779,8 @@ class StreamWriter:
                 if last_column > first_column + 1:
                     fault = self.take_fault(faults, picture_spec)
                 output += self.slice(row, first_column, last_column, picture, picture_spec, fault)
+                if self.split_here:
+                    self.picture_splits.append(len(output))
         self.stats.pictures += 1
         return bytes(output)
 
@@ -772,7 +794,10 @@ class StreamWriter:
         for closed, pictures in spec.gops:
             output += group_of_pictures(closed, number)
             for index, picture_spec in enumerate(pictures):
+                self.picture_splits = []
+                base = len(output)
                 output += self.picture(index % 1024, picture_spec, faults)
+                self.stats.split_points += [base + point for point in self.picture_splits]
                 number += 1
             if spec.emulate_reserved:
                 output += start_code(0xB2) + bytes([0x12, 0x34])
