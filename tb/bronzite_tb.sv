@@ -781,6 +781,12 @@ module bronzite_tb;
       check_counts($sformatf("streams shifted by %0d lanes", shift), 1'b0);
       cases_checked++;
     end
+
+    // header timing cases, in the generator's packet order
+    if (case_exists("burst"))
+      run_case_in_full("burst", 1'b0, 2);
+    if (case_exists("start_tail"))
+      run_case_in_full("start_tail", 1'b0, 0);
   endtask
 
   task automatic run_emergency();
