@@ -46,8 +46,11 @@ module bronzite_reset_control (
         end
     end
 
+    // core_released is also gated by the hard reset, which changes nothing in silicon, where its clear
+    // acts as a level. A simulation that starts with core_hard_rst_n already low gives the clear no edge,
+    // and the lanes would leave reset with a random start of core_released until the first clock edge.
     bronzite_reset_mux u_core_bypass (
-        .rst_n      (core_released),
+        .rst_n      (core_released && core_hard_rst_n),
         .test_rst_n (rst_n),
         .test_mode  (test_mode),
         .rst_n_out  (core_rst_n)
