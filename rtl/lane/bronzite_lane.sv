@@ -109,6 +109,7 @@ module bronzite_lane (
 
     logic        fifo_full;
     logic        fifo_write;
+    logic        fifo_partial;
     logic [31:0] fifo_data;
     logic [1:0]  fifo_count;
     logic        fifo_end;
@@ -296,6 +297,7 @@ module bronzite_lane (
         .word_pop        (word_pop),
         .fifo_full       (fifo_full),
         .fifo_write      (fifo_write),
+        .fifo_partial    (fifo_partial),
         .fifo_data       (fifo_data),
         .fifo_count      (fifo_count),
         .fifo_end        (fifo_end),
@@ -316,6 +318,7 @@ module bronzite_lane (
         .rst_n             (lane_rst_n),
         .scan_en           (scan_en),
         .fifo_write        (fifo_write),
+        .fifo_partial      (fifo_partial),
         .fifo_data         (fifo_data),
         .fifo_count        (fifo_count),
         .fifo_end          (fifo_end),

@@ -4,6 +4,7 @@ module bronzite_output_fifo (
     input  logic        scan_en,
 
     input  logic        fifo_write,
+    input  logic        fifo_partial,
     input  logic [31:0] fifo_data,
     input  logic [1:0]  fifo_count,
     input  logic        fifo_end,
@@ -84,11 +85,12 @@ module bronzite_output_fifo (
             lout_start <= 1'b0;
             lout_end <= 1'b0;
         end else begin
-            if (fifo_write) begin
+            // a partial row is written again in place, and counts only once it is full
+            if (fifo_write && !fifo_partial) begin
                 write_pointer <= write_pointer + 4'd1;
             end
-            used <= used + {4'd0, fifo_write} - {4'd0, pop};
-            packets <= packets + {4'd0, fifo_write && fifo_end} - {4'd0, packet_done};
+            used <= used + {4'd0, fifo_write && !fifo_partial} - {4'd0, pop};
+            packets <= packets + {4'd0, fifo_write && !fifo_partial && fifo_end} - {4'd0, packet_done};
 
             // the program byte goes out ahead of every packet
             if (advance) begin

@@ -17,6 +17,7 @@ module bronzite_packer (
 
     input  logic        fifo_full,
     output logic        fifo_write,
+    output logic        fifo_partial,
     output logic [31:0] fifo_data,
     output logic [1:0]  fifo_count,
     output logic        fifo_end,
@@ -129,6 +130,9 @@ module bronzite_packer (
     logic        end_at_head;
     logic        write_full;
     logic        write_last;
+    logic        write_partial;
+    logic        header_top;
+    logic        header_second;
     logic [7:0]  tail_done;
     logic        tail_final;
     logic [7:0]  head_final_word;
@@ -407,7 +411,8 @@ module bronzite_packer (
     assign fill_padded = (fill + 7'd7) & 7'h78;
     assign write_full = !fifo_full && (end_at_head ? fill_padded > 7'd32 : fill > 7'd32);
     assign write_last = !fifo_full && end_at_head && fill_padded <= 7'd32 && fill_padded != 7'd0 && {1'b0, report_used} + {2'b00, report_ready} < 3'd2;
-    assign fifo_write = write_full || write_last;
+    assign fifo_write = write_full || write_last || write_partial;
+    assign fifo_partial = write_partial;
     assign write_bytes = write_last ? fill_padded[5:3] : 3'd4;
     assign fifo_data = assembly[63:32];
     assign fifo_count = 2'(write_bytes - 3'd1);
@@ -464,11 +469,26 @@ module bronzite_packer (
         end
     end
 
+    // a row that holds a new header is written at once and written again as it fills, so that the header does
+    // not wait in the assembly for the tail words behind it; the fifo counts the row only when it is full
+    assign write_partial = header_top && !fifo_full && !write_full && !write_last;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_top <= 1'b0;
+            header_second <= 1'b0;
+        end else begin
+            header_top <= (write_full ? header_second : header_top && !write_partial && !write_last)
+                || (take && head.first && fill_after < 7'd32);
+            header_second <= (header_second && !write_full && !write_last) || (take && head.first && fill_after == 7'd32);
+        end
+    end
+
     // the gate stays open in reset, so that these registers also clear on a clock edge when
     // the reset was already low at power-up and never had a falling edge
     bronzite_clock_gate u_assembly_gate (
         .clk         (core_clk),
-        .enable      (take || fifo_write || !rst_n),
+        .enable      (take || write_full || write_last || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (assembly_clk)
     );
@@ -510,7 +530,7 @@ module bronzite_packer (
                 unit_open <= 1'b1;
             end
 
-            if (fifo_write) begin
+            if (write_full || write_last) begin
                 packet_words <= fifo_end ? 3'd0 : packet_words + 3'd1;
             end
 
@@ -584,25 +604,46 @@ module bronzite_packer (
     assign pack_idle = records_empty && phase == PHASE_RECORD && !step_valid && segment_used == 2'd0 && report_used == 2'd0 && !report_ready;
 
     // header latency check
-    // a macroblock is counted from the cycle that consumed its last code, and joins the queue at its decision
-    // when it is emitted
+    // a macroblock is counted from the cycle that consumed its last code, joins the queue at its decision when it
+    // is emitted, and leaves at the first output fifo write that carries bits of its header
     logic [4:0] latency_pending;
     logic       latency_waiting;
     logic [4:0] latency [8];
+    logic [7:0] latency_second;
     logic [3:0] latency_used;
+    logic [3:0] latency_taken;
     logic       latency_push;
-    logic       latency_pop;
-    logic [3:0] latency_used_after_pop;
+    logic       latency_take;
+    logic [3:0] latency_written;
+    logic [3:0] latency_used_after_write;
+    logic [3:0] latency_taken_after_write;
 
     assign latency_push = mb_done && mb_emitted && latency_waiting;
-    assign latency_pop = take && head.first && latency_used != 4'd0;
-    assign latency_used_after_pop = latency_used - {3'd0, latency_pop};
+
+    // headers in the assembly leave with the next row write, except one taken behind a full word, which moves up
+    // with the next full word
+    always_comb begin
+        latency_written = '0;
+        if (fifo_write) begin
+            for (int i = 0; i < 8; i++) begin
+                if (4'(i) < latency_taken && !latency_second[i]) begin
+                    latency_written = 4'(i + 1);
+                end
+            end
+        end
+    end
+
+    assign latency_used_after_write = latency_used - latency_written;
+    assign latency_taken_after_write = latency_taken - latency_written;
+    assign latency_take = take && head.first && latency_taken_after_write < latency_used_after_write;
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             latency_pending <= '0;
             latency_waiting <= 1'b0;
             latency_used <= '0;
+            latency_taken <= '0;
+            latency_second <= '0;
             for (int i = 0; i < 8; i++) begin
                 latency[i] <= '0;
             end
@@ -620,26 +661,32 @@ module bronzite_packer (
             end
 
             for (int i = 0; i < 8; i++) begin
-                if (latency_pop && i < 7) begin
-                    latency[i] <= latency[i + 1] + {4'd0, !fifo_full && latency[i + 1] != 5'd31};
-                end else if (!fifo_full && latency[i] != 5'd31) begin
-                    latency[i] <= latency[i] + 5'd1;
+                if (i + int'(latency_written) < 8) begin
+                    latency[i] <= latency[i + int'(latency_written)]
+                        + {4'd0, !fifo_full && latency[i + int'(latency_written)] != 5'd31};
+                    latency_second[i] <= latency_second[i + int'(latency_written)] && !write_full;
                 end
-                if (latency_push && latency_used_after_pop == i[3:0]) begin
+                if (latency_take && latency_taken_after_write == 4'(i)) begin
+                    latency_second[i] <= fill_after == 7'd32;
+                end
+                if (latency_push && latency_used_after_write == 4'(i)) begin
                     latency[i] <= latency_pending + {4'd0, !fifo_full && latency_pending != 5'd31};
+                    latency_second[i] <= 1'b0;
                 end
             end
-            latency_used <= latency_used_after_pop + {3'd0, latency_push};
+            latency_used <= latency_used_after_write + {3'd0, latency_push};
+            latency_taken <= latency_taken_after_write + {3'd0, latency_take};
         end
     end
 
-    // the count holds the counted cycles before this one, so the cycle that takes the header adds one unless the fifo is full
+    // the count holds the counted cycles before this one, and the fifo is never full in a write cycle, so the
+    // write adds one
     assert property (@(posedge core_clk) disable iff (!rst_n || !port_rst_n)
-        latency_used != 4'd0 |-> latency[0] <= 5'd10 && !(latency_pop && !fifo_full && latency[0] == 5'd10))
-        else $error("macroblock header later than 10 cycles after its last code");
+        latency_used != 4'd0 |-> latency[0] <= 5'd10 && !(latency_written != 4'd0 && latency[0] == 5'd10))
+        else $error("macroblock header written to the output fifo later than 10 cycles after its last code");
 
     assert property (@(posedge core_clk) disable iff (!rst_n || !port_rst_n)
-        !(latency_push && latency_used_after_pop == 4'd8))
+        !(latency_push && latency_used_after_write == 4'd8))
         else $error("more than eight macroblock headers awaited");
 
     assert property (@(posedge core_clk) disable iff (!rst_n || !port_rst_n)
