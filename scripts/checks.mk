@@ -2,10 +2,11 @@ include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad checks checks-bad
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad \
+	header-latency-bad checks checks-bad
 
 checks: scan-shift-lane scan-shift-chip xcheck-chip
-checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad
+checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad header-latency-bad
 
 # scan shift through every chain of the final netlists, in shift mode from the core_clk pad
 SCAN_SHIFT := scripts/scan_shift/scan_shift.py
@@ -88,3 +89,18 @@ xcheck-chip-bad: $(XCHECK_RTL) $(XCHECK_TB) $(XCHECK_BEATS)
 	$(call xcheck,$(XCHECK_BAD)/run,$(subst $(XCHECK_MUTANT),$(XCHECK_BAD)/rtl/$(notdir $(XCHECK_MUTANT)),$(XCHECK_RTL)))
 	grep -q "^X at .*in_ready" $(XCHECK_BAD)/run/result.log
 	grep -q "^RESET XCHECK FAIL" $(XCHECK_BAD)/run/result.log
+
+# the packer without its early row writes must fire the header latency assertion in the workload run, while the
+# bytes still compare
+LATENCY_BAD := $(CHECKS)/header_latency_bad
+LATENCY_MUTANT := rtl/lane/bronzite_packer.sv
+LATENCY_TB := $(sort $(wildcard tb/*.sv))
+header-latency-bad: $(XCHECK_RTL) $(LATENCY_TB)
+	rm -rf $(LATENCY_BAD) && mkdir -p $(LATENCY_BAD)/rtl
+	sed "s/^\( *assign write_partial = \).*;$$/\11'b0;/" $(LATENCY_MUTANT) > $(LATENCY_BAD)/rtl/$(notdir $(LATENCY_MUTANT))
+	! cmp -s $(LATENCY_MUTANT) $(LATENCY_BAD)/rtl/$(notdir $(LATENCY_MUTANT))
+	printf '%s\n' $(subst $(LATENCY_MUTANT),$(LATENCY_BAD)/rtl/$(notdir $(LATENCY_MUTANT)),$(XCHECK_RTL)) $(XCHECK_MODELS) \
+		$(LATENCY_TB) > $(LATENCY_BAD)/files.f
+	-$(call simulate_check,bronzite_tb,$(LATENCY_BAD)/files.f,,+test=workload +period_ns=8.474,$(LATENCY_BAD)/simulation.log)
+	grep -q "header written to the output fifo later than 10 cycles" $(LATENCY_BAD)/simulation.log
+	grep -q "^BENCH PASS" $(LATENCY_BAD)/simulation.log
