@@ -470,7 +470,8 @@ module bronzite_packer (
     end
 
     // a row that holds a new header is written at once and written again as it fills, so that the header does
-    // not wait in the assembly for the tail words behind it; the fifo counts the row only when it is full
+    // not wait in the assembly for the tail words behind it; the fifo counts the row only when it is full or ends
+    // a unit
     assign write_partial = header_top && !fifo_full && !write_full && !write_last;
 
     always_ff @(posedge core_clk or negedge rst_n) begin

@@ -469,8 +469,10 @@ module bronzite_parser (
     assign position_next = position_q + 7'(coefficient_run);
 
     // the decision needs only the bits that tell a start code from the next increment, so it does not wait for a full word
+    // no increment code starts with more than seven zeros, so eight valid zeros already end the slice, and the decision
+    // does not wait for input when a packet is cut inside the next start code
     logic decide_ready;
-    assign decide_ready = previous_pending_q && !decider_busy && !start_crossed && ((leading_zeros != 5'd23) || (valid_bits >= 7'd23));
+    assign decide_ready = previous_pending_q && !decider_busy && !start_crossed && ((leading_zeros != 5'd23) || (valid_bits >= 7'd8));
 
     // hold of the last code while the packer is behind
     logic last_candidate;
