@@ -159,9 +159,9 @@ modes = ["func"]
 reason = "rst_n is asserted at any time and removed through a two-stage synchroniser in each domain"
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.core_released", "u_reset.if_released"]
+from = ["u_reset.core_released", "u_reset.if_released", "u_reset.u_core_sync.synced"]
 modes = ["func"]
-reason = "either domain's reset clears both sides of each FIFO through a synchroniser in the other domain"
+reason = "either domain's reset clears both sides of each FIFO through a synchroniser in the other domain; the core domain's reset is its release flag ANDed with the synchronised rst_n"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.if_soft_toggle"]
