@@ -571,8 +571,16 @@ as a marker or a discarded unit, is not reported.
 A macroblock's rewritten header begins entering the output FIFO within 10
 cycles of the cycle in which the parser consumed its last code (``mb_last``).
 Cycles in which the output FIFO is full are not counted. The header counts as
-entering when the packer takes it into its bit assembly. Without waits this
-takes 5 cycles:
+entering at the first write of an output FIFO row that carries bits of it.
+
+The packer writes a row only when it holds 32 bits or ends a unit, so a short
+header would wait in the bit assembly for the tail words behind it. A row that
+holds a new header is therefore written at once, before it is full, and written
+again in place as it fills. The output FIFO counts such a row, and lets it be
+read, only when it is full or ends a unit, so the bytes and packets at
+``lout_`` do not depend on the early writes. A header taken behind a full word
+of the assembly enters with the row after that word's. Without waits the
+header enters in cycle 6:
 
 .. list-table::
    :header-rows: 1
@@ -592,18 +600,23 @@ takes 5 cycles:
      - record at the head of the store, loaded into the packer step
    * - 5
      - header taken from the step into the bit assembly
+   * - 6
+     - row with the header's first bits written to the output FIFO
 
 The parser hands a macroblock over as soon as the bits after its last code
 tell a start code from the next increment, that is, when they hold a one or
-at least 23 bits are valid. Because a code is consumed only with 32 valid
-bits and a last code is at most 11 bits long, the handover waits for more
-input only when 21 or 22 zero bits follow the last code.
+at least eight valid zeros. No increment code begins with more than seven
+zeros (``macroblock_escape`` has seven), so eight zeros end the slice. A code
+is consumed only with 32 valid bits and a last code is at most 11 bits long,
+so at least 21 bits follow the last code, and the handover never waits for
+input, also where a packet ends inside the next start code.
 
 Output is in order, so the front holds a macroblock's last code while
 ``pack_behind`` is high. Without that hold, a small macroblock after a
 worst-case one would wait about 140 copy cycles. The remaining waits come from
 the 512x32, where input words take the port ahead of ring writes and packer
-reads. An assertion in the packer checks the rule.
+reads, which delays the tail words that the packer takes ahead of the next
+header. An assertion in the packer checks the rule.
 
 Chip
 ----
@@ -819,6 +832,14 @@ the interface soft reset are started by a write to CONTROL, and each lasts 16
 cycles of its own domain. No port accepts a transfer while the logic behind it
 is in reset. ``in_ready`` is low while either side of the ingress FIFO is in
 reset, and ``out_valid`` is low while the egress FIFO is in reset.
+
+Every register that has a reset value is cleared asynchronously, and the
+clear acts as a level, so the chip is in reset from any power-up state while
+``rst_n`` is low. The core domain's reset is the release flag of the core soft
+reset ANDed with the synchronised ``rst_n``. In silicon the flag is already
+cleared by that reset, but a simulation that starts with the synchronised
+``rst_n`` low sees no edge on it, and the flag would keep a random start value
+until the first ``core_clk`` edge.
 
 .. list-table:: Resets by domain
    :header-rows: 1

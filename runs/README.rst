@@ -155,6 +155,15 @@ produced by that run.
      - 0
      - 0
      - 192,945
+   * - 16
+     - lane, chip
+     - RTL (random start, header latency), lane placed
+     - +0.959 placed
+     - 0
+     - -0.556
+     - -
+     - -
+     - 12,692 cells
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
