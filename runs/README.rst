@@ -174,6 +174,15 @@ produced by that run.
      - 0
      - 0
      - -
+   * - 16
+     - lane, chip
+     - RTL (random start, header latency), lane placed
+     - +0.959 placed
+     - 0
+     - -0.556
+     - -
+     - -
+     - 12,692 cells
    * - 19
      - chip
      - test clock lines, routed; sign-off timing and clock checks
