@@ -75,12 +75,15 @@ clean-lane:
 .PHONY: signoff signoff-lane signoff-chip
 signoff: signoff-lane signoff-chip checks reports
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
+
 signoff-lane: lane gds-lane views-lane clock-report-lane
-	signoff run signoff/lane.toml
+	signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
 
 # the whole run reads the routed lane's views; the early runs read the placed lane's
 signoff-chip: signoff-lane chip gds-chip clock-report-chip
-	signoff run signoff/chip.toml -D lane_views=$(LANE_BACKEND)
+	signoff run signoff/chip.toml -D lane_views=$(LANE_BACKEND) $(SIGNOFF_FLAGS)
 
 
 .PHONY: print-ci-steps
