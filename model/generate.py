@@ -28,6 +28,7 @@ class Program:
     packet_bytes: int = PACKET_BYTES
     unit_cut: float = 0.5
     split_start_codes: bool = False
+    tail: bytes = b""
 
 
 @dataclass
@@ -306,9 +307,13 @@ def cases(lanes=NUM_LANES):
                 + ("code_zero:" + "0" * 12, "run_overflow"),
                 rate=(0, 0, 2)),
         Program(9, StreamSpec(width=32, height=32, gops=[(False, [frame(PICTURE_I)])]), 909),
+        Program(2 * lanes, StreamSpec(width=64, height=16, progressive=True, slices_per_row=1,
+                                      gops=[(False, [frame(PICTURE_I, frame_pred_frame_dct=1)])]),
+                2906, faults=("start_code",), rate=(0, 0, 2), tail=START_CODE_PREFIX),
     ]
     result.append(Case("errors", "Header, framing, switch, map and syntax errors, and reserved start codes.",
-                       errors_programs, config=[RegisterWrite(REGISTER_MAP + 9, lanes)], seed=19))
+                       errors_programs, config=[RegisterWrite(REGISTER_MAP + 9, lanes), RegisterWrite(REGISTER_MAP + 3, 2)],
+                       seed=19))
 
     # program 0 copies long residuals on lane 0 while two small programs on the same lane send
     # short packets, each a whole unit, so that switch markers and input words crowd the lane's SRAM port
@@ -383,7 +388,7 @@ def build(case, lanes=NUM_LANES, check_slices=True):
     stats = {}
     for program in case.programs:
         writer = StreamWriter(program.seed, program.spec)
-        streams[program.number] = writer.stream(program.faults)
+        streams[program.number] = writer.stream(program.faults) + program.tail
         stats[program.number] = writer.stats
         if len(writer.stats.faults) != len(program.faults):
             raise RuntimeError("{}: program {} placed faults {} of {}".format(
@@ -565,7 +570,11 @@ Notes on single cases
   position 63 only through a run of 15. Program 2 ends with a P
   picture without a picture coding extension, whose slices are copied
   unchanged. Program 3 carries input start codes with the values B0 and B1,
-  which leave the chip as B6.
+  which leave the chip as B6. Program 3 is mapped to lane 2, so that program
+  {tail_program} has lane 0 alone. Its only slice ends inside a macroblock just before
+  the sequence end code, and a start code prefix with nothing after it ends its
+  input, so lane 0 reads the value B7 with exactly 32 bits in its window and no
+  more input behind them.
 
 Floorplan check input
 ---------------------
@@ -620,7 +629,8 @@ def main(argv=None):
         print("{:14s} {}".format(case.name, " ".join(rows[-1][1:])))
     if not options.only:
         head = README_HEAD.format(lanes=options.lanes)
-        notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes)
+        notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes,
+                                    tail_program=2 * options.lanes)
         text = head + "\n".join(descriptions) + "\n" + table(rows) + notes
         (out / "README.rst").write_text(text)
     return 0

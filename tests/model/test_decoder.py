@@ -72,6 +72,9 @@ class CodedPicture:
 def units(stream):
     index = stream.find(START_CODE_PREFIX)
     while index >= 0:
+        # a prefix at the very end of the input has no value byte and starts no unit
+        if index + 3 >= len(stream):
+            return
         following = stream.find(START_CODE_PREFIX, index + 3)
         end = following if following >= 0 else len(stream)
         yield stream[index + 3], stream[index + 4:end]
