@@ -833,7 +833,7 @@ module bronzite_tb;
     logic [7:0] unit;
 
     unit = u_source.unit_after_last_sent(program_number);
-    $display("remap: program %0d moves from lane %0d to lane %0d inside unit 0x%02h (%s), %0d packets left",
+    $display("move: program %0d from lane %0d to lane %0d inside unit 0x%02h (%s), %0d packets left",
              program_number, u_source.lane_of[program_number], lane, unit, what, u_source.remaining_packets(program_number));
     reg_write(ADDR_MAP + 15'(program_number), 16'(lane));
     #1us;
@@ -973,6 +973,7 @@ module bronzite_tb;
     string name;
     int lanes [64];
     int paused_program;
+    int mover;
     bit found;
 
     name = choose_case("egress", "workload");
@@ -1001,6 +1002,17 @@ module bronzite_tb;
     #40us;
     $display("egress: after 40 us with out_ready low, in_ready is %b and %0d beats are accepted",
              in_ready, u_source.accepted_beats);
+
+    // a program of the last lane moves to lane 1 while its old lane still holds a full input buffer, so that
+    // its next unit may start on lane 1 only once the old lane has parsed and sent all that it holds
+    mover = NONE;
+    for (int p = 0; p < program_total && mover == NONE; p++)
+      if (case_programs[p] && p != paused_program && u_source.lane_of[p] == num_lanes - 1)
+        mover = p;
+    if (mover == NONE)
+      fail("the egress case has no program on the last lane to move");
+    else
+      move_program(mover, 1, "out_ready low, the old lane full");
     u_sink.ready_pattern = 3;
     #20us;
     u_sink.ready_pattern = 2;
@@ -1011,7 +1023,8 @@ module bronzite_tb;
     u_sink.ready_percent = 70;
     wait_drained("egress", 200);
     u_sink.ready_pattern = 0;
-    check_counts(name, 1'b0);
+    $display("egress: program %0d on lane %0d", mover, mover == NONE ? NONE : u_source.lane_of[mover]);
+    check_counts(name, mover != NONE);
     cases_checked++;
   endtask
 
