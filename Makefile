@@ -21,20 +21,22 @@ endef
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all lane ci ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan \
-	check-floorplan-bad rtl-check clean-lane
+	ci-random-starts check-floorplan-bad rtl-check clean-lane
 
 all: lane
 
 lane: lane-detail lane-check lane-timing lane-picture lane-views
 
 # continuous integration; each step stands alone, so that make -k reports every failure
-CI_STEPS := ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan
+CI_STEPS := ci-lane-bench ci-chip-bench ci-random-starts ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan
 ci: $(CI_STEPS)
 
 ci-lane-bench: lane-bench
 
 ci-chip-bench:
 	signoff run signoff/chip.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip-bench
+
+ci-random-starts: bench-random-starts
 
 ci-lane: lane-detail lane-check lane-timing lane-equivalence
 

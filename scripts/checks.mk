@@ -2,10 +2,11 @@ include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad checks checks-bad
+.PHONY: scan-shift-lane scan-shift-lane-bad scan-shift-chip scan-shift-chip-bad xcheck-chip xcheck-chip-bad checks checks-bad \
+	bench-random-starts bench-random-starts-bad
 
-checks: scan-shift-lane scan-shift-chip xcheck-chip
-checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad
+checks: scan-shift-lane scan-shift-chip xcheck-chip bench-random-starts
+checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad bench-random-starts-bad
 
 # scan shift through every chain of the final netlists, in shift mode from the core_clk pad
 SCAN_SHIFT := scripts/scan_shift/scan_shift.py
@@ -88,3 +89,52 @@ xcheck-chip-bad: $(XCHECK_RTL) $(XCHECK_TB) $(XCHECK_BEATS)
 	$(call xcheck,$(XCHECK_BAD)/run,$(subst $(XCHECK_MUTANT),$(XCHECK_BAD)/rtl/$(notdir $(XCHECK_MUTANT)),$(XCHECK_RTL)))
 	grep -q "^X at .*in_ready" $(XCHECK_BAD)/run/result.log
 	grep -q "^RESET XCHECK FAIL" $(XCHECK_BAD)/run/result.log
+
+# the chip bench from random start states of the chip's registers and memories, one bench run a seed,
+# the runs taken in turn, so that every run starts from two different states
+RANDOM_START := $(CHECKS)/random_start
+RANDOM_START_SEEDS := $(shell seq 1 24)
+RANDOM_START_RUNS := workload saturate streams emergency remap egress core_reset if_reset rst_n spi errors rate
+BENCH_FILES := tb/bronzite_tb_spi.sv tb/bronzite_tb_source.sv tb/bronzite_tb_sink.sv tb/bronzite_tb.sv
+RANDOM_START_INPUTS := $(XCHECK_RTL) $(XCHECK_MODELS) $(BENCH_FILES)
+
+random_start_test = $(word $(shell echo $$(( ($(1) - 1) % $(words $(RANDOM_START_RUNS)) + 1 ))),$(RANDOM_START_RUNS))
+
+# a seed passes when the run exits 0 and the bench says BENCH PASS and never BENCH FAIL; a missing log fails
+# $(call judge_random_starts,OUTDIR,SEEDS)
+define judge_random_starts
+	passed=0; total=0; for seed in $(2); do log=$(1)/seed_$$seed.log; total=$$((total + 1)); \
+		if [ -f $$log ] && [ "$$(tail -1 $$log)" = "exit 0" ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+			passed=$$((passed + 1)); echo "seed $$seed, run $$(sed -n 's/^run \([a-z_]*\),.*/\1/p' $$log): pass"; \
+		else \
+			echo "seed $$seed: FAIL, last lines of $$log:"; tail -4 $$log 2>/dev/null | sed 's/^/    /'; \
+		fi; \
+	done; echo "RANDOM STARTS $$passed of $$total seeds passed" | tee $(1)/result.log; [ $$passed -eq $$total ]
+endef
+
+$(RANDOM_START)/seed_%.log:
+	$(call random_start_run,bronzite_tb,$(CHIP_TOP),$(RANDOM_START)/files.f,$*,+test=$(call random_start_test,$*),$@)
+
+bench-random-starts: $(RANDOM_START_INPUTS)
+	rm -rf $(RANDOM_START) && mkdir -p $(RANDOM_START)
+	printf '%s\n' $(RANDOM_START_INPUTS) > $(RANDOM_START)/files.f
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach seed,$(RANDOM_START_SEEDS),$(RANDOM_START)/seed_$(seed).log)
+	@$(call judge_random_starts,$(RANDOM_START),$(RANDOM_START_SEEDS))
+
+# the ingress FIFO's write pointer without its reset keeps its drawn start value through rst_n, which must fail
+RANDOM_START_BAD := $(CHECKS)/random_start_bad
+# two seeds of the workload run, whose watchdog is cut to 2 ms so that a hang ends soon
+RANDOM_START_BAD_SEEDS := 1 13
+
+$(RANDOM_START_BAD)/seed_%.log:
+	$(call random_start_run,bronzite_tb,$(CHIP_TOP),$(RANDOM_START_BAD)/files.f,$*,+test=$(call random_start_test,$*) +timeout_us=2000,$@)
+
+bench-random-starts-bad: $(RANDOM_START_INPUTS)
+	rm -rf $(RANDOM_START_BAD) && mkdir -p $(RANDOM_START_BAD)/rtl
+	sed "/^ *wr_binary <= '0;$$/d" $(XCHECK_MUTANT) > $(RANDOM_START_BAD)/rtl/$(notdir $(XCHECK_MUTANT))
+	! cmp -s $(XCHECK_MUTANT) $(RANDOM_START_BAD)/rtl/$(notdir $(XCHECK_MUTANT))
+	printf '%s\n' $(subst $(XCHECK_MUTANT),$(RANDOM_START_BAD)/rtl/$(notdir $(XCHECK_MUTANT)),$(RANDOM_START_INPUTS)) \
+		> $(RANDOM_START_BAD)/files.f
+	$(MAKE) --no-print-directory -j $(THREADS) $(foreach seed,$(RANDOM_START_BAD_SEEDS),$(RANDOM_START_BAD)/seed_$(seed).log)
+	@! { $(call judge_random_starts,$(RANDOM_START_BAD),$(RANDOM_START_BAD_SEEDS)); }
+	grep -q "^RANDOM STARTS 0 of 2 seeds passed" $(RANDOM_START_BAD)/result.log
