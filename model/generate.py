@@ -294,6 +294,14 @@ def cases(lanes=NUM_LANES):
                        [Program(number, typical_stream(width=48, height=32), 800 + number, rate=(0, 0, 2))
                         for number in range(8, 12)], seed=18))
 
+    # programs 0 and {lanes} share lane 0 and programs 1 and {lanes + 1} share lane 1, so that program 0 can leave
+    # lane 0 after switches there and open again on lane 1 after switches there
+    reopen_programs = [Program(0, typical_stream(width=48, height=32, gops=2), 1400, rate=(0, 0, 2))]
+    reopen_programs += [Program(number, typical_stream(width=32, height=32), 1400 + number, rate=(0, 0, 2))
+                        for number in (lanes, 1, lanes + 1)]
+    result.append(Case("reopen", "Programs 0 and {} on lane 0, programs 1 and {} on lane 1.".format(lanes, lanes + 1),
+                       reopen_programs, seed=24))
+
     errors_programs = [
         Program(1, typical_stream(width=64, height=32), 901, faults=("vlc", "coefficients", "escape_level"),
                 rate=(0, 0, 2)),

@@ -967,6 +967,65 @@ module bronzite_tb;
     if (value[0] !== 1'b0)
       fail($sformatf("STATUS reads 0x%04h with a move pending after all traffic", value));
     cases_checked++;
+    if (case_exists("reopen"))
+      run_reopen();
+  endtask
+
+  // program 0 leaves lane 0 inside a unit after lane 0 has switched between its two programs, and takes
+  // lane 1. The other program of lane 0 waits until program 0 has passed a picture header on lane 1 and lane 1
+  // has switched away from it, so that lane 0 opens again only after program 0's newer resume record is
+  // written, and program 0 then opens on lane 1 once more.
+  task automatic run_reopen();
+    int lanes [64];
+    int mover;
+    int partner;
+    bit found;
+    bit partner_seen;
+    longint pictures;
+    int cycles;
+
+    read_lane_count();
+    load_case("reopen", 0, '1);
+    no_lane_choice(lanes);
+    apply_config(0, '1, lanes);
+    clear_events();
+    u_source.scheduled = 1'b1;
+    u_source.offer_percent = 100;
+    u_sink.ready_pattern = 0;
+    mover = 0;
+    partner = num_lanes;
+    partner_seen = 1'b0;
+    u_source.start();
+    #100ns;
+
+    for (cycles = 0; cycles < 20000 && u_source.busy && !partner_seen; cycles++) begin
+      @(posedge if_clk);
+      partner_seen = u_source.open_on_lane[0] == partner;
+    end
+    found = 1'b0;
+    if (partner_seen)
+      pause_program(mover, 20, 1'b0, found);
+    if (!found)
+      fail($sformatf("program %0d never stood inside a unit on lane 0 after program %0d had opened it", mover, partner));
+    else begin
+      u_source.paused[partner] = 1'b1;
+      pictures = u_source.pictures_sent[mover];
+      move_program(mover, 1, "after switches on lane 0, to lane 1");
+      for (cycles = 0; cycles < 20000 && u_source.busy && u_source.remaining_packets(mover) != 0
+           && !(u_source.lane_of[mover] == 1 && u_source.pictures_sent[mover] > pictures
+                && u_source.open_on_lane[1] != mover); cycles++)
+        @(posedge if_clk);
+      #5us;
+      $display("reopen: program %0d on lane %0d after %0d pictures, lane 1 open for program %0d, program %0d resumes",
+               mover, u_source.lane_of[mover], u_source.pictures_sent[mover] - pictures, u_source.open_on_lane[1],
+               partner);
+      if (u_source.lane_of[mover] != 1 || u_source.open_on_lane[1] == mover)
+        fail($sformatf("program %0d did not pass a picture on lane 1 before lane 1 switched away", mover));
+      u_source.paused[partner] = 1'b0;
+    end
+    wait_drained("reopen", 200);
+    check_counts("reopen", found);
+    cases_checked++;
   endtask
 
   task automatic run_egress();

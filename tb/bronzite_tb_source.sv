@@ -24,6 +24,7 @@ module bronzite_tb_source (
   int packet_program [MAX_PACKETS];
   bit packet_opens_unit [MAX_PACKETS];
   logic [7:0] packet_unit [MAX_PACKETS];
+  bit packet_picture [MAX_PACKETS];
   int packet_count;
   bit well_formed;
   bit [63:0] programs_present;
@@ -45,6 +46,7 @@ module bronzite_tb_source (
   bit was_cut;
   longint accepted_beats;
   longint sent_packets [64];
+  longint pictures_sent [64];
   realtime first_accept_ns;
   realtime last_accept_ns;
   bit stalled;
@@ -82,6 +84,7 @@ module bronzite_tb_source (
       lane_of[p] = p % 4;
       move_to[p] = NONE;
       sent_packets[p] = 0;
+      pictures_sent[p] = 0;
     end
     clear_statistics();
     random_seed = 1;
@@ -196,9 +199,13 @@ module bronzite_tb_source (
         && beat_word[first + 2][7:0] == 8'h00
         && beat_word[first + 3][7:0] == 8'h01;
       unit = history[program_number][2];
+      packet_picture[packet_count] = 1'b0;
       for (int i = first + 1; i < b; i++) begin
-        if (history[program_number][0] == 8'h00 && history[program_number][1] == 8'h00 && history[program_number][2] == 8'h01)
+        if (history[program_number][0] == 8'h00 && history[program_number][1] == 8'h00 && history[program_number][2] == 8'h01) begin
           unit = beat_word[i][7:0];
+          if (beat_word[i][7:0] == 8'h00)
+            packet_picture[packet_count] = 1'b1;
+        end
         history[program_number][0] = history[program_number][1];
         history[program_number][1] = history[program_number][2];
         history[program_number][2] = beat_word[i][7:0];
@@ -439,6 +446,8 @@ module bronzite_tb_source (
         end
         stuck_cycles = 0;
         sent_packets[packet_program[packet]]++;
+        if (packet_picture[packet])
+          pictures_sent[packet_program[packet]]++;
         for (int b = 0; b < packet_length[packet]; b++) begin
           offer(beat_word[packet_first[packet] + b], taken);
           if (!taken) begin
