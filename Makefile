@@ -34,7 +34,7 @@ ci: $(CI_STEPS)
 ci-lane-bench: lane-bench
 
 ci-chip-bench:
-	signoff run signoff/chip.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip-bench
+	signoff run signoff/chip.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip-bench
 
 ci-random-starts: bench-random-starts
 

@@ -146,7 +146,7 @@ lane-check-floorplan: $(LANE)/3_4_detail.odb
 		--lef $(CELL_LEF) $(LANE_MACRO_LEFS)
 
 lane-bench:
-	signoff run signoff/lane.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff-lane-bench
+	signoff run signoff/lane.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-lane-bench
 
 lane-early: $(LANE)/3_4_detail.odb
 	signoff run signoff/lane.toml --early $(LANE)/3_4_detail.def --out $(BUILD)/signoff-lane-early
