@@ -833,7 +833,7 @@ module bronzite_tb;
     logic [7:0] unit;
 
     unit = u_source.unit_after_last_sent(program_number);
-    $display("remap: program %0d moves from lane %0d to lane %0d inside unit 0x%02h (%s), %0d packets left",
+    $display("move: program %0d from lane %0d to lane %0d inside unit 0x%02h (%s), %0d packets left",
              program_number, u_source.lane_of[program_number], lane, unit, what, u_source.remaining_packets(program_number));
     reg_write(ADDR_MAP + 15'(program_number), 16'(lane));
     #1us;
@@ -967,12 +967,72 @@ module bronzite_tb;
     if (value[0] !== 1'b0)
       fail($sformatf("STATUS reads 0x%04h with a move pending after all traffic", value));
     cases_checked++;
+    if (case_exists("reopen"))
+      run_reopen();
+  endtask
+
+  // program 0 leaves lane 0 inside a unit after lane 0 has switched between its two programs, and takes
+  // lane 1. The other program of lane 0 waits until program 0 has passed a picture header on lane 1 and lane 1
+  // has switched away from it, so that lane 0 opens again only after program 0's newer resume record is
+  // written, and program 0 then opens on lane 1 once more.
+  task automatic run_reopen();
+    int lanes [64];
+    int mover;
+    int partner;
+    bit found;
+    bit partner_seen;
+    longint pictures;
+    int cycles;
+
+    read_lane_count();
+    load_case("reopen", 0, '1);
+    no_lane_choice(lanes);
+    apply_config(0, '1, lanes);
+    clear_events();
+    u_source.scheduled = 1'b1;
+    u_source.offer_percent = 100;
+    u_sink.ready_pattern = 0;
+    mover = 0;
+    partner = num_lanes;
+    partner_seen = 1'b0;
+    u_source.start();
+    #100ns;
+
+    for (cycles = 0; cycles < 20000 && u_source.busy && !partner_seen; cycles++) begin
+      @(posedge if_clk);
+      partner_seen = u_source.open_on_lane[0] == partner;
+    end
+    found = 1'b0;
+    if (partner_seen)
+      pause_program(mover, 20, 1'b0, found);
+    if (!found)
+      fail($sformatf("program %0d never stood inside a unit on lane 0 after program %0d had opened it", mover, partner));
+    else begin
+      u_source.paused[partner] = 1'b1;
+      pictures = u_source.pictures_sent[mover];
+      move_program(mover, 1, "after switches on lane 0, to lane 1");
+      for (cycles = 0; cycles < 20000 && u_source.busy && u_source.remaining_packets(mover) != 0
+           && !(u_source.lane_of[mover] == 1 && u_source.pictures_sent[mover] > pictures
+                && u_source.open_on_lane[1] != mover); cycles++)
+        @(posedge if_clk);
+      #5us;
+      $display("reopen: program %0d on lane %0d after %0d pictures, lane 1 open for program %0d, program %0d resumes",
+               mover, u_source.lane_of[mover], u_source.pictures_sent[mover] - pictures, u_source.open_on_lane[1],
+               partner);
+      if (u_source.lane_of[mover] != 1 || u_source.open_on_lane[1] == mover)
+        fail($sformatf("program %0d did not pass a picture on lane 1 before lane 1 switched away", mover));
+      u_source.paused[partner] = 1'b0;
+    end
+    wait_drained("reopen", 200);
+    check_counts("reopen", found);
+    cases_checked++;
   endtask
 
   task automatic run_egress();
     string name;
     int lanes [64];
     int paused_program;
+    int mover;
     bit found;
 
     name = choose_case("egress", "workload");
@@ -1001,6 +1061,17 @@ module bronzite_tb;
     #40us;
     $display("egress: after 40 us with out_ready low, in_ready is %b and %0d beats are accepted",
              in_ready, u_source.accepted_beats);
+
+    // a program of the last lane moves to lane 1 while its old lane still holds a full input buffer, so that
+    // its next unit may start on lane 1 only once the old lane has parsed and sent all that it holds
+    mover = NONE;
+    for (int p = 0; p < program_total && mover == NONE; p++)
+      if (case_programs[p] && p != paused_program && u_source.lane_of[p] == num_lanes - 1)
+        mover = p;
+    if (mover == NONE)
+      fail("the egress case has no program on the last lane to move");
+    else
+      move_program(mover, 1, "out_ready low, the old lane full");
     u_sink.ready_pattern = 3;
     #20us;
     u_sink.ready_pattern = 2;
@@ -1011,7 +1082,8 @@ module bronzite_tb;
     u_sink.ready_percent = 70;
     wait_drained("egress", 200);
     u_sink.ready_pattern = 0;
-    check_counts(name, 1'b0);
+    $display("egress: program %0d on lane %0d", mover, mover == NONE ? NONE : u_source.lane_of[mover]);
+    check_counts(name, mover != NONE);
     cases_checked++;
   endtask
 
