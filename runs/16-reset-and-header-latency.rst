@@ -89,26 +89,31 @@ at the first edge, and every ``streams`` run also failed on the header rule in
 case ``start_tail``. "Before" of the row write is the RTL after the
 measurement moved, without the early row writes and with the old handover.
 The lane and chip figures before are those of a build of the last commit
-before this work (7002e2b). The placed area includes the two SRAMs. The placed hold WNS before the clock
-tree is -0.556 ns in both, at the SRAM inputs, as in earlier runs.
+before this work (7002e2b). The placed area includes the two SRAMs. The
+placed hold WNS before the clock tree is -0.556 ns in both, at the SRAM
+inputs, as in earlier runs.
 
-From the sign-off command's function checks on the final RTL::
+The sign-off command's function checks on the final RTL, with the
+testbench's latest cases (``reopen`` among them) merged in, gave for the
+lane::
 
-    PASS  bench        15 of 15 items passed, 136 s
-    PASS  coverage     3 of 3 items passed, 137 s
-    PASS  mutants      2 of 2 items passed, 765 s
+    PASS  bench        15 of 15 items passed, 120 s
+    PASS  coverage     3 of 3 items passed, 122 s
+    PASS  mutants      2 of 2 items passed, 608 s
 
-(lane), and for the chip::
+and for the chip::
 
-    PASS  bench        17 of 17 items passed, 166 s
-    PASS  coverage     3 of 3 items passed, 169 s
-    PASS  mutants      2 of 2 items passed, 899 s
+    PASS  coverage     3 of 3 items passed, 153 s
+    PASS  bench        17 of 17 items passed, 158 s
+    PASS  mutants      2 of 2 items passed, 808 s
 
-The lane's mutant survivors are 15, 21, 94, 99, 108 and 112 (extractor
-``have_byte``, pattern table entry, parser ``code_d``, ``backward_d`` and
-``read_after_d``, ring ``write_urgent``); 95 of the last draw is now set aside
-by rule and 112 is new. The chip's survivors are those of the last whole
-run: 3, 4, 5, 8, 90, 94, 102 and 105.
+The lane's mutant survivors are 21, 94, 99 and 112 (pattern table entry,
+parser ``code_d`` and ``backward_d``, ring ``write_urgent``), and 112 is new
+with this RTL. The chip's are 3, 4, 8, 90, 94, 102 and 105. Before those cases
+were merged the same RTL left 15 and 108 at the lane and 5 at the chip as
+well. ``make bench-random-starts`` (one run a seed, 24 seeds) gives::
+
+    RANDOM STARTS 24 of 24 seeds passed
 
 ``make ci-lane`` (equivalence of the placed lane with the RTL included),
 ``make ci-lane-early``, ``make ci-chip-early``, ``make ci-floorplan``,
