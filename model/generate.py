@@ -28,6 +28,7 @@ class Program:
     packet_bytes: int = PACKET_BYTES
     unit_cut: float = 0.5
     split_start_codes: bool = False
+    tail: bytes = b""
 
 
 @dataclass
@@ -293,6 +294,14 @@ def cases(lanes=NUM_LANES):
                        [Program(number, typical_stream(width=48, height=32), 800 + number, rate=(0, 0, 2))
                         for number in range(8, 12)], seed=18))
 
+    # programs 0 and {lanes} share lane 0 and programs 1 and {lanes + 1} share lane 1, so that program 0 can leave
+    # lane 0 after switches there and open again on lane 1 after switches there
+    reopen_programs = [Program(0, typical_stream(width=48, height=32, gops=2), 1400, rate=(0, 0, 2))]
+    reopen_programs += [Program(number, typical_stream(width=32, height=32), 1400 + number, rate=(0, 0, 2))
+                        for number in (lanes, 1, lanes + 1)]
+    result.append(Case("reopen", "Programs 0 and {} on lane 0, programs 1 and {} on lane 1.".format(lanes, lanes + 1),
+                       reopen_programs, seed=24))
+
     errors_programs = [
         Program(1, typical_stream(width=64, height=32), 901, faults=("vlc", "coefficients", "escape_level"),
                 rate=(0, 0, 2)),
@@ -306,9 +315,13 @@ def cases(lanes=NUM_LANES):
                 + ("code_zero:" + "0" * 12, "run_overflow"),
                 rate=(0, 0, 2)),
         Program(9, StreamSpec(width=32, height=32, gops=[(False, [frame(PICTURE_I)])]), 909),
+        Program(2 * lanes, StreamSpec(width=64, height=16, progressive=True, slices_per_row=1,
+                                      gops=[(False, [frame(PICTURE_I, frame_pred_frame_dct=1)])]),
+                2906, faults=("start_code",), rate=(0, 0, 2), tail=START_CODE_PREFIX),
     ]
     result.append(Case("errors", "Header, framing, switch, map and syntax errors, and reserved start codes.",
-                       errors_programs, config=[RegisterWrite(REGISTER_MAP + 9, lanes)], seed=19))
+                       errors_programs, config=[RegisterWrite(REGISTER_MAP + 9, lanes), RegisterWrite(REGISTER_MAP + 3, 2)],
+                       seed=19))
 
     # program 0 copies long residuals on lane 0 while two small programs on the same lane send
     # short packets, each a whole unit, so that switch markers and input words crowd the lane's SRAM port
@@ -383,7 +396,7 @@ def build(case, lanes=NUM_LANES, check_slices=True):
     stats = {}
     for program in case.programs:
         writer = StreamWriter(program.seed, program.spec)
-        streams[program.number] = writer.stream(program.faults)
+        streams[program.number] = writer.stream(program.faults) + program.tail
         stats[program.number] = writer.stats
         if len(writer.stats.faults) != len(program.faults):
             raise RuntimeError("{}: program {} placed faults {} of {}".format(
@@ -565,7 +578,11 @@ Notes on single cases
   position 63 only through a run of 15. Program 2 ends with a P
   picture without a picture coding extension, whose slices are copied
   unchanged. Program 3 carries input start codes with the values B0 and B1,
-  which leave the chip as B6.
+  which leave the chip as B6. Program 3 is mapped to lane 2, so that program
+  {tail_program} has lane 0 alone. Its only slice ends inside a macroblock just before
+  the sequence end code, and a start code prefix with nothing after it ends its
+  input, so lane 0 reads the value B7 with exactly 32 bits in its window and no
+  more input behind them.
 
 Floorplan check input
 ---------------------
@@ -620,7 +637,8 @@ def main(argv=None):
         print("{:14s} {}".format(case.name, " ".join(rows[-1][1:])))
     if not options.only:
         head = README_HEAD.format(lanes=options.lanes)
-        notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes)
+        notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes,
+                                    tail_program=2 * options.lanes)
         text = head + "\n".join(descriptions) + "\n" + table(rows) + notes
         (out / "README.rst").write_text(text)
     return 0
