@@ -315,6 +315,10 @@ def cases(lanes=NUM_LANES):
                 + ("code_zero:" + "0" * 12, "run_overflow"),
                 rate=(0, 0, 2)),
         Program(9, StreamSpec(width=32, height=32, gops=[(False, [frame(PICTURE_I)])]), 909),
+        Program(2 * lanes + 2, StreamSpec(width=64, height=32, progressive=True, slices_per_row=1,
+                                      gops=[(False, [frame(PICTURE_I, frame_pred_frame_dct=1),
+                                                     frame(PICTURE_P, frame_pred_frame_dct=1, f_code=((2, 1), (1, 1)))])]),
+                905, faults=("false_prefix",), rate=(0, 0, 2)),
         Program(2 * lanes, StreamSpec(width=64, height=16, progressive=True, slices_per_row=1,
                                       gops=[(False, [frame(PICTURE_I, frame_pred_frame_dct=1)])]),
                 2906, faults=("start_code",), rate=(0, 0, 2), tail=START_CODE_PREFIX),
@@ -582,7 +586,10 @@ Notes on single cases
   {tail_program} has lane 0 alone. Its only slice ends inside a macroblock just before
   the sequence end code, and a start code prefix with nothing after it ends its
   input, so lane 0 reads the value B7 with exactly 32 bits in its window and no
-  more input behind them.
+  more input behind them. Program {false_program} on lane 2 has one P picture slice in
+  which an uncoded macroblock ends on a vertical motion code of +12, three bits
+  into a byte, and 21 zero bits and a one that starts a byte follow it. That is
+  no start code, although the run of zeros is 26 bits long.
 
 Floorplan check input
 ---------------------
@@ -638,7 +645,7 @@ def main(argv=None):
     if not options.only:
         head = README_HEAD.format(lanes=options.lanes)
         notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes,
-                                    tail_program=2 * options.lanes)
+                                    tail_program=2 * options.lanes, false_program=2 * options.lanes + 2)
         text = head + "\n".join(descriptions) + "\n" + table(rows) + notes
         (out / "README.rst").write_text(text)
     return 0

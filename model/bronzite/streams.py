@@ -250,6 +250,7 @@ class MacroblockWriter:
         self.sweep = None
         self.sweep_used = {}
         self.final_code_length = 0
+        self.forced_code = None
 
     def chance(self, probability):
         return self.rng.random() < probability
@@ -340,7 +341,9 @@ class MacroblockWriter:
 
     def long_vertical(self, prediction):
         # a vertical vector whose motion code is 11 bits long, for f_code 1
-        code = self.rng.choice([-16, -15, -14, -13, -12, -11, 11, 12, 13, 14, 15])
+        code = self.forced_code
+        if code is None:
+            code = self.rng.choice([-16, -15, -14, -13, -12, -11, 11, 12, 13, 14, 15])
         return (prediction + code + 16) % 32 - 16
 
     def write_vectors(self, writer, mb_type, motion_type, s, convertible, decoy=False, long_last=False):
@@ -500,6 +503,11 @@ class MacroblockWriter:
         long_last = (mix.long_last > 0 and last and not first and not worst and not fault
                      and picture.picture_coding_type == PICTURE_P and self.chance(mix.long_last))
         self.final_code_length = 0
+        self.forced_code = None
+        # a vertical code of +12 ends in five zeros, which the run of zeros behind this macroblock continues
+        if fault == "false_prefix":
+            long_last = True
+            self.forced_code = 12
 
         writer = BitWriter()
         writer.write(increment_code(increment))
@@ -718,7 +726,9 @@ class StreamWriter:
                 macroblocks.after_worst = after_worst
                 bits = macroblocks.macroblock(increment, first, last, fault if place_fault else None)
                 candidate = body[-40:] + bits
-                if (START_CODE_ZEROS not in candidate and len(bits) <= MACROBLOCK_BITS_MAX
+                # the false prefix must end its macroblock three bits into a byte, so that its one starts a byte
+                aligned = fault != "false_prefix" or not place_fault or (len(header) + len(body) + len(bits)) % 8 == 3
+                if (START_CODE_ZEROS not in candidate and len(bits) <= MACROBLOCK_BITS_MAX and aligned
                         and (place_fault or macroblocks.inside(bits, increment, first, column))):
                     break
             else:
@@ -727,6 +737,10 @@ class StreamWriter:
                 body += bits
                 if fault == "start_code":
                     body = body[:len(body) - len(bits) // 2]
+                elif fault == "false_prefix":
+                    # 21 zeros and a one that starts a byte, then B7: no start code, although with the
+                    # code's own zeros the run reaches 26
+                    body += "0" * 21 + "1" + "10110111"
                 fault_placed = True
                 self.stats.faults.append(fault)
                 break
@@ -756,6 +770,8 @@ class StreamWriter:
         for index, kind in enumerate(faults):
             if kind == "marker" and not (picture_spec.concealment_motion_vectors
                                          and picture_spec.picture_coding_type == PICTURE_I):
+                continue
+            if kind == "false_prefix" and picture_spec.picture_coding_type != PICTURE_P:
                 continue
             table_one = picture_spec.intra_vlc_format and picture_spec.picture_coding_type == PICTURE_I
             if (kind.startswith("code_one") or kind == "run_overflow") and not table_one:
