@@ -155,6 +155,15 @@ produced by that run.
      - 0
      - 0
      - 192,945
+   * - 17
+     - lane, chip
+     - RTL: function checks, mutant survivors, random starts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
