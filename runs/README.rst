@@ -183,6 +183,24 @@ produced by that run.
      - -
      - -
      - 12,692 cells
+   * - 17
+     - lane, chip
+     - RTL: function checks, mutant survivors, random starts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 18
+     - lane, chip
+     - hand-off views and reports on the layout of run 14's commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - 19
      - chip
      - test clock lines, routed; sign-off timing and clock checks
