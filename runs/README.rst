@@ -194,7 +194,7 @@ produced by that run.
      - -
    * - 18
      - lane, chip
-     - hand-off views and reports on the layout of run 14's commit
+     - hand-off views and reports; excerpt made again on the release layout (run 20)
      - -
      - -
      - -
@@ -210,6 +210,24 @@ produced by that run.
      - 0
      - not run
      - 193,933
+   * - 20
+     - lane
+     - release 1.0, whole sign-off from a clean clone
+     - +0.864
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 289,567
+   * - 20
+     - chip
+     - release 1.0, whole sign-off from a clean clone
+     - +0.486
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 188,010
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
