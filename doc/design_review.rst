@@ -6,7 +6,9 @@ the requirements and the plan. They worked concrete cases through it and
 reported only the faults they could show. The plan was then corrected, and the
 Bronzite-TR specification is the corrected version. Three later cases, on
 program moves, output packets and skip rules, corrected the design after that
-review, and one more was found by reading the first lane RTL.
+review, and one more was found by reading the first lane RTL. Findings 19 to
+24 were found after both levels first passed sign-off, by tests, by reading
+the signed-off design and by the hand-off reports.
 
 Findings
 --------
@@ -186,6 +188,77 @@ Findings
        was changed to match. All packets of P have left the lane by then, so
        the order within P is kept.
      - remap (a program leaves a lane that other programs keep using)
+   * - 19
+     - The metal fill was added to the GDS after the DEF that sign-off
+       extracts, so no signed-off slack held its coupling. With the fill
+       grounded, the lane's worst setup path loses 0.024 ns and the chip's
+       0.058 ns at slow.
+     - minor
+     - Each level's finishing stage puts its metal fill into the database
+       before the final DEF and parasitics, and both streams take it from the
+       DEF. The sign-off extraction still leaves the DEF's fill out, so the
+       worst paths of each level are timed again with the fill grounded.
+     - fill timing check of both levels, DRC with the density rules at both
+       levels (run 15)
+   * - 20
+     - From a random start in which the chip's core reset synchroniser starts
+       at 0, ``core_hard_rst_n`` never falls, and ``core_released`` keeps a
+       random 1 until the first ``core_clk`` edge. The lanes then leave reset
+       and their assertions judge random state (6 of 60 workload seeds).
+       Silicon clears on the level and cannot see it.
+     - minor
+     - ``core_released`` is ANDed with ``core_hard_rst_n`` ahead of the test
+       bypass, which is the same function in silicon.
+     - bench from random start states, 24 seeds over the twelve runs, in
+       ``make signoff`` and CI (run 16)
+   * - 21
+     - Mutants survived that a test could catch: a lane that reports
+       ``st_idle`` while it still parses (chip draw, lane 2), a lane that
+       keeps its read-after flag through a close marker, a window refill
+       held at exactly 32 valid bits and a run of 21 zeros read as 20. The
+       last draws left chip 4 of 30 and 4 of 20 in control, lane 2 of 30 and
+       4 of 20.
+     - minor
+     - Directed runs for each (a program moved off a lane whose input
+       buffer is full, case ``reopen``, and two new programs in case
+       ``errors``), and a written reason for each survivor that no input
+       reaches. Five stay open, listed below.
+     - egress, remap, errors; the survivor table of the testbench reference
+       (run 17)
+   * - 22
+     - Measured at the first output FIFO row that carries header bits, as the
+       specification states the rule, a short header waited for the tail
+       words behind it: 232 of 3,442 headers came later than 10 cycles. A
+       slice whose packet ended after 21 or 22 zeros of the next start code
+       waited for the next packet (case ``start_tail``).
+     - serious
+     - The packer writes the row that holds a new header at once and writes
+       it again in place as it fills, and the output FIFO counts the row only
+       when it is full or ends a unit. The parser ends a slice on eight valid
+       zeros after the last code. The largest latency is 7 cycles.
+     - 10-cycle assertion at the output FIFO row write, cases ``burst`` and
+       ``start_tail``, the check that shows the assertion firing without the
+       early row writes (run 16)
+   * - 23
+     - A chip pad on the wrong side or out of order was found only by the
+       placed chip's floorplan check, outside CI.
+     - minor
+     - CI checks the chip's floorplan stage against the pad list. The pad
+       list and bond plan are written from the routed chip and compared with
+       the committed ones by ``make signoff``.
+     - CI's chip floorplan check and its bad input (a stream input traded
+       with a stream output), the bond plan check and its bad inputs
+   * - 24
+     - In shift mode, where the ``core_clk`` pad clocks all three trees, they
+       spread over 0.914 ns at slow against the 0.6 ns limit. No
+       ``core_clk`` tree net within 300 um of the SPI clock multiplexer
+       arrived early enough for its test input.
+     - serious
+     - Each test input is fed from the latest early enough tree net through
+       a line of buffers sized from the arrivals. The spread is 0.308 ns at
+       slow.
+     - hand-off clock reports over all trees in shift mode, flat clock
+       report (run 19)
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of
@@ -195,9 +268,9 @@ drop on the planned grids and the hold-buffer share.
 Coverage
 --------
 
-The states below are those of the current RTL, with the testbench run through
-the sign-off command. No layout stage after placement has been run, so the
-checks that need the clock tree, routing or flat timing are planned.
+The states below are those of release 1.0 (commit a1154b9): the testbench run
+through the sign-off command, and the layout checks of the whole sign-off run
+from a clean checkout (Bronzite-TR runs, record 20).
 
 .. list-table::
    :header-rows: 1
@@ -210,22 +283,22 @@ checks that need the clock tree, routing or flat timing are planned.
    * - workload, saturate
      - testbench runs
      - 1
-     - pass
-   * - streams
+     - pass; 400 Mb/s accepted, 3.39 bits a cycle
+   * - streams, with cases ``burst`` and ``start_tail``
      - testbench run
-     - 2, 3, 4, 5, 17
+     - 2, 3, 4, 5, 17, 22
      - pass
    * - emergency
      - testbench run
      - 9
      - pass
-   * - remap
+   * - remap, with case ``reopen``
      - testbench run
-     - 6, 15, 18
+     - 6, 15, 18, 21
      - pass
    * - egress
      - testbench run
-     - 16
+     - 16, 21
      - pass
    * - core_reset, if_reset, rst_n
      - testbench runs
@@ -237,22 +310,30 @@ checks that need the clock tree, routing or flat timing are planned.
      - pass
    * - errors, rate
      - testbench runs
-     - dispatcher and rate rules
+     - 21, dispatcher and rate rules
      - pass
-   * - 10-cycle rule in the packer
+   * - chip bench from random start states, 24 seeds
+     - testbench runs
+     - 20
+     - 24 of 24 pass
+   * - mutants of the sign-off command
+     - testbench runs
+     - 21
+     - lane 29 of 30 and 17 of 20 caught, chip 28 of 30 and 16 of 20
+   * - 10-cycle rule at the output FIFO row write, in the packer
      - RTL assertion
-     - 2
-     - never fired in 1,650 lane-level stress simulations with
-       ``out_ready`` low 95% of the time
+     - 2, 22
+     - never fired; 7 cycles at most over every run; fires without the
+       early row writes
    * - predictor equality after a P conversion, in the front
      - RTL assertion
      - 5
-     - in the RTL
+     - never fired in the bench runs
    * - model tests, among them the outside-decoder check, which decodes
        the input and output streams of every case and compares them
      - model
      - 3, 4, 5, 9, 17
-     - 93 tests pass
+     - 102 tests pass
    * - lane placement run and CI's floorplan check (outline, SRAM
        orientation and halos, pin sides, layers, utilization, scan chain)
      - layout
@@ -262,29 +343,35 @@ checks that need the clock tree, routing or flat timing are planned.
        chip (outline, bands, tables flush with the core edges, keep-outs,
        pad sides, order and supplies against the pad list, port layers)
      - layout
-     - 10, 13
+     - 10, 13, 23
      - pass
-   * - clock tree, insertion and skew script, hold-buffer share script
+   * - pad list and bond plan from the routed chip
      - layout
-     - 11
-     - run on the routed lane and the routed chip: core_clk skew 0.196 ns
-       flat at slow with all eight SRAM clock pins, hold buffers 1.50% flat
-   * - flat timing across the levels at slow and fast
+     - 23
+     - pass; no crossing wires
+   * - hand-off reports: insertion, skew with SRAM clock pins, hold
+       buffers, static drop, utilization
+     - layout
+     - 11, 12, 24
+     - pass; core_clk skew 0.318 ns, shift clock over all trees 0.383 ns,
+       hold buffers 1.46% flat
+   * - flat timing across the levels at the three corners
      - layout
      - 12
-     - run on the routed chip: lane flops and SRAMs at 2.36 to 2.55 ns,
-       chip registers and tables at 2.35 to 2.52 ns, setup and hold met
-   * - sign-off timing and electrical checks
+     - pass; setup +0.660 ns, hold +0.084 ns
+   * - fill timing check, worst paths with the fill grounded
+     - layout
+     - 19
+     - pass; setup +0.594 ns (lane), +0.414 ns (chip)
+   * - sign-off whole runs
      - sign-off
      - 10, 14
-     - lane whole run passes; chip timing, clocks and electrical pass on
-       the routed chip, its whole run has not passed
-
+     - SIGNOFF PASS at both levels; ``spi_miso`` setup +0.486 ns at slow
 
 Known weaknesses
 ----------------
 
-These were found by tests, mutants or reading, and are not closed.
+These were found by tests, mutants, reports or reading, and are not closed.
 
 .. list-table::
    :header-rows: 1
@@ -292,40 +379,44 @@ These were found by tests, mutants or reading, and are not closed.
 
    * - Weakness
      - State
-   * - A lane that claims st_idle too early is not caught by any bench run
-       on lane 2 (a surviving mutant): the dispatcher also waits for the
-       egress to drain, so the remap streams finish before it matters.
-     - open; needs a move while the old lane is still parsing
-   * - The 10-cycle header rule is not tested under a long burst of input
-       words, which take the 512x32 port ahead of ring writes and packer
-       reads, nor for a slice's last macroblock when only 21 or 22 zero bits
-       of the next start code have arrived.
-     - open; no stream reaches either case
-   * - The header is counted as entering the output FIFO when the packer
-       takes it into its bit assembly; the FIFO row is written later.
-     - open
-   * - if_clk reaches its registers at 2.05 to 2.15 ns against the planned
-       1.5 ns: the tree spans the west and east columns from a north pad. The
-       SPI registers behind clock gates sit four buffers below the spi_sck
-       mux, against one or two planned. Both meet the 3.5 ns and 0.6 ns
-       limits and their timing.
+   * - The sign-off extraction leaves out the metal fill that the DEF
+       carries, so its slack holds no fill coupling (finding 19).
+     - open, listed in ``signoff/pending``; the fill timing check of each
+       level stands in
+   * - Five mutants are reached by the runs, but no run sees what they
+       change: lane 112 and chip 94 (ring write priority), chip 3 (window
+       refill at exactly 32 bits), chip 102 (an emergency record issued one
+       cycle later) and chip 105 (a core soft reset of 15 cycles instead of
+       16). Each shifts timing by a cycle, which no port shows to the cycle.
+     - open; the testbench reference gives each reason
+   * - The 10-cycle rule counts the first write of a row in place. The
+       egress can read the row only once it is full or ends a unit, so a
+       header can wait longer than 10 cycles before it leaves the lane.
+     - accepted; the rule counts from the last code to the header entering
+       the output FIFO
+   * - Case ``burst`` holds the 512x32 port for input words at most two
+       cycles in a row. From the chip's ports a longer burst cannot be made,
+       because beats arrive at one an ``if_clk`` cycle behind the ingress
+       FIFO.
      - accepted
+   * - The ``if_clk`` side of the reset control has the same start-up gap
+       in simulation as the one that finding 20 closed on the ``core_clk``
+       side. No random start has shown a failure from it.
+     - open; silicon clears on the level and cannot see it
+   * - ``if_clk`` reaches its registers at 2.2 to 2.3 ns at slow against the
+       planned 1.5 ns, because one north pad feeds the west and east columns.
+     - accepted; within 3.5 ns and its timing is met
    * - The lane's chain puts a lockup latch at every change of gated clock
        net (45 latches), where one per clock tree would do.
      - accepted; the latches cost area only
-   * - A random start of the whole chip in RTL (not a sign-off run) still
-       fires the packer's 10-cycle assertion from seed 23, because the chip's
-       own reset flop can start low without an edge.
-     - open
-   * - Timing is extracted before fill, so the coupling of the metal fill
-       (0.5 to 1.0 um from the wires on Metal2 and Metal3, 1.0 um elsewhere)
-       is not in any slack.
-     - open; the chip's sign-off setup slack is +0.421 ns at slow
-   * - The lanes get metal fill from the chip but no device fill, since
-       device fill keeps out of every placed cell outline; the chip passes
-       its density rules without it.
+   * - The lanes carry no device fill, since device fill keeps out of every
+       placed cell outline. The chip passes its density rules without it.
      - accepted
-   * - With three lanes the four scan chains are 2,595, 2,595, 2,595 and
-       1,559 flops long. No chain can be shorter than a lane's own, so every
-       chip flop goes to chain 3 and chains 0 to 2 carry no chip flop.
-     - accepted; a tester pads chain 3 with 1,037 leading bits
+   * - With three lanes the four scan chains are unequal. No chain can be
+       shorter than a lane's own, so every chip flop goes to chain 3 and
+       chains 0 to 2 carry no chip flop.
+     - accepted; a tester pads chain 3 with leading bits
+   * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
+       0.4 mm in from the body edge) is assumed, and wires are checked only
+       for crossing, not for length or angle.
+     - open until the package is chosen

@@ -123,6 +123,10 @@ take the next start beat as the end of that packet.
 Programming sequence
 --------------------
 
+The registers, their addresses, reset values and access rules are specified
+in the Bronzite-TR interface, section Registers, and the SPI frame in its
+section SPI.
+
 #. Read ID (0x4254) and CONFIG, which gives the number of lanes (3).
 #. Write MAP for each program that should not stay on its default lane.
 #. For each program, write RATE_SIZE, RATE_BASE and then RATE_BUDGET. A
@@ -160,12 +164,27 @@ Test mode and scan pins
 On the board, ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` are tied low
 and ``scan_out[3:0]`` is left open. ``scan_out`` is 0 while ``test_mode`` is 0.
 
-For scan test, ``test_mode`` is held at 1, which puts all registers on the
-``core_clk`` pad and bypasses the reset synchronisers. The four chains shift
-with ``scan_en`` at 1 at up to 25 MHz, from ``scan_in[k]`` to
-``scan_out[k]``, and capture with ``scan_en`` at 0. Chains 0 to 2 each pass
-one lane and shift in 2,595 cycles. Chain 3 holds the chip's own registers
-and shifts in 1,558 cycles, so a tester pads it with 1,037 leading bits.
+For scan test, ``test_mode`` is held at 1, which puts every register on the
+``core_clk`` pad, including those of the ``if_clk`` and ``spi_sck`` trees, and
+bypasses the reset synchronisers. The four chains shift with ``scan_en`` at 1
+at up to 25 MHz, from ``scan_in[k]`` to ``scan_out[k]``, and capture with
+``scan_en`` at 0.
+
+=====  =======================  ============  ==============
+chain  content                  shift cycles  lockup latches
+=====  =======================  ============  ==============
+0      lane 0                   2,600         45
+1      lane 1                   2,600         45
+2      lane 2                   2,600         45
+3      the chip's own registers 1,558         2
+=====  =======================  ============  ==============
+
+A lockup latch stands wherever a chain passes from one clock tree to another,
+and in a lane at every change of gated clock net, so that skew between trees
+cannot corrupt the shift. Chain 3 is 1,042 cycles shorter than the others, so a
+tester pads it with 1,042 leading bits and reads all four chains in 2,600
+cycles. The ``spi_miso`` register, the one falling-edge register, sits
+between two rising-edge registers of its tree and adds no cycle.
 
 Package
 -------
@@ -174,3 +193,59 @@ The die sits in a 64-pin QFN with 60 pads. The package pin of each pad, the
 four pins that are not bonded and the bond pad positions are given in the
 Bronzite-TR bond plan. The body size and pitch there are assumptions, since
 the requirements give neither.
+
+Hand-off files
+--------------
+
+``make handoff``, run after ``make signoff`` in the same checkout, writes the
+views of both levels into ``build/handoff/``. Its manifest
+(``MANIFEST.tsv``) lists each file with its level, kind, corner or mode, the
+commit it was built from, its size and its checksum. None of these files is
+committed.
+
+=========  ==========================================  ==========================================
+kind       lane (``bronzite_lane``)                    chip (``bronzite_chip``)
+=========  ==========================================  ==========================================
+GDS        with its own metal fill                     with the seal ring, metal and device fill
+LEF        abstract, as the chip was built with it     outline with the pad pins
+Liberty    slow, typical and fast                      slow, typical and fast, timed at the pads
+                                                       in the functional mode
+netlist    with supply pins (LVS) and without          with supply pins (LVS) and without
+SPEF       one for each corner                         one for each corner, chip level alone
+SDC        ``func`` and ``shift``                      ``func`` and ``shift``
+=========  ==========================================  ==========================================
+
+The SPEF files are those of the sign-off extraction, which leaves out the
+metal fill (see Sign-off state). The chip's Liberty views leave out
+exceptions given with ``-to`` or ``-through``, so the bound on ``irq`` is not
+in them. The lane's SDC files load the sign-off command's own helper
+(``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
+clock arrival at the registers.
+
+The pad list (``doc/pad_list.csv``) and the bond plan (``doc/bond_plan.rst``)
+are committed. ``make bond-plan`` writes them from the routed chip, and
+``make signoff`` fails when the routed chip no longer matches them.
+
+Sign-off state
+--------------
+
+Release 1.0 is commit a1154b9. From a clean checkout of it, the sign-off
+command gave SIGNOFF PASS at the lane and at the chip, and the project's own
+checks and hand-off reports passed (Bronzite-TR runs, record 20). That covers
+function (bench, random starts, coverage, mutants), equivalence, crossings,
+timing in both modes at the slow, typical and fast corners, clocks, the
+electrical limits, placement, routing, antennas, the power grid, static drop,
+DRC and LVS of both levels' GDS, scan shift through every chain, and the
+insertion, skew, hold-buffer and drop limits of the specification.
+
+What is not signed off:
+
+- The sign-off extraction leaves out the metal fill that the routed DEF
+  carries, so the signed-off slacks hold no fill coupling. Timed again on the
+  worst paths with the fill grounded, the worst setup slack is +0.594 ns in
+  the lane and +0.414 ns at the chip.
+- Static drop is analysed at the typical corner, and IOVDD and IOVSS are not
+  analysed.
+- Five mutants survive that no run catches. Each changes the timing of one
+  internal event by a cycle.
+- The package body and pitch of the bond plan are assumed.
