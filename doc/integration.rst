@@ -218,7 +218,7 @@ SDC        ``func`` and ``shift``                      ``func`` and ``shift``
 The SPEF files are those of the sign-off extraction, which leaves out the
 metal fill (see Sign-off state). The chip's Liberty views leave out
 exceptions given with ``-to`` or ``-through``, so the bound on ``irq`` is not
-in them. The lane's SDC files load the sign-off command's own helper
+in them. The lane's SDC files load the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
 clock arrival at the registers.
 
