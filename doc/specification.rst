@@ -1299,6 +1299,19 @@ Signals are routed on Metal2 to Metal5, and Metal1 carries the cell pins and
 rails. Metal5 also carries the grid straps, and TopMetal1 and TopMetal2 carry
 the ring and the grid.
 
+Fill
+~~~~
+
+Metal fill is part of each level's routed database, so that the layout
+tool's extraction, the lane's timing views and the hand-off GDS all hold the
+same shapes. The lane fills Metal1 to TopMetal1 inside its own outline. The
+chip fills Metal1 to TopMetal1 outside the lanes and TopMetal2 over the whole
+core, lanes included, from 48 um inside the die edge, clear of the seal ring.
+No fill lies on a layer that a macro's abstract obstructs. Device fill
+(Activ under GatPoly) is added to the chip's GDS alone, outside every cell
+outline, because the database holds no device layers. Every density rule of
+the kit then passes on the chip's GDS.
+
 Constraints
 -----------
 
