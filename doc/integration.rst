@@ -170,14 +170,14 @@ bypasses the reset synchronisers. The four chains shift with ``scan_en`` at 1
 at up to 25 MHz, from ``scan_in[k]`` to ``scan_out[k]``, and capture with
 ``scan_en`` at 0.
 
-=====  =======================  ============  ==============
-chain  content                  shift cycles  lockup latches
-=====  =======================  ============  ==============
-0      lane 0                   2,600         45
-1      lane 1                   2,600         45
-2      lane 2                   2,600         45
-3      the chip's own registers 1,558         2
-=====  =======================  ============  ==============
+=====  ========================  ============  ==============
+chain  content                   shift cycles  lockup latches
+=====  ========================  ============  ==============
+0      lane 0                    2,600         45
+1      lane 1                    2,600         45
+2      lane 2                    2,600         45
+3      the chip's own registers  1,558         2
+=====  ========================  ============  ==============
 
 A lockup latch stands wherever a chain passes from one clock tree to another,
 and in a lane at every change of gated clock net, so that skew between trees
