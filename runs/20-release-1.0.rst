@@ -76,5 +76,19 @@ The sign-off extraction leaves out the metal fill that the DEF carries, so the
 signed-off slacks hold no fill coupling. The fill timing check stands in for
 it on the worst paths of each level, on the flow's extraction with the fill
 grounded, and stays listed in ``signoff/pending``. Static drop is analysed at
-the typical corner only, and IOVDD and IOVSS not at all. The sign-off run at
-``--release`` was not made, because the open fill item would keep it open.
+the typical corner only, and IOVDD and IOVSS not at all.
+
+Release bars
+------------
+
+The sign-off command was then run with ``--release`` on the same build, the
+lane first. The chip's first such run failed only its record check, because
+the clone still held the ``runs/signoff.csv`` of before the recorded run::
+
+    fail cell_area_um2: 1.8801e+05, recorded as 1.9294e+05 (within 3.86e+03)
+    fail wire_length_um: 1.1253e+06, recorded as 1.1542e+06 (within 2.31e+04)
+
+With the recorded file in place it passed::
+
+    SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
