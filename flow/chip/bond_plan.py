@@ -299,7 +299,7 @@ def main():
         for pin, pad in zip(best[2], on_side):
             wires[pin] = pad
 
-    # wires as straight lines from the bond pad centre to the inner end of the lead
+    # wires as straight lines from the bond pad centre to the inner end of the package lead
     lines = {}
     for pin, pad in wires.items():
         side, point = package_pin(pin, centre, settings)
