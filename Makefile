@@ -11,6 +11,7 @@ include flow/chip/chip.mk
 include flow/chip/pads.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco/eco1.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 

@@ -34,6 +34,18 @@ module sg13g2_IOPadOut16mA (
     assign pad = c2p;
 endmodule
 
+module sg13g2_IOPadTriOut16mA (
+    inout  wire iovdd,
+    inout  wire iovss,
+    inout  wire vdd,
+    inout  wire vss,
+    input  wire c2p,
+    input  wire c2p_en,
+    output wire pad
+);
+    assign pad = c2p_en ? c2p : 1'bz;
+endmodule
+
 module sg13g2_IOPadVdd (
     inout  wire iovdd,
     inout  wire iovss,
