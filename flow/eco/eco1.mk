@@ -35,3 +35,12 @@ $(ECO1)/synth.v: $(ECO1_APPLIED) $(ECO1_SDC_FUNC) tools/synth.tcl $(LANE_VIEW_LI
 	python3 flow/common/cell_report.py $@ --liberty $(CHIP_LIBS_SLOW) --block $(LANE_TOP) \
 		--json $(ECO1)/synth_cells.json > $(ECO1)/synth_cells.rpt
 	cat $(ECO1)/synth_cells.rpt
+
+# the ECO's final layout, as the stages of flow/eco write it
+ECO1_FINAL := $(ECO1)/6_final.odb
+ECO1_DEF := $(ECO1)/6_final.def
+ECO1_NETLIST := $(ECO1)/6_final.v
+ECO1_SPEF := $(ECO1)/6_final.spef
+ECO1_CELLS := $(ECO1)/6_final.cells.tsv
+ECO1_GDS := $(ECO1)/bronzite_chip.gds
+SIGNOFF_ECO1 := $(BUILD)/signoff/chip_eco1
