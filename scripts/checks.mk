@@ -68,12 +68,12 @@ XCHECK_BEATS := tests/cases/streams/input.hex
 XCHECK_CYCLES := 4000
 XCHECK_ARGS := +beats=$(XCHECK_BEATS) +core_cycles=$(XCHECK_CYCLES)
 
-# $(call xcheck,OUTDIR,RTL)
+# $(call xcheck,OUTDIR,DESIGN,OPTIONS)
 define xcheck
 	rm -rf $(1) && mkdir -p $(1)
 	printf '%s\n' $(2) $(XCHECK_MODELS) $(XCHECK_TB) > $(1)/files.f
-	$(call simulate_check,reset_xcheck_tb,$(1)/files.f,,$(XCHECK_ARGS),$(1)/simulation.log)
-	grep "^X at\|^sampled\|^RESET XCHECK" $(1)/simulation.log > $(1)/result.log; cat $(1)/result.log
+	$(call simulate_check,reset_xcheck_tb,$(1)/files.f,,$(XCHECK_ARGS) $(3),$(1)/simulation.log)
+	grep "^X at\|^spi_miso at\|^sampled\|^RESET XCHECK" $(1)/simulation.log > $(1)/result.log; cat $(1)/result.log
 endef
 
 xcheck-chip: $(XCHECK_RTL) $(XCHECK_TB) $(XCHECK_BEATS)

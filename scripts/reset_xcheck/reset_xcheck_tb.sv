@@ -5,6 +5,7 @@ module reset_xcheck_tb;
     localparam real CORE_PERIOD = 8.474;
     localparam real IF_PERIOD = 20.0;
     localparam int  MAX_BEATS = 1 << 16;
+    localparam int  LANES = 3;
 
     logic [7:0] in_data;
     logic       in_valid;
@@ -30,6 +31,34 @@ module reset_xcheck_tb;
     wire  [3:0] scan_out;
 
     bronzite_chip dut (.*);
+
+    // lane outputs, one bit a lane
+`ifdef RESET_XCHECK_NETLIST
+    // the final netlist keeps each lane instance under its flat name and has no lane vectors
+    wire [LANES-1:0] lin_ready = {dut.\g_lane[2].u_lane .lin_ready, dut.\g_lane[1].u_lane .lin_ready, dut.\g_lane[0].u_lane .lin_ready};
+    wire [LANES-1:0] lout_valid = {dut.\g_lane[2].u_lane .lout_valid, dut.\g_lane[1].u_lane .lout_valid, dut.\g_lane[0].u_lane .lout_valid};
+    wire [LANES-1:0] lout_packet_ready = {dut.\g_lane[2].u_lane .lout_packet_ready, dut.\g_lane[1].u_lane .lout_packet_ready,
+                                    dut.\g_lane[0].u_lane .lout_packet_ready};
+    wire [LANES-1:0] rs_req = {dut.\g_lane[2].u_lane .rs_req, dut.\g_lane[1].u_lane .rs_req, dut.\g_lane[0].u_lane .rs_req};
+    wire [LANES-1:0] rc_req = {dut.\g_lane[2].u_lane .rc_req, dut.\g_lane[1].u_lane .rc_req, dut.\g_lane[0].u_lane .rc_req};
+    wire [LANES-1:0] st_idle = {dut.\g_lane[2].u_lane .st_idle, dut.\g_lane[1].u_lane .st_idle, dut.\g_lane[0].u_lane .st_idle};
+    wire [LANES-1:0] st_syntax_error = {dut.\g_lane[2].u_lane .st_syntax_error, dut.\g_lane[1].u_lane .st_syntax_error,
+                                  dut.\g_lane[0].u_lane .st_syntax_error};
+    wire [LANES-1:0] st_converted = {dut.\g_lane[2].u_lane .st_converted, dut.\g_lane[1].u_lane .st_converted,
+                               dut.\g_lane[0].u_lane .st_converted};
+    wire [LANES-1:0] st_emergency = {dut.\g_lane[2].u_lane .st_emergency, dut.\g_lane[1].u_lane .st_emergency,
+                               dut.\g_lane[0].u_lane .st_emergency};
+`else
+    wire [LANES-1:0] lin_ready = dut.lin_ready;
+    wire [LANES-1:0] lout_valid = dut.lout_valid;
+    wire [LANES-1:0] lout_packet_ready = dut.lout_packet_ready;
+    wire [LANES-1:0] rs_req = dut.rs_req;
+    wire [LANES-1:0] rc_req = dut.rc_req;
+    wire [LANES-1:0] st_idle = dut.st_idle;
+    wire [LANES-1:0] st_syntax_error = dut.st_syntax_error;
+    wire [LANES-1:0] st_converted = dut.st_converted;
+    wire [LANES-1:0] st_emergency = dut.st_emergency;
+`endif
 
     // functional mode, SPI idle
     initial begin
@@ -64,6 +93,10 @@ module reset_xcheck_tb;
     int  unknowns;
     int  beats_out;
     bit  traffic;
+    bit  miso_released;
+    int  miso_floating;
+    int  miso_driven;
+    int  miso_wrong;
 
     task automatic report_unknown(input string name, input string value);
         unknowns++;
@@ -72,26 +105,42 @@ module reset_xcheck_tb;
         end
     endtask
 
+    // with the tri-state pad, spi_miso floats while spi_cs_n is high and shows the shift logic's reset value
+    // once it falls
+    task automatic check_miso();
+        logic expected;
+        expected = spi_cs_n ? 1'bz : 1'b0;
+        if (spi_cs_n) miso_floating++;
+        else miso_driven++;
+        if (spi_miso !== expected) begin
+            miso_wrong++;
+            if (miso_wrong <= 20) begin
+                $display("spi_miso at %0t: %b with spi_cs_n at %b, %b expected", $realtime, spi_miso, spi_cs_n, expected);
+            end
+        end
+    endtask
+
     // chip and lane outputs of the core_clk domain
     always @(posedge core_clk) begin
         if (released) begin
             core_samples++;
             if ($isunknown(irq)) report_unknown("irq", $sformatf("%b", irq));
-            if (spi_cs_n && $isunknown(spi_miso)) report_unknown("spi_miso", $sformatf("%b", spi_miso));
+            if (miso_released) check_miso();
+            else if (spi_cs_n && $isunknown(spi_miso)) report_unknown("spi_miso", $sformatf("%b", spi_miso));
             if (!test_mode && $isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out));
-            if ($isunknown(dut.lin_ready)) report_unknown("lin_ready", $sformatf("%b", dut.lin_ready));
-            if ($isunknown(dut.lout_valid)) report_unknown("lout_valid", $sformatf("%b", dut.lout_valid));
-            if ($isunknown(dut.lout_packet_ready)) begin
-                report_unknown("lout_packet_ready", $sformatf("%b", dut.lout_packet_ready));
+            if ($isunknown(lin_ready)) report_unknown("lin_ready", $sformatf("%b", lin_ready));
+            if ($isunknown(lout_valid)) report_unknown("lout_valid", $sformatf("%b", lout_valid));
+            if ($isunknown(lout_packet_ready)) begin
+                report_unknown("lout_packet_ready", $sformatf("%b", lout_packet_ready));
             end
-            if ($isunknown(dut.rs_req)) report_unknown("rs_req", $sformatf("%b", dut.rs_req));
-            if ($isunknown(dut.rc_req)) report_unknown("rc_req", $sformatf("%b", dut.rc_req));
-            if ($isunknown(dut.st_idle)) report_unknown("st_idle", $sformatf("%b", dut.st_idle));
-            if ($isunknown(dut.st_syntax_error)) begin
-                report_unknown("st_syntax_error", $sformatf("%b", dut.st_syntax_error));
+            if ($isunknown(rs_req)) report_unknown("rs_req", $sformatf("%b", rs_req));
+            if ($isunknown(rc_req)) report_unknown("rc_req", $sformatf("%b", rc_req));
+            if ($isunknown(st_idle)) report_unknown("st_idle", $sformatf("%b", st_idle));
+            if ($isunknown(st_syntax_error)) begin
+                report_unknown("st_syntax_error", $sformatf("%b", st_syntax_error));
             end
-            if ($isunknown(dut.st_converted)) report_unknown("st_converted", $sformatf("%b", dut.st_converted));
-            if ($isunknown(dut.st_emergency)) report_unknown("st_emergency", $sformatf("%b", dut.st_emergency));
+            if ($isunknown(st_converted)) report_unknown("st_converted", $sformatf("%b", st_converted));
+            if ($isunknown(st_emergency)) report_unknown("st_emergency", $sformatf("%b", st_emergency));
         end
     end
 
@@ -143,6 +192,10 @@ module reset_xcheck_tb;
         if_samples = 0;
         unknowns = 0;
         beats_out = 0;
+        miso_floating = 0;
+        miso_driven = 0;
+        miso_wrong = 0;
+        miso_released = $test$plusargs("spi_miso_released");
         $timeformat(-9, 1, " ns", 0);
         beat_index = 0;
         beats_sent = 0;
@@ -158,10 +211,25 @@ module reset_xcheck_tb;
         #(1.3) rst_n = 1'b1;
         released = 1'b1;
 
-        repeat (core_cycles) @(posedge core_clk);
+        // an empty frame over the middle third of the run, spi_sck idle
+        if (miso_released) begin
+            repeat (core_cycles / 3) @(posedge core_clk);
+            @(negedge core_clk) spi_cs_n = 1'b0;
+            repeat (core_cycles / 3) @(posedge core_clk);
+            @(negedge core_clk) spi_cs_n = 1'b1;
+            repeat (core_cycles - 2 * (core_cycles / 3)) @(posedge core_clk);
+        end else begin
+            repeat (core_cycles) @(posedge core_clk);
+        end
+
         $display("sampled %0d core_clk edges and %0d if_clk edges, %0d beats in and %0d out", core_samples, if_samples,
                  beats_sent, beats_out);
-        if (unknowns == 0 && core_samples > 0 && if_samples > 0 && (!traffic || beats_out > 0)) begin
+        if (miso_released) begin
+            $display("sampled spi_miso %0d times with spi_cs_n high and %0d times with it low, %0d wrong", miso_floating,
+                     miso_driven, miso_wrong);
+        end
+        if (unknowns == 0 && core_samples > 0 && if_samples > 0 && (!traffic || beats_out > 0) &&
+            (!miso_released || (miso_wrong == 0 && miso_floating > 0 && miso_driven > 0))) begin
             $display("RESET XCHECK PASS");
         end else begin
             $display("RESET XCHECK FAIL: %0d unknown samples, %0d beats out", unknowns, beats_out);
