@@ -14,5 +14,5 @@ review lists the plan's faults with their fixes and coverage.
    specification
    interface
    integration
-   bond_plan
+   release_1.0/bond_plan
    design_review

@@ -181,6 +181,7 @@ def main():
     parser.add_argument('--layer-properties', required=True, help='the kit layer table that names the openings')
     parser.add_argument('--opening-layer', default='Passiv.drawing')
     parser.add_argument('--pinout', help='an earlier pad list whose pin of every pad is kept')
+    parser.add_argument('--release', help='release named in the title of the bond plan')
     parser.add_argument('--csv', required=True)
     parser.add_argument('--rst', required=True)
     args = parser.parse_args()
@@ -351,7 +352,8 @@ def main():
     pitch = float(settings['PACKAGE_PITCH'])
     width = opening[2] - opening[0]
     height = opening[3] - opening[1]
-    text = [f'.. {generator}', '', 'Bronzite-TR bond plan', '=====================', '',
+    title = f'Bronzite-TR bond plan, release {args.release}' if args.release else 'Bronzite-TR bond plan'
+    text = [f'.. {generator}', '', title, '=' * len(title), '',
             f'The die of {die[2] - die[0]:,.0f} um square sits in the middle of a {4 * pins_per_side}-pin QFN, and '
             f'each of its {len(wires)} bond pads is bonded to one package pin. The requirements give the pin count '
             f'and the pads per side but no body size or pitch, so this plan takes a {body / 1000:g} x '

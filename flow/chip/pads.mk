@@ -16,8 +16,8 @@ PACKAGE_BODY := 9000
 PACKAGE_PITCH := 500
 PACKAGE_LEAD := 400
 
-PAD_LIST := doc/pad_list.csv
-BOND_PLAN := doc/bond_plan.rst
+PAD_LIST := doc/release_1.0/pad_list.csv
+BOND_PLAN := doc/release_1.0/bond_plan.rst
 CHIP_BOND_PAD_GDS := $(CHIP_PLATFORM)/gds/$(CHIP_BOND_PAD).gds
 CHIP_LAYER_PROPERTIES := $(CHIP_PLATFORM)/sg13g2.lyp
 
@@ -27,7 +27,7 @@ bond_plan = python3 flow/chip/bond_plan.py $(1) --settings flow/chip/pads.mk --l
 
 .PHONY: bond-plan bond-plan-bad bond-plan-check
 
-# pad list and bond plan from the routed chip; both are committed
+# release 1.0's pad list and bond plan, from the routed chip; both are committed
 bond-plan: $(CHIP_BACKEND)/6_1_final.odb flow/chip/bond_plan.py flow/chip/pads.mk
 	$(call bond_plan,$(CHIP_BACKEND)/6_1_final.def) --csv $(PAD_LIST) --rst $(BOND_PLAN)
 
