@@ -12,6 +12,8 @@ include flow/chip/pads.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco/eco1.mk
+include flow/eco/eco1_handoff.mk
+include scripts/eco1_checks.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 

@@ -31,7 +31,7 @@ handoff: $(HANDOFF)/MANIFEST.tsv
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/handoff/manifest_notes.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-		--expect $(words $(HANDOFF_FILES)) --notes flow/handoff/manifest_notes.txt --out $@
+		--expect $(words $(HANDOFF_FILES)) --notes flow/handoff/manifest_notes.txt --release 1.0 --out $@
 
 # layouts, abstracts, timing views and netlists of the final databases
 $(HANDOFF)/gds/bronzite_lane.gds: $(LANE_BACKEND)/bronzite_lane.gds
@@ -125,13 +125,14 @@ handoff-bad: $(HANDOFF)/MANIFEST.tsv
 HANDOFF_IR_LIMIT := 3.0
 REPORT_FIGURES := $(REPORTS)/clocks/figures.tsv
 
+# $(call handoff_summary,FIGURES,OUT,SIGNOFF_RUN,SKEW_LIMIT,CHIP_LIMITS,CHIP_CELLS,LAYOUT)
 define handoff_summary
 	python3 scripts/handoff_report.py report --figures $(1) --corner $(HANDOFF_CORNERS) --domain core_clk if_clk spi_sck \
-		--signoff chip $(3)/report.json signoff/chip.limits.toml --signoff lane $(SIGNOFF_LANE)/report.json signoff/lane.limits.toml \
-		--power-corner typ_1p20V_25C --cells $(CHIP_BACKEND)/6_1_final.cells.tsv --block-cells $(CHIP_LANE_CELLS) \
+		--signoff chip $(3)/report.json $(5) --signoff lane $(SIGNOFF_LANE)/report.json signoff/lane.limits.toml \
+		--power-corner typ_1p20V_25C --cells $(6) --block-cells $(CHIP_LANE_CELLS) \
 		--block-master $(LANE_TOP) --core $(PLAN_CORE) --band $(PLAN_BAND_WIDTH) $(PLAN_BAND_HEIGHT) \
 		--utilization-plan $(CHIP_UTILIZATION) --insertion-limit $(CHIP_INSERTION_LIMIT) \
-		--skew-limit $(4) --hold-limit $(CHIP_HOLD_SHARE_LIMIT) --ir-limit $(HANDOFF_IR_LIMIT) --build $(BUILD) --out $(2)
+		--skew-limit $(4) --hold-limit $(CHIP_HOLD_SHARE_LIMIT) --ir-limit $(HANDOFF_IR_LIMIT) --build $(7) --out $(2)
 endef
 
 reports: $(REPORTS)/summary.tsv
@@ -154,7 +155,7 @@ $(REPORTS)/summary.tsv: $(SIGNOFF_CHIP)/report.json $(SIGNOFF_LANE)/report.json 
 		--timer "$(LAYOUT)" --work $(REPORTS)/clocks --figures $(REPORT_FIGURES) \
 		--insertion-limit $(CHIP_INSERTION_LIMIT) --skew-limit $(CHIP_SKEW_LIMIT) --hold-limit $(CHIP_HOLD_SHARE_LIMIT) \
 		> $(REPORTS)/clocks.txt; clocks=$$?; \
-	$(call handoff_summary,$(REPORT_FIGURES),$(REPORTS)/summary,$(SIGNOFF_CHIP),$(CHIP_SKEW_LIMIT)); summary=$$?; \
+	$(call handoff_summary,$(REPORT_FIGURES),$(REPORTS)/summary,$(SIGNOFF_CHIP),$(CHIP_SKEW_LIMIT),signoff/chip.limits.toml,$(CHIP_BACKEND)/6_1_final.cells.tsv,$(BUILD)); summary=$$?; \
 	if [ $$clocks -ne 0 ]; then tail -5 $(REPORTS)/clocks.txt; fi; \
 	if [ $$clocks -ne 0 ] || [ $$summary -ne 0 ]; then mv $@ $(REPORTS)/summary.failed.tsv; exit 1; fi
 
@@ -165,7 +166,7 @@ reports-bad: $(REPORTS)/summary.tsv
 	grep -v "^clock	typ_1p20V_25C	shift" $(REPORT_FIGURES) > $(REPORTS_BAD)/figures.tsv
 	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); del report['checks']['ir']; \
 		json.dump(report, open(sys.argv[2], 'w'))" $(SIGNOFF_CHIP)/report.json $(REPORTS_BAD)/signoff/report.json
-	! $(call handoff_summary,$(REPORTS_BAD)/figures.tsv,$(REPORTS_BAD)/summary,$(REPORTS_BAD)/signoff,0.05) > /dev/null
+	! $(call handoff_summary,$(REPORTS_BAD)/figures.tsv,$(REPORTS_BAD)/summary,$(REPORTS_BAD)/signoff,0.05,signoff/chip.limits.toml,$(CHIP_BACKEND)/6_1_final.cells.tsv,$(BUILD)) > /dev/null
 	grep "^FAIL clock typ_1p20V_25C shift core_clk: no figures in the flat clock report" $(REPORTS_BAD)/summary.txt
 	grep "^FAIL ir chip: no ir check in" $(REPORTS_BAD)/summary.txt
 	grep "^FAIL clock slow_1p08V_125C func core_clk skew .* against 0.05 ns" $(REPORTS_BAD)/summary.txt

@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--expect", type=int, required=True, help="number of files the hand-off holds")
     parser.add_argument("--notes", required=True, help="text put at the head of the manifest")
+    parser.add_argument("--release", help="release that the files belong to, named at the head of the manifest")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -66,12 +67,15 @@ def main():
     with open(args.notes) as handle:
         notes = [line.rstrip("\n") for line in handle]
     with open(args.out, "w") as handle:
+        if args.release:
+            handle.write(f"# Bronzite-TR release {args.release}\n")
         for line in notes:
             handle.write(f"# {line}".rstrip() + "\n")
         handle.write("\t".join(("file", "level", "kind", "corner_or_mode", "commit", "bytes", "sha256")) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
-    print(f"{len(rows)} files from commit {commit} listed in {args.out}")
+    release = f" of release {args.release}" if args.release else ""
+    print(f"{len(rows)} files{release} from commit {commit} listed in {args.out}")
 
 
 if __name__ == "__main__":
