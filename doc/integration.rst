@@ -222,9 +222,25 @@ in them. The lane's SDC files load the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
 clock arrival at the registers.
 
+Release 1.1 is handed off by ``make handoff-eco1`` into
+``build/handoff-eco1/``, after the ECO's sign-off run. It holds the same 24
+files under the same names, and its manifest names the release on its first
+line. The chip's files come from the ECO's final database, its SPEF files
+from the ECO's sign-off extraction and its SDC files from the ECO's
+constraints, which time the SPI inputs from the falling edge of ``spi_sck``.
+The lane's files are those of release 1.0. In the chip's Liberty views the
+enable arcs from ``spi_cs_n`` to ``spi_miso`` are combinational arcs and
+``spi_miso`` has no three-state function, so a timer that reads them takes
+the pin as always driven. The bound on the enable arc is not in them either.
+
 The pad list (``doc/pad_list.csv``) and the bond plan (``doc/bond_plan.rst``)
-are committed. ``make bond-plan`` writes them from the routed chip, and
-``make signoff`` fails when the routed chip no longer matches them.
+are those of release 1.1, in which ``spi_miso`` has the tri-state 16 mA pad
+in the slot of release 1.0. Release 1.0's copies are kept in
+``doc/release_1.0/``. ``make bond-plan-eco1`` writes release 1.1's from the
+ECO's final database with every pad on its pin of release 1.0, and
+``make bond-plan`` writes release 1.0's from the routed chip. Each release's
+bond plan check fails when its database no longer matches the committed
+files.
 
 Sign-off state
 --------------
