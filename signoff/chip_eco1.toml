@@ -172,3 +172,29 @@ reason = "either domain's reset clears both sides of each FIFO through a synchro
 scheme = "synchroniser"
 from = ["u_registers.if_soft_toggle"]
 reason = "the interface soft reset is started by a toggle from the register file"
+
+# the ECO starts from the routed release 1.0 chip, the layout that its sign-off read
+# The check counts the pad's new master as a resize, since the pad keeps its name and slot, and leaves the fillers
+# out, so neither shows as a placement change and no exception is listed. The enable gate is the one added cell.
+[frozen]
+start = "build/chip-backend/6_1_final.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+
+# what the ECO may change: one gate added in place of fillers, one pad master, and five nets routed again (the data
+# net to the pad's moved c2p pin, the new enable net, the spi_cs_n and test_mode nets that gain the gate's inputs,
+# and the spi_miso port net, whose pad is placed again)
+[[goal]]
+figure = "cells_added"
+max = 1
+[[goal]]
+figure = "cells_removed"
+max = 0
+[[goal]]
+figure = "cells_resized"
+max = 1
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "nets_rerouted"
+max = 5

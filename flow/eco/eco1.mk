@@ -44,3 +44,82 @@ ECO1_SPEF := $(ECO1)/6_final.spef
 ECO1_CELLS := $(ECO1)/6_final.cells.tsv
 ECO1_GDS := $(ECO1)/bronzite_chip.gds
 SIGNOFF_ECO1 := $(BUILD)/signoff/chip_eco1
+
+# the ECO on the routed release 1.0 chip, the database that its sign-off read
+ECO1_START := $(CHIP_BACKEND)/6_1_final.odb
+
+# the tri-state pad in the spi_miso slot, and its enable test_mode OR NOT spi_cs_n from one gate
+ECO1_PORT := spi_miso
+ECO1_PAD_MASTER := sg13g2_IOPadTriOut16mA
+ECO1_DATA_PIN := c2p
+ECO1_ENABLE_PIN := c2p_en
+ECO1_SELECT_PORT := spi_cs_n
+ECO1_TEST_PORT := test_mode
+ECO1_TREE_BUFFERS := sg13g2_buf_*
+ECO1_GATE_MASTER := sg13g2_nand2b_1
+ECO1_GATE_NAME := eco1_spi_miso_enable
+ECO1_ENABLE_NET := pad_spi_miso_enable
+# the data net, whose pad pin moves, the enable net, and the two nets that gain the gate's inputs
+ECO1_NETS := 4
+
+ECO1_BUILT_SDCS := $(ECO1)/chip_eco1_func_built.sdc $(ECO1)/chip_eco1_shift_built.sdc
+
+$(ECO1)/%_built.sdc: constraints/%.sdc
+	@mkdir -p $(ECO1)
+	printf 'source %s\nset_propagated_clock [all_clocks]\n' $(abspath $<) > $@
+
+ECO1_ENV := $(CHIP_BACKEND_ENV) STAGE_SDC=$(abspath $(ECO1)/chip_eco1_func_built.sdc) \
+	SHIFT_SDC=$(abspath $(ECO1)/chip_eco1_shift_built.sdc) PAD_CELLS="$(CHIP_PAD_CELLS)" FILL_CELLS="$(CHIP_FILL_CELLS)" \
+	ECO_PORT=$(ECO1_PORT) ECO_PAD_MASTER=$(ECO1_PAD_MASTER) ECO_PAD_PIN=pad ECO_DATA_PIN=$(ECO1_DATA_PIN) \
+	ECO_ENABLE_PIN=$(ECO1_ENABLE_PIN) ECO_SELECT_PORT=$(ECO1_SELECT_PORT) ECO_TEST_PORT=$(ECO1_TEST_PORT) \
+	ECO_TREE_BUFFERS="$(ECO1_TREE_BUFFERS)" ECO_GATE_MASTER=$(ECO1_GATE_MASTER) ECO_GATE_NAME=$(ECO1_GATE_NAME) \
+	ECO_GATE_OUTPUT=Y ECO_GATE_TEST_PIN=A_N ECO_GATE_SELECT_PIN=B ECO_ENABLE_NET=$(ECO1_ENABLE_NET) ECO_NETS=$(ECO1_NETS) \
+	RCX_RULES=$(CHIP_RCX_RULES) BOND_PAD=$(CHIP_BOND_PAD) $(CHIP_METAL_FILL)
+
+.PHONY: eco1 eco1-pad eco1-gate eco1-route eco1-fill eco1-final eco1-def eco1-gds
+eco1: $(ECO1_GDS)
+eco1-pad: $(ECO1)/1_pad.odb
+eco1-gate: $(ECO1)/2_gate.odb
+eco1-route: $(ECO1)/3_route.odb
+eco1-fill: $(ECO1)/4_fill.odb
+eco1-final: $(ECO1_FINAL)
+eco1-def: $(ECO1_DEF)
+eco1-gds: $(ECO1_GDS)
+
+# the pad cell swapped in its slot
+$(ECO1)/1_pad.odb: $(ECO1_START) flow/eco/pad.tcl
+	@mkdir -p $(ECO1)
+	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$(ECO1)/1_pad $(call layout,flow/eco/pad.tcl,$(ECO1)/1_pad.log)
+	@cat $(ECO1)/1_pad.rpt
+
+# the enable gate in place of fillers beside the pad
+$(ECO1)/2_gate.odb: $(ECO1)/1_pad.odb flow/eco/gate.tcl
+	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$(ECO1)/2_gate $(call layout,flow/eco/gate.tcl,$(ECO1)/2_gate.log)
+	@cat $(ECO1)/2_gate.rpt
+
+# the changed nets routed, every other wire kept
+$(ECO1)/3_route.odb: $(ECO1)/2_gate.odb flow/eco/route.tcl $(ECO1_BUILT_SDCS)
+	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$(ECO1)/3_route $(call layout,flow/eco/route.tcl,$(ECO1)/3_route.log)
+	@cat $(ECO1)/3_route.rpt $(ECO1)/3_route.summary.rpt
+
+# router checks and metal fill put back
+$(ECO1)/4_fill.odb: $(ECO1)/3_route.odb flow/eco/fill.tcl flow/common/metal_fill.tcl flow/common/fill.py $(ECO1_BUILT_SDCS)
+	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$(ECO1)/4_fill $(call layout,flow/eco/fill.tcl,$(ECO1)/4_fill.log)
+	@cat $(ECO1)/4_fill.summary.rpt
+
+# final database, netlist, parasitics and reports
+$(ECO1_FINAL): $(ECO1)/4_fill.odb flow/eco/final.tcl $(ECO1_BUILT_SDCS)
+	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$(ECO1)/6_final $(call layout,flow/eco/final.tcl,$(ECO1)/6_final.log)
+	@cat $(ECO1)/6_final.summary.rpt
+
+$(ECO1_DEF): $(ECO1_FINAL) flow/eco/def.tcl
+	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/eco/def.tcl,$(ECO1)/6_final_def.log)
+
+# stream out as for release 1.0
+$(ECO1_GDS): $(ECO1_DEF) flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS)
+	python3 flow/chip/gds.py --def $(ECO1_DEF) --top $(CHIP_TOP) \
+		--lef $(CHIP_TECH_LEF) $(CHIP_CELL_LEF) $(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(CHIP_LANE_LEF) \
+		--gds $(CHIP_CELL_GDS) $(CHIP_PAD_GDS) $(CHIP_TABLE_GDS) $(CHIP_LANE_MACRO_GDS) $(CHIP_LANE_GDS) \
+		--layer-map $(CHIP_PLATFORM)/sg13g2.map --die $(PLAN_DIE) --kit-scripts $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+		--work $(ECO1)/gds --out $@ > $(ECO1)/gds.log 2>&1 || { tail -20 $(ECO1)/gds.log; exit 1; }
+	@tail -3 $(ECO1)/gds.log
