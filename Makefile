@@ -73,10 +73,10 @@ rtl-check:
 clean-lane:
 	rm -rf $(LANE)
 
-# whole sign-off of both levels from the RTL, outside CI; the lane's run must come first,
-# because the chip's levels check reads its report
-.PHONY: signoff signoff-lane signoff-chip
-signoff: signoff-lane signoff-chip checks reports
+# whole sign-off of both levels from the RTL and of the ECO on release 1.0's chip, outside CI; the lane's run must
+# come first, because the levels check of both chip runs reads its report
+.PHONY: signoff signoff-lane signoff-chip signoff-eco1
+signoff: signoff-lane signoff-chip signoff-eco1 checks reports
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
@@ -88,6 +88,9 @@ signoff-lane: lane gds-lane views-lane clock-report-lane
 signoff-chip: signoff-lane chip gds-chip clock-report-chip
 	signoff run signoff/chip.toml -D lane_views=$(LANE_BACKEND) $(SIGNOFF_FLAGS)
 
+# release 1.1, the ECO on the routed chip of release 1.0, after release 1.0's own run
+signoff-eco1: signoff-chip eco1-synth eco1-gds
+	signoff run signoff/chip_eco1.toml -D lane_views=$(LANE_BACKEND) $(SIGNOFF_FLAGS)
 
 .PHONY: print-ci-steps
 print-ci-steps:

@@ -123,3 +123,37 @@ $(ECO1_GDS): $(ECO1_DEF) flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS)
 		--layer-map $(CHIP_PLATFORM)/sg13g2.map --die $(PLAN_DIE) --kit-scripts $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 		--work $(ECO1)/gds --out $@ > $(ECO1)/gds.log 2>&1 || { tail -20 $(ECO1)/gds.log; exit 1; }
 	@tail -3 $(ECO1)/gds.log
+
+# the ECO's corner of the chip, routed and before fill, with only the rerouted nets drawn
+.PHONY: picture-eco1
+ECO1_PICTURE := doc/images/eco1.png
+ECO1_PICTURE_HALF := 60
+ECO1_PICTURE_RESOLUTION := 0.1
+
+picture-eco1: $(ECO1)/3_route.odb flow/eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(CHIP_TECH_LEF) CELL_LEF=$(CHIP_CELL_LEF) MACRO_LEFS="$(CHIP_MACRO_LEFS)" \
+		PICTURE_DEF=$(ECO1)/3_route.def PICTURE_OUT=$(ECO1)/eco1_full.png ECO_GATE_NAME=$(ECO1_GATE_NAME) \
+		PICTURE_NETS="$$(sed -n 's/^unrouted [0-9]*: //p' $(ECO1)/3_route.rpt)" PICTURE_HALF=$(ECO1_PICTURE_HALF) \
+		PICTURE_RESOLUTION=$(ECO1_PICTURE_RESOLUTION) openroad -no_splash -threads $(THREADS) -exit flow/eco/picture.tcl \
+		> $(ECO1)/picture.log 2>&1 || { tail -5 $(ECO1)/picture.log; exit 1; }
+	$(call shrink_picture,$(ECO1)/eco1_full.png,$(ECO1_PICTURE))
+
+# the outside load at the tri-state pad, with its own pin capacitance taken out of what the sign-off timer gave it
+# The timer counts the pad's own output capacitance into its load, and its tables end at the 10 pF of the board,
+# so the sign-off capacitance check cannot pass there; this check stands in for it.
+ECO1_PAD_PIN := u_pad_spi_miso.u_cell/pad
+ECO1_PAD_LOAD = --pin $(ECO1_PAD_PIN) --cell $(ECO1_PAD_MASTER) \
+	--corner slow_1p08V_125C $(CHIP_PAD_LIB_SLOW) $(SIGNOFF_ECO1)/timing/func/slow_1p08V_125C/max_capacitance.rpt \
+	--corner typ_1p20V_25C $(CHIP_PAD_LIB_TYP) $(SIGNOFF_ECO1)/timing/func/typ_1p20V_25C/max_capacitance.rpt \
+	--corner fast_1p32V_m40C $(CHIP_PAD_LIB_FAST) $(SIGNOFF_ECO1)/timing/func/fast_1p32V_m40C/max_capacitance.rpt
+
+.PHONY: pad-load-eco1 pad-load-eco1-bad
+pad-load-eco1: scripts/pad_load.py
+	@mkdir -p $(ECO1)
+	python3 scripts/pad_load.py $(ECO1_PAD_LOAD) > $(ECO1)/pad_load.txt; status=$$?; cat $(ECO1)/pad_load.txt; exit $$status
+
+# half a picofarad more on the board must fail
+pad-load-eco1-bad: scripts/pad_load.py
+	@mkdir -p $(ECO1)
+	! python3 scripts/pad_load.py $(ECO1_PAD_LOAD) --extra-pf 0.5 > $(ECO1)/pad_load_bad.txt
+	grep "^FAIL slow_1p08V_125C $(ECO1_PAD_PIN): .* 10.5000 pF outside, tables up to 10.0000 pF" $(ECO1)/pad_load_bad.txt
