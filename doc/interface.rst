@@ -65,11 +65,12 @@ mode (``test_mode`` and ``scan_en`` at 0) and ``shift`` the scan shift mode
      - north
      - input delay 40 ns maximum, 0 minimum, from the falling edge
    * - ``spi_miso``
-     - out
+     - out, tri-state
      - ``spi_sck``
      - north
      - launched on the falling edge, output delay 40 ns maximum, 0 minimum,
-       before the rising edge
+       before the rising edge, high impedance while ``spi_cs_n`` is high
+       (see SPI)
    * - ``rst_n``
      - in
      - none
@@ -121,6 +122,8 @@ SPI
 
 The SPI slave works in mode 0, MSB first. A frame is the time in which
 ``spi_cs_n`` is low, and it holds 40 rising edges of ``spi_sck``.
+``spi_miso`` is driven only inside a frame and is high impedance while
+``spi_cs_n`` is high, so other slaves can share the line.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -129,6 +132,9 @@ The SPI slave works in mode 0, MSB first. A frame is the time in which
    * - Rising edges
      - ``spi_mosi``
      - ``spi_miso``
+   * - before 1
+     - ignored
+     - 0
    * - 1
      - rw, 1 to read and 0 to write
      - 0
@@ -155,8 +161,13 @@ value at one instant between the 16th and the 24th rising edge. A write takes
 effect after the 40th rising edge. A frame that ends before its 40th rising
 edge writes nothing. Reads have no side effects.
 
+The output enable of ``spi_miso`` is ``test_mode`` OR NOT ``spi_cs_n``. It
+is combinational, with no register between the ``spi_cs_n`` pin and the
+enable of the ``spi_miso`` pad.
+
 The pin budgets of the SPI ports are given under Chip ports. The frame
-adds these limits.
+adds the limits below. The host must keep the first four, and the chip keeps
+the last two at the slow and fast corners into 10 pF.
 
 .. list-table:: Frame timing at the pins
    :header-rows: 1
@@ -177,9 +188,24 @@ adds these limits.
    * - ``rst_n`` rising to ``spi_cs_n`` falling
      - 100 ns
      -
+   * - ``spi_cs_n`` falling to ``spi_miso`` driven
+     -
+     - 7 ns
+   * - ``spi_cs_n`` rising to ``spi_miso`` high impedance
+     -
+     - 7 ns
 
-``spi_cs_n`` high resets the shift logic. ``rst_n`` does not reach it, and
-``test_mode`` holds that reset off.
+The Bronzite-TR specification, section SPI output enable, derives the two
+7 ns limits.
+
+``spi_cs_n`` high resets the shift logic. ``rst_n`` reaches neither the shift
+logic nor the output enable, so while ``rst_n`` is low the pin still follows
+``spi_cs_n`` as above.
+
+In test mode (``test_mode`` at 1) the pin is driven whatever ``spi_cs_n`` is,
+so that a capture cycle can observe it. ``test_mode`` also holds the shift
+logic's reset off, and the pin then drives the content of the ``spi_miso``
+register, which is unknown until a scan load sets it.
 
 Registers
 ---------
