@@ -16,7 +16,9 @@ the timestamps. The host controls the chip through a mode 0 SPI
 slave.
 
 The chip is built in IHP SG13G2 with a 118 MHz core clock. It holds three
-lanes and eight SRAMs inside a ring of 60 pads.
+lanes and eight SRAMs inside a ring of 60 pads. This specification describes
+release 1.1, which is made from the routed database of release 1.0 by a
+change at the ``spi_miso`` pad (see Release 1.1 change).
 
 Levels
 ------
@@ -819,8 +821,15 @@ reset synchroniser on it would swallow the first bits of the first frame.
 The shift logic is reset by ``spi_cs_n`` high alone, and the removal of that
 reset is timed against ``spi_sck`` within the SPI input budget. ``rst_n`` does
 not reach it, and ``test_mode`` holds that reset off. ``spi_miso`` is launched
-on the falling edge of ``spi_sck`` from a 16 mA pad. The frame, the registers
-and ``irq`` are specified in the Bronzite-TR interface.
+on the falling edge of ``spi_sck`` from a 16 mA tri-state pad. The frame, the
+registers and ``irq`` are specified in the Bronzite-TR interface.
+
+The pad's enable is ``test_mode`` OR NOT ``spi_cs_n``, so the pin is high
+impedance outside a frame and always driven in test mode. It is made by one
+``sg13g2_nand2b_1`` with its inverted input on ``test_mode``, next to the
+pad. The gate takes ``spi_cs_n`` from the input pad's own output net, ahead
+of the hold delay cells on that input, because the arc through those cells
+would miss its 7 ns (see :ref:`sizes`, SPI output enable).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -878,7 +887,8 @@ Test
 multiplexers ``u_if_clock_mux/u_cell`` and ``u_spi_clock_mux/u_cell`` in front
 of the ``if_clk`` and ``spi_sck`` trees. It also bypasses the reset
 synchronisers, each through one kit multiplexer cell in
-``bronzite_reset_mux``. ``scan_out`` is gated by ``test_mode``.
+``bronzite_reset_mux``. ``scan_out`` is gated by ``test_mode``, and
+``test_mode`` holds the ``spi_miso`` pad enabled.
 
 There are four scan chains. Chain k enters at ``scan_in[k]``, passes its
 share of the chip's registers and then lane k, and leaves at ``scan_out[k]``.
@@ -1250,11 +1260,36 @@ supply on each side. The resume table ends 1,124.80 um (340.32 + 784.48 um)
 from the die's west edge, so north slots 9 to 15 lie east of it, and the
 clock pads take slots 11 and 12.
 
-Every functional output (``in_ready``, ``out_*``, ``spi_miso`` and ``irq``)
-uses the 16 mA pad, because the 4 mA pad is too slow into 10 pF at slow. It
-leaves the stream outputs almost no margin and fails ``spi_miso``
-(:ref:`sizes`). ``scan_out`` uses the 4 mA pad, which the 40 ns shift period
-allows.
+.. list-table:: Pad cells
+   :header-rows: 1
+   :widths: 34 52 14
+
+   * - Cell
+     - Pads
+     - Count
+   * - ``sg13g2_IOPadIn``
+     - every input, the clocks and test pins included
+     - 24
+   * - ``sg13g2_IOPadOut16mA``
+     - ``in_ready``, ``out_data[7:0]``, ``out_valid``, ``out_start``,
+       ``out_end``, ``irq``
+     - 13
+   * - ``sg13g2_IOPadTriOut16mA``
+     - ``spi_miso``
+     - 1
+   * - ``sg13g2_IOPadOut4mA``
+     - ``scan_out[3:0]``
+     - 4
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``,
+       ``sg13g2_IOPadIOVss``
+     - supplies
+     - 18
+
+Every functional output uses a 16 mA pad, because the 4 mA pad is too slow
+into 10 pF at slow. It leaves the stream outputs almost no margin and fails
+``spi_miso`` (:ref:`sizes`). The tri-state pad of ``spi_miso`` has the same
+80 x 180 um outline as the 16 mA output pad and drives while its ``c2p_en``
+is high. ``scan_out`` uses the 4 mA pad, which the 40 ns shift period allows.
 
 The requirements give a 64-pin QFN but no body size or pitch. The bond plan
 assumes a 9 x 9 mm body with 16 pins a side at 0.5 mm pitch, pin 1 at the
@@ -1312,6 +1347,43 @@ No fill lies on a layer that a macro's abstract obstructs. Device fill
 outline, because the database holds no device layers. Every density rule of
 the kit then passes on the chip's GDS.
 
+Release 1.1 change
+------------------
+
+Release 1.1 is made as a functional ECO on the routed chip database of
+release 1.0, without a new layout. The RTL, testbench, scripts and
+constraints of release 1.0 stay as they are, so make still rebuilds and signs
+off that release. The RTL change (the chip top and the tri-state pad wrapper
+``bronzite_pad_tri_out``) and the testbench change are patches in
+``eco/eco1``, which make applies to a copy of the sources. Synthesis of the
+patched copy gives the netlist that the equivalence check compares with the
+ECO's final netlist.
+
+The database is changed as follows.
+
+* ``u_pad_spi_miso`` keeps its slot and orientation, and its
+  ``sg13g2_IOPadOut16mA`` becomes a ``sg13g2_IOPadTriOut16mA``. Where the
+  router's database refuses to swap masters with different pin counts, the
+  pad is removed and placed again at the same place and orientation.
+* The enable gate is placed in the chip level's rows nearest that pad, in
+  place of filler cells. Those fillers and the pad are the only cells of
+  release 1.0 that are removed.
+* The tri-state pad's ``c2p`` is a 0.29 um Metal2 pin at x = 38.33 um in the
+  cell, and its ``c2p_en`` lies inside the old pad's ``c2p`` shape. The data
+  net ``pad_spi_miso`` is therefore routed again together with the new
+  enable net, and the fill removed around both nets is put back.
+* No other cell moves. The clock trees, the lanes, the outline, the pins and
+  the pin order are kept. The lane views are those of release 1.0 as make
+  rebuilds them.
+
+The ECO is signed off with its own configuration, ``chip_eco1``. It takes the
+chip's limits with the path delay bound raised for the enable arc, a frozen
+table whose start is the routed database of release 1.0, and targets on the
+cells added, moved and removed and the nets routed again, counted as the pad
+swap and the replaced fillers are counted. Its functional constraints
+(``chip_eco1_func.sdc``) time the SPI inputs from the falling edge and hold
+the bound of the enable arc. The lane is signed off as in release 1.0.
+
 Constraints
 -----------
 
@@ -1343,9 +1415,16 @@ and hold at every corner.
 
 Each port's budget is given with the port in the Bronzite-TR interface,
 section Chip ports, and the budgets of the lane's ports under Lane ports.
-The stream ports are system-synchronous to ``if_clk``. The SPI inputs are
-timed from the falling edge of ``spi_sck``, on which a mode 0 host shifts,
-and ``spi_miso`` up to the rising edge, on which the host samples.
+The stream ports are system-synchronous to ``if_clk``. The SPI inputs
+``spi_cs_n`` and ``spi_mosi`` are timed with 40 ns of input delay from the
+falling edge of ``spi_sck``, on which a mode 0 host shifts, and ``spi_miso``
+up to the rising edge, on which the host samples.
+
+The enable arc from ``spi_cs_n`` to ``spi_miso`` has a maximum delay of
+90 ns, which leaves 7 ns from pin to pin, as derived under SPI output enable
+in :ref:`sizes`. The sign-off limits of release 1.1 allow a path delay bound
+of 90 ns for it. The crossings and the asynchronous pins keep their bound of
+one ``core_clk`` period.
 
 ``rst_n``, ``irq`` and the clock-domain crossings are bounded to a maximum
 delay of one ``core_clk`` period, without a hold check. They are asynchronous
@@ -1559,6 +1638,55 @@ of uncertainty.
 Each added buffer in the ``spi_sck`` tree costs about 0.3 ns, so the tree must
 stay at one or two buffers.
 
+SPI output enable
+~~~~~~~~~~~~~~~~~
+
+A frame's first rising ``spi_sck`` comes at least 50 ns after ``spi_cs_n``
+falls, and the host needs ``spi_miso`` 40 ns before that edge, which is its
+output delay. With the 3 ns setup uncertainty of ``spi_sck``, the pin must
+therefore be driven within 50 - 40 - 3 = 7 ns of ``spi_cs_n`` falling,
+measured at the pins. The release after ``spi_cs_n`` rises has the same 7 ns,
+because a host can select another slave on the shared line as it deselects
+this chip, and that slave's first bit then has the same budget.
+
+The SPI port budgets cannot time this arc. The 40 ns input delay from the
+falling edge and the 40 ns output delay before the rising edge both lie in
+one half period, so the arc would show about -39 ns. It has one maximum delay
+instead, whose value holds both port delays as the timer counts them,
+40 + 10 + 40 = 90 ns. The timer takes the 3 ns uncertainty from that bound,
+which leaves 7 ns from pin to pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step at slow, ``spi_cs_n`` falling
+     - Delay
+     - Source
+   * - ``spi_cs_n`` input pad
+     - 0.9 ns
+     - kit
+   * - Wires and the enable gate
+     - 0.5 ns
+     - estimate
+   * - Tri-state pad, enable into 10 pF
+     - 4.4 ns
+     - kit
+   * - OCV 5%
+     - 0.3 ns
+     -
+   * - Total against 7.0 ns
+     - 6.1 ns
+     -
+   * - Margin
+     - 0.9 ns
+     -
+
+The pad's disable arc is load independent and shorter than its enable arc
+(about 2.8 ns at slow), so the release has more margin than the enable. The
+hold delay cells on ``spi_cs_n`` would take the arc to about 10 ns
+(estimate), so the gate taps the input pad's output net ahead of them.
+
 Input buffer depth
 ~~~~~~~~~~~~~~~~~~
 
@@ -1622,5 +1750,13 @@ every input and output stream of every case without error, with matching
 frame counts. At threshold 0 the decoded output equals the decoded input byte
 for byte (48 programs, 300 frames and 75 conversions, run with four lanes,
 which the check does not depend on). The placed lane netlist is proved equal
-to the RTL. The clock tree, routing, flat timing and sign-off have not been
-run yet. The design review lists the test or run that covers each finding.
+to the RTL. Sign-off of release 1.0 is given in the Bronzite-TR integration
+notes, section Sign-off state. The design review lists the test or run that
+covers each finding.
+
+For release 1.1 the testbench checks ``spi_miso`` in every cycle, high
+impedance while ``spi_cs_n`` is high and the frame's bit while it is low. The
+four-state reset check of the ECO's netlist runs in func. It expects high
+impedance on ``spi_miso`` while ``spi_cs_n`` is high and 0 once ``spi_cs_n``
+falls. It does not use test mode, where the shift logic's reset is held off
+and the pin can carry an unknown value.
