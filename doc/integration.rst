@@ -47,7 +47,9 @@ I/O supply (IOVDD/IOVSS) is 3.3 V and must stay within 3.0 to 3.6 V.
    STATUS until bit 15 (rate table ready) is 1.
 
 ``in_ready`` stays low and ``out_valid`` stays low while the chip is in reset.
-``test_mode`` and ``scan_en`` must be held at 0 throughout.
+``rst_n`` does not reach the SPI logic, so ``spi_miso`` follows ``spi_cs_n``
+in reset as at any other time. ``test_mode`` and ``scan_en`` must be held at 0
+throughout.
 
 Clocks
 ------
@@ -66,9 +68,29 @@ The timing of the chip assumes what follows at its pins. Every output drives
 4-times buffer. Stream inputs are valid from 10 ns after the ``if_clk`` edge
 at the pad until 2 ns after the next edge. Stream outputs are valid at the pad
 12 ns after the ``if_clk`` edge and held until the next edge. The SPI pins
-have 40 ns of input and output delay against ``spi_sck``. ``rst_n`` is
-asynchronous and may change at any time. Functional outputs use the 16 mA pad
-and ``scan_out`` the 4 mA pad.
+have 40 ns of input and output delay against ``spi_sck``, the inputs from its
+falling edge. ``rst_n`` is asynchronous and may change at any time.
+Functional outputs use 16 mA pads, a tri-state one for ``spi_miso``, and
+``scan_out`` the 4 mA pad.
+
+Shared MISO line
+----------------
+
+``spi_miso`` is high impedance while ``spi_cs_n`` is high, so several slaves
+can share the host's MISO line. A shared line needs a weak pull-up or
+pull-down on the board, so that it does not float between frames while no
+slave drives it. Either polarity suits the chip. With the 10 pF that the timing
+assumes, the resistor should be 2.2 to 10 kΩ.
+
+The upper end follows from the host's sampling. A frame that no slave answers
+is sampled first at least 150 ns after the previous frame's ``spi_cs_n`` rose
+(100 ns high and 50 ns to the first rising ``spi_sck``). The chip releases the
+line within 7 ns of that rise (see the Bronzite-TR interface, section SPI),
+which leaves the pull at least 143 ns. Through 10 kΩ into 10 pF the line
+crosses 70% of IOVDD in about 120 ns. The lower end keeps the current through
+the resistor, 1.5 mA at 2.2 kΩ and 3.3 V, near a tenth of the pad's 16 mA, so
+that the pad's timing into 10 pF still holds. A line with more capacitance
+needs a proportionally smaller resistor.
 
 Throughput
 ----------
@@ -170,6 +192,11 @@ bypasses the reset synchronisers. The four chains shift with ``scan_en`` at 1
 at up to 25 MHz, from ``scan_in[k]`` to ``scan_out[k]``, and capture with
 ``scan_en`` at 0.
 
+With ``test_mode`` at 1, ``spi_miso`` is driven whatever ``spi_cs_n`` is, so
+scan test needs the MISO line free of other drivers. The pin drives the
+content of the ``spi_miso`` register, which is unknown until the first scan
+load.
+
 =====  ========================  ============  ==============
 chain  content                   shift cycles  lockup latches
 =====  ========================  ============  ==============
@@ -222,9 +249,41 @@ in them. The lane's SDC files load the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
 clock arrival at the registers.
 
+The hand-off of release 1.1 takes the chip's files from the ECO's final
+database and the lane's from make's rebuild of release 1.0, and its manifest
+names the release 1.1 commit. In the chip's Liberty views ``spi_miso`` is a
+tri-state output with enable and disable arcs from ``spi_cs_n``. The arcs
+from ``test_mode`` are left out, because the views are timed in the
+functional mode, and so is the 90 ns bound on the enable arc, which is given
+with ``-through`` and ``-to``.
+
 The pad list (``doc/pad_list.csv``) and the bond plan (``doc/bond_plan.rst``)
 are committed. ``make bond-plan`` writes them from the routed chip, and
 ``make signoff`` fails when the routed chip no longer matches them.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes only the ``spi_miso`` pin and the SPI constraints. The
+frame, its data and the data timing at the pin are those of release 1.0.
+
+* Release 1.0 drives ``spi_miso`` low while ``spi_cs_n`` is high, so it
+  fights any other slave selected on a shared line. Release 1.1 releases the
+  pin outside a frame, and the interface gives its enable and release times.
+* North slot 8 holds a ``sg13g2_IOPadTriOut16mA`` in place of the
+  ``sg13g2_IOPadOut16mA``, with the same outline, bond pad and package pin.
+* One ``sg13g2_nand2b_1`` forms the enable, ``test_mode`` OR NOT
+  ``spi_cs_n``, from the ``spi_cs_n`` input pad's output ahead of that
+  input's hold delay cells. In test mode the pin is always driven.
+* Release 1.0's constraints time ``spi_cs_n`` and ``spi_mosi`` from the
+  rising edge of ``spi_sck``, 50 ns later than a mode 0 host launches them,
+  so its SPI input setup slack is 50 ns too kind. Release 1.1 times them
+  from the falling edge. Release 1.0's constraints stay as they are, because
+  its layout inserted hold delay cells against them and an edited file would
+  change the rebuilt database. Its slack against the falling edge is
+  measured once on its unchanged database.
+* The chip's hand-off views belong to release 1.1, and its Liberty views
+  carry the enable arcs. The lane's views are those of release 1.0.
 
 Sign-off state
 --------------
@@ -249,3 +308,8 @@ What is not signed off:
 - Five mutants survive that no run catches. Each changes the timing of one
   internal event by a cycle.
 - The package body and pitch of the bond plan are assumed.
+
+Release 1.1 is signed off with its own configuration, ``chip_eco1``, at the
+chip and with the lane's configuration of release 1.0, followed by the
+project's own checks on the ECO's netlist. Until that run is recorded, the
+state above is the one of release 1.0.
