@@ -8,7 +8,11 @@ Bronzite-TR specification is the corrected version. Three later cases, on
 program moves, output packets and skip rules, corrected the design after that
 review, and one more was found by reading the first lane RTL. Findings 19 to
 24 were found after both levels first passed sign-off, by tests, by reading
-the signed-off design and by the hand-off reports.
+the signed-off design and by the hand-off reports. Findings 25 to 29 come
+from the review of the release 1.1 plan, which releases ``spi_miso`` outside
+a frame. That review worked cases at limits, mode changes and budgets, and
+finding 25 came from reading the constraints of release 1.0 against the
+specification.
 
 Findings
 --------
@@ -259,6 +263,62 @@ Findings
        slow.
      - hand-off clock reports over all trees in shift mode, flat clock
        report (run 19)
+   * - 25
+     - The specification times ``spi_cs_n`` and ``spi_mosi`` from the falling
+       edge of ``spi_sck``, but the SDC of release 1.0 refers them to the
+       rising edge. Release 1.0 shows +51.186 ns of SPI input setup slack
+       where the falling edge leaves about +1.19 ns.
+     - serious
+     - The ECO's SDC gives the SPI input delays with ``-clock_fall``. The SDC
+       of release 1.0 stays, because its layout inserted hold delay cells
+       against it, and its slack against the falling edge is measured once
+       on its unchanged database.
+     - timing of the release 1.0 database with the falling-edge SDC, and
+       ``chip_eco1`` check ``slack``, SPI input slack before and after
+       (run 21)
+   * - 26
+     - With the 40 ns input delay from the falling edge and the 40 ns output
+       delay in one half period, the ``spi_cs_n`` to ``spi_miso`` enable arc
+       shows about -38.7 ns at slow. Through the hold delay cells on
+       ``spi_cs_n`` it needs about 10 ns, where 7 ns is allowed.
+     - serious
+     - The pin is driven and released within 7 ns at the pins (a 50 ns lead
+       less the 40 ns output delay and 3 ns of uncertainty), bounded by one
+       derived maximum delay of 90 ns on the arc. The enable gate takes
+       ``spi_cs_n`` from the input pad's output net. The path delay bound of
+       the release 1.1 limits is 90 ns.
+     - ``chip_eco1`` check ``slack`` on the enable arc at slow and fast
+       (run 21)
+   * - 27
+     - The tri-state pad's ``c2p`` is a 0.29 um Metal2 pin at x = 38.33 um,
+       and its ``c2p_en`` lies inside the old pad's ``c2p`` shape. Keeping
+       the old data wire leaves an open or a short.
+     - serious
+     - ``pad_spi_miso`` is routed again with the new enable net and counted
+       among the rerouted nets.
+     - ``chip_eco1`` checks ``drc`` and ``lvs`` (run 21)
+   * - 28
+     - The shift logic's reset is held off in test mode, so the forced
+       enable drives an unknown value there, and a four-state check in test
+       mode fails. In func the pin is high impedance while ``spi_cs_n`` is
+       high.
+     - medium
+     - Test mode forces the enable so that a capture cycle can observe the
+       pin. The four-state reset check runs in func and expects high
+       impedance while ``spi_cs_n`` is high and 0 after it falls.
+     - four-state reset check of the ECO netlist, the bench's check of
+       ``spi_miso`` in every cycle (run 21)
+   * - 29
+     - The frozen table cannot keep every placement and the whole netlist of
+       release 1.0, because the enable gate replaces fillers, and the pad is
+       removed and placed again where the router refuses a master swap with
+       another pin count.
+     - medium
+     - The frozen table keeps placement, clock trees, pins, pin order and
+       outline, and lists the pad and the replaced fillers as exceptions with
+       their reasons. The ECO's targets count the swap and the fillers the
+       same way.
+     - ``chip_eco1`` checks ``frozen`` and ``goals`` (run 21)
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of
@@ -368,6 +428,9 @@ from a clean checkout (Bronzite-TR runs, record 20).
      - 10, 14
      - SIGNOFF PASS at both levels; ``spi_miso`` setup +0.486 ns at slow
 
+The checks that cover findings 25 to 29 belong to release 1.1 and are named
+in their rows.
+
 Known weaknesses
 ----------------
 
@@ -416,6 +479,9 @@ These were found by tests, mutants, reports or reading, and are not closed.
        shorter than a lane's own, so every chip flop goes to chain 3 and
        chains 0 to 2 carry no chip flop.
      - accepted; a tester pads chain 3 with leading bits
+   * - In test mode ``spi_miso`` is always driven, and it drives the unknown
+       content of its register until a scan load (finding 28).
+     - accepted; the four-state reset check runs in func
    * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
        0.4 mm in from the body edge) is assumed, and wires are checked only
        for crossing, not for length or angle.
