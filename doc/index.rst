@@ -1,12 +1,13 @@
 Bronzite-TR
 ===========
 
-Bronzite-TR is an MPEG-2 video transrating chip in IHP SG13G2. The
-specification describes the design, its floorplan and its clocking. The
-interface gives the pins, the lane ports and the registers with their timing
-and ordering rules. The integration notes are written for the board and FPGA
-teams, and the bond plan gives the package pin of every pad. The design
-review lists the plan's faults with their fixes and coverage.
+Bronzite-TR is an MPEG-2 video transrating chip in IHP SG13G2, and these
+documents describe its release 1.1. The specification describes the design,
+its floorplan and its clocking. The interface gives the pins, the lane ports
+and the registers with their timing and ordering rules. The integration notes
+are written for the board and FPGA teams, and the bond plan gives the package
+pin of every pad. The design review lists the plan's faults with their fixes
+and coverage.
 
 .. toctree::
    :maxdepth: 2
