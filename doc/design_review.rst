@@ -282,8 +282,9 @@ Findings
        shows about -38.7 ns at slow. Through the hold delay cells on
        ``spi_cs_n`` it needs about 10 ns, where 7 ns is allowed.
      - serious
-     - The pin is driven and released within 7 ns at the pins (a 50 ns lead
-       less the 40 ns output delay and 3 ns of uncertainty), bounded by one
+     - The pin is driven and released within 7 ns at the pins (50 ns to the
+       first rising ``spi_sck``, less the 40 ns output delay and 3 ns of
+       uncertainty), bounded by one
        derived maximum delay of 90 ns on the arc. The enable gate takes
        ``spi_cs_n`` from the input pad's output net. The path delay bound of
        the release 1.1 limits is 90 ns.
