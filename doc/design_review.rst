@@ -315,10 +315,11 @@ Findings
        removed and placed again where the router refuses a master swap with
        another pin count.
      - medium
-     - The frozen table keeps placement, clock trees, pins, pin order and
-       outline, and lists the pad and the replaced fillers as exceptions with
-       their reasons. The ECO's targets count the swap and the fillers the
-       same way.
+     - The frozen table keeps ports, placement, clock trees, pins, pin order
+       and outline. The check counts the pad placed again under its name as a
+       resized cell and leaves fillers out, so it finds no placement change
+       and refuses an exception that matches none. The targets allow one cell
+       added, one resized, none moved or removed, and five nets routed again.
      - ``chip_eco1`` checks ``frozen`` and ``goals`` (run 21)
 
 The review also recomputed these budgets and found them sufficient: the pad

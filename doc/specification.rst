@@ -1361,26 +1361,38 @@ ECO's final netlist.
 
 The database is changed as follows.
 
-* ``u_pad_spi_miso`` keeps its slot and orientation, and its
-  ``sg13g2_IOPadOut16mA`` becomes a ``sg13g2_IOPadTriOut16mA``. Where the
-  router's database refuses to swap masters with different pin counts, the
-  pad is removed and placed again at the same place and orientation.
-* The enable gate is placed in the chip level's rows nearest that pad, in
-  place of filler cells. Those fillers and the pad are the only cells of
-  release 1.0 that are removed.
+* ``u_pad_spi_miso`` keeps its name, slot and orientation, and its
+  ``sg13g2_IOPadOut16mA`` becomes a ``sg13g2_IOPadTriOut16mA``. The database
+  refuses to swap masters with different pin counts, so the pad is removed
+  and placed again at the same place and orientation with its connections.
+* The enable gate ``eco1_spi_miso_enable`` (``sg13g2_nand2b_1``) is placed in
+  the chip level's rows nearest the pad's ``c2p_en`` pin, in place of a run of
+  filler cells exactly its width, so every row stays filled. Its ``B`` input
+  takes ``spi_cs_n`` from the input pad's own output net, and its ``A_N``
+  input takes the net of the ``test_mode`` buffer tree nearest the pad.
 * The tri-state pad's ``c2p`` is a 0.29 um Metal2 pin at x = 38.33 um in the
   cell, and its ``c2p_en`` lies inside the old pad's ``c2p`` shape. The data
-  net ``pad_spi_miso`` is therefore routed again together with the new
-  enable net, and the fill removed around both nets is put back.
+  net to the pad is therefore routed again, with the new enable net and the
+  two nets that gain the gate's inputs. Only nets without wires are routed,
+  so every other net keeps its wiring. The metal fill is then put back over
+  the whole die with the settings of release 1.0.
 * No other cell moves. The clock trees, the lanes, the outline, the pins and
   the pin order are kept. The lane views are those of release 1.0 as make
   rebuilds them.
 
+The stages save a database each (pad, gate, route, fill), and the final
+database, its DEF and the GDS are written as stages of their own.
+
 The ECO is signed off with its own configuration, ``chip_eco1``. It takes the
 chip's limits with the path delay bound raised for the enable arc, a frozen
 table whose start is the routed database of release 1.0, and targets on the
-cells added, moved and removed and the nets routed again, counted as the pad
-swap and the replaced fillers are counted. Its functional constraints
+frozen figures. The frozen check counts the pad's new master as a resized
+cell, because the pad keeps its name and slot, and leaves filler cells out,
+so it finds no placement change and no exception is listed. The targets are
+one cell added (the gate), one resized (the pad), none removed or moved, and
+five nets routed again: the data net, the enable net, the ``spi_cs_n`` and
+``test_mode`` nets that gain the gate's inputs, and the ``spi_miso`` port net,
+whose pad is placed again. Its functional constraints
 (``chip_eco1_func.sdc``) time the SPI inputs from the falling edge and hold
 the bound of the enable arc. The lane is signed off as in release 1.0.
 
