@@ -12,6 +12,7 @@ include flow/chip/pads.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco/eco1.mk
+include flow/eco/spi_edge.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 

@@ -4,6 +4,7 @@ design = "designs/chip.json"
 [vars]
 lane_views = "build/lane"
 io_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
+func_sdc = "constraints/chip_func.sdc"
 
 [files]
 synth = "build/chip/synth.v"
@@ -23,7 +24,7 @@ extra_lib = ["$io_lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/chip_func.sdc"]
+sdc = ["$func_sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/chip_shift.sdc"]
