@@ -44,6 +44,13 @@ set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_in
 set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
+# spi_miso output enable
+# the pin must be driven and released within 7 ns of spi_cs_n at the pins, which the port budgets cannot express
+# inside half a period of spi_sck
+# under this bound the timer counts the 40 ns input delay without its falling edge and the 40 ns output delay,
+# and takes the 3 ns setup uncertainty off, so 40 + 10 + 40 = 90 ns leaves 7 ns from pin to pin
+set_max_delay 90.0 -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso.u_cell/c2p_en] -to [get_ports spi_miso]
+
 # reset and interrupt
 # rst_n is asserted at any time and removed through synchronisers, so only its delay to the first stages is bounded
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports rst_n]
@@ -79,9 +86,3 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
 # hold between asynchronous clocks has no meaning at the synchroniser inputs
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
-
-# spi_miso output enable
-# The pin is driven and released within 7 ns of spi_cs_n at the pins. The timer counts the 40 ns input delay of
-# spi_cs_n and the 40 ns output delay of spi_miso into this bound and takes the 3 ns setup uncertainty of spi_sck
-# from it, so 40 + 10 + 40 = 90 ns leaves 10 - 3 = 7 ns from pin to pin.
-set_max_delay 90.0 -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso.u_cell/c2p_en] -to [get_ports spi_miso]

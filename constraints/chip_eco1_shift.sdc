@@ -1,4 +1,4 @@
-# test_mode switches the if_clk and spi_sck trees to the core_clk pad
+# test_mode switches the if_clk and spi_sck trees to the core_clk pad and holds the spi_miso pad enabled
 set_case_analysis 1 [get_ports test_mode]
 # scan_en selects the scan input of every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]

@@ -8,8 +8,9 @@ SPI_EDGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 # differ from release 1.0's only in the edge of the SPI inputs.
 $(SPI_EDGE_SDC): $(ECO1_SDC_FUNC)
 	@mkdir -p $(SPI_EDGE)
-	sed '/^# spi_miso output enable$$/,$$d' $< > $@.part
+	sed '/^# spi_miso output enable$$/,/^$$/d' $< > $@.part
 	! grep -n "c2p_en" $@.part
+	diff <(grep -v "^#" $(CHIP_SDC_FUNC)) <(grep -v "^#" $@.part | sed "s/ -clock_fall//")
 	test $$(grep -c -- "-clock_fall" $@.part) -eq 2
 	mv $@.part $@
 
