@@ -13,6 +13,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco/eco1.mk
 include flow/eco/spi_edge.mk
+include flow/eco/enable_arc.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 
