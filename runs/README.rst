@@ -228,6 +228,24 @@ produced by that run.
      - 0
      - 0
      - 188,010
+   * - 21
+     - chip
+     - release 1.0 timed with the SPI inputs on the falling edge
+     - +0.486
+     - 0
+     - +0.109
+     - -
+     - not run
+     - 188,010
+   * - 21
+     - chip
+     - release 1.1 ECO on run 20's layout, sign-off timing checks
+     - +0.337
+     - 0
+     - +0.109
+     - -
+     - not run
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
