@@ -4,6 +4,7 @@ design = "designs/chip.json"
 [vars]
 lane_views = "build/lane"
 io_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib"
+# the SPI edge run of release 1.0 times it with the ECO's functional SDC in place of this one
 func_sdc = "constraints/chip_func.sdc"
 
 [files]

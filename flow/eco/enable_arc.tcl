@@ -10,10 +10,10 @@ read_spef $::env(ARC_SPEF)
 
 # every timed path from spi_cs_n to spi_miso
 set corner $::env(ARC_CORNER)
-foreach delay {max min} {
-    set paths [find_timing_paths -path_delay $delay -from [get_ports spi_cs_n] -to [get_ports spi_miso] \
+foreach path_type {max min} {
+    set paths [find_timing_paths -path_delay $path_type -from [get_ports spi_cs_n] -to [get_ports spi_miso] \
         -group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint]
-    puts "paths from spi_cs_n to spi_miso, $delay delay, $corner: [llength $paths]"
+    puts "paths from spi_cs_n to spi_miso, $path_type delay, $corner: [llength $paths]"
     foreach path $paths {
         set pins {}
         foreach point [get_property $path points] {

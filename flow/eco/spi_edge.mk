@@ -4,8 +4,8 @@ SPI_EDGE_SDC := $(SPI_EDGE)/chip_func_fall.sdc
 SPI_EDGE_RELEASE_TIMING ?= $(BUILD)/signoff/chip/timing
 SPI_EDGE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
-# The ECO's functional constraints without the enable arc, whose pad pin does not exist in release 1.0. They
-# differ from release 1.0's only in the edge of the SPI inputs.
+# the ECO's functional constraints without the enable arc, whose pad pin does not exist in release 1.0, must
+# differ from release 1.0's in the edge of the SPI inputs alone
 $(SPI_EDGE_SDC): $(ECO1_SDC_FUNC)
 	@mkdir -p $(SPI_EDGE)
 	sed '/^# spi_miso output enable$$/,/^$$/d' $< > $@.part
