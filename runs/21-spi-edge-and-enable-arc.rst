@@ -92,15 +92,29 @@ then on, and an exception on it would match no timed path. So the enable
 arc's bound is the one exception that the ECO adds. The shift SDC needs none,
 since ``test_mode`` at 1 holds the enable constant.
 
-The ECO's sign-off timing checks (``--only slack,sdc,constrained,exceptions``)
-passed with the final SDCs: 19 exceptions, each with its reason and matching
+The ECO's sign-off checks of the constraints (``--only
+slack,sdc,constrained,exceptions``) passed with the final SDCs: 19 exceptions, each with its reason and matching
 paths. The tri-state pad's data arc is 0.15 ns slower than the old pad's into
 10 pF at slow (4.631 against 4.478 ns), so the ``spi_miso`` output setup falls
 from +0.486 to +0.337 ns and is now the chip's worst setup slack.
 
-Not checked
------------
+Failed and not checked
+----------------------
 
-These ECO figures come from the ECO stages run on run 20's layout, before the
-release 1.1 build. The extraction, like every sign-off extraction of the chip,
-leaves out the metal fill.
+The ECO's whole timing group (``--only timing``) passed but for the
+electrical check, which fails the capacitance on ``u_pad_spi_miso.u_cell/pad``
+in both modes at every corner::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso.u_cell/pad 1.025e+04 fF (at most 1e+04)
+
+The tri-state pad gives its ``pad`` pin a capacitance of 0.247 to 0.251 pF,
+which the old output pad did not, and the timer counts a three-state driver's
+own pin into the load of its net. The net then carries 10.247 to 10.251 pF
+against the 10 pF at which the pad's tables end, although the board load is
+10 pF as before. The kit's 30 mA tri-state pad has the same table range and a
+larger pin capacitance.
+
+The release 1.1 build's rebuild of release 1.0 and its ECO gave the same DEFs
+as run 20's build and the ECO stages run on it, and both targets gave the
+figures above on them again. The extraction, like every sign-off extraction of
+the chip, leaves out the metal fill.
