@@ -77,7 +77,7 @@ bench-random-starts-eco1-bad: $(ECO1_APPLIED) $(XCHECK_MODELS)
 
 # the committed pad list and bond plan must be those of the ECO's final layout
 BOND_CHECK_ECO1 := $(ECO1)/bond_plan
-bond-plan-check-eco1: $(ECO1_FINAL) flow/chip/bond_plan.py $(PAD_LIST)
+bond-plan-check-eco1: $(ECO1_DEF) flow/chip/bond_plan.py $(PAD_LIST)
 	rm -rf $(BOND_CHECK_ECO1) && mkdir -p $(BOND_CHECK_ECO1)
 	$(call bond_plan_eco1,$(BOND_CHECK_ECO1)/pad_list.csv,$(BOND_CHECK_ECO1)/bond_plan.rst)
 	diff $(PAD_LIST_ECO1) $(BOND_CHECK_ECO1)/pad_list.csv
@@ -86,5 +86,5 @@ bond-plan-check-eco1: $(ECO1_FINAL) flow/chip/bond_plan.py $(PAD_LIST)
 # worst paths of the ECO's layout timed again with the metal fill grounded, in the ECO's own constraints
 ECO1_FILL_TIMING := $(subst $(CHIP_SDC_FUNC),$(ECO1_SDC_FUNC),$(subst $(CHIP_SDC_SHIFT),$(ECO1_SDC_SHIFT),$(CHIP_FILL_TIMING)))
 
-fill-timing-eco1: $(ECO1_FINAL) $(FILL_TIMING) $(ECO1_SDC_FUNC) $(ECO1_SDC_SHIFT)
+fill-timing-eco1: $(ECO1_DEF) $(FILL_TIMING) $(ECO1_SDC_FUNC) $(ECO1_SDC_SHIFT)
 	$(call fill_timing,$(CHECKS)/fill_timing_eco1,$(ECO1_DEF),$(ECO1_FILL_TIMING))

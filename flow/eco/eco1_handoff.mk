@@ -15,7 +15,7 @@ BOND_PLAN_ECO1 := doc/bond_plan.rst
 # $(call bond_plan_eco1,CSV,RST)
 bond_plan_eco1 = $(call bond_plan,$(ECO1_DEF)) --pinout $(PAD_LIST) --release 1.1 --csv $(1) --rst $(2)
 
-bond-plan-eco1: $(ECO1_FINAL) flow/chip/bond_plan.py flow/chip/pads.mk $(PAD_LIST)
+bond-plan-eco1: $(ECO1_DEF) flow/chip/bond_plan.py flow/chip/pads.mk $(PAD_LIST)
 	$(call bond_plan_eco1,$(PAD_LIST_ECO1),$(BOND_PLAN_ECO1))
 
 # hand-off views of release 1.1, the chip from the ECO's layout and the lane as release 1.0 handed it off
