@@ -46,8 +46,8 @@ xcheck-eco1-bad: $(ECO1_FINAL) $(SCAN_LANE_PREREQUISITE) $(XCHECK_TB) $(XCHECK_E
 
 # the chip bench of the patched copy from random start states, as for release 1.0
 RANDOM_START_ECO1 := $(CHECKS)/random_start_eco1
-ECO1_BENCH_FILES = $(addprefix $(ECO1_SRC)/,$(filter tb/%.sv,$(file < $(ECO1_SRC)/tb/files.f)))
-RANDOM_START_ECO1_INPUTS = $(ECO1_XCHECK_RTL) $(XCHECK_MODELS) $(ECO1_BENCH_FILES)
+RANDOM_START_ECO1_BENCH = $(addprefix $(ECO1_SRC)/,$(filter tb/%.sv,$(file < $(ECO1_SRC)/tb/files.f)))
+RANDOM_START_ECO1_INPUTS = $(ECO1_XCHECK_RTL) $(XCHECK_MODELS) $(RANDOM_START_ECO1_BENCH)
 
 $(RANDOM_START_ECO1)/seed_%.log:
 	$(call random_start_run,bronzite_tb,$(CHIP_TOP),$(RANDOM_START_ECO1)/files.f,$*,+test=$(call random_start_test,$*),$@)
