@@ -260,7 +260,9 @@ written as combinational arcs and ``spi_miso`` has no three-state function,
 so a timer that reads the views takes the pin as always driven. The arcs from
 ``test_mode`` are left out, because the views are timed in the functional
 mode, and so is the 90 ns bound on the enable arc, which is given with
-``-through`` and ``-to``.
+``-through`` and ``-to``. At the pad's own 0.25 pF, below the 1 pF where the
+kit's pad tables start, a few output transitions of the ``spi_miso`` arcs
+are negative. Every value at the board's 10 pF is positive.
 
 The pad list (``doc/pad_list.csv``) and the bond plan (``doc/bond_plan.rst``)
 are those of release 1.1, in which ``spi_miso`` has the tri-state 16 mA pad

@@ -17,7 +17,7 @@ def group_end(text, start):
 
 
 def arcs(text, source, target):
-    """Timing types of the arcs from source to target, one entry a timing group."""
+    """Timing type and count of negative table values of each arc from source to target."""
     found = []
     for match in re.finditer(rf'\bpin\s*\(\s*"?{re.escape(target)}"?\s*\)\s*{{', text):
         body = text[match.start():group_end(text, match.start()) + 1]
@@ -26,7 +26,10 @@ def arcs(text, source, target):
             related = re.search(r'related_pin\s*:\s*"([^"]*)"', group)
             if related and source in related.group(1).split():
                 kind = re.search(r"timing_type\s*:\s*(\w+)", group)
-                found.append(kind.group(1) if kind else "combinational")
+                tables = re.findall(r"values\s*\(([^;]*)\)\s*;", group)
+                negative = sum(1 for table in tables for value in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", table)
+                               if float(value) < 0)
+                found.append((kind.group(1) if kind else "combinational", negative))
     return found
 
 
@@ -42,10 +45,13 @@ def main():
             with open(path) as handle:
                 text = handle.read()
             for source, target in args.arc:
-                kinds = arcs(text, source, target)
-                if kinds:
+                found = arcs(text, source, target)
+                if found:
+                    kinds = [kind for kind, _ in found]
                     counts = ", ".join(f"{kinds.count(kind)} {kind}" for kind in sorted(set(kinds)))
-                    print(f"{path}: {source} to {target}, {counts}")
+                    negative = sum(count for _, count in found)
+                    print(f"{path}: {source} to {target}, {counts}" +
+                          (f", {negative} negative table values" if negative else ""))
                 else:
                     print(f"FAIL {path}: no arc from {source} to {target}")
                     failures += 1
