@@ -12,6 +12,7 @@ include flow/chip/pads.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include flow/eco/eco1.mk
+include flow/eco/eco1_bench.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 
@@ -31,7 +32,7 @@ all: lane
 lane: lane-detail lane-check lane-timing lane-picture lane-views
 
 # continuous integration; each step stands alone, so that make -k reports every failure
-CI_STEPS := ci-lane-bench ci-chip-bench ci-random-starts ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan ci-chip-floorplan
+CI_STEPS := ci-lane-bench ci-chip-bench ci-random-starts ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan ci-chip-floorplan ci-eco1-bench
 ci: $(CI_STEPS)
 
 ci-lane-bench: lane-bench
