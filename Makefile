@@ -81,7 +81,7 @@ clean-lane:
 # whole sign-off of both levels from the RTL and of the ECO on release 1.0's chip, outside CI; the lane's run must
 # come first, because the levels check of both chip runs reads its report
 .PHONY: signoff signoff-lane signoff-chip signoff-eco1
-signoff: signoff-lane signoff-chip signoff-eco1 checks reports
+signoff: signoff-lane signoff-chip signoff-eco1 checks checks-eco1 reports reports-eco1
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=

@@ -225,7 +225,9 @@ Hand-off files
 --------------
 
 ``make handoff``, run after ``make signoff`` in the same checkout, writes the
-views of both levels into ``build/handoff/``. Its manifest
+views of both levels of the newest release, release 1.1, into
+``build/handoff-eco1/``, and ``make handoff-1.0`` those of release 1.0 into
+``build/handoff/``. Each manifest
 (``MANIFEST.tsv``) lists each file with its level, kind, corner or mode, the
 commit it was built from, its size and its checksum. None of these files is
 committed.
@@ -249,8 +251,8 @@ in them. The lane's SDC files load the sign-off command's SDC procedures
 (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
 clock arrival at the registers.
 
-The hand-off of release 1.1 is written by ``make handoff-eco1`` into
-``build/handoff-eco1/``, after the ECO's sign-off run. It holds the same 24
+The hand-off of release 1.1 is written after the ECO's sign-off run. It
+holds the same 24
 files under the same names, and its manifest names the release on its first
 line. The chip's files come from the ECO's final database, its SPEF files
 from the ECO's sign-off extraction and its SDC files from the ECO's

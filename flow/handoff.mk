@@ -14,7 +14,7 @@ $(SIGNOFF_LANE)/report.json $(SIGNOFF_CHIP)/report.json:
 # $(call signoff_after,REPORT,LAYOUT) fails where the sign-off run is older than the layout
 signoff_after = test $(1) -nt $(2) || { echo "$(1) is older than $(2): run make signoff again"; exit 1; }
 
-.PHONY: handoff handoff-bad reports reports-bad reports-excerpt
+.PHONY: handoff-1.0 handoff-bad reports reports-bad reports-excerpt
 
 # the bad inputs of these checks join those of the others
 checks-bad: handoff-bad reports-bad
@@ -27,7 +27,8 @@ HANDOFF_FILES := $(foreach level,lane chip,$(foreach corner,$(HANDOFF_CORNERS),$
 	$(foreach level,lane chip,$(HANDOFF)/verilog/bronzite_$(level).v $(HANDOFF)/verilog/bronzite_$(level)_supply.v) \
 	$(foreach level,lane chip,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
 
-handoff: $(HANDOFF)/MANIFEST.tsv
+# release 1.0's views; make handoff writes those of the newest release
+handoff-1.0: $(HANDOFF)/MANIFEST.tsv
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/handoff/manifest_notes.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \

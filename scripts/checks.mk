@@ -7,7 +7,7 @@ CHECKS := $(BUILD)/checks
 
 checks: scan-shift-lane scan-shift-chip xcheck-chip bench-random-starts bond-plan-check fill-timing-lane fill-timing-chip
 checks-bad: scan-shift-lane-bad scan-shift-chip-bad xcheck-chip-bad header-latency-bad bench-random-starts-bad bond-plan-bad \
-	fill-timing-lane-bad eco1-bench-bad
+	fill-timing-lane-bad
 
 # scan shift through every chain of the final netlists, in shift mode from the core_clk pad
 SCAN_SHIFT := scripts/scan_shift/scan_shift.py

@@ -1,8 +1,13 @@
 .PHONY: checks-eco1 checks-eco1-bad scan-shift-eco1 xcheck-eco1 xcheck-eco1-rtl xcheck-eco1-bad bench-random-starts-eco1 \
 	bench-random-starts-eco1-bad fill-timing-eco1 bond-plan-check-eco1
 
-checks-eco1: scan-shift-eco1 xcheck-eco1 xcheck-eco1-rtl bench-random-starts-eco1 bond-plan-check-eco1 fill-timing-eco1
-checks-eco1-bad: xcheck-eco1-bad bench-random-starts-eco1-bad handoff-eco1-liberty-bad
+checks-eco1: scan-shift-eco1 xcheck-eco1 xcheck-eco1-rtl bench-random-starts-eco1 bond-plan-check-eco1 fill-timing-eco1 \
+	pad-load-eco1 eco1-enable-arc spi-edge-release-1.0
+checks-eco1-bad: xcheck-eco1-bad bench-random-starts-eco1-bad handoff-eco1-liberty-bad eco1-bench-bad eco1-enable-arc-bad \
+	pad-load-eco1-bad
+
+# the bad inputs of release 1.1 join those of release 1.0
+checks-bad: checks-eco1-bad
 
 # scan shift through every chain of the ECO's final netlist, with the lane netlist for each lane instance
 # The ECO keeps the chains of release 1.0, so release 1.0's stitch report gives their lengths.
