@@ -14,6 +14,21 @@ chip,setup_slack_ns,0.485521
 chip,synth_cells,6497
 chip,timed_endpoints,9064
 chip,wire_length_um,1.12529e+06
+chip_eco1,bench_input_mbps,400
+chip_eco1,bench_lane_bits_per_cycle,3.39
+chip_eco1,cell_area_um2,188019
+chip_eco1,core_area_um2,2.50877e+06
+chip_eco1,die_area_um2,5.21666e+06
+chip_eco1,excepted_endpoints,243
+chip_eco1,exceptions,19
+chip_eco1,hold_slack_ns,0.109181
+chip_eco1,max_delays_ns,98.474
+chip_eco1,period_ns,8.474
+chip_eco1,power_mw,39.0635
+chip_eco1,setup_slack_ns,0.336772
+chip_eco1,synth_cells,6526
+chip_eco1,timed_endpoints,9064
+chip_eco1,wire_length_um,1.12539e+06
 lane,bench_input_mbps,400
 lane,bench_lane_bits_per_cycle,3.39
 lane,cell_area_um2,289567
