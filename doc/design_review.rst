@@ -273,9 +273,9 @@ Findings
        of release 1.0 stays, because its layout inserted hold delay cells
        against it, and its slack against the falling edge is measured once
        on its unchanged database.
-     - timing of the release 1.0 database with the falling-edge SDC, and
-       ``chip_eco1`` check ``slack``, SPI input slack before and after
-       (run 21)
+     - timing of the release 1.0 database with the falling-edge SDC
+       (run 21), and ``chip_eco1`` check ``slack``, SPI input slack before
+       and after (run 22)
    * - 26
      - With the 40 ns input delay from the falling edge and the 40 ns output
        delay in one half period, the ``spi_cs_n`` to ``spi_miso`` enable arc
@@ -288,8 +288,8 @@ Findings
        derived maximum delay of 90 ns on the arc. The enable gate takes
        ``spi_cs_n`` from the input pad's output net. The path delay bound of
        the release 1.1 limits is 90 ns.
-     - ``chip_eco1`` check ``slack`` on the enable arc at slow and fast
-       (run 21)
+     - enable arc path reports at slow and fast and their bad input (run
+       21), ``chip_eco1`` check ``slack`` (run 22)
    * - 27
      - The tri-state pad's ``c2p`` is a 0.29 um Metal2 pin at x = 38.33 um,
        and its ``c2p_en`` lies inside the old pad's ``c2p`` shape. Keeping
@@ -297,7 +297,7 @@ Findings
      - serious
      - ``pad_spi_miso`` is routed again with the new enable net and counted
        among the rerouted nets.
-     - ``chip_eco1`` checks ``drc`` and ``lvs`` (run 21)
+     - ``chip_eco1`` checks ``drc`` and ``lvs`` (run 22)
    * - 28
      - The shift logic's reset is held off in test mode, so the forced
        enable drives an unknown value there, and a four-state check in test
@@ -308,7 +308,7 @@ Findings
        pin. The four-state reset check runs in func and expects high
        impedance while ``spi_cs_n`` is high and 0 after it falls.
      - four-state reset check of the ECO netlist, the bench's check of
-       ``spi_miso`` in every cycle (run 21)
+       ``spi_miso`` in every cycle (run 22)
    * - 29
      - The frozen table cannot keep every placement and the whole netlist of
        release 1.0, because the enable gate replaces fillers, and the pad is
@@ -320,7 +320,7 @@ Findings
        resized cell and leaves fillers out, so it finds no placement change
        and refuses an exception that matches none. The targets allow one cell
        added, one resized, none moved or removed, and five nets routed again.
-     - ``chip_eco1`` checks ``frozen`` and ``goals`` (run 21)
+     - ``chip_eco1`` checks ``frozen`` and ``goals`` (run 22)
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of
@@ -431,7 +431,12 @@ from a clean checkout (Bronzite-TR runs, record 20).
      - SIGNOFF PASS at both levels; ``spi_miso`` setup +0.486 ns at slow
 
 The checks that cover findings 25 to 29 belong to release 1.1 and are named
-in their rows.
+in their rows. In release 1.1 (run 22) the patched testbench's twelve runs
+pass with ``spi_miso`` checked in every ``core_clk`` cycle, the mutants of
+``chip_eco1`` are caught 28 of 30 and 16 of 20 from the same draw as the
+chip's, coverage is 97.7% of lines and 96.7% of branches, the chip bench
+passes from 24 of 24 random starts, and ``chip_eco1`` passes 30 checks with
+the capacitance items of its electrical check open.
 
 Known weaknesses
 ----------------
@@ -484,6 +489,24 @@ These were found by tests, mutants, reports or reading, and are not closed.
    * - In test mode ``spi_miso`` is always driven, and it drives the unknown
        content of its register until a scan load (finding 28).
      - accepted; the four-state reset check runs in func
+   * - The sign-off capacitance check adds the tri-state ``spi_miso`` pad's
+       own output capacitance (0.25 pF) to the 10 pF board load and reads
+       10.25 pF against the pad tables' 10 pF.
+     - open, listed in ``signoff/pending``; the pad load check stands in and
+       finds 10.000 pF outside the pad (run 22)
+   * - The chip's Liberty views of release 1.1 give the arcs from
+       ``spi_cs_n`` to ``spi_miso`` as combinational arcs, without a
+       three-state function on the pin, and one to three of their output
+       transitions are negative at the pad's own 0.25 pF, below the kit's
+       tables.
+     - open; the integration notes say so, and every value at 10 pF is
+       positive
+   * - ``spi_cs_n`` high also clears the ``spi_miso`` register, and the timer
+       does not time that path to the pin (-39.7 ns at slow in a trial with
+       the clear arcs on). The pin can show the cleared 0 before it is
+       released.
+     - accepted; the host ignores the pin after ``spi_cs_n`` rises, and the
+       release is bounded to 7 ns (run 21)
    * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
        0.4 mm in from the body edge) is assumed, and wires are checked only
        for crossing, not for length or angle.

@@ -246,6 +246,33 @@ produced by that run.
      - -
      - not run
      - -
+   * - 22
+     - lane
+     - release 1.1 run, whole sign-off from a clean clone (lane of release 1.0)
+     - +0.864
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 289,567
+   * - 22
+     - chip
+     - release 1.1 run, release 1.0 chip, whole sign-off
+     - +0.486
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 188,010
+   * - 22
+     - chip
+     - release 1.1 ECO (``chip_eco1``), whole sign-off, electrical open
+     - +0.337
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 188,019
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
