@@ -128,6 +128,15 @@ into 10 pF (``make eco1-enable-arc``). The data arc of the tri-state pad is
 ``spi_miso`` setup slack, the chip's worst, from +0.486 to +0.337 ns in
 function mode and the shift setup slack from +3.012 to +2.863 ns.
 
+Release bars
+------------
+
+The sign-off command was then run on ``chip_eco1`` with ``--release`` on the
+same build. Every check passed, the record check among them, but for the open
+electrical item, which the release bars do not accept::
+
+    SIGNOFF FAIL chip_eco1 (not signed off): 31 passed; failed: electrical; not applicable: rebuilt, faults
+
 Not checked
 -----------
 
