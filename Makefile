@@ -17,6 +17,7 @@ include flow/eco/spi_edge.mk
 include flow/eco/enable_arc.mk
 include flow/eco/eco1_handoff.mk
 include scripts/eco1_checks.mk
+include flow/grade140/grade140.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 

@@ -66,7 +66,7 @@ CHIP_METAL_FILL := FILL_SCRIPT=$(abspath flow/common/fill.py) FILL_GDS="$(CHIP_C
 	FILL_BLOCKS=$(LANE_TOP) FILL_THREADS=$(THREADS)
 
 # the constraints with the clocks propagated, for the stages behind the tree
-$(CHIP_BACKEND)/chip_%_built.sdc: constraints/chip_%.sdc
+$(CHIP_BACKEND)/chip_%_built.sdc: $(CHIP_SDC_PREFIX)%.sdc
 	@mkdir -p $(CHIP_BACKEND)
 	printf 'source %s\nset_propagated_clock [all_clocks]\n' $(abspath $<) > $@
 

@@ -3,6 +3,8 @@ CHIP_TOP := bronzite_chip
 CHIP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chip/*.sv))
 CHIP_SDC_FUNC := constraints/chip_func.sdc
 CHIP_SDC_SHIFT := constraints/chip_shift.sdc
+# the constraints of a mode are $(CHIP_SDC_PREFIX)MODE.sdc
+CHIP_SDC_PREFIX := constraints/chip_
 
 # the layout reads the platform's technology and cell LEFs, which are those that sign-off reads the DEF with
 CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -138,8 +140,8 @@ $(CHIP)/3_place.odb: $(CHIP)/3_2_stitch.odb flow/chip/repair.tcl
 	@cat $(CHIP)/3_place.area.rpt
 
 # unconstrained endpoints, unmatched constraints, illegal macros and loose supplies
-$(CHIP)/layout_check_%.rpt: $(CHIP)/3_place.odb flow/common/check_layout.tcl constraints/chip_%.sdc
-	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ CHECK_SDCS=constraints/chip_$*.sdc CHECK_MACRO_ORIENT="R0 MX" \
+$(CHIP)/layout_check_%.rpt: $(CHIP)/3_place.odb flow/common/check_layout.tcl $(CHIP_SDC_PREFIX)%.sdc
+	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ CHECK_SDCS=$(CHIP_SDC_PREFIX)$*.sdc CHECK_MACRO_ORIENT="R0 MX" \
 		CHECK_SUPPLIES="VDD VSS" $(call layout,flow/common/check_layout.tcl,$(CHIP)/layout_check_$*.log)
 
 # outline, bands, tables, pads, keep-outs and layers against the plan, the specification and the pad list
@@ -165,8 +167,8 @@ check-chip-floorplan-bad: $(CHIP)/2_1_floorplan.odb
 	grep "^FAIL pad u_pad_in_valid\.u_cell (in_valid) on the east side, not west" $(CHIP_FLOORPLAN_BAD)/check.log
 
 # placed timing by mode at the slow corner, ideal clocks
-$(CHIP)/timing_%.rpt: $(CHIP)/3_place.odb flow/common/timing_report.tcl constraints/chip_%.sdc
-	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ REPORT_SDC=constraints/chip_$*.sdc \
+$(CHIP)/timing_%.rpt: $(CHIP)/3_place.odb flow/common/timing_report.tcl $(CHIP_SDC_PREFIX)%.sdc
+	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ REPORT_SDC=$(CHIP_SDC_PREFIX)$*.sdc \
 		$(call layout,flow/common/timing_report.tcl,$(CHIP)/timing_$*.log)
 	@echo "chip, $* mode" && cat $@
 

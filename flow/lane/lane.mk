@@ -4,6 +4,8 @@ LANE_RTL_ALL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*
 LANE_RTL := $(filter %_pkg.sv,$(LANE_RTL_ALL)) $(filter-out %_pkg.sv,$(LANE_RTL_ALL))
 LANE_SDC_FUNC := constraints/lane_func.sdc
 LANE_SDC_SHIFT := constraints/lane_shift.sdc
+# the constraints of a mode are $(LANE_SDC_PREFIX)MODE.sdc
+LANE_SDC_PREFIX := constraints/lane_
 LANE_LIBS_SLOW := $(CELL_LIB_SLOW) $(LANE_MACRO_LIBS_SLOW)
 LANE_LEFS := $(CELL_LEF) $(LANE_MACRO_LEFS)
 
@@ -120,13 +122,13 @@ $(LANE)/3_4_detail.odb: $(LANE)/3_3_repair.odb flow/lane/detail_place.tcl
 	@cat $(LANE)/3_4_detail.area.rpt
 
 # unconstrained endpoints, unmatched constraints, illegal macros and loose supplies fail the flow
-$(LANE)/layout_check_%.rpt: $(LANE)/3_4_detail.odb flow/common/check_layout.tcl constraints/lane_%.sdc
-	$(LANE_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ CHECK_SDCS=constraints/lane_$*.sdc CHECK_MACRO_ORIENT=$(LANE_MACRO_ORIENT) \
+$(LANE)/layout_check_%.rpt: $(LANE)/3_4_detail.odb flow/common/check_layout.tcl $(LANE_SDC_PREFIX)%.sdc
+	$(LANE_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ CHECK_SDCS=$(LANE_SDC_PREFIX)$*.sdc CHECK_MACRO_ORIENT=$(LANE_MACRO_ORIENT) \
 		CHECK_SUPPLIES="VDD VSS" $(call layout,flow/common/check_layout.tcl,$(LANE)/layout_check_$*.log)
 
 # placed timing by mode at the slow corner, ideal clocks
-$(LANE)/timing_%.rpt: $(LANE)/3_4_detail.odb flow/common/timing_report.tcl constraints/lane_%.sdc
-	$(LANE_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ REPORT_SDC=constraints/lane_$*.sdc \
+$(LANE)/timing_%.rpt: $(LANE)/3_4_detail.odb flow/common/timing_report.tcl $(LANE_SDC_PREFIX)%.sdc
+	$(LANE_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ REPORT_SDC=$(LANE_SDC_PREFIX)$*.sdc \
 		$(call layout,flow/common/timing_report.tcl,$(LANE)/timing_$*.log)
 	@echo "lane, $* mode" && cat $@
 

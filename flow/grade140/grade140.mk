@@ -1,0 +1,51 @@
+# release 2.0: the 140 MHz grade of the chip, with the function of release 1.1, built again from its patched
+# sources at both levels (lane_140 and chip_140) on the outline, pad ring, lane bands, SRAM places and power grid of
+# release 1.0
+# Each level runs release 1.0's rules with its own build folders, sources and constraints, passed to a second make
+# on its command line; release 1.0's and 1.1's builds are not touched.
+G140 := $(BUILD)/r140
+G140_SRC := $(G140)/src
+G140_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/grade140/*.patch))
+G140_APPLIED := $(G140_SRC)/applied.txt
+
+LANE_140 := $(BUILD)/lane_140
+LANE_140_BACKEND := $(BUILD)/lane_140-backend
+CHIP_140 := $(BUILD)/chip_140
+CHIP_140_BACKEND := $(BUILD)/chip_140-backend
+
+# the locked sources of release 1.0, the patches of release 1.1, then those of this release, in that order
+$(G140_APPLIED): $(G140_PATCHES) $(ECO1_SOURCES)
+	rm -rf $(G140_SRC) && mkdir -p $(G140_SRC)
+	cp -r rtl tb $(G140_SRC)/
+	for patch in $(G140_PATCHES); do \
+		patch -d $(G140_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+		echo "$$patch $$(sha256sum < $$patch | cut -c1-16)" >> $@.part; \
+	done
+	mv $@.part $@
+
+.PHONY: g140-source
+g140-source: $(G140_APPLIED)
+
+G140_LANE_RTL_ALL = $(sort $(wildcard $(G140_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(G140_SRC)/rtl/lane/*.sv))
+G140_LANE_RTL = $(filter %_pkg.sv,$(G140_LANE_RTL_ALL)) $(filter-out %_pkg.sv,$(G140_LANE_RTL_ALL))
+G140_CHIP_RTL = $(sort $(wildcard $(G140_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(G140_SRC)/rtl/chip/*.sv))
+
+# the lane's settings of this grade
+LANE_140_SETTINGS = LANE=$(LANE_140) LANE_BACKEND=$(LANE_140_BACKEND) LANE_RTL="$(G140_LANE_RTL)" \
+	LANE_SDC_FUNC=constraints/lane_140_func.sdc LANE_SDC_SHIFT=constraints/lane_140_shift.sdc \
+	LANE_SDC_PREFIX=constraints/lane_140_ $(LANE_140_FLOW)
+# flow settings of this grade that differ from release 1.0's
+LANE_140_FLOW :=
+
+# the chip's settings of this grade, with the lane of this grade
+CHIP_140_SETTINGS = $(LANE_140_SETTINGS) CHIP=$(CHIP_140) CHIP_BACKEND=$(CHIP_140_BACKEND) CHIP_RTL="$(G140_CHIP_RTL)" \
+	CHIP_SDC_FUNC=constraints/chip_140_func.sdc CHIP_SDC_SHIFT=constraints/chip_140_shift.sdc \
+	CHIP_SDC_PREFIX=constraints/chip_140_ CHIP_LANE_VIEWS=$(LANE_140_BACKEND) PAD_LIST=doc/pad_list.csv $(CHIP_140_FLOW)
+CHIP_140_FLOW :=
+
+# any target of the lane or chip flow, for this grade: make lane_140/TARGET, make chip_140/TARGET
+lane_140/%: $(G140_APPLIED)
+	$(MAKE) --no-print-directory $(LANE_140_SETTINGS) $*
+
+chip_140/%: $(G140_APPLIED)
+	$(MAKE) --no-print-directory $(CHIP_140_SETTINGS) $*
