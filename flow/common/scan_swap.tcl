@@ -16,6 +16,11 @@ foreach {plain scan} $::env(SCAN_MAP) {
     dict set scan_masters $plain [$db findMaster $scan]
 }
 
+# registers named in SCAN_FAST_CELLS take SCAN_FAST_MASTER, a scan flop with less setup and a set pin, which is
+# tied to the same constant as the reset pin; they must be registers without a reset
+set fast_patterns [expr {[info exists ::env(SCAN_FAST_CELLS)] ? $::env(SCAN_FAST_CELLS) : {}}]
+set fast_count 0
+
 # swap plain flops for their scan twins under the same name
 set swapped 0
 foreach inst [$block getInsts] {
@@ -24,6 +29,13 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    set scan_master [dict get $scan_masters $plain]
+    foreach pattern $fast_patterns {
+        if {[string match $pattern $name]} {
+            set scan_master [$db findMaster $::env(SCAN_FAST_MASTER)]
+            incr fast_count
+        }
+    }
     set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -32,9 +44,23 @@ foreach inst [$block getInsts] {
         }
     }
     odb::dbInst_destroy $inst
-    set swap [odb::dbInst_create $block [dict get $scan_masters $plain] $name]
+    set swap [odb::dbInst_create $block $scan_master $name]
     dict for {pin net} $pins {
         [$swap findITerm $pin] connect $net
+    }
+    set set_pin [$swap findITerm SET_B]
+    if {$set_pin ne "NULL" && [$set_pin getNet] eq "NULL"} {
+        set reset_net [dict get $pins RESET_B]
+        set tied 0
+        foreach iterm [$reset_net getITerms] {
+            if {[string match *tiehi* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            error "$name has a reset, so its set pin has no constant to share"
+        }
+        $set_pin connect $reset_net
     }
     [$swap findITerm SCE] connect $enable
     incr swapped
@@ -75,6 +101,12 @@ foreach net [lsort -unique $ties] {
 }
 
 puts "scan flops: $swapped"
+if {[llength $fast_patterns]} {
+    puts "scan flops with less setup: $fast_count"
+    if {$fast_count == 0} {
+        error "no register matches SCAN_FAST_CELLS"
+    }
+}
 set report [open $::env(STAGE_OUT).rpt w]
 puts $report "scan flops $swapped"
 close $report

@@ -35,7 +35,11 @@ LANE_140_SETTINGS = LANE=$(LANE_140) LANE_BACKEND=$(LANE_140_BACKEND) LANE_RTL="
 	LANE_SDC_FUNC=constraints/lane_140_func.sdc LANE_SDC_SHIFT=constraints/lane_140_shift.sdc \
 	LANE_SDC_PREFIX=constraints/lane_140_ $(LANE_140_FLOW)
 # flow settings of this grade that differ from release 1.0's
-LANE_140_FLOW :=
+# the 512x32 read data is captured by scan flops with less setup (sg13g2_sdfbbp_1), since the macro's
+# clock-to-output leaves the path short at 7.142 ns with no logic on it, and they are placed at the macro's pins
+LANE_140_FLOW := LANE_SCAN_FAST_CELLS="u_arbiter.read_data*" \
+	LANE_PIN_REGISTERS="u_arbiter.u_sram.u_macro u_arbiter.read_data*" \
+	LANE_SRAM_LEADS="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.12 0.20" LANE_CTS_SKEW_LIMIT=0.15
 
 # the chip's settings of this grade, with the lane of this grade
 CHIP_140_SETTINGS = $(LANE_140_SETTINGS) CHIP=$(CHIP_140) CHIP_BACKEND=$(CHIP_140_BACKEND) CHIP_RTL="$(G140_CHIP_RTL)" \

@@ -13,6 +13,8 @@ LANE_CTS_HOOK := tools/hooks/clock_tree.tcl
 LANE_SRAM_CLOCK_PIN := A_CLK
 LANE_SRAM_TAP_BUFFER := sg13g2_buf_1
 LANE_SRAM_TAP_TOLERANCE := 0.05
+# SRAMs clocked ahead of their read-data registers: the macro, the registers and the most it may lead them by
+LANE_SRAM_LEADS :=
 # hold margin for the SRAM inputs, which sign-off times on extracted wires that the flow only estimates
 LANE_HOLD_MARGIN := 0.10
 LANE_BACKEND_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* \
@@ -66,6 +68,7 @@ $(LANE_BACKEND)/4_1_cts.odb: $(LANE_PLACED) flow/lane/cts.tcl flow/lane/open_bac
 		CTS_CLUSTER_SIZE=$(LANE_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(LANE_CTS_CLUSTER_DIAMETER) \
 		CTS_SKEW_LIMIT=$(LANE_CTS_SKEW_LIMIT) CTS_HOOK=$(abspath $(LANE_CTS_HOOK)) \
 		SRAM_CLOCK_PIN=$(LANE_SRAM_CLOCK_PIN) SRAM_TAP_BUFFER=$(LANE_SRAM_TAP_BUFFER) SRAM_TAP_TOLERANCE=$(LANE_SRAM_TAP_TOLERANCE) \
+		SRAM_LEADS="$(LANE_SRAM_LEADS)" \
 		$(call layout,flow/lane/cts.tcl,$(LANE_BACKEND)/4_1_cts.log)
 	@$(call backend_end,clock_tree)
 	@cat $(LANE_BACKEND)/4_1_cts.summary.rpt

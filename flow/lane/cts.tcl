@@ -23,31 +23,72 @@ report_cts -out_file $::env(STAGE_OUT).cts.rpt
 # SRAM clock taps
 # the tree leaves the SRAM clock pins up to 0.2 ns ahead of the registers at slow, which spends the lane's skew
 # share, so each SRAM pin that leads the registers' mean arrival by more than the tolerance gets buffers of its own
+# An SRAM named in SRAM_LEADS, with a register pattern and the least and most lead, is measured against those
+# registers' mean instead: a scheduled offset for a read path that its clock-to-output leaves short.
 estimate_parasitics -placement
-set registers {}
-foreach pin [all_registers -clock_pins] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        lappend registers [get_property $pin arrival_max_rise]
+set leads [expr {[info exists ::env(SRAM_LEADS)] ? $::env(SRAM_LEADS) : {}}]
+proc mean_arrival {pattern} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && [string match $pattern [get_full_name $cell]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
     }
+    if {![llength $arrivals]} {
+        error "no register matches $pattern"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set mean [mean_arrival *]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
     set pin [get_pins [$inst getName]/$::env(SRAM_CLOCK_PIN)]
-    set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+    set reference $mean
+    set limit $::env(SRAM_TAP_TOLERANCE)
+    set delays 0
+    foreach {macro pattern least most} $leads {
+        if {$macro ne [$inst getName]} {
+            continue
+        }
+        set limit $most
+
+        # registers that the tree clocks too close to the SRAM get a buffer of their own on each leaf net
+        set lead [expr {[mean_arrival $pattern] - [get_property $pin arrival_max_rise]}]
+        while {$lead < $least && $delays < 2} {
+            set leaves {}
+            foreach register [all_registers -clock_pins] {
+                set cell [get_cells -of_objects $register]
+                if {[string match $pattern [get_full_name $cell]]} {
+                    dict lappend leaves [get_full_name [get_nets -of_objects $register]] $register
+                }
+            }
+            foreach {net loads} $leaves {
+                set label ${name}_read_clock_${delays}_[dict size $leaves]_[lsearch [dict keys $leaves] $net]
+                set buffer [insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -load_pins $loads \
+                    -buffer_name $label -net_name $label]
+                set_dont_touch $buffer
+            }
+            estimate_parasitics -placement
+            set lead [expr {[mean_arrival $pattern] - [get_property $pin arrival_max_rise]}]
+            incr delays
+        }
+        set reference [mean_arrival $pattern]
+    }
+    set lead [expr {$reference - [get_property $pin arrival_max_rise]}]
     set taps 0
-    while {$lead > $::env(SRAM_TAP_TOLERANCE) && $taps < 3} {
+    while {$lead > $limit && $taps < 3} {
         set buffer [insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -load_pins $pin \
             -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap]
         set_dont_touch $buffer
         estimate_parasitics -placement
-        set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+        set lead [expr {$reference - [get_property $pin arrival_max_rise]}]
         incr taps
     }
-    puts "[$inst getName]: $taps tap buffers, [format %.3f $lead] ns ahead of the registers' mean"
+    puts "[$inst getName]: $taps tap buffers, $delays register delay stages, [format %.3f $lead] ns ahead of its registers' mean"
 }
 
 # constraints again, now against the built tree

@@ -23,6 +23,9 @@ LANE_SCAN_MAP := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq
 	sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 LANE_SCAN_COLUMN := 40
 LANE_SCAN_LOCKUP := sg13g2_dllrq_1
+# registers that take a scan flop with less setup
+LANE_SCAN_FAST_CELLS :=
+LANE_SCAN_FAST_MASTER := sg13g2_sdfbbp_1
 
 # placement and repair
 # the test controls stay free in layout, since repair treats a pin behind a constant as free logic and would
@@ -31,6 +34,8 @@ LANE_FREE_PORTS := scan_en test_mode
 LANE_SIGNAL_LAYERS := Metal2-Metal5
 LANE_PLACE_DENSITY := 0.60
 LANE_SETUP_MARGIN := 0.05
+# pairs of a macro and the registers placed at its output pins
+LANE_PIN_REGISTERS :=
 
 LANE_STAGE_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEFS="$(LANE_MACRO_LEFS)" TIMING_LIBS="$(LANE_LIBS_SLOW)" RC_TCL=$(RC_TCL) \
@@ -84,6 +89,7 @@ $(LANE)/2_1_floorplan.odb: $(LANE)/plan.tcl flow/lane/floorplan.tcl $(LANE_SDC_F
 $(LANE)/2_2_scan.odb: $(LANE)/2_1_floorplan.odb flow/common/scan_swap.tcl
 	@$(call stage_start,scan_swap)
 	$(LANE_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(LANE)/2_2_scan SCAN_ENABLE=scan_en SCAN_MAP="$(LANE_SCAN_MAP)" \
+		SCAN_FAST_CELLS="$(LANE_SCAN_FAST_CELLS)" SCAN_FAST_MASTER=$(LANE_SCAN_FAST_MASTER) \
 		$(call layout,flow/common/scan_swap.tcl,$(LANE)/2_2_scan.log)
 	@$(call stage_end,scan_swap)
 
@@ -93,9 +99,10 @@ $(LANE)/2_3_pdn.odb: $(LANE)/2_2_scan.odb flow/lane/pdn.tcl
 		$(call layout,flow/lane/pdn.tcl,$(LANE)/2_3_pdn.log)
 	@$(call stage_end,power_grid)
 
-$(LANE)/3_1_place.odb: $(LANE)/2_3_pdn.odb flow/lane/global_place.tcl
+$(LANE)/3_1_place.odb: $(LANE)/2_3_pdn.odb flow/lane/global_place.tcl flow/common/pin_registers.tcl
 	@$(call stage_start,global_placement)
 	$(LANE_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(LANE)/3_1_place \
+		PIN_REGISTERS="$(LANE_PIN_REGISTERS)" PIN_REGISTER_HALO=$(LANE_HALO_PIN) \
 		$(call layout,flow/lane/global_place.tcl,$(LANE)/3_1_place.log)
 	@$(call stage_end,global_placement)
 
