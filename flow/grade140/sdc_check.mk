@@ -1,7 +1,3 @@
-# set_max_delay bounds of the 140 MHz grade against one core_clk period, on each mode's constraints as the timer
-# read them from the synthesized netlist of its level
-# The locked path delay bound of chip_140 is 90 ns for the spi_miso enable arc, so sign-off no longer holds the
-# crossings, rst_n and irq to the period; this check does, and exempts that arc alone.
 MAX_DELAY_CHECK := $(BUILD)/max_delay_check_140
 MAX_DELAY_ENABLE_PIN := u_pad_spi_miso.u_cell/c2p_en
 MAX_DELAY_LANE_LIBS = $(LANE_LIBS_SLOW)
@@ -17,7 +13,10 @@ MAX_DELAY_CHIP_MODES := func:constraints/chip_140_func.sdc shift:constraints/chi
 
 .PHONY: max-delay-check-140 max-delay-check-140-bad
 
-# chip synthesis builds the placed lane and its views first, so the lane's netlist is there too
+# every set_max_delay of both modes at most one core_clk period, as the timer read them on each level's netlist
+# The locked path delay bound of chip_140 is 90 ns for the spi_miso enable arc, so sign-off no longer holds the
+# crossings, rst_n and irq to the period. This check does, and exempts that arc alone. Chip synthesis builds the
+# placed lane and its views first, so the lane's netlist is there too.
 max-delay-check-140: chip_140/chip-synth
 	status=0; \
 	$(call max_delay_check,$(LANE_140)/synth.v,$(LANE_TOP),$(MAX_DELAY_LANE_LIBS),$(MAX_DELAY_CHECK)/lane_140,$(MAX_DELAY_LANE_MODES)) || status=1; \
