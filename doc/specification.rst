@@ -18,7 +18,9 @@ slave.
 The chip is built in IHP SG13G2 with a 118 MHz core clock. It holds three
 lanes and eight SRAMs inside a ring of 60 pads. This specification describes
 release 1.1, which is made from the routed database of release 1.0 by a
-change at the ``spi_miso`` pad (see Release 1.1 change).
+change at the ``spi_miso`` pad (see Release 1.1 change), and release 2.0, the
+same chip with a 140 MHz core clock, built again at both levels (see
+:ref:`release-2.0`).
 
 Levels
 ------
@@ -1777,3 +1779,332 @@ four-state reset check of the ECO's netlist runs in func. It expects high
 impedance on ``spi_miso`` while ``spi_cs_n`` is high and 0 once ``spi_cs_n``
 falls. It does not use test mode, where the shift logic's reset is held off
 and the pin can carry an unknown value.
+
+.. _release-2.0:
+
+Release 2.0: 140 MHz grade
+--------------------------
+
+Release 2.0 is the same chip with ``core_clk`` at 140 MHz (7.142 ns) and the
+function of release 1.1. Both levels are synthesized, placed, clock-tree
+synthesized and routed again at this clock, as the levels ``lane_140`` and
+``chip_140``, and each is signed off with its own configuration on the
+specification's limits of that name. The outline, pad ring, lane bands, SRAM
+positions and orientations and the power grid are those of release 1.0. The
+builds of releases 1.0 and 1.1 stay as they are.
+
+Lane floor and program map
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane decodes one variable-length code per ``core_clk`` cycle, and every code
+holds at least one bit. Each lane therefore takes at least one stream bit per
+cycle whatever the stream, which is 140 Mb/s of stream at 140 MHz and
+118 Mb/s in release 1.x. This floor belongs to each lane. A program is never
+split over lanes, so the input is covered at the floor only while the host's
+program-to-lane map keeps each lane's share of the stream within it.
+
+At 400 Mb/s the input link carries at most 387.9 Mb/s of stream, because a
+packet with 32 stream bytes takes 33 bytes with its program byte
+(400 x 32 / 33). Three lanes at 118 MHz give 354 Mb/s, so no map covers the
+full input at the floor in release 1.x, which reaches 400 Mb/s on its
+workloads only because their codes average more than one bit. At 140 MHz
+three lanes give 420 Mb/s, and one lane's floor is 140 / 387.9 = 36.1% of the
+full stream. The map rule is therefore that each lane carries at most 36% of
+the stream (139.6 Mb/s at the full link rate). Every map that keeps this rule
+covers the full input with any legal stream. The Bronzite-TR interface, section
+Lane floor and program map, states the rule at the ports and gives a map that
+breaks it.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - ``core_clk`` period
+     - 8.474 ns (118 MHz)
+     - 7.142 ns (140 MHz)
+   * - ``core_clk`` setup uncertainty (3%)
+     - 0.255 ns
+     - 0.215 ns
+   * - Bound on the crossings, ``rst_n``, ``irq`` and the idle ``scan_in``
+     - 8.474 ns
+     - 7.142 ns
+   * - Lane input budget in func (30% of the period)
+     - 2.542 ns
+     - 2.143 ns
+   * - Lane output budget in func (40% of the period)
+     - 3.390 ns
+     - 2.857 ns
+   * - Split of the ``core_clk`` skew
+     - 0.3 ns in a lane, 0.2 ns chip to lane, 0.1 ns margin
+     - see Clock skew at 140 MHz
+   * - Sign-off configurations
+     - ``lane``, ``chip_eco1``
+     - ``lane_140``, ``chip_140``
+
+Every other target stays as it is. The interface clocks, scan shift at
+25 MHz, the modes, the ports and the pads are unchanged. Insertion stays at
+most 3.5 ns and skew at most 0.6 ns per domain, measured flat with the SRAM
+clock pins, in both modes and at every corner. Hold buffers stay under 8% of
+the standard-cell area, and the static drop, the 10 pF loads, the chip's port
+budgets and the 90 ns bound of the ``spi_miso`` enable arc are those of
+release 1.1. The lane bands keep their area, so the cells that upsizing adds
+must fit in bands that were 67.3% full after placement at 118 MHz.
+
+RTL changes for timing are patches in ``eco/grade140``, applied after those of
+release 1.1, each with its reason from a placed timing report. The
+extractor loop must still close in one cycle. A failing loop path is fixed by
+restructuring the logic, never by splitting the loop over two cycles. The
+testbench of release 1.1 must pass unchanged with ``core_clk`` at 7.142 ns.
+
+Constraints at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's functional constraints set the ``core_clk`` period and its setup
+uncertainty once, and every bound and budget that depends on them is written
+from those two variables. The shift constraints keep the 40 ns scan clock.
+
+The crossings between ``core_clk`` and the other clocks, ``rst_n``, ``irq``
+and the idle ``scan_in`` are bounded to one ``core_clk`` period for the reason
+given under Constraints. The locked path delay bound of ``chip_140`` is 90 ns,
+because of the enable arc, so the sign-off command would pass a crossing left
+at 8.474 ns. Such a bound is longer than the 7.142 ns steps of a Gray-coded
+pointer, which could then be sampled two steps apart. ``make
+max-delay-check-140`` reads each mode's constraints of both levels as the timer
+reads them, on the level's synthesized netlist, and fails on any
+``set_max_delay`` above the ``core_clk`` period that the timer holds, except
+the enable arc through ``u_pad_spi_miso.u_cell/c2p_en``. It also fails when a
+mode has no ``core_clk``, when no mode has a ``set_max_delay``, or on a line
+that it cannot parse.
+
+The lane's port budgets keep their shares of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane ports
+     - ``func`` (7.142 ns)
+     - ``shift`` (40 ns)
+   * - inputs, maximum input delay (30% of the period)
+     - 2.143 ns
+     - 12 ns
+   * - outputs, maximum output delay (40% of the period)
+     - 2.857 ns
+     - 16 ns
+   * - minimum input and output delay
+     - 0
+     - 0
+
+Clock skew at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+Skew is measured flat over the chip's registers, both 64x64 clock pins and
+every lane sink, so a deliberate clock offset adds to the spread, which was
+0.318 ns for ``core_clk`` in release 1.0. An SRAM clock 0.3 to 0.4 ns early on
+top of that spread would give 0.62 to 0.72 ns. The 0.6 ns of ``core_clk`` is
+therefore split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Skew
+   * - 512x32 clock pin ahead of its read-data registers (scheduled offset)
+     - 0.2 ns at most
+   * - Spread inside a lane
+     - 0.2 ns
+   * - Between the chip level and the lanes
+     - 0.15 ns
+   * - Margin
+     - 0.05 ns
+   * - Total, flat
+     - 0.6 ns
+
+The budget holds in func and shift at the slow and fast corners. The
+512x32's clock-to-output at fast is 2.30 ns, so the offset costs no hold at
+the read-data registers, and at the SRAM inputs an earlier clock only adds
+hold margin.
+
+SRAM read path at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read data of the 512x32 goes from the macro's pins into the registers
+``u_arbiter.read_data`` with no logic between them. It had +0.953 ns at
+118 MHz, and the shorter period and smaller uncertainty take 1.29 ns away
+(8.219 ns against 6.927 ns), so it is at about -0.34 ns at 7.142 ns with
+release 1.0's layout, where the SRAM clock pin arrives 0.13 ns after the
+registers'. A trial placement of ``lane_140`` with ideal clocks fails only
+these 32 registers, by up to 0.18 ns.
+
+.. list-table:: 512x32 read path at slow with 5% OCV, rising read data
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfbbp_1``
+   * - Period less setup uncertainty
+     - 6.927 ns
+     - 6.927 ns
+   * - Macro clock to output, with OCV
+     - 6.74 ns
+     - 6.74 ns
+   * - Register setup
+     - 0.34 ns
+     - 0.24 ns
+   * - Slack with the clock pins level
+     - -0.15 ns
+     - -0.05 ns
+   * - Slack with the 512x32 clock pin 0.2 ns early
+     - +0.05 ns
+     - +0.15 ns
+
+The clock-to-output is 6.42 ns in the kit's slow table at 0.1 ns of clock
+slew and 5 fF, within the table's 6.38 to 6.69 ns for rising data. Falling
+data leaves about 0.11 ns earlier. At the first point of their tables
+(18.6 ps on data and clock) the kit's slow Liberty gives these setup times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Register
+     - Rising data
+     - Falling data
+     - Scan
+   * - ``sg13g2_sdfrbpq_1``
+     - 0.32 ns
+     - 0.34 ns
+     - yes
+   * - ``sg13g2_sdfbbp_1``
+     - 0.21 ns
+     - 0.26 ns
+     - yes
+   * - ``sg13g2_dfrbpq_1``
+     - 0.19 ns
+     - 0.18 ns
+     - no
+
+Setup grows with the data slew. At the macro's output slew of about 70 ps the
+tables give about 0.34 and 0.24 ns for rising data, which the budget uses, and
+the trial placement shows 0.344 ns at ``sg13g2_sdfrbpq_1``. Falling data gains
+more on the clock-to-output than it loses on the setup, so rising data binds
+for both registers.
+
+The offset alone leaves +0.05 ns with the scan flop, too little for the wire
+and for OCV on the clock branches that the macro and its registers do not
+share. The path therefore loses its other costs first. The registers sit at
+the macro's pins with no logic before them, and ``sg13g2_sdfbbp_1`` is used
+where the clock budget needs it, which keeps them in the scan chains. A plain
+flop would leave the chains, and the test notes would then give the registers
+dropped and the change in coverage.
+
+The 256x32 read paths had 2.30 ns at 118 MHz and keep about 1.0 ns. At the
+chip level the worst ``core_clk`` path at 118 MHz (reset synchroniser to the
+rate threshold) has +1.33 ns and keeps about +0.04 ns. On release 1.0's lane
+about 35 endpoints of the extractor and parser loop and a few of the ring's
+backlog and budget counters have less than the 1.29 ns that the grade takes
+away (about -0.4 ns each, estimate). Synthesis at 7.142 ns comes first, and
+what remains after it is fixed in the RTL as described under Changes.
+
+Power and static drop at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so release 1.0's figures on the workload
+(Bronzite-TR runs, record 20) are scaled by 140 / 118 = 1.186. Leakage and the
+``if_clk`` and ``spi_sck`` domains do not scale, so these estimates are upper
+ones. Static drop is at the typical corner, as sign-off analyses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0, measured
+     - Release 2.0, estimate
+     - Limit
+   * - Power on the workload, chip sign-off run
+     - 39.1 mW
+     - about 46 mW
+     -
+   * - Power on the workload, lane sign-off run
+     - 7.85 mW
+     - about 9.3 mW
+     -
+   * - VDD drop, chip level
+     - 0.343%
+     - about 0.41%
+     - 2.0%
+   * - VDD drop, lane
+     - 0.059%
+     - about 0.07%
+     - 1.0%
+   * - VDD drop, sum
+     - 0.402%
+     - about 0.48%
+     - 3%
+   * - VSS drop, sum
+     - 0.260%
+     - about 0.31%
+     - 3%
+
+Verification at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The existing throughput figures are taken at the offered rate, and they pass
+at 118 MHz too, so they cannot show the floor. The chip testbench therefore
+gains a floor run. It keeps one lane's input full for most of the run with a
+stream of the shortest legal macroblock-layer codes from the model's
+generator (the 7-bit B macroblock of Lane count) and prints ``FIGURE
+floor_bits_per_cycle``, the stream bits that lane takes per ``core_clk``
+cycle. The sign-off command reads it as ``bench_floor_bits_per_cycle``, which
+the limits of ``chip_140`` hold to at least 1.0.
+
+``chip_140`` has the tri-state ``spi_miso`` pad of release 1.1, so the sign-off
+capacitance check reads the pad's own 0.25 pF on top of the board's 10 pF
+there, as for ``chip_eco1``. Its capacitance item needs a pending row of its
+own with that reason, and the pad load check on the ``chip_140`` layout stands
+in for it.
+
+The figures below are measured on the layouts of this grade and are not yet
+available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Measured
+   * - 512x32 read path setup slack at slow, sign-off of ``lane_140``
+     - 0 or more
+     - not yet measured
+   * - 512x32 clock offset at its read-data registers
+     - 0.2 ns at most
+     - not yet measured
+   * - Read-data registers on ``sg13g2_sdfbbp_1``, and any that leave the
+       scan chains
+     -
+     - not yet measured
+   * - ``core_clk`` insertion and flat skew, func and shift, slow and fast
+     - 3.5 ns, 0.6 ns
+     - not yet measured
+   * - Lane band utilization after placement at 7.142 ns
+     -
+     - not yet measured
+   * - Hold buffers, flat
+     - under 8%
+     - not yet measured
+   * - Power and static drop at typical
+     - 2.0% chip, 1.0% lane
+     - not yet measured
+   * - ``bench_floor_bits_per_cycle``
+     - at least 1.0
+     - not yet measured
