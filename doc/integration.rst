@@ -54,7 +54,8 @@ throughout.
 Clocks
 ------
 
-``core_clk`` runs at up to 118 MHz and ``if_clk`` at up to 50 MHz. The packet
+``core_clk`` runs at up to 118 MHz, or 140 MHz in release 2.0, and
+``if_clk`` at up to 50 MHz. The packet
 ports are system-synchronous, so the FPGA and the chip must see ``if_clk``
 with the skew that the port budgets allow. ``spi_sck`` runs at up to 10 MHz,
 idles low and runs only during a frame. The three clocks need no relation to
@@ -95,12 +96,24 @@ needs a proportionally smaller resistor.
 Throughput
 ----------
 
-The chip has three lanes, which CONFIG reports. Its guaranteed rate, one
-input bit per ``core_clk`` cycle and lane, is less than the 400 Mb/s of the
-input link, as the Bronzite-TR specification, section Lane count, derives.
+The chip has three lanes, which CONFIG reports. In release 1.x its guaranteed
+rate, one input bit per ``core_clk`` cycle and lane, is less than the 400 Mb/s
+of the input link, as the Bronzite-TR specification, section Lane count, derives.
 Ordinary streams run several times faster per lane, and the chip then takes
 the full link rate. A long run of the smallest macroblocks can hold the
 lanes at the guaranteed rate, and ``in_ready`` then stops the link.
+
+In release 2.0 ``core_clk`` runs at 140 MHz, and each lane is guaranteed
+140 Mb/s of stream. The guarantee belongs to each lane, and a program always
+stays whole on the lane that its MAP entry names. The host must therefore
+write MAP so that no lane carries more than 36% of the stream. With such a
+map the chip takes the full 400 Mb/s of packets with any legal stream. Note
+that spreading the programs as evenly as possible is not always enough. With
+sixteen programs of equal rate one lane must take six of them, 37.5% of the
+stream, and with the shortest codes that lane can hold the link to about
+385 Mb/s. The Bronzite-TR interface, section Lane floor and program map,
+gives the rule and this case. A program whose rate alone exceeds 36% of the
+stream cannot be placed within the rule.
 
 FPGA obligations
 ----------------

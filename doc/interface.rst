@@ -48,7 +48,7 @@ mode (``test_mode`` and ``scan_en`` at 0) and ``shift`` the scan shift mode
      - in
      - clock
      - north
-     - 8.474 ns period
+     - 8.474 ns period, 7.142 ns in release 2.0
    * - ``if_clk``
      - in
      - clock
@@ -116,6 +116,54 @@ At the output, the chip holds a beat until it transfers, and the FPGA may
 stall any beat with ``out_ready``. ``out_valid`` can fall between the beats of
 a packet. An output packet carries 1 to 32 stream bytes of one program.
 ``out_valid`` is low while the egress FIFO is in reset.
+
+Lane floor and program map
+--------------------------
+
+A lane takes at least one stream bit per ``core_clk`` cycle whatever the
+stream, because it decodes one variable-length code per cycle and every code
+holds at least one bit. The guarantee belongs to each lane, not to the chip.
+It is 140 Mb/s of stream in release 2.0, where ``core_clk`` runs at 140 MHz,
+and 118 Mb/s in release 1.x. MAP[p] sends every packet of program p to one
+lane, so a program is never split over lanes, and the busiest lane sets the
+rate that the whole input can be held to, since ``in_ready`` is shared.
+
+In release 2.0 the host's map must keep each lane at most 36% of the stream.
+With such a map the chip takes the full 400 Mb/s of packets (387.9 Mb/s of
+stream) with any legal stream, as the Bronzite-TR specification, section
+Release 2.0, derives. A map that breaks the rule can still run at the full
+rate on ordinary streams, but with the shortest codes its busiest lane holds
+``in_ready`` low until the input falls to that lane's floor.
+
+.. list-table:: Sixteen equal programs of 24.2 Mb/s at the full link rate,
+   shortest codes, release 2.0
+   :header-rows: 1
+   :widths: 16 16 20 16 32
+
+   * - Lane
+     - Programs
+     - Stream
+     - Share
+     - At the floor
+   * - 0
+     - 6
+     - 145.5 Mb/s
+     - 37.5%
+     - fails, 140 Mb/s at most
+   * - 1
+     - 5
+     - 121.2 Mb/s
+     - 31.3%
+     - met
+   * - 2
+     - 5
+     - 121.2 Mb/s
+     - 31.3%
+     - met
+
+Lane 0 holds the input to 140 / 0.375 = 373 Mb/s of stream, about 385 Mb/s
+of packets. No map of sixteen equal programs keeps the rule, because one
+lane must take six of them.
 
 SPI
 ---
@@ -566,6 +614,9 @@ at the lane's registers, with a ``sg13g2_buf_4`` driving each input and
    * - minimum input and output delay
      - 0
      - 0
+
+In release 2.0 the same shares of the 7.142 ns period give 2.143 ns at the
+inputs and 2.857 ns at the outputs.
 
 ``rst_n`` is bounded to one ``core_clk`` period, without a hold check.
 

@@ -1871,8 +1871,8 @@ from those two variables. The shift constraints keep the 40 ns scan clock.
 
 The crossings between ``core_clk`` and the other clocks, ``rst_n``, ``irq``
 and the idle ``scan_in`` are bounded to one ``core_clk`` period for the reason
-given under Constraints. The locked path delay bound of ``chip_140`` is 90 ns,
-because of the enable arc, so the sign-off command would pass a crossing left
+given under Constraints. The path delay bound in the limits of ``chip_140``
+is 90 ns, because of the enable arc, so the sign-off command would pass a crossing left
 at 8.474 ns. Such a bound is longer than the 7.142 ns steps of a Gray-coded
 pointer, which could then be sampled two steps apart. ``make
 max-delay-check-140`` reads each mode's constraints of both levels as the timer
@@ -1881,25 +1881,6 @@ reads them, on the level's synthesized netlist, and fails on any
 the enable arc through ``u_pad_spi_miso.u_cell/c2p_en``. It also fails when a
 mode has no ``core_clk``, when no mode has a ``set_max_delay``, or on a line
 that it cannot parse.
-
-The lane's port budgets keep their shares of the period.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Lane ports
-     - ``func`` (7.142 ns)
-     - ``shift`` (40 ns)
-   * - inputs, maximum input delay (30% of the period)
-     - 2.143 ns
-     - 12 ns
-   * - outputs, maximum output delay (40% of the period)
-     - 2.857 ns
-     - 16 ns
-   * - minimum input and output delay
-     - 0
-     - 0
 
 Clock skew at 140 MHz
 ~~~~~~~~~~~~~~~~~~~~~
