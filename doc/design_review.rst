@@ -12,7 +12,9 @@ the signed-off design and by the hand-off reports. Findings 25 to 29 come
 from the review of the release 1.1 plan, which releases ``spi_miso`` outside
 a frame. That review worked cases at limits, mode changes and budgets, and
 finding 25 came from reading the constraints of release 1.0 against the
-specification.
+specification. Findings 30 to 33 come from the review of the release 2.0 plan,
+which runs ``core_clk`` at 140 MHz. That review recomputed the budgets at
+140 MHz and worked cases at limits, corners and mode changes.
 
 Findings
 --------
@@ -321,6 +323,59 @@ Findings
        and refuses an exception that matches none. The targets allow one cell
        added, one resized, none moved or removed, and five nets routed again.
      - ``chip_eco1`` checks ``frozen`` and ``goals`` (run 22)
+   * - 30
+     - The 512x32 read path goes from +0.953 ns to about -0.34 ns at
+       7.142 ns. Skew is measured flat, so an early SRAM clock of 0.3 to
+       0.4 ns on top of release 1.0's spread of 0.318 ns gives 0.62 to
+       0.72 ns against 0.6 ns, in func and in shift.
+     - serious
+     - A flat skew budget for ``core_clk`` of 0.2 ns offset at the 512x32
+       clock pin, 0.2 ns in a lane, 0.15 ns between chip and lanes and
+       0.05 ns margin. The read path first loses its other costs. Its
+       registers sit at the macro's pins with no logic before them, and
+       ``sg13g2_sdfbbp_1``, a scan flop with less setup, is used where the
+       budget needs it. A plain flop would leave the scan chains, with the
+       change in coverage written down.
+     - flat skew and insertion reports of ``lane_140`` and ``chip_140`` in
+       func and shift at slow and fast, sign-off slack of the 512x32 read
+       paths (runs 23, 24)
+   * - 31
+     - The path delay bound in the limits of ``chip_140`` is 90 ns, set for
+       the ``spi_miso`` enable arc, so a crossing left at 8.474 ns passes
+       sign-off. A Gray-coded pointer that steps every 7.142 ns can then be
+       sampled two steps apart.
+     - serious
+     - Every crossing, ``rst_n`` and ``irq`` bound is written from the
+       ``core_clk`` period variable. A check of the project's own fails on
+       any ``set_max_delay`` above one ``core_clk`` period other than the
+       enable arc.
+     - ``max-delay-check-140`` on each mode's constraints of ``lane_140`` and
+       ``chip_140`` as the timer read them, and ``max-delay-check-140-bad``,
+       which must fail on a crossing left at 8.474 ns (run 23)
+   * - 32
+     - A program is never split over lanes, so the busiest lane sets the
+       floor, and 420 Mb/s holds only for an even map. Sixteen equal
+       programs of 24.2 Mb/s map 6, 5 and 5, the first lane needs
+       145.5 Mb/s, and with one-bit codes the input falls to 385 Mb/s. The
+       goals at the offered rate pass at 118 MHz too, so nothing measures
+       the floor.
+     - serious
+     - The guarantee is per lane (140 Mb/s of stream), and the interface and
+       integration notes give the map rule of at most 36% of the stream a
+       lane. A run of the chip testbench saturates one lane with the
+       shortest legal codes and prints ``FIGURE floor_bits_per_cycle``,
+       which the limits of ``chip_140`` hold to at least 1.0.
+     - floor run of the chip testbench at 7.142 ns, goal
+       ``bench_floor_bits_per_cycle`` in the ``chip_140`` sign-off (run 24)
+   * - 33
+     - ``chip_140`` carries the tri-state ``spi_miso`` pad, so its
+       capacitance item fails as that of ``chip_eco1`` does, and the pending
+       row of ``chip_eco1`` does not cover it.
+     - medium
+     - A pending row for ``chip_140`` with the same reason, and the same
+       stand-in check.
+     - ``chip_140`` sign-off, pad load check on the ``chip_140`` layout
+       (run 24)
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of
@@ -437,6 +492,12 @@ pass with ``spi_miso`` checked in every ``core_clk`` cycle, the mutants of
 chip's, coverage is 97.7% of lines and 96.7% of branches, the chip bench
 passes from 24 of 24 random starts, and ``chip_eco1`` passes 30 checks with
 the capacitance items of its electrical check open.
+
+The checks that cover findings 30 to 33 belong to release 2.0 and are named in
+their rows. The max-delay check passes on both modes of ``lane_140`` and
+``chip_140``, whose functional constraints bound every crossing, ``rst_n`` and
+``irq`` at 7.142 ns besides the 90 ns enable arc, and fails on a copy of the functional constraints of ``chip_140`` in which the
+``if_clk`` to ``core_clk`` crossing is left at 8.474 ns.
 
 Known weaknesses
 ----------------
