@@ -2,7 +2,7 @@ Bronzite-TR
 ===========
 
 Bronzite-TR is an MPEG-2 video transrating chip in IHP SG13G2, and these
-documents describe its release 1.1. The specification describes the design,
+documents describe its release 1.1 and release 2.0, its 140 MHz grade. The specification describes the design,
 its floorplan and its clocking. The interface gives the pins, the lane ports
 and the registers with their timing and ordering rules. The integration notes
 are written for the board and FPGA teams, and the bond plan gives the package
