@@ -1947,10 +1947,11 @@ these 32 registers, by up to 0.18 ns.
      - +0.05 ns
      - +0.15 ns
 
-The clock-to-output is 6.42 ns in the kit's slow table at 0.1 ns of clock
-slew and 5 fF, within the table's 6.38 to 6.69 ns for rising data. Falling
-data leaves about 0.11 ns earlier. At the first point of their tables
-(18.6 ps on data and clock) the kit's slow Liberty gives these setup times.
+The kit's slow table gives a clock-to-output of 6.41 to 6.43 ns for rising
+data at 0.06 to 0.1 ns of clock slew and 5 fF (6.38 to 6.69 ns over the whole
+table), which is 6.74 ns with OCV. Falling data leaves about 0.11 ns
+earlier. At the first point of their tables (18.6 ps on data and clock) the
+kit's slow Liberty gives these setup times.
 
 .. list-table::
    :header-rows: 1
@@ -1992,8 +1993,9 @@ chip level the worst ``core_clk`` path at 118 MHz (reset synchroniser to the
 rate threshold) has +1.33 ns and keeps about +0.04 ns. On release 1.0's lane
 about 35 endpoints of the extractor and parser loop and a few of the ring's
 backlog and budget counters have less than the 1.29 ns that the grade takes
-away (about -0.4 ns each, estimate). Synthesis at 7.142 ns comes first, and
-what remains after it is fixed in the RTL as described under Changes.
+away, and would be at about -0.4 ns (estimate). Synthesis at 7.142 ns comes
+first, and in the trial placement none of them fails with ideal clocks. What
+fails after the clock tree is fixed in the RTL as described under Changes.
 
 Power and static drop at 140 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
