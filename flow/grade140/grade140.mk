@@ -35,11 +35,13 @@ LANE_140_SETTINGS = LANE=$(LANE_140) LANE_BACKEND=$(LANE_140_BACKEND) LANE_RTL="
 	LANE_SDC_FUNC=constraints/lane_140_func.sdc LANE_SDC_SHIFT=constraints/lane_140_shift.sdc \
 	LANE_SDC_PREFIX=constraints/lane_140_ $(LANE_140_FLOW)
 # flow settings of this grade that differ from release 1.0's
+# The lane's share of the flat skew budget is 0.2 ns of spread and the 0.2 ns offset of the 512x32 clock pin.
 # the 512x32 read data is captured by scan flops with less setup (sg13g2_sdfbbp_1), since the macro's
 # clock-to-output leaves the path short at 7.142 ns with no logic on it, and they are placed at the macro's pins
 LANE_140_FLOW := LANE_SCAN_FAST_CELLS="u_arbiter.read_data*" \
 	LANE_PIN_REGISTERS="u_arbiter.u_sram.u_macro u_arbiter.read_data*" \
-	LANE_SRAM_LEADS="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.12 0.20" LANE_CTS_SKEW_LIMIT=0.15
+	LANE_SRAM_LEADS="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.12 0.20" LANE_CTS_SKEW_LIMIT=0.15 \
+	LANE_SKEW_LIMIT=0.4 LANE_SRAM_TAP_LIMIT=0.2
 
 # the chip's settings of this grade, with the lane of this grade
 CHIP_140_SETTINGS = $(LANE_140_SETTINGS) CHIP=$(CHIP_140) CHIP_BACKEND=$(CHIP_140_BACKEND) CHIP_RTL="$(G140_CHIP_RTL)" \
@@ -53,3 +55,13 @@ lane_140/%: $(G140_APPLIED)
 
 chip_140/%: $(G140_APPLIED)
 	$(MAKE) --no-print-directory $(CHIP_140_SETTINGS) $*
+
+# sign-off of both levels of this grade, the lane first, since the chip's levels check reads its report
+.PHONY: signoff-lane_140 signoff-chip_140
+signoff-lane_140: $(G140_APPLIED)
+	$(MAKE) --no-print-directory $(LANE_140_SETTINGS) lane gds-lane views-lane clock-report-lane
+	signoff run signoff/lane_140.toml $(SIGNOFF_FLAGS)
+
+signoff-chip_140: signoff-lane_140
+	$(MAKE) --no-print-directory $(CHIP_140_SETTINGS) chip gds-chip clock-report-chip
+	signoff run signoff/chip_140.toml -D lane_views=$(LANE_140_BACKEND) $(SIGNOFF_FLAGS)
