@@ -31,14 +31,16 @@ endef
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all lane ci ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan \
-	ci-chip-floorplan ci-random-starts check-floorplan-bad rtl-check clean-lane
+	ci-chip-floorplan ci-random-starts ci-lane_140-bench ci-chip_140-bench ci-constraints check-floorplan-bad rtl-check clean-lane
 
 all: lane
 
 lane: lane-detail lane-check lane-timing lane-picture lane-views
 
 # continuous integration; each step stands alone, so that make -k reports every failure
-CI_STEPS := ci-lane-bench ci-chip-bench ci-random-starts ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan ci-chip-floorplan ci-eco1-bench
+# The function checks run for every release; placement, equivalence and the early sign-off run on the 140 MHz grade.
+CI_STEPS := ci-lane-bench ci-chip-bench ci-random-starts ci-eco1-bench ci-lane_140-bench ci-chip_140-bench ci-lane \
+	ci-lane-early ci-chip-early ci-constraints ci-model ci-floorplan ci-chip-floorplan
 ci: $(CI_STEPS)
 
 ci-lane-bench: lane-bench
@@ -48,19 +50,28 @@ ci-chip-bench:
 
 ci-random-starts: bench-random-starts
 
-ci-lane: lane-detail lane-check lane-timing lane-equivalence
+ci-lane_140-bench: $(G140_APPLIED)
+	signoff run signoff/lane_140.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-lane_140-bench
 
-ci-lane-early: lane-early
+ci-chip_140-bench: $(G140_APPLIED)
+	signoff run signoff/chip_140.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip_140-bench
 
-ci-chip-early: lane-views chip-synth
-	signoff run signoff/chip.toml --early $(CHIP_SYNTH_NETLIST) --out $(BUILD)/signoff-chip-early
+ci-lane: lane_140/lane-detail lane_140/lane-check lane_140/lane-timing lane_140/lane-equivalence
+
+ci-lane-early: lane_140/lane-detail
+	signoff run signoff/lane_140.toml --early $(LANE_140)/3_4_detail.def --out $(BUILD)/signoff-lane_140-early
+
+ci-chip-early: chip_140/chip-synth
+	signoff run signoff/chip_140.toml --early $(CHIP_140)/synth.v -D lane_views=$(LANE_140) --out $(BUILD)/signoff-chip_140-early
+
+ci-constraints: max-delay-check-140 max-delay-check-140-bad
 
 ci-model:
 	python3 -m pytest -q tests/model
 
-ci-floorplan: lane-check-floorplan check-floorplan-bad
+ci-floorplan: lane_140/lane-check-floorplan check-floorplan-bad
 
-ci-chip-floorplan: check-chip-floorplan check-chip-floorplan-bad
+ci-chip-floorplan: chip_140/check-chip-floorplan chip_140/check-chip-floorplan-bad
 
 # the floorplan check must refuse a DEF with a rotated SRAM, for that reason
 BAD_FLOORPLAN := tests/cases/flow/rotated_macro.def

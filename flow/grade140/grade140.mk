@@ -65,3 +65,10 @@ signoff-lane_140: $(G140_APPLIED)
 signoff-chip_140: signoff-lane_140
 	$(MAKE) --no-print-directory $(CHIP_140_SETTINGS) chip gds-chip clock-report-chip
 	signoff run signoff/chip_140.toml -D lane_views=$(LANE_140_BACKEND) $(SIGNOFF_FLAGS)
+
+# placed slack by path group at the slow corner, ideal clocks
+.PHONY: path-groups-lane_140
+path-groups-lane_140: lane_140/lane-detail
+	$(LANE_STAGE_ENV) STAGE_IN=$(LANE_140)/3_4_detail.odb STAGE_OUT=$(LANE_140)/paths_func.tsv \
+		REPORT_SDC=constraints/lane_140_func.sdc $(call layout,flow/grade140/path_groups.tcl,$(LANE_140)/paths_func.log)
+	python3 scripts/path_groups.py $(LANE_140)/paths_func.tsv | tee $(LANE_140)/path_groups.txt
