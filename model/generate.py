@@ -225,6 +225,15 @@ def cases(lanes=NUM_LANES):
     result.append(Case("saturate", "One program per lane, every packet of lane 0 first, then lane {}.".format(
         series(range(1, lanes))), saturate_programs, order="sequential", seed=12))
 
+    # program 0 alone on lane 0, every macroblock in the shortest codes, so that the floor run saturates that lane
+    floor_pictures = [frame(picture_type, frame_pred_frame_dct=1, f_code=((1, 1), (1, 1)))
+                      for picture_type in [PICTURE_I, PICTURE_P] + [PICTURE_B] * 34]
+    floor_spec = StreamSpec(width=720, height=48, progressive=True, slices_per_row=1, gops=[(False, floor_pictures)],
+                            mix=Mix(skip=0.0, shortest=True))
+    result.append(Case("floor", "Program 0 on lane 0 alone, an I, a P and 34 B pictures of 720x48 in which every "
+                       "macroblock takes the shortest code of each element.",
+                       [Program(0, floor_spec, 1500, rate=(0, 0, 0))], order="sequential", seed=25))
+
     streams_programs = [
         Program(0, StreamSpec(width=96, height=32, gops=[frame_gop(f_code=((8, 5), (7, 5)))],
                               mix=replace(TYPICAL, worst_case=0.05, quant=0.45, convertible=0.4,
@@ -538,6 +547,16 @@ Notes on single cases
   Program k is on lane k, so every lane is loaded alone in turn. Every program
   of the case can also be mapped onto one lane at a time, so that each lane in
   turn carries the whole load.
+
+``floor``
+  Every macroblock takes the shortest code of each element, as the generator
+  writes with ``Mix(shortest=True)``: address increment 1, no quantiser and
+  zero motion vector differentials. An I macroblock is intra with DC sizes 1
+  and 0 and no AC coefficient (30 bits in 14 codes), a P macroblock is MC coded
+  with pattern 60 and one coefficient of level 1 in each block (23 bits in 13
+  codes), and a B macroblock is interpolated and not coded (7 bits in 6 codes).
+  The case alone is rewritten with
+  ``python3 -m model.generate --out tests/cases --only floor``.
 
 ``remap``
   Lane {free_lane} carries no program, so program 1 can be moved from lane 1 to lane

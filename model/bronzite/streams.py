@@ -37,6 +37,7 @@ class Mix:
     small_residual: float = 0.5
     decoy: float = 0.0
     long_last: float = 0.0
+    shortest: bool = False
 
 
 @dataclass
@@ -491,6 +492,8 @@ class MacroblockWriter:
         picture = self.picture
         mix = self.mix
         self.sweep_used = {}
+        if mix.shortest:
+            return self.shortest_macroblock(increment)
         worst = not fault and self.after_worst == 0 and self.chance(mix.worst_case)
         convertible = (not first and not last and not worst and not fault
                        and picture.picture_coding_type != PICTURE_I and self.chance(mix.convertible))
@@ -565,6 +568,39 @@ class MacroblockWriter:
             self.after_worst = 3
         elif self.after_worst > 0:
             self.after_worst -= 1
+        return writer.bits()
+
+    def shortest_macroblock(self, increment):
+        # the shortest code of every element: I intra, P MC coded and B interpolated not coded, no quantiser,
+        # zero vector differentials, pattern 60 with one coefficient a block, intra blocks with DC alone
+        picture = self.picture
+        picture_type = picture.picture_coding_type
+        if picture.field_picture or not picture.extension.frame_pred_frame_dct:
+            raise ValueError("the shortest codes need frame pictures with frame_pred_frame_dct")
+        if picture_type == PICTURE_I:
+            mb_type = vlc.MacroblockType(False, False, False, False, True)
+        elif picture_type == PICTURE_P:
+            mb_type = vlc.MacroblockType(False, True, False, True, False)
+        else:
+            mb_type = vlc.MacroblockType(False, True, True, False, False)
+        writer = BitWriter()
+        writer.write(increment_code(increment))
+        writer.write(vlc.MACROBLOCK_TYPE[picture_type].encode(mb_type))
+        vectors = int(mb_type.motion_forward) + int(mb_type.motion_backward)
+        writer.write(vlc.MOTION_CODE.encode(0) * 2 * vectors)
+        if mb_type.intra:
+            table = vlc.DCT_TABLE_ONE if picture.extension.intra_vlc_format else vlc.DCT_TABLE_ZERO
+            # luma differentials of +1 and -1 in turn leave the DC predictor where it was
+            for index in range(6):
+                if index < 4:
+                    writer.write(vlc.DC_SIZE_LUMINANCE.encode(1) + str(1 - index % 2))
+                else:
+                    writer.write(vlc.DC_SIZE_CHROMINANCE.encode(0))
+                writer.write(table.encode_end_of_block())
+        elif mb_type.pattern:
+            writer.write(vlc.CODED_BLOCK_PATTERN.encode(60))
+            for _ in range(4):
+                self.write_small_block(writer)
         return writer.bits()
 
     def write_worst_blocks(self, writer, intra):
