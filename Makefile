@@ -18,6 +18,7 @@ include flow/eco/enable_arc.mk
 include flow/eco/eco1_handoff.mk
 include scripts/eco1_checks.mk
 include flow/grade140/grade140.mk
+include flow/grade140/bench140.mk
 include flow/grade140/sdc_check.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v

@@ -40,7 +40,7 @@
         "seconds": 40,
         "plusargs": [
             "+test=workload",
-            "+test=saturate",
+            "+test=saturate +floor",
             "+test=streams",
             "+test=emergency",
             "+test=remap",

@@ -38,6 +38,11 @@ CHIP_TEST_CLOCK_TAP_MAX_BUFFERS := 16
 CHIP_SRAM_CLOCK_PIN := A_CLK
 CHIP_SRAM_TAP_BUFFER := sg13g2_buf_1
 CHIP_SRAM_TAP_TOLERANCE := 0.10
+# the lane's clock report, whose insertion at slow sets the delay of each lane clock pin; left empty, the pins keep
+# the tree's arrival
+CHIP_LANE_CLOCK_REPORT :=
+CHIP_LANE_CLOCK_TAP_BUFFER := sg13g2_buf_4
+CHIP_LANE_CLOCK_TAP_TOLERANCE := 0.05
 # hold margin for the table inputs, which sign-off times on extracted wires that the flow only estimates
 CHIP_HOLD_MARGIN := 0.10
 CHIP_BACKEND_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* \
@@ -92,7 +97,7 @@ clock-report-chip: $(CHIP_BACKEND)/clock_report.txt
 
 # clock trees, then setup and hold repair at the slow and fast corners in both modes
 $(CHIP_BACKEND)/4_1_cts.odb: $(CHIP_PLACED) $(CHIP_BUILT_SDCS) flow/chip/cts.tcl flow/lane/open_backend.tcl $(CHIP_CTS_HOOK) \
-		$(CHIP_BACKEND_LIBS_SLOW) $(CHIP_BACKEND_LIBS_FAST)
+		$(CHIP_BACKEND_LIBS_SLOW) $(CHIP_BACKEND_LIBS_FAST) $(CHIP_LANE_CLOCK_REPORT)
 	@$(call chip_backend_start,clock_tree)
 	$(CHIP_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP_BACKEND)/4_1_cts \
 		CTS_ROOT_BUFFER=$(CHIP_CTS_ROOT_BUFFER) CTS_BUFFERS="$(CHIP_CTS_BUFFERS)" \
@@ -102,6 +107,8 @@ $(CHIP_BACKEND)/4_1_cts.odb: $(CHIP_PLACED) $(CHIP_BUILT_SDCS) flow/chip/cts.tcl
 		TEST_CLOCK_TAP_BUFFER=$(CHIP_TEST_CLOCK_TAP_BUFFER) TEST_CLOCK_TAP_TOLERANCE=$(CHIP_TEST_CLOCK_TAP_TOLERANCE) \
 		TEST_CLOCK_TAP_MAX_BUFFERS=$(CHIP_TEST_CLOCK_TAP_MAX_BUFFERS) \
 		SRAM_CLOCK_PIN=$(CHIP_SRAM_CLOCK_PIN) SRAM_TAP_BUFFER=$(CHIP_SRAM_TAP_BUFFER) SRAM_TAP_TOLERANCE=$(CHIP_SRAM_TAP_TOLERANCE) \
+		LANE_CLOCK_REPORT=$(CHIP_LANE_CLOCK_REPORT) LANE_CLOCK_TAP_BUFFER=$(CHIP_LANE_CLOCK_TAP_BUFFER) \
+		LANE_CLOCK_TAP_TOLERANCE=$(CHIP_LANE_CLOCK_TAP_TOLERANCE) \
 		$(call layout,flow/chip/cts.tcl,$(CHIP_BACKEND)/4_1_cts.log)
 	@$(call chip_backend_end,clock_tree)
 	@cat $(CHIP_BACKEND)/4_1_cts.summary.rpt

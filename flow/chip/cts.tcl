@@ -109,6 +109,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# lane clock taps
+# Where LANE_CLOCK_REPORT names the lane's clock report, each lane clock pin is delayed by buffers until the lane's
+# flops, the lane's own mean insertion at slow later, stand level with the chip's registers. The tree builder
+# takes that latency from the lane's timing view and left the lane flops about 0.2 ns ahead of them.
+if {[info exists ::env(LANE_CLOCK_REPORT)] && $::env(LANE_CLOCK_REPORT) ne ""} {
+    set lane_latency ""
+    set report [open $::env(LANE_CLOCK_REPORT)]
+    foreach line [split [read $report] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "slow_1p08V_125C" && [lindex $fields 1] eq "core_clk"} {
+            set lane_latency [lindex $fields 5]
+        }
+    }
+    close $report
+    if {![string is double -strict $lane_latency]} {
+        error "no slow core_clk insertion in $::env(LANE_CLOCK_REPORT)"
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(LANE_MASTER)} {
+            continue
+        }
+        set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+        set pin [get_pins [$inst getName]/core_clk]
+        set wanted [expr {$core_mean - $lane_latency}]
+        set taps 0
+        while {$wanted - [arrival $pin] > $::env(LANE_CLOCK_TAP_TOLERANCE) && $taps < 4} {
+            set buffer [insert_buffer -buffer_cell $::env(LANE_CLOCK_TAP_BUFFER) -load_pins $pin \
+                -buffer_name ${name}_clock_tap_$taps -net_name ${name}_clock_tap_$taps]
+            set_dont_touch $buffer
+            estimate_parasitics -placement
+            incr taps
+        }
+        puts [format "%s clock pin: %d tap buffers, %.3f ns, wanted %.3f ns" [$inst getName] $taps [arrival $pin] $wanted]
+    }
+}
+
 # the core_clk tree's buffers and the nets that they drive
 set tree_masters [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
 set tree_nets [list $core_root]

@@ -14,13 +14,18 @@ CHIP_140 := $(BUILD)/chip_140
 CHIP_140_BACKEND := $(BUILD)/chip_140-backend
 
 # the locked sources of release 1.0, the patches of release 1.1, then those of this release, in that order
+# The copy is patched beside the last one and only files whose content changed are written over, so that a
+# testbench patch does not start the layout again.
 $(G140_APPLIED): $(G140_PATCHES) $(ECO1_SOURCES)
-	rm -rf $(G140_SRC) && mkdir -p $(G140_SRC)
-	cp -r rtl tb $(G140_SRC)/
+	rm -rf $(G140_SRC).next && mkdir -p $(G140_SRC).next $(G140_SRC)
+	cp -r rtl tb $(G140_SRC).next/
+	rm -f $@.part
 	for patch in $(G140_PATCHES); do \
-		patch -d $(G140_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+		patch -d $(G140_SRC).next -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 		echo "$$patch $$(sha256sum < $$patch | cut -c1-16)" >> $@.part; \
 	done
+	rsync -rc --delete --exclude 'applied.txt*' $(G140_SRC).next/ $(G140_SRC)/
+	rm -rf $(G140_SRC).next
 	mv $@.part $@
 
 .PHONY: g140-source
@@ -47,7 +52,9 @@ LANE_140_FLOW := LANE_SCAN_FAST_CELLS="u_arbiter.read_data*" \
 CHIP_140_SETTINGS = $(LANE_140_SETTINGS) CHIP=$(CHIP_140) CHIP_BACKEND=$(CHIP_140_BACKEND) CHIP_RTL="$(G140_CHIP_RTL)" \
 	CHIP_SDC_FUNC=constraints/chip_140_func.sdc CHIP_SDC_SHIFT=constraints/chip_140_shift.sdc \
 	CHIP_SDC_PREFIX=constraints/chip_140_ CHIP_LANE_VIEWS=$(LANE_140_BACKEND) PAD_LIST=doc/pad_list.csv $(CHIP_140_FLOW)
-CHIP_140_FLOW :=
+# the lane clock pins are delayed until the lane flops stand level with the chip's registers, since the flat skew
+# budget leaves 0.15 ns between the levels
+CHIP_140_FLOW := CHIP_LANE_CLOCK_REPORT=$(LANE_140_BACKEND)/clock_report.txt
 
 # any target of the lane or chip flow, for this grade: make lane_140/TARGET, make chip_140/TARGET
 lane_140/%: $(G140_APPLIED)
