@@ -92,10 +92,11 @@ rtl-check:
 clean-lane:
 	rm -rf $(LANE)
 
-# whole sign-off of both levels from the RTL and of the ECO on release 1.0's chip, outside CI; the lane's run must
-# come first, because the levels check of both chip runs reads its report
+# whole sign-off of release 1.0's levels from the RTL, of the ECO on release 1.0's chip (release 1.1) and of both
+# levels of the 140 MHz grade (release 2.0), outside CI; each lane's run must come first, because the levels check
+# of the chip runs reads its report
 .PHONY: signoff signoff-lane signoff-chip signoff-eco1
-signoff: signoff-lane signoff-chip signoff-eco1 checks checks-eco1 reports reports-eco1
+signoff: signoff-lane signoff-chip signoff-eco1 signoff-lane_140 signoff-chip_140 checks checks-eco1 reports reports-eco1
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=

@@ -79,3 +79,25 @@ path-groups-lane_140: lane_140/lane-detail
 	$(LANE_STAGE_ENV) STAGE_IN=$(LANE_140)/3_4_detail.odb STAGE_OUT=$(LANE_140)/paths_func.tsv \
 		REPORT_SDC=constraints/lane_140_func.sdc $(call layout,flow/grade140/path_groups.tcl,$(LANE_140)/paths_func.log)
 	python3 scripts/path_groups.py $(LANE_140)/paths_func.tsv | tee $(LANE_140)/path_groups.txt
+
+# routed slack of the lane by path group, setup at slow and hold at fast, on the sign-off parasitics of a lane
+# $(call routed_groups,DATABASE,SDC,SIGNOFF,OUT)
+define routed_groups
+	@mkdir -p $(4)
+	$(LANE_STAGE_ENV) STAGE_IN=$(1) REPORT_SDC=$(2) CLOCK_TREE_BUILT=1 PATH_DELAY=max \
+		SPEF=$(3)/parasitics/slow_1p08V_125C.spef STAGE_OUT=$(4)/setup.tsv \
+		$(call layout,flow/grade140/path_groups.tcl,$(4)/setup.log)
+	$(LANE_STAGE_ENV) TIMING_LIBS="$(LANE_LIBS_FAST)" STAGE_IN=$(1) REPORT_SDC=$(2) CLOCK_TREE_BUILT=1 PATH_DELAY=min \
+		SPEF=$(3)/parasitics/fast_1p32V_m40C.spef STAGE_OUT=$(4)/hold.tsv \
+		$(call layout,flow/grade140/path_groups.tcl,$(4)/hold.log)
+	{ echo "setup at slow"; python3 scripts/path_groups.py $(4)/setup.tsv; echo; echo "hold at fast"; \
+		python3 scripts/path_groups.py $(4)/hold.tsv; } > $(4)/groups.txt
+	cat $(4)/groups.txt
+endef
+
+.PHONY: routed-groups-lane routed-groups-lane_140
+routed-groups-lane: $(BUILD)/signoff/lane/report.json
+	$(call routed_groups,$(LANE_BACKEND)/6_1_final.odb,$(LANE_SDC_FUNC),$(BUILD)/signoff/lane,$(BUILD)/groups/lane)
+
+routed-groups-lane_140: $(BUILD)/signoff/lane_140/report.json
+	$(call routed_groups,$(LANE_140_BACKEND)/6_1_final.odb,constraints/lane_140_func.sdc,$(BUILD)/signoff/lane_140,$(BUILD)/groups/lane_140)
