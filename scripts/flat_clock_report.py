@@ -224,11 +224,14 @@ def main():
     parser.add_argument("--insertion-limit", type=float)
     parser.add_argument("--skew-limit", type=float)
     parser.add_argument("--hold-limit", type=float, help="largest hold-buffer share of cell area, in percent")
+    parser.add_argument("--sram-pins", action="store_true",
+                        help="list each SRAM clock pin's arrival and its offset from its domain's register mean")
     args = parser.parse_args()
 
     failures = []
     clock_rows = []
     level_rows = []
+    sram_rows = []
     slack_rows = []
     hold_sessions = []
     for corner, *libs in args.corner:
@@ -259,6 +262,9 @@ def main():
                 for key, limit in (("insertion_max", args.insertion_limit), ("skew", args.skew_limit)):
                     if limit is not None and figures[key] > limit:
                         failures.append(f"{corner} {mode} {clock}: {key} {figures[key]:.3f} ns over {limit} ns")
+                for derate, pin_clock, kind, pin, late, _ in pins:
+                    if derate == "nominal" and kind == "sram" and pin_clock == clock:
+                        sram_rows.append((corner, mode, clock, pin, late, figures["insertion_mean"]))
             for clock, pin, late, _ in block_pins:
                 level_rows.append((corner, mode, clock, pin, 1, late, late, late))
             levels = {}
@@ -297,6 +303,17 @@ def main():
     print("\t".join(("corner", "mode", "domain", "where", "pins", "min_ns", "mean_ns", "max_ns")))
     for corner, mode, clock, where, count, low, mean, high in level_rows:
         print("\t".join((corner, mode, clock, where, str(count), f"{low:.3f}", f"{mean:.3f}", f"{high:.3f}")))
+
+    if args.sram_pins:
+        print()
+        print("SRAM clock pins: arrival without derates, and offset from the mean arrival of the registers of the "
+              "same domain.")
+        print()
+        print("\t".join(("corner", "mode", "domain", "pin", "arrival_ns", "register_mean_ns", "offset_ns")))
+        for corner, mode, clock, pin, arrival, mean in sram_rows:
+            print("\t".join((corner, mode, clock, pin, f"{arrival:.3f}", f"{mean:.3f}", f"{arrival - mean:+.3f}")))
+            figure_rows.append(("sram", corner, mode, clock, pin, "arrival", arrival))
+            figure_rows.append(("sram", corner, mode, clock, pin, "offset", arrival - mean))
 
     print()
     print("Flat slack with extracted wires of both levels and the constraints' derates.")

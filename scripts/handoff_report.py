@@ -64,6 +64,25 @@ def clock_group(summary, figures, args):
                               note)
 
 
+def sram_group(summary, figures, args):
+    for corner in args.corner:
+        for mode in ("func", "shift"):
+            for domain in args.domain:
+                count = figures.get(("clock", corner, mode, domain, "flat", "srams"))
+                if count is None:
+                    continue
+                pins = sorted(key[4] for key in figures if key[:4] == ("sram", corner, mode, domain)
+                              and key[5] == "offset")
+                if len(pins) != int(count):
+                    summary.missing("sram", f"{corner} {mode} {domain}",
+                                    f"{len(pins)} SRAM clock pins listed, {int(count)} in the domain")
+                for pin in pins:
+                    offset = figures[("sram", corner, mode, domain, pin, "offset")]
+                    arrival = figures[("sram", corner, mode, domain, pin, "arrival")]
+                    summary.add("sram", corner, mode, f"{domain} {pin}", "offset_ns", f"{offset:+.3f}", "-", "-",
+                                f"arrival {arrival:.3f} ns")
+
+
 def hold_group(summary, figures, args):
     rows = {key[3:5]: value for key, value in figures.items() if key[0] == "hold" and key[5] == "share_pct"}
     counts = {key[3:5]: int(value) for key, value in figures.items() if key[0] == "hold" and key[5] == "count"}
@@ -192,7 +211,8 @@ def write_summary(summary, args):
         handle.write(args.commit + "\n")
     with open(args.out + ".txt", "w") as handle:
         handle.write(f"Hand-off reports of {args.build}, commit {args.commit}.\n")
-        for group in ("clock", "hold", "ir", "utilization"):
+        groups = ["clock"] + (["sram"] if any(row["group"] == "sram" for row in summary.rows) else [])
+        for group in groups + ["hold", "ir", "utilization"]:
             handle.write("\n")
             handle.write("  ".join(field.ljust(widths[field]) for field in fields[:-1]) + "  note\n")
             for row in summary.rows:
@@ -319,6 +339,8 @@ def main():
     report.add_argument("--skew-limit", type=float, required=True)
     report.add_argument("--hold-limit", type=float, required=True)
     report.add_argument("--ir-limit", type=float, required=True)
+    report.add_argument("--sram-pins", action="store_true",
+                        help="list every SRAM clock pin of the flat clock report with its offset")
     report.add_argument("--build", required=True)
     report.add_argument("--out", required=True, help="stem of the summary; .txt and .tsv are written")
     write = commands.add_parser("excerpt")
@@ -340,6 +362,8 @@ def main():
         figures = {}
         summary.missing("clock", "flat clock report", f"can't read {args.figures}: {error}")
     clock_group(summary, figures, args)
+    if args.sram_pins:
+        sram_group(summary, figures, args)
     hold_group(summary, figures, args)
     ir_group(summary, args)
     utilization_group(summary, args)
