@@ -19,6 +19,7 @@ include flow/eco/eco1_handoff.mk
 include scripts/eco1_checks.mk
 include flow/grade140/grade140.mk
 include flow/grade140/sdc_check.mk
+include scripts/grade140_checks.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 
