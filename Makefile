@@ -20,6 +20,7 @@ include scripts/eco1_checks.mk
 include flow/grade140/grade140.mk
 include flow/grade140/sdc_check.mk
 include scripts/grade140_checks.mk
+include flow/grade140/handoff140.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 

@@ -237,8 +237,9 @@ the requirements give neither.
 Hand-off files
 --------------
 
-``make handoff``, run after ``make signoff`` in the same checkout, writes the
-views of both levels of the newest release, release 1.1, into
+``make handoff``, run after the sign-off runs in the same checkout, writes the
+views of both levels of the newest release, release 2.0, into
+``build/handoff-140/``. ``make handoff-1.1`` writes those of release 1.1 into
 ``build/handoff-eco1/``, and ``make handoff-1.0`` those of release 1.0 into
 ``build/handoff/``. Each manifest
 (``MANIFEST.tsv``) lists each file with its level, kind, corner or mode, the
@@ -279,14 +280,22 @@ mode, and so is the 90 ns bound on the enable arc, which is given with
 kit's pad tables start, a few output transitions of the ``spi_miso`` arcs
 are negative. Every value at the board's 10 pF is positive.
 
+The hand-off of release 2.0 holds the same 24 files under the same names.
+Both levels come from their own layout at the 7.142 ns ``core_clk`` period
+(``lane_140`` and ``chip_140``), the SPEF files from the sign-off extraction
+of those levels, and the SDC files from their constraints. The chip's
+Liberty views carry the enable arcs of release 1.1 in the same form.
+
 The pad list (``doc/pad_list.csv``) and the bond plan (``doc/bond_plan.rst``)
 are those of release 1.1, in which ``spi_miso`` has the tri-state 16 mA pad
 in the slot of release 1.0. Release 1.0's copies are kept in
 ``doc/release_1.0/``. ``make bond-plan-eco1`` writes release 1.1's from the
 ECO's final database with every pad on its pin of release 1.0, and
-``make bond-plan`` writes release 1.0's from the routed chip. Each release's
-bond plan check fails when its database no longer matches the committed
-files.
+``make bond-plan`` writes release 1.0's from the routed chip. Release 2.0
+keeps the pad list and bond plan of release 1.1, and
+``make bond-plan-check-140`` writes both again from the routed ``chip_140``
+and compares them with the committed files. Each release's bond plan check
+fails when its database no longer matches the committed files.
 
 Changes from release 1.0
 ------------------------

@@ -29,9 +29,8 @@ HANDOFF_ECO1_FILES := $(addprefix $(HANDOFF_ECO1)/,$(HANDOFF_ECO1_CHIP) $(HANDOF
 
 handoff-eco1: $(HANDOFF_ECO1)/MANIFEST.tsv
 
-# the newest release
-.PHONY: handoff
-handoff: handoff-eco1
+.PHONY: handoff-1.1
+handoff-1.1: handoff-eco1
 
 $(HANDOFF_ECO1)/MANIFEST.tsv: $(HANDOFF_ECO1_FILES) scripts/handoff_manifest.py flow/handoff/manifest_notes_eco1.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF_ECO1) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
