@@ -98,7 +98,8 @@ clean-lane:
 # levels of the 140 MHz grade (release 2.0), outside CI; each lane's run must come first, because the levels check
 # of the chip runs reads its report
 .PHONY: signoff signoff-lane signoff-chip signoff-eco1
-signoff: signoff-lane signoff-chip signoff-eco1 signoff-lane_140 signoff-chip_140 checks checks-eco1 reports reports-eco1
+signoff: signoff-lane signoff-chip signoff-eco1 signoff-lane_140 signoff-chip_140 checks checks-eco1 checks-140 reports \
+	reports-eco1 reports-140
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
