@@ -568,6 +568,32 @@ These were found by tests, mutants, reports or reading, and are not closed.
        released.
      - accepted; the host ignores the pin after ``spi_cs_n`` rises, and the
        release is bounded to 7 ns (run 21)
+   * - In the floor run the B macroblocks of the shortest codes take 7
+       cycles for their 7 bits, exactly one bit a cycle: the parser waits one
+       cycle at the first motion code while the skip decider issues the
+       previous macroblock, and a few macroblocks take 8 cycles. The figure
+       of 1.22 comes from the slice and picture headers, which carry many
+       bits in few cycles, so it falls toward 1.0 as slices grow longer.
+     - open; found by a probe of the floor run in the simulator, and the
+       case is 720 pixels wide
+   * - The floor run shares the saturate run of the chip bench
+       (``+test=saturate +floor``), since the sign-off command takes at most
+       twelve runs.
+     - accepted
+   * - The 512x32 read path of ``lane_140`` keeps about 0.03 to 0.05 ns of
+       setup at slow, the least of any path, with 0.194 ns of its 0.2 ns
+       offset used.
+     - accepted; met at sign-off (run 23)
+   * - The ``spi_miso`` enable arc of ``chip_140`` has +0.207 ns at slow on
+       its 90 ns bound (6.547 ns from pin to pin), against +0.930 ns in
+       release 1.1. The flow places the enable logic in the core, and repair
+       drives ``c2p_en`` through a buffer about 150 um from the pad, where the
+       ECO of release 1.1 put its one gate 63 um away.
+     - accepted; met at slow and fast
+   * - The four-state reset check of release 2.0 runs its clock near
+       8.47 ns, since its testbench has no period option. It is a zero-delay
+       check, so the period does not change its result.
+     - accepted
    * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
        0.4 mm in from the body edge) is assumed, and wires are checked only
        for crossing, not for length or angle.

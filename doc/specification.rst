@@ -911,6 +911,11 @@ tree (a synchroniser stage) is placed right before it in the chain. The
 chains are stitched in the layout, so the RTL ties each lane's ``scan_out``
 to 0 and runs ``scan_in[3]`` straight to its ``test_mode`` gate.
 
+In release 2.0 the 32 read-data registers of each lane's 512x32 SRAM are
+``sg13g2_sdfbbp_1``, a scan flop with less setup, with the set pin tied
+inactive. They stay in the lane's chain, so the chains and their coverage are
+those of release 1.1.
+
 Register banks of 16 or more flops with one enable (FIFO storage,
 configuration, predictor banks) are clock-gated by the kit's
 ``sg13g2_slgcp_1`` behind a wrapper, with its test enable on ``scan_en``.
@@ -2056,8 +2061,8 @@ there, as for ``chip_eco1``. Its capacitance item needs a pending row of its
 own with that reason, and the pad load check on the ``chip_140`` layout stands
 in for it.
 
-The figures below are measured on the layouts of this grade and are not yet
-available.
+The figures below were measured on the layouts of this grade (run 23, and
+the hand-off reports on its sign-off extraction).
 
 .. list-table::
    :header-rows: 1
@@ -2068,26 +2073,26 @@ available.
      - Measured
    * - 512x32 read path setup slack at slow, sign-off of ``lane_140``
      - 0 or more
-     - not yet measured
+     - +0.030 ns by the flow's timer on the sign-off parasitics; the sign-off run's worst lane setup is +0.047 ns
    * - 512x32 clock offset at its read-data registers
      - 0.2 ns at most
-     - not yet measured
+     - 0.194 ns at placement; the flat report gives each SRAM clock pin
    * - Read-data registers on ``sg13g2_sdfbbp_1``, and any that leave the
        scan chains
      -
-     - not yet measured
+     - all 32 of each lane, none leaves the chains
    * - ``core_clk`` insertion and flat skew, func and shift, slow and fast
      - 3.5 ns, 0.6 ns
-     - not yet measured
+     - at most 3.148 ns; skew 0.482 ns (func) and 0.515 ns (shift, all trees) at slow, the largest of the three corners
    * - Lane band utilization after placement at 7.142 ns
      -
-     - not yet measured
+     - 65% placed, 69.2% routed (sign-off)
    * - Hold buffers, flat
      - under 8%
-     - not yet measured
+     - 1.47%
    * - Power and static drop at typical
      - 2.0% chip, 1.0% lane
-     - not yet measured
+     - 45.1 mW (chip, workload); VDD 0.406% chip and 0.072% lane
    * - ``bench_floor_bits_per_cycle``
      - at least 1.0
-     - not yet measured
+     - 1.22
