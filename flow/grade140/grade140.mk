@@ -101,3 +101,9 @@ routed-groups-lane: $(BUILD)/signoff/lane/report.json
 
 routed-groups-lane_140: $(BUILD)/signoff/lane_140/report.json
 	$(call routed_groups,$(LANE_140_BACKEND)/6_1_final.odb,constraints/lane_140_func.sdc,$(BUILD)/signoff/lane_140,$(BUILD)/groups/lane_140)
+
+# the placed pictures of both levels of this grade, committed under doc/images
+.PHONY: picture-140
+picture-140: lane_140/lane-picture chip_140/picture-chip
+	cp $(LANE_140)/lane.png doc/images/lane_140.png
+	cp $(CHIP_140)/chip.png doc/images/chip_140.png
