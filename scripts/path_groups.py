@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--group", nargs=2, action="append", metavar=("LABEL", "REGEX"),
                         help="groups to use in place of the lane's")
     parser.add_argument("--limit", type=float, default=1.0, help="the table holds endpoints below this slack")
+    parser.add_argument("--clock", help="only endpoints captured by this clock")
     args = parser.parse_args()
     groups = [tuple(group) for group in args.group] if args.group else GROUPS
 
@@ -40,6 +41,8 @@ def main():
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         sys.exit(f"{args.table} holds no endpoint")
+    if args.clock:
+        rows = [row for row in rows if row["clock"] == args.clock]
     for row in rows:
         label = group_of(row["endpoint"], groups)
         slack = float(row["slack_ns"])

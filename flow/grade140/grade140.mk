@@ -107,3 +107,30 @@ routed-groups-lane_140: $(BUILD)/signoff/lane_140/report.json
 picture-140: lane_140/lane-picture chip_140/picture-chip
 	cp $(LANE_140)/lane.png doc/images/lane_140.png
 	cp $(CHIP_140)/chip.png doc/images/chip_140.png
+
+# routed slack of the chip level by path group, core_clk endpoints, on the sign-off parasitics with the routed
+# lane's timing views
+# $(call chip_groups,DATABASE,SDC,SIGNOFF,LANE_VIEWS,OUT)
+CHIP_GROUPS := --clock core_clk --group "lane inputs" '^g_lane\[' --group "chip registers" '^u_' \
+	--group ports '^[a-z_]+(\[[0-9]+\])?$$'
+define chip_groups
+	@mkdir -p $(5)
+	$(CHIP_STAGE_ENV) MACRO_LEFS="$(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(4)/bronzite_lane.lef" \
+		TIMING_LIBS="$(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(4)/bronzite_lane_slow_1p08V_125C.lib" \
+		STAGE_IN=$(1) REPORT_SDC=$(2) CLOCK_TREE_BUILT=1 PATH_DELAY=max SPEF=$(3)/parasitics/slow_1p08V_125C.spef \
+		STAGE_OUT=$(5)/setup.tsv $(call layout,flow/grade140/path_groups.tcl,$(5)/setup.log)
+	$(CHIP_STAGE_ENV) MACRO_LEFS="$(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(4)/bronzite_lane.lef" \
+		TIMING_LIBS="$(CELL_LIB_FAST) $(CHIP_PAD_LIB_FAST) $(CHIP_TABLE_LIB_FAST) $(4)/bronzite_lane_fast_1p32V_m40C.lib" \
+		STAGE_IN=$(1) REPORT_SDC=$(2) CLOCK_TREE_BUILT=1 PATH_DELAY=min SPEF=$(3)/parasitics/fast_1p32V_m40C.spef \
+		STAGE_OUT=$(5)/hold.tsv $(call layout,flow/grade140/path_groups.tcl,$(5)/hold.log)
+	{ echo "setup at slow"; python3 scripts/path_groups.py $(5)/setup.tsv $(CHIP_GROUPS); echo; echo "hold at fast"; \
+		python3 scripts/path_groups.py $(5)/hold.tsv $(CHIP_GROUPS); } > $(5)/groups.txt
+	cat $(5)/groups.txt
+endef
+
+.PHONY: routed-groups-eco1 routed-groups-chip_140
+routed-groups-eco1: $(SIGNOFF_ECO1)/report.json
+	$(call chip_groups,$(ECO1_FINAL),$(ECO1_SDC_FUNC),$(SIGNOFF_ECO1),$(LANE_BACKEND),$(BUILD)/groups/chip_eco1)
+
+routed-groups-chip_140: $(BUILD)/signoff/chip_140/report.json
+	$(call chip_groups,$(CHIP_140_BACKEND)/6_1_final.odb,constraints/chip_140_func.sdc,$(BUILD)/signoff/chip_140,$(LANE_140_BACKEND),$(BUILD)/groups/chip_140)

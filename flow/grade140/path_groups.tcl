@@ -15,12 +15,14 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 set out [open $::env(STAGE_OUT) w]
-puts $out "endpoint\tstartpoint\tslack_ns\tarrival_ns\trequired_ns"
+puts $out "endpoint\tstartpoint\tclock\tslack_ns\tarrival_ns\trequired_ns"
 set delay [expr {[info exists ::env(PATH_DELAY)] ? $::env(PATH_DELAY) : "max"}]
 foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.0] {
     set end [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
-    puts $out [format "%s\t%s\t%.3f\t%.3f\t%.3f" $end $start [get_property $path slack] \
+    set clock [get_property $path endpoint_clock]
+    set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    puts $out [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f" $end $start $clock [get_property $path slack] \
         [get_property $path arrival] [get_property $path required]]
 }
 close $out
