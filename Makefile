@@ -59,22 +59,29 @@ ci-lane_140-bench: $(G140_APPLIED)
 ci-chip_140-bench: $(G140_APPLIED)
 	signoff run signoff/chip_140.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip_140-bench
 
-ci-lane: lane_140/lane-detail lane_140/lane-check lane_140/lane-timing lane_140/lane-equivalence
+# The function checks may run side by side (make -j2). The layout steps share the build folders of lane_140 and
+# chip_140, so each runs its targets one at a time and waits for the step before.
+ci-lane: $(G140_APPLIED)
+	$(MAKE) -j1 --no-print-directory lane_140/lane-detail lane_140/lane-check lane_140/lane-timing lane_140/lane-equivalence
 
-ci-lane-early: lane_140/lane-detail
+ci-lane-early: | ci-lane
 	signoff run signoff/lane_140.toml --early $(LANE_140)/3_4_detail.def --out $(BUILD)/signoff-lane_140-early
 
-ci-chip-early: chip_140/chip-synth
+ci-chip-early: | ci-lane-early
+	$(MAKE) -j1 --no-print-directory chip_140/chip-synth
 	signoff run signoff/chip_140.toml --early $(CHIP_140)/synth.v -D lane_views=$(LANE_140) --out $(BUILD)/signoff-chip_140-early
 
-ci-constraints: max-delay-check-140 max-delay-check-140-bad
+ci-constraints: | ci-chip-early
+	$(MAKE) -j1 --no-print-directory max-delay-check-140 max-delay-check-140-bad
 
 ci-model:
 	python3 -m pytest -q tests/model
 
-ci-floorplan: lane_140/lane-check-floorplan check-floorplan-bad
+ci-floorplan: | ci-constraints
+	$(MAKE) -j1 --no-print-directory lane_140/lane-check-floorplan check-floorplan-bad
 
-ci-chip-floorplan: chip_140/check-chip-floorplan chip_140/check-chip-floorplan-bad
+ci-chip-floorplan: | ci-floorplan
+	$(MAKE) -j1 --no-print-directory chip_140/check-chip-floorplan chip_140/check-chip-floorplan-bad
 
 # the floorplan check must refuse a DEF with a rotated SRAM, for that reason
 BAD_FLOORPLAN := tests/cases/flow/rotated_macro.def
