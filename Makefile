@@ -68,7 +68,7 @@ ci-lane-early: | ci-lane
 	signoff run signoff/lane_140.toml --early $(LANE_140)/3_4_detail.def --out $(BUILD)/signoff-lane_140-early
 
 ci-chip-early: | ci-lane-early
-	$(MAKE) -j1 --no-print-directory chip_140/chip-synth
+	$(MAKE) -j1 --no-print-directory chip_140/lane-views chip_140/chip-synth
 	signoff run signoff/chip_140.toml --early $(CHIP_140)/synth.v -D lane_views=$(LANE_140) --out $(BUILD)/signoff-chip_140-early
 
 ci-constraints: | ci-chip-early
