@@ -273,6 +273,51 @@ produced by that run.
      - 0
      - 0
      - 188,019
+   * - 23
+     - lane_140
+     - placed at 7.142 ns, first trial (ideal clocks)
+     - -0.174
+     - -4.593
+     - -
+     - -
+     - -
+     - -
+   * - 23
+     - lane_140
+     - placed, read-data registers at the SRAM pins
+     - -0.021
+     - -0.640
+     - -
+     - -
+     - -
+     - -
+   * - 23
+     - lane_140
+     - routed, SRAM 0.194 ns ahead of its read registers, whole sign-off
+     - +0.047
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 291,790
+   * - 23
+     - chip_140
+     - placed at 7.142 ns (ideal clocks)
+     - +0.731
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - 23
+     - chip_140
+     - routed, lane clock taps, whole sign-off, electrical open
+     - +0.206
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 192,520
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).

@@ -14,6 +14,22 @@ chip,setup_slack_ns,0.485521
 chip,synth_cells,6497
 chip,timed_endpoints,9064
 chip,wire_length_um,1.12529e+06
+chip_140,bench_floor_bits_per_cycle,1.22
+chip_140,bench_input_mbps,400
+chip_140,bench_lane_bits_per_cycle,2.857
+chip_140,cell_area_um2,192524
+chip_140,core_area_um2,2.50877e+06
+chip_140,die_area_um2,5.21666e+06
+chip_140,excepted_endpoints,243
+chip_140,exceptions,19
+chip_140,hold_slack_ns,0.102785
+chip_140,max_delays_ns,97.142
+chip_140,period_ns,7.142
+chip_140,power_mw,45.1302
+chip_140,setup_slack_ns,0.205894
+chip_140,synth_cells,6539
+chip_140,timed_endpoints,9064
+chip_140,wire_length_um,1.14799e+06
 chip_eco1,bench_input_mbps,400
 chip_eco1,bench_lane_bits_per_cycle,3.39
 chip_eco1,cell_area_um2,188019
@@ -44,3 +60,18 @@ lane,setup_slack_ns,0.863906
 lane,synth_cells,12692
 lane,timed_endpoints,12782
 lane,wire_length_um,793126
+lane_140,bench_input_mbps,400
+lane_140,bench_lane_bits_per_cycle,2.857
+lane_140,cell_area_um2,291790
+lane_140,core_area_um2,608621
+lane_140,die_area_um2,622479
+lane_140,excepted_endpoints,8
+lane_140,exceptions,6
+lane_140,hold_slack_ns,0.102093
+lane_140,max_delays_ns,7.142
+lane_140,period_ns,7.142
+lane_140,power_mw,9.34509
+lane_140,setup_slack_ns,0.046686
+lane_140,synth_cells,12734
+lane_140,timed_endpoints,12782
+lane_140,wire_length_um,796502
