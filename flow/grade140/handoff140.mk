@@ -174,3 +174,20 @@ reports-140-bad:
 	grep "^FAIL ir chip: no ir check in" $(REPORTS_140_BAD)/summary.txt
 	grep "^FAIL clock slow_1p08V_125C func core_clk skew .* against 0.05 ns" $(REPORTS_140_BAD)/summary.txt
 	grep "^FAIL clock slow_1p08V_125C shift all_trees skew .* against 0.05 ns" $(REPORTS_140_BAD)/summary.txt
+
+# the scheduled offset: each lane's 512x32 clock pin ahead of its read-data registers, at most 0.2 ns at every
+# corner and in both modes, from the flat report's pin tables
+SRAM_LEAD_140 := python3 scripts/sram_lead.py $(REPORTS_140)/clocks --sram u_arbiter.u_sram.u_macro/A_CLK \
+	--registers "u_arbiter.read_data["
+
+.PHONY: sram-lead-140 sram-lead-140-bad
+reports-140: sram-lead-140
+sram-lead-140: $(REPORTS_140)/summary.tsv scripts/sram_lead.py
+	$(SRAM_LEAD_140) --limit 0.2 | tee $(REPORTS_140)/sram_lead.txt
+
+# a limit under the lead at slow must fail by its line
+checks-140-bad: sram-lead-140-bad
+sram-lead-140-bad: $(REPORTS_140)/summary.tsv scripts/sram_lead.py
+	! $(SRAM_LEAD_140) --limit 0.15 > $(REPORTS_140)/sram_lead_bad.txt
+	grep "^FAIL slow_1p08V_125C func g_lane\[0\].u_lane: the SRAM leads its registers by .* ns, over 0.15 ns" \
+		$(REPORTS_140)/sram_lead_bad.txt
