@@ -594,6 +594,10 @@ These were found by tests, mutants, reports or reading, and are not closed.
        8.47 ns, since its testbench has no period option. It is a zero-delay
        check, so the period does not change its result.
      - accepted
+   * - Lane mutant 15 (``have_byte`` reading bit 5 of the valid count as 0)
+       is caught by ``errors`` at 8.474 ns but survives the ``lane_140``
+       draw at 7.142 ns. Its cause was not traced.
+     - open; the testbench reference lists it
    * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
        0.4 mm in from the body edge) is assumed, and wires are checked only
        for crossing, not for length or angle.
