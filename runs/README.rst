@@ -318,6 +318,24 @@ produced by that run.
      - 0
      - 0
      - 192,520
+   * - 24
+     - lane_140
+     - release 2.0 run, whole sign-off from a clean clone
+     - +0.047
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 291,790
+   * - 24
+     - chip_140
+     - release 2.0 run, whole sign-off, electrical open
+     - +0.206
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 192,520
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).

@@ -1,0 +1,125 @@
+Release 2.0 sign-off
+====================
+
+``make signoff``, then ``make handoff`` and ``make checks-bad``, were run once
+from a clean clone of commit abf7a8f, with an empty build folder and four
+threads a layout step, on 22 December 2026. The run rebuilt release 1.0 from
+the RTL to GDS and signed off its lane and chip, ran the ECO of release 1.1
+and signed off ``chip_eco1``, then laid release 2.0's patched copy of the
+sources, built ``lane_140`` and ``chip_140`` from it to GDS at 7.142 ns and
+signed both off, and ran the own checks and hand-off reports of the three
+releases. It ran without ``--record``, so the record check compared every
+level with the figures committed in ``runs/signoff.csv``, which for
+``lane_140`` and ``chip_140`` came from the recorded runs of run 23's layouts.
+
+::
+
+    SIGNOFF PASS lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF OPEN chip_eco1 (not signed off): 31 passed; open: electrical; not applicable: rebuilt, faults
+    SIGNOFF PASS lane_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN chip_140 (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+    release 1.0: SCAN SHIFT PASS (lane, chip), RESET XCHECK PASS, RANDOM STARTS 24 of 24 seeds passed,
+                 60 pads against 60 bonded pins of the pad list, fill timing passed (lane, chip),
+                 hand-off reports passed: 81 figures, 0 failed
+    release 1.1: SCAN SHIFT PASS, RESET XCHECK PASS (ECO netlist, patched RTL), RANDOM STARTS 24 of 24,
+                 fill timing passed, PAD LOAD PASS, enable arc PASS at slow (+0.930 ns) and fast (+4.401 ns),
+                 release 1.0 on the falling SPI edge timed, hand-off reports passed: 81 figures, 0 failed
+    release 2.0: SCAN SHIFT PASS (lane_140, chip_140), RESET XCHECK PASS (final netlist, patched RTL),
+                 RANDOM STARTS 24 of 24 seeds passed at 7.142 ns, pad list and bond plan of chip_140 equal to
+                 release 1.1's, fill timing passed (lane_140, chip_140), PAD LOAD PASS,
+                 enable arc PASS at slow (+0.207 ns) and fast (+4.119 ns),
+                 hand-off reports passed: 130 figures, 0 failed
+    24 files of release 2.0 from commit abf7a8fffe1a listed in build/handoff-140/MANIFEST.tsv
+
+``make signoff`` took 122 minutes 24 seconds, with the CI run of the same
+commit beside it for its first half hour, ``make handoff`` 8 seconds and
+``make checks-bad`` 2 minutes 33 seconds, every own check and report of the
+three releases failing on its bad input. The clone stayed clean: no file of
+the checkout was changed by the run.
+
+The DEFs of ``lane_140`` (placed and final) and the placed DEF of
+``chip_140`` came out equal to those of run 23, line for line apart from
+their header, and the clock tree stage of ``chip_140`` gave the same lane
+clock taps.
+
+Release 1.1 against release 2.0
+-------------------------------
+
+Release 1.1's figures are those of run 22 and, for the path groups, of the
+same layout rebuilt in this session. Slack is setup at slow and hold at fast
+with 5% OCV. Path groups come from ``make routed-groups-lane``,
+``routed-groups-lane_140``, ``routed-groups-eco1`` and
+``routed-groups-chip_140`` (the flow's timer on each level's sign-off
+parasitics), ports from ``scripts/port_slack.py`` on the sign-off timing, and
+the clock figures from the hand-off reports, flat across the levels on the
+sign-off extraction.
+
+==================================================== ==================== ====================
+figure                                               release 1.1          release 2.0
+==================================================== ==================== ====================
+``core_clk`` period, setup uncertainty (ns)          8.474, 0.255         7.142, 0.215
+sign-off setup / hold, lane (ns)                     +0.864 / +0.081      +0.047 / +0.102
+sign-off setup / hold, chip (ns)                     +0.337 / +0.109      +0.206 / +0.103
+512x32 read path, setup / hold (ns)                  +0.932 / +0.165      +0.030 / +0.127
+extractor and parser loop, setup / hold (ns)         +0.750 / +0.115      +0.324 / +0.097
+ring counters, setup / hold (ns)                     +0.618 / +0.122      +0.566 / +0.157
+lane ports, hold (ns)                                +0.092               +0.082
+chip-level ``core_clk`` registers, setup / hold (ns) +0.716 / +0.134      +0.794 / +0.085
+stream inputs, setup / hold (ns)                     +4.371 / +3.051      +2.643 / +3.048
+stream outputs, setup / hold (ns)                    +3.754 / +2.440      +3.785 / +2.447
+SPI inputs from the falling edge, setup (ns)         +1.186               +0.206
+``spi_miso``, setup (ns)                             +0.337               +0.206
+enable arc on the 90 ns bound, slow / fast (ns)      +0.930 / +4.401      +0.207 / +4.119
+scan inputs / outputs, setup (ns)                    +26.619 / +16.655    +26.922 / +16.252
+``core_clk`` insertion, flat at slow (ns)            2.524 to 2.841       2.666 to 3.148
+``core_clk`` skew at slow, func (ns)                 0.318                0.482
+shift clock skew over all trees, slow (ns)           0.383                0.515
+``core_clk`` skew at fast, func (ns)                 0.165                0.212
+512x32 clock pin ahead of its read registers (ns)    none scheduled       0.182 slow, 0.076 fast
+cells after synthesis, lane / chip level             12,692 / 6,498       12,734 / 6,539
+lane band utilization                                67.3%                67.6%
+hold buffers, flat / chip level / lane               1.46% / 3.70% /      1.47% / 4.49% /
+                                                     0.98%                0.81%
+power on the workload, chip / lane (mW)              39.1 / 7.85          45.1 / 9.35
+static drop at typical, VDD chip + lane              0.343% + 0.059%      0.406% + 0.072%
+static drop at typical, VSS chip + lane              0.218% + 0.042%      0.261% + 0.059%
+``bench_floor_bits_per_cycle``                       not measured         1.22
+DRC and LVS                                          clean                clean
+verdicts                                             lane, chip PASS;     ``lane_140`` PASS;
+                                                     ``chip_eco1`` OPEN   ``chip_140`` OPEN
+==================================================== ==================== ====================
+
+The SPI inputs and ``spi_miso`` of release 2.0 share one figure, +0.206 ns:
+it is the enable arc's path from ``spi_cs_n`` to ``spi_miso``, reported by
+the sign-off command's output setup check. Release 1.1's hold figures of the
+path groups, and its chip-level ``core_clk`` group, were timed on release
+1.1's layout as rebuilt in this session, whose DEFs equal run 22's.
+
+Own checks of release 2.0
+-------------------------
+
+Every chain shifts through the final netlists (2,600 cycles through each
+lane, 1,559 flops with 2 lockup latches in chain 3). The four-state reset
+check sampled ``spi_miso`` 2,666 times with ``spi_cs_n`` high and 1,333 times
+with it low, none wrong. The pad load check finds 10.000 pF outside the
+tri-state pad at every corner and stands in for the open capacitance items.
+The enable arc runs 6.547 ns from pin to pin at slow (2.781 ns at fast),
+against 7 ns. The hand-off reports judge 130 figures and list every SRAM
+clock pin with its offset from its domain's register mean. The scheduled
+offset of the 512x32 clock pins over their read-data registers was added to
+the reports after the release commit (``make sram-lead-140``) and was run on
+this run's reports: 0.182 ns at slow and 0.076 ns at fast in every lane and
+both modes, against 0.2 ns. ``make max-delay-check-140`` ran in CI on the same
+commit and passed, with its bad input failing on the crossing left at
+8.474 ns.
+
+Not checked
+-----------
+
+The sign-off extraction leaves out the metal fill, as in every release, and
+the fill timing check stands in (``signoff/pending``). The four-state reset
+check runs its clock near 8.47 ns, since its testbench takes no period; it is
+a zero-delay check. The floor case is 720 pixels wide, so the floor figure
+does not show how the margin falls with longer slices. Lane mutant 15 survives
+the draw at 7.142 ns and was not traced.
