@@ -123,3 +123,23 @@ check runs its clock near 8.47 ns, since its testbench takes no period; it is
 a zero-delay check. The floor case is 720 pixels wide, so the floor figure
 does not show how the margin falls with longer slices. Lane mutant 15 survives
 the draw at 7.142 ns and was not traced.
+
+Release bars
+------------
+
+The sign-off command was then run with ``--release`` on the same build, each
+level into a folder of its own::
+
+    SIGNOFF PASS lane_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL chip_140 (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+The release bars allow nothing open, so ``chip_140`` fails its capacitance
+items there, as ``chip_eco1`` did in run 22, and passes every other check.
+
+CI
+--
+
+The command that ``.ci/run`` calls (``make -k -j2 ci``) passed its 13 steps
+on a clean clone of abf7a8f with an empty HOME in 29.5 minutes, beside this
+run. ``.ci/run`` itself passed them on a clean clone of 81fe2ce (this record's
+parent) in 30.8 minutes, beside the release-bar runs.
