@@ -53,7 +53,7 @@ Three changes were made in the flow, judged at placement and after the tree:
   SRAM against its own read-data registers (``LANE_SRAM_LEADS``) and gives
   those registers a buffer of their own on each leaf net while the SRAM leads
   them by less than 0.12 ns; it adds tap buffers on the SRAM clock if the
-  lead passes 0.2 ns. One stage gave a lead of 0.194 ns.
+  offset passes 0.2 ns. One stage gave an offset of 0.194 ns.
 
 ::
 

@@ -185,7 +185,7 @@ reports-140: sram-lead-140
 sram-lead-140: $(REPORTS_140)/summary.tsv scripts/sram_lead.py
 	$(SRAM_LEAD_140) --limit 0.2 | tee $(REPORTS_140)/sram_lead.txt
 
-# a limit under the lead at slow must fail by its line
+# a limit under the offset at slow must fail by its line
 checks-140-bad: sram-lead-140-bad
 sram-lead-140-bad: $(REPORTS_140)/summary.tsv scripts/sram_lead.py
 	! $(SRAM_LEAD_140) --limit 0.15 > $(REPORTS_140)/sram_lead_bad.txt
