@@ -7,7 +7,7 @@ from pathlib import Path
 
 from model.bronzite.chip import Beat, RegisterWrite, run_case, expected_words, COUNTER_NAMES
 from model.bronzite.chip import REGISTER_MAP, REGISTER_RATE, REGISTER_CONTROL, NUM_LANES, LANE_COUNTS
-from model.bronzite.streams import Mix, PictureSpec, StreamSpec, StreamWriter
+from model.bronzite.streams import FLOOR_PICTURE_TYPES, Mix, PictureSpec, StreamSpec, StreamWriter
 from model.bronzite.syntax import PICTURE_I, PICTURE_P, PICTURE_B, TOP_FIELD, BOTTOM_FIELD, FRAME_PICTURE
 
 PACKET_BYTES = 32
@@ -207,6 +207,53 @@ def rate_writes(program, budget, size, base):
     return [RegisterWrite(address, budget), RegisterWrite(address + 1, size), RegisterWrite(address + 2, base)]
 
 
+# floor cases: 1920-wide pictures of two macroblock rows, a full-row slice per row, on lane 0 alone
+
+FLOOR_WIDTH = 1920
+FLOOR_HEIGHT = 32
+
+FLOOR_CASES = [
+    ("floor_p", "p_zero", 6, "P macroblocks with address increment 1, MC not coded and a zero vector (6 bits in "
+     "4 codes), which the decider converts."),
+    ("floor_b_backward", "b_backward", 6, "B macroblocks backward not coded with a zero vector (6 bits in 4 "
+     "codes), which the decider converts."),
+    ("floor_b_forward", "b_forward", 5, "B macroblocks forward not coded with a zero vector (7 bits in 4 codes), "
+     "which the decider converts."),
+    ("floor_b_interpolated", "b_interpolated", 5, "B macroblocks interpolated not coded with zero vectors (7 "
+     "bits in 6 codes), which the decider converts."),
+    ("floor_p_vector", "p_vector", 6, "P macroblocks MC not coded with a constant vertical vector of one half "
+     "sample (6 bits in 4 codes after the first of each slice), which are never converted."),
+    ("floor_b_alternate", "b_alternate", 6, "B macroblocks not coded with zero vectors, backward and forward in "
+     "turn (6 and 7 bits in 4 codes), which are never converted."),
+    ("floor_b_field", "b_field", 3, "B macroblocks interpolated not coded with field motion in pictures with "
+     "frame_pred_frame_dct 0 (17 bits in 15 codes), which are never converted."),
+    ("floor_mixed", "mixed", 6, "B macroblocks not coded in pairs, interpolated then backward, so that the "
+     "second of each pair is converted and the next one is emitted after it."),
+    ("floor_skip", "skip", 16, "P macroblocks of 6 bits after skip runs of 33 macroblocks (one escape) in even "
+     "rows and of 66 (two escapes) in odd rows, the last run of each slice ending in its last column."),
+    ("floor_single", "single", 8, "P pictures whose rows begin with seven slices of one macroblock each (44 to "
+     "48 bits a unit), followed by a slice of two macroblocks for the rest of the row."),
+]
+
+
+def floor_case(name, kind, count, summary, seed):
+    # one I picture, a P anchor of two macroblocks a slice ahead of B targets, then the target pictures
+    field_motion = kind == "b_field"
+    options = dict(f_code=((1, 1), (1, 1)))
+    pictures = [frame(PICTURE_I, frame_pred_frame_dct=1, floor="intra", **options)]
+    target_type = FLOOR_PICTURE_TYPES[kind]
+    if target_type == PICTURE_B:
+        pictures.append(frame(PICTURE_P, frame_pred_frame_dct=1, floor="anchor", **options))
+    pictures += [frame(target_type, frame_pred_frame_dct=int(not field_motion), floor=kind,
+                       single_slices=7 if kind == "single" else 0, **options)] * count
+    spec = StreamSpec(width=FLOOR_WIDTH, height=FLOOR_HEIGHT, progressive=not field_motion, slices_per_row=1,
+                      gops=[(False, pictures)], mix=Mix(skip=0.0, shortest=True))
+    anchors = "an I and a P picture" if target_type == PICTURE_B else "an I picture"
+    text = "Program 0 on lane 0 alone, {} of 1920x32 ahead of {} {} pictures. {}".format(
+        anchors, count, "B" if target_type == PICTURE_B else "P", summary)
+    return Case(name, text, [Program(0, spec, seed, rate=(0, 0, 0))], order="sequential", seed=seed)
+
+
 # the cases
 
 def cases(lanes=NUM_LANES):
@@ -233,6 +280,9 @@ def cases(lanes=NUM_LANES):
     result.append(Case("floor", "Program 0 on lane 0 alone, an I, a P and 34 B pictures of 720x48 in which every "
                        "macroblock takes the shortest code of each element.",
                        [Program(0, floor_spec, 1500, rate=(0, 0, 0))], order="sequential", seed=25))
+
+    for index, (name, kind, count, summary) in enumerate(FLOOR_CASES):
+        result.append(floor_case(name, kind, count, summary, 2500 + index))
 
     streams_programs = [
         Program(0, StreamSpec(width=96, height=32, gops=[frame_gop(f_code=((8, 5), (7, 5)))],
@@ -540,6 +590,44 @@ Cases
 """
 
 README_NOTES = """
+Floor cases
+-----------
+
+The cases whose names begin with ``floor_`` hold the shortest legal
+macroblocks of release 2.1's cycle budget, one kind in each case, in pictures
+of 1920x32 with one slice per macroblock row (except ``floor_single``). Every
+target macroblock is not coded, has no quantiser and uses f_code 1, and every
+slice has quantiser scale code 8 and no extra information. The anchors come
+first and are as short as the syntax allows: an I picture of intra
+macroblocks of 30 bits in 14 codes (900 bytes), and ahead of B targets a P
+picture whose slices hold only their first and last macroblock. Only the
+target pictures belong in a measured window.
+
+========================  ========  ======  ======  ==============  =========
+case                      pictures  slices  bytes   macroblock      converted
+========================  ========  ======  ======  ==============  =========
+{floor_rows}========================  ========  ======  ======  ==============  =========
+
+The columns give the target pictures alone: their number, slices and stream
+bytes from the first target picture's start code to the sequence end code,
+and the bits and codes of each target macroblock with increment 1. The first
+macroblock of a ``floor_p_vector`` slice is 8 bits long, because it codes the
+vertical vector of +1 half sample (upper row) or -1 (lower row), which keeps
+every prediction inside the picture. ``floor_b_field`` is an interlaced
+sequence whose B pictures have frame_pred_frame_dct 0, and its macroblocks
+select the top field for the first vector of each direction and the bottom
+field for the second. A ``floor_skip`` macroblock after a run of 33 or 66
+skipped macroblocks is 17 or 28 bits long, with one or two escapes, and the
+run to the last column ends on an increment of 17 or 52. ``floor_single``
+begins each row with slices of one macroblock in columns 0 to 6, whose
+increments of 1 to 7 make units of 44 to 48 bits, and a slice of two
+macroblocks (columns 7 and 119) ends the row. The first and last macroblock
+of a slice are never converted.
+
+The floor cases alone are rewritten with
+``python3 -m model.generate --out tests/cases --only NAME ...``, which leaves
+this file as it is.
+
 Notes on single cases
 ---------------------
 
@@ -628,6 +716,28 @@ def summary_row(case, config, beats, chip, stats):
             str(counts["CONVERTED"]), str(counts["EMERGENCIES"]), str(counts["ERR_SYNTAX"])]
 
 
+FLOOR_MACROBLOCK_TEXT = {
+    "p_zero": "6 in 4", "b_backward": "6 in 4", "b_forward": "7 in 4", "b_interpolated": "7 in 6",
+    "p_vector": "6 in 4", "b_alternate": "6 or 7 in 4", "b_field": "17 in 15", "mixed": "7 in 6, 6 in 4",
+    "skip": "6 in 4", "single": "6 in 4",
+}
+
+
+def floor_row(case, chip, stream):
+    # the target pictures follow one anchor, or two ahead of B targets
+    kind = case.programs[0].spec.gops[0][1][-1].floor
+    anchors = 2 if FLOOR_PICTURE_TYPES[kind] == PICTURE_B else 1
+    pictures = [index for index in range(len(stream)) if stream.startswith(START_CODE_PREFIX + b"\x00", index)]
+    start = pictures[anchors]
+    end = stream.rindex(START_CODE_PREFIX + b"\xb7")
+    slices = sum(1 for index in range(start, end) if stream.startswith(START_CODE_PREFIX, index)
+                 and 0x01 <= stream[index + 3] <= 0xAF)
+    target = FLOOR_PICTURE_TYPES[kind]
+    converted = sum(record.converted for record in chip.slices if record.picture_coding_type == target)
+    return [case.name, str(len(pictures) - anchors), str(slices), str(end - start), FLOOR_MACROBLOCK_TEXT[kind],
+            str(converted)]
+
+
 def table(rows):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = "  ".join("=" * width for width in widths)
@@ -651,6 +761,7 @@ def main(argv=None):
     rows = [["case", "programs", "stream bytes in", "bytes out", "macroblocks", "converted",
              "emergencies", "syntax errors"]]
     descriptions = []
+    floor_rows = []
     for case in cases(options.lanes):
         if options.only and case.name not in options.only:
             continue
@@ -658,12 +769,17 @@ def main(argv=None):
         self_checks(case, config, beats, chip, stats, streams)
         write_case(out / case.name, config, beats, chip)
         rows.append(summary_row(case, config, beats, chip, stats))
+        if case.name.startswith("floor_"):
+            floor_rows.append(floor_row(case, chip, streams[0]))
         summary = textwrap.fill(case.summary, 78, initial_indent="  ", subsequent_indent="  ")
         descriptions.append("``{}``\n{}\n".format(case.name, summary))
         print("{:14s} {}".format(case.name, " ".join(rows[-1][1:])))
     if not options.only:
         head = README_HEAD.format(lanes=options.lanes)
-        notes = README_NOTES.format(lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes,
+        widths = [24, 8, 6, 6, 14, 9]
+        floor_text = "".join("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n"
+                             for row in floor_rows)
+        notes = README_NOTES.format(floor_rows=floor_text, lanes=options.lanes, free_lane=options.lanes - 1, crowd_last=2 * options.lanes,
                                     tail_program=2 * options.lanes, false_program=2 * options.lanes + 2)
         text = head + "\n".join(descriptions) + "\n" + table(rows) + notes
         (out / "README.rst").write_text(text)

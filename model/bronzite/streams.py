@@ -13,6 +13,11 @@ from .syntax import (PICTURE_I, PICTURE_P, PICTURE_B, FRAME_PICTURE,
 MACROBLOCK_BITS_MAX = 4608
 BLOCK_FAULTS = ("escape_level", "escape_level_min", "coefficients", "run_overflow")
 START_CODE_ZEROS = "0" * 23
+FLOOR_QUANTISER = 8
+FLOOR_PICTURE_TYPES = {"intra": PICTURE_I, "anchor": PICTURE_P, "p_zero": PICTURE_P, "p_vector": PICTURE_P,
+                       "skip": PICTURE_P, "single": PICTURE_P, "b_backward": PICTURE_B, "b_forward": PICTURE_B,
+                       "b_interpolated": PICTURE_B, "b_alternate": PICTURE_B, "b_field": PICTURE_B,
+                       "mixed": PICTURE_B}
 
 
 @dataclass
@@ -55,6 +60,7 @@ class PictureSpec:
     extension: bool = True
     single_slices: int = 0
     sweep: bool = False
+    floor: str = ""
 
 
 @dataclass
@@ -252,6 +258,7 @@ class MacroblockWriter:
         self.sweep_used = {}
         self.final_code_length = 0
         self.forced_code = None
+        self.column = 0
 
     def chance(self, probability):
         return self.rng.random() < probability
@@ -492,6 +499,8 @@ class MacroblockWriter:
         picture = self.picture
         mix = self.mix
         self.sweep_used = {}
+        if self.spec.floor:
+            return self.floor_macroblock(increment)
         if mix.shortest:
             return self.shortest_macroblock(increment)
         worst = not fault and self.after_worst == 0 and self.chance(mix.worst_case)
@@ -601,6 +610,63 @@ class MacroblockWriter:
             writer.write(vlc.CODED_BLOCK_PATTERN.encode(60))
             for _ in range(4):
                 self.write_small_block(writer)
+        return writer.bits()
+
+    def floor_directions(self):
+        # (forward, backward) of a floor macroblock in this column
+        kind = self.spec.floor
+        column = self.column
+        if FLOOR_PICTURE_TYPES[kind] == PICTURE_P:
+            return True, False
+        if kind == "b_backward":
+            return False, True
+        if kind == "b_forward":
+            return True, False
+        if kind in ("b_interpolated", "b_field"):
+            return True, True
+        if kind == "b_alternate":
+            return column % 2 == 1, column % 2 == 0
+        if kind == "mixed":
+            # pairs of equal predictions, so that the second of each pair is converted and the next emitted
+            return (True, True) if column // 2 % 2 == 0 else (False, True)
+
+    def floor_target(self):
+        # a vertical half-sample vector stays inside the picture on every row but the last
+        if self.spec.floor != "p_vector":
+            return (0, 0)
+        return (0, 1) if 16 * (self.row + 1) < self.height else (0, -1)
+
+    def floor_macroblock(self, increment):
+        # not coded, no quantiser, every vector differential zero except where the vector is set
+        picture = self.picture
+        field_motion = self.spec.floor == "b_field"
+        if picture.field_picture or picture.extension.frame_pred_frame_dct == int(field_motion):
+            raise ValueError("floor pattern {} in the wrong picture".format(self.spec.floor))
+        if picture.picture_coding_type != FLOOR_PICTURE_TYPES[self.spec.floor]:
+            raise ValueError("floor pattern {} in the wrong picture type".format(self.spec.floor))
+        if self.spec.floor == "intra":
+            return self.shortest_macroblock(increment)
+        forward, backward = self.floor_directions()
+        mb_type = vlc.MacroblockType(False, forward, backward, False, False)
+        writer = BitWriter()
+        writer.write(increment_code(increment))
+        writer.write(vlc.MACROBLOCK_TYPE[picture.picture_coding_type].encode(mb_type))
+        if field_motion:
+            writer.write(unsigned(MOTION_FIELD, 2))
+        target = self.floor_target()
+        for s, used in enumerate((forward, backward)):
+            if not used:
+                continue
+            for r in range(2 if field_motion else 1):
+                if field_motion:
+                    writer.write(str(r))
+                for t in range(2):
+                    f_code = picture.extension.f_code[s][t]
+                    prediction = self.predictors.vector_prediction(r, s, t, field_motion)
+                    motion_code, residual = encode_vector_component(f_code, target[t], prediction)
+                    writer.write(vlc.MOTION_CODE.encode(motion_code))
+                    if f_code != 1 and motion_code != 0:
+                        writer.write(unsigned(residual, f_code - 1))
         return writer.bits()
 
     def write_worst_blocks(self, writer, intra):
@@ -733,9 +799,13 @@ class StreamWriter:
     def slice(self, row, first_column, last_column, picture, picture_spec, fault):
         mix = self.spec.mix
         writer = BitWriter()
-        quantiser = self.rng.randint(1, 31)
-        writer.write_uint(quantiser, 5)
-        if self.chance(0.1):
+        if picture_spec.floor:
+            quantiser = FLOOR_QUANTISER
+            writer.write_uint(quantiser, 5)
+        else:
+            quantiser = self.rng.randint(1, 31)
+            writer.write_uint(quantiser, 5)
+        if not picture_spec.floor and self.chance(0.1):
             writer.write("1")
             writer.write(str(self.rng.randint(0, 1)))
             writer.write("0000000")
@@ -756,6 +826,7 @@ class StreamWriter:
         fault_placed = False
         while True:
             last = column == last_column
+            macroblocks.column = column
             place_fault = fault is not None and not first and not fault_placed and (last or self.chance(0.3))
             after_worst = macroblocks.after_worst
             for attempt in range(50):
@@ -787,6 +858,10 @@ class StreamWriter:
                 break
             first = False
             remaining = last_column - column
+            if picture_spec.floor:
+                increment = self.floor_increment(picture_spec, row, first_column, remaining)
+                column += increment
+                continue
             skip_allowed = picture.picture_coding_type == PICTURE_P or (
                 picture.picture_coding_type == PICTURE_B and macroblocks.skip_state is not None)
             skipped = 0
@@ -801,6 +876,14 @@ class StreamWriter:
         self.split_here = macroblocks.final_code_length + zeros + 16 >= 32 and zeros + 16 < 23
         data = bits_to_bytes(header + body)
         return start_code(row + 1) + data
+
+    def floor_increment(self, picture_spec, row, first_column, remaining):
+        # skip runs of 33 or 66 macroblocks, one increment to the last column in anchors and after single slices
+        if picture_spec.floor == "anchor" or (picture_spec.floor == "single" and first_column > 0):
+            return remaining
+        if picture_spec.floor == "skip":
+            return min(remaining, 67 if row % 2 else 34)
+        return 1
 
     def take_fault(self, faults, picture_spec):
         for index, kind in enumerate(faults):

@@ -25,4 +25,4 @@ def test_case_size_limits():
     for name in GENERATED:
         assert (CASES / name / "input.hex").stat().st_size < 48 * 1024
     total = sum((CASES / name).stat().st_size for name in generated_files(CASES))
-    assert total < 540 * 1024
+    assert total < 760 * 1024
