@@ -15,9 +15,9 @@ the macroblock layer takes a code with 24 valid bits, the longest macroblock-lay
 not stop it. Words that a decision waits for take the 512x32 ahead of the packer's reads. Every term added
 to the parser's stall is registered. Output bytes are unchanged.
 
-diff -ruN base/rtl/lane/bronzite_decider.sv src/rtl/lane/bronzite_decider.sv
---- base/rtl/lane/bronzite_decider.sv	2026-12-22 07:06:34.680699149 +0000
-+++ src/rtl/lane/bronzite_decider.sv	2026-12-22 07:07:42.674148450 +0000
+diff -ruN a/rtl/lane/bronzite_decider.sv b/rtl/lane/bronzite_decider.sv
+--- a/rtl/lane/bronzite_decider.sv	2026-12-22 07:06:34.680699149 +0000
++++ b/rtl/lane/bronzite_decider.sv	2026-12-22 07:07:42.674148450 +0000
 @@ -9,6 +9,7 @@
      input  logic        slice_begin,
      input  logic        slice_abort,
@@ -96,9 +96,9 @@ diff -ruN base/rtl/lane/bronzite_decider.sv src/rtl/lane/bronzite_decider.sv
          if (rst_n && port_rst_n && (state_q == DECIDE) && convert && !emergency && (picture_type == 3'd2)) begin
              assert (predictors_zero) else $error("predictors differ after a converted P macroblock");
          end
-diff -ruN base/rtl/lane/bronzite_front.sv src/rtl/lane/bronzite_front.sv
---- base/rtl/lane/bronzite_front.sv	2026-12-22 07:06:34.680817459 +0000
-+++ src/rtl/lane/bronzite_front.sv	2026-12-22 07:13:45.577097388 +0000
+diff -ruN a/rtl/lane/bronzite_front.sv b/rtl/lane/bronzite_front.sv
+--- a/rtl/lane/bronzite_front.sv	2026-12-22 07:06:34.680817459 +0000
++++ b/rtl/lane/bronzite_front.sv	2026-12-22 07:13:45.577097388 +0000
 @@ -11,6 +11,7 @@
      output logic        pf_ready,
  
@@ -166,9 +166,9 @@ diff -ruN base/rtl/lane/bronzite_front.sv src/rtl/lane/bronzite_front.sv
      assign parser_drop_taken = out_drained && parser_drop && !decider_drop;
  
      assign front_idle = parser_waiting && !pf_valid && out_drained && !decider_busy && !rs_req && !pic_req;
-diff -ruN base/rtl/lane/bronzite_front_output.sv src/rtl/lane/bronzite_front_output.sv
---- base/rtl/lane/bronzite_front_output.sv	2026-12-22 07:06:34.680873148 +0000
-+++ src/rtl/lane/bronzite_front_output.sv	2026-12-22 07:11:44.935527948 +0000
+diff -ruN a/rtl/lane/bronzite_front_output.sv b/rtl/lane/bronzite_front_output.sv
+--- a/rtl/lane/bronzite_front_output.sv	2026-12-22 07:06:34.680873148 +0000
++++ b/rtl/lane/bronzite_front_output.sv	2026-12-22 07:11:44.935527948 +0000
 @@ -12,6 +12,8 @@
      input  logic        req_flush,
      input  logic        req_clear,
@@ -292,9 +292,9 @@ diff -ruN base/rtl/lane/bronzite_front_output.sv src/rtl/lane/bronzite_front_out
          end
      end
  
-diff -ruN base/rtl/lane/bronzite_lane.sv src/rtl/lane/bronzite_lane.sv
---- base/rtl/lane/bronzite_lane.sv	2026-12-22 07:06:34.680921380 +0000
-+++ src/rtl/lane/bronzite_lane.sv	2026-12-22 07:10:46.214966572 +0000
+diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
+--- a/rtl/lane/bronzite_lane.sv	2026-12-22 07:06:34.680921380 +0000
++++ b/rtl/lane/bronzite_lane.sv	2026-12-22 07:10:46.214966572 +0000
 @@ -77,6 +77,7 @@
      logic [2:0]  pf_bytes;
      logic        pf_ready;
@@ -319,9 +319,9 @@ diff -ruN base/rtl/lane/bronzite_lane.sv src/rtl/lane/bronzite_lane.sv
          .ring_wr_data       (ring_wr_data),
          .ring_wr_ready      (ring_wr_ready),
          .ring_mark          (ring_mark),
-diff -ruN base/rtl/lane/bronzite_parser.sv src/rtl/lane/bronzite_parser.sv
---- base/rtl/lane/bronzite_parser.sv	2026-12-22 07:06:34.681193195 +0000
-+++ src/rtl/lane/bronzite_parser.sv	2026-12-22 07:10:33.834199786 +0000
+diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
+--- a/rtl/lane/bronzite_parser.sv	2026-12-22 07:06:34.681193195 +0000
++++ b/rtl/lane/bronzite_parser.sv	2026-12-22 07:10:33.834199786 +0000
 @@ -32,7 +32,6 @@
      input  logic        pack_behind,
  
@@ -423,9 +423,9 @@ diff -ruN base/rtl/lane/bronzite_parser.sv src/rtl/lane/bronzite_parser.sv
                    || (state_q[START_CODE] && value_next_q && !have_byte);
  
  endmodule
-diff -ruN base/rtl/lane/bronzite_ring.sv src/rtl/lane/bronzite_ring.sv
---- base/rtl/lane/bronzite_ring.sv	2026-12-22 07:06:34.681379466 +0000
-+++ src/rtl/lane/bronzite_ring.sv	2026-12-22 07:10:33.838481013 +0000
+diff -ruN a/rtl/lane/bronzite_ring.sv b/rtl/lane/bronzite_ring.sv
+--- a/rtl/lane/bronzite_ring.sv	2026-12-22 07:06:34.681379466 +0000
++++ b/rtl/lane/bronzite_ring.sv	2026-12-22 07:10:33.838481013 +0000
 @@ -5,6 +5,7 @@
      input  logic        scan_en,
  
