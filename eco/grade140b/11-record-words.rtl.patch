@@ -8,14 +8,90 @@ never drains within the slice.
 
 A macroblock record without a quantiser field or dct_type, with an increment below 128 and a tail below
 4,096 bits, is now stored as one word, flagged by bit 31 (clear in the first word of every other record).
+The decider marks such a record in a spare bit from its own registers, since a test of the record's fields
+on the grant path cost the ring's fetch budget 0.04 ns in placement.
 Such a macroblock costs one write and one read, 2 of the 4 cycles. Reads go one word at a time, and a
 record is pushed into the head buffer when its last word returns, expanded again to the 64-bit format, so
 the packer sees the records of release 2.0. On slices of one macroblock with the output held for 400
 cycles, 54 to 64 records of lane 0 take the one-word path and the output bytes are unchanged.
 
+diff -ruN a/rtl/lane/bronzite_decider.sv b/rtl/lane/bronzite_decider.sv
+--- a/rtl/lane/bronzite_decider.sv	2026-12-22 07:14:54.242952869 +0000
++++ b/rtl/lane/bronzite_decider.sv	2026-12-22 07:26:13.006342662 +0000
+@@ -52,6 +52,7 @@
+     output logic        req_flush,
+     output logic        rec_request,
+     output logic [44:0] rec_payload,
++    output logic        rec_single,
+     input  logic        rec_taken,
+     output logic        drop_request,
+     input  logic        drop_taken,
+@@ -69,6 +70,7 @@
+     logic [2:0]  state_q;
+     logic        convert_q;
+     logic        move_q;
++    logic        single_record_q;
+ 
+     // macroblock under decision
+     logic        first_q;
+@@ -216,6 +218,9 @@
+ 
+     assign rec_request = issue && !convert_q;
+     assign rec_payload = emergency ? emergency_record : coded_record;
++
++    // the record fits one word of the record store, taken from registers so that the store's grant stays short
++    assign rec_single = single_record_q;
+     assign drop_request = issue && convert_q && marked_q;
+ 
+     // taken from the parser when a macroblock comes up for decision
+@@ -281,6 +286,7 @@
+             state_q <= IDLE;
+             convert_q <= 1'b0;
+             move_q <= 1'b0;
++            single_record_q <= 1'b0;
+             skipped_q <= 12'd0;
+             pending_valid_q <= 1'b0;
+             pending_code_q <= 5'd0;
+@@ -313,6 +319,8 @@
+                 DECIDE: begin
+                     convert_q <= convert;
+                     move_q <= move;
++                    single_record_q <= !quant_q && !move && !dct_present_q && ((skipped_q | increment_q) < 12'd64)
++                                     && !tail_bits_q[12];
+                     tail_taken_q <= tail_bits_q;
+                     tail_bits_q <= 13'd0;
+                     residual_bits_q <= 13'd0;
+diff -ruN a/rtl/lane/bronzite_front.sv b/rtl/lane/bronzite_front.sv
+--- a/rtl/lane/bronzite_front.sv	2026-12-22 07:14:54.243078897 +0000
++++ b/rtl/lane/bronzite_front.sv	2026-12-22 07:26:13.006746908 +0000
+@@ -144,6 +144,7 @@
+     logic [31:0] decider_data;
+     logic        decider_flush;
+     logic        decider_record;
++    logic        decider_single;
+     logic [44:0] decider_payload;
+     logic        decider_drop;
+ 
+@@ -307,6 +308,7 @@
+         .req_flush            (decider_flush),
+         .rec_request          (decider_record),
+         .rec_payload          (decider_payload),
++        .rec_single           (decider_single),
+         .rec_taken            (decider_record_taken),
+         .drop_request         (decider_drop),
+         .drop_taken           (decider_drop_taken),
+@@ -355,7 +357,7 @@
+     // ahead of the next macroblock's held mark
+     // a macroblock record goes ahead of its last tail words, which the packer reads only after taking the record
+     assign rec_valid = decider_record || (out_drained && parser_record);
+-    assign rec_data = decider_record ? {4'd3, 15'd0, decider_payload} : {1'b0, parser_kind, 15'd0, parser_payload};
++    assign rec_data = decider_record ? {4'd3, decider_single, 14'd0, decider_payload} : {1'b0, parser_kind, 15'd0, parser_payload};
+     assign decider_record_taken = decider_record && rec_ready;
+     assign parser_record_taken = out_drained && parser_record && !decider_record && rec_ready;
+     assign ring_drop = (out_drained && parser_drop) || (out_settled && decider_drop);
 diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
 --- a/rtl/lane/bronzite_records.sv	2026-12-22 07:14:54.243580311 +0000
-+++ b/rtl/lane/bronzite_records.sv	2026-12-22 07:17:28.078207298 +0000
++++ b/rtl/lane/bronzite_records.sv	2026-12-22 07:26:13.005856220 +0000
 @@ -25,15 +25,16 @@
      logic        accept;
      logic        bypass;
@@ -48,21 +124,20 @@ diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
  
      logic        push;
      logic        fill_high;
-@@ -57,6 +55,21 @@
+@@ -57,6 +55,20 @@
      logic        head_write;
      logic        head_read;
  
 +    // one-word macroblock record
-+    // A macroblock record without a quantiser or dct_type, with an increment below 128 and a tail below 4,096
-+    // bits, is stored as one word, flagged by bit 31, which the first word of every other record has clear. A
-+    // shortest macroblock then costs one write and one read of the macro, so a backlog drains within a slice.
++    // The decider flags a macroblock record without a quantiser or dct_type, with an increment below 128 and a
++    // tail below 4,096 bits, in bit 59. It is stored as one word marked by bit 31, which the first word of every
++    // other record has clear, so a shortest macroblock costs one write and one read of the macro.
 +    logic        single;
 +    logic [31:0] single_word;
 +    logic        read_single;
 +    logic [63:0] read_record;
 +
-+    assign single = (rec_data[63:60] == KIND_MB) && (rec_data[44:37] == 8'd0) && (rec_data[24:20] == 5'd0)
-+                 && !rec_data[12];
++    assign single = rec_data[59];
 +    assign single_word = {1'b1, rec_data[36:25], rec_data[19:13], rec_data[11:0]};
 +    assign read_single = read_data[31] && !pending_high;
 +    assign read_record = {KIND_MB, 15'd0, 8'd0, read_data[30:19], 5'd0, read_data[18:12], 1'b0, read_data[11:0]};
@@ -70,7 +145,7 @@ diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
      always_ff @(posedge core_clk or negedge rst_n) begin
          if (!rst_n) begin
              active <= 1'b0;
-@@ -66,23 +79,27 @@
+@@ -66,23 +78,27 @@
      end
  
      // a record skips the macro while nothing older is stored
@@ -104,7 +179,7 @@ diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
                  start_write = 1'b1;
              end
          end
-@@ -91,60 +108,55 @@
+@@ -91,60 +107,55 @@
      always_ff @(posedge core_clk or negedge rst_n) begin
          if (!rst_n) begin
              port_busy <= 1'b0;
@@ -184,7 +259,7 @@ diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
      end
  
      bronzite_sram_256x32 u_sram (
-@@ -163,25 +175,25 @@
+@@ -163,25 +174,25 @@
      always_ff @(posedge core_clk or negedge rst_n) begin
          if (!rst_n) begin
              sram_read <= 1'b0;
@@ -218,7 +293,7 @@ diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
      assign fill_low = push;
      assign used_after_pop = head_used - {1'b0, head_pop};
  
-@@ -220,11 +232,11 @@
+@@ -220,11 +231,11 @@
          );
  
          always_ff @(posedge high_clk) begin
@@ -232,7 +307,7 @@ diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
          end
  
          assign head[i] = {high, low};
-@@ -233,7 +245,7 @@
+@@ -233,7 +244,7 @@
      assign head_valid = head_used != 2'd0;
      assign head_data = head[head_read];
  
