@@ -17,7 +17,7 @@ to the parser's stall is registered. Output bytes are unchanged.
 
 diff -ruN a/rtl/lane/bronzite_decider.sv b/rtl/lane/bronzite_decider.sv
 --- a/rtl/lane/bronzite_decider.sv	2026-12-22 07:06:34.680699149 +0000
-+++ b/rtl/lane/bronzite_decider.sv	2026-12-22 07:07:42.674148450 +0000
++++ b/rtl/lane/bronzite_decider.sv	2026-12-22 07:14:54.242952869 +0000
 @@ -9,6 +9,7 @@
      input  logic        slice_begin,
      input  logic        slice_abort,
@@ -98,7 +98,7 @@ diff -ruN a/rtl/lane/bronzite_decider.sv b/rtl/lane/bronzite_decider.sv
          end
 diff -ruN a/rtl/lane/bronzite_front.sv b/rtl/lane/bronzite_front.sv
 --- a/rtl/lane/bronzite_front.sv	2026-12-22 07:06:34.680817459 +0000
-+++ b/rtl/lane/bronzite_front.sv	2026-12-22 07:13:45.577097388 +0000
++++ b/rtl/lane/bronzite_front.sv	2026-12-22 07:14:54.243078897 +0000
 @@ -11,6 +11,7 @@
      output logic        pf_ready,
  
@@ -168,7 +168,7 @@ diff -ruN a/rtl/lane/bronzite_front.sv b/rtl/lane/bronzite_front.sv
      assign front_idle = parser_waiting && !pf_valid && out_drained && !decider_busy && !rs_req && !pic_req;
 diff -ruN a/rtl/lane/bronzite_front_output.sv b/rtl/lane/bronzite_front_output.sv
 --- a/rtl/lane/bronzite_front_output.sv	2026-12-22 07:06:34.680873148 +0000
-+++ b/rtl/lane/bronzite_front_output.sv	2026-12-22 07:11:44.935527948 +0000
++++ b/rtl/lane/bronzite_front_output.sv	2026-12-22 07:14:54.243134995 +0000
 @@ -12,6 +12,8 @@
      input  logic        req_flush,
      input  logic        req_clear,
@@ -294,7 +294,7 @@ diff -ruN a/rtl/lane/bronzite_front_output.sv b/rtl/lane/bronzite_front_output.s
  
 diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
 --- a/rtl/lane/bronzite_lane.sv	2026-12-22 07:06:34.680921380 +0000
-+++ b/rtl/lane/bronzite_lane.sv	2026-12-22 07:10:46.214966572 +0000
++++ b/rtl/lane/bronzite_lane.sv	2026-12-22 07:14:54.243182957 +0000
 @@ -77,6 +77,7 @@
      logic [2:0]  pf_bytes;
      logic        pf_ready;
@@ -321,7 +321,7 @@ diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
          .ring_mark          (ring_mark),
 diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
 --- a/rtl/lane/bronzite_parser.sv	2026-12-22 07:06:34.681193195 +0000
-+++ b/rtl/lane/bronzite_parser.sv	2026-12-22 07:10:33.834199786 +0000
++++ b/rtl/lane/bronzite_parser.sv	2026-12-22 07:31:39.306658265 +0000
 @@ -32,7 +32,6 @@
      input  logic        pack_behind,
  
@@ -330,7 +330,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
      output logic        decide,
      output logic        decide_last,
      output logic        last_code,
-@@ -490,22 +489,23 @@
+@@ -490,22 +489,24 @@
  
      logic go;
      logic go_bits;
@@ -347,9 +347,10 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
 -    assign go = !out_stall && !decider_append;
 -    assign go_bits = go && have_word;
 +    assign go = !out_stall;
-+    // macroblock codes are at most 24 bits long, so the macroblock layer needs 24 valid bits, not a word,
-+    // which keeps a refill from stopping it for a cycle
-+    assign have_code = valid_bits >= 7'd24;
++    // macroblock codes are at most 24 bits long and increment codes 11, so the macroblock layer needs 24 valid
++    // bits and an increment 16, not a word, which keeps a refill from stopping it for a cycle, also in a run of
++    // escapes
++    assign have_code = state_q[MB_INCREMENT] ? (valid_bits >= 7'd16) : (valid_bits >= 7'd24);
 +    assign go_bits = go && (have_word || (in_macroblock && have_code));
      assign suppress = emergency_q;
      assign in_tail = state_q[MV_SELECT] || state_q[MV_CODE] || state_q[MV_RESIDUAL] || state_q[MV_DMV]
@@ -359,7 +360,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
      assign in_macroblock = in_tail || state_q[MB_INCREMENT] || state_q[MB_TYPE] || state_q[MB_FIELDS];
  
      always_comb begin
-@@ -1020,7 +1020,7 @@
+@@ -1020,7 +1021,7 @@
              end
  
              state_q[MV_SELECT]: begin
@@ -368,7 +369,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
                      if (start_inside) begin
                          fault = 1'b1;
                      end else begin
-@@ -1035,7 +1035,7 @@
+@@ -1035,7 +1036,7 @@
              end
  
              state_q[MV_CODE]: begin
@@ -377,7 +378,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
                      if (start_inside || motion_invalid) begin
                          fault = 1'b1;
                      end else begin
-@@ -1097,7 +1097,7 @@
+@@ -1097,7 +1098,7 @@
              end
  
              state_q[MARKER]: begin
@@ -386,7 +387,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
                      if (start_inside || !window[63]) begin
                          fault = 1'b1;
                      end else begin
-@@ -1111,7 +1111,7 @@
+@@ -1111,7 +1112,7 @@
              end
  
              state_q[PATTERN]: begin
@@ -395,7 +396,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
                      if (start_inside || pattern_invalid) begin
                          fault = 1'b1;
                      end else begin
-@@ -1130,7 +1130,7 @@
+@@ -1130,7 +1131,7 @@
              end
  
              state_q[BLOCK_DC]: begin
@@ -404,7 +405,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
                      if (start_inside) begin
                          fault = 1'b1;
                      end else begin
-@@ -1232,7 +1232,7 @@
+@@ -1232,7 +1233,7 @@
              end
          endcase
  
@@ -413,7 +414,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
              fault = 1'b1;
          end
  
-@@ -1519,7 +1519,8 @@
+@@ -1519,7 +1520,8 @@
      // nothing to do until more input arrives
      assign waiting = (!have_word && (((state_q[SYNC] || state_q[START_CODE]) && !value_next_q) || state_q[SWITCH] || state_q[RESUME_DONE]
                                       || state_q[PICTURE_WAIT] || state_q[COPY] || state_q[SLICE_QUANTISER] || state_q[SLICE_EXTRA]
@@ -425,7 +426,7 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
  endmodule
 diff -ruN a/rtl/lane/bronzite_ring.sv b/rtl/lane/bronzite_ring.sv
 --- a/rtl/lane/bronzite_ring.sv	2026-12-22 07:06:34.681379466 +0000
-+++ b/rtl/lane/bronzite_ring.sv	2026-12-22 07:10:33.838481013 +0000
++++ b/rtl/lane/bronzite_ring.sv	2026-12-22 07:14:54.243631006 +0000
 @@ -5,6 +5,7 @@
      input  logic        scan_en,
  
