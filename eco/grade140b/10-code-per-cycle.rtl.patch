@@ -11,8 +11,8 @@ macroblock's tail codes are parsed while the decider works, and a conversion dro
 the held mark. The decider keeps the tail length of the macroblock under decision and restarts its counters
 in the decision cycle, since the next macroblock's codes are counted before the issue. The parser no
 longer waits for the decider's front output requests (an emergency picture's tail codes make none), and
-the macroblock layer takes a code with 24 valid bits, the longest macroblock-layer code, so a refill does
-not stop it. Words that a decision waits for take the 512x32 ahead of the packer's reads. Every term added
+the macroblock layer takes a code with 24 valid bits (the longest macroblock-layer code), an increment or
+a type with 16, not a full word, so neither a refill nor a run of escapes stops it. Words that a decision waits for take the 512x32 ahead of the packer's reads. Every term added
 to the parser's stall is registered. Output bytes are unchanged.
 
 diff -ruN a/rtl/lane/bronzite_decider.sv b/rtl/lane/bronzite_decider.sv
@@ -321,7 +321,7 @@ diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
          .ring_mark          (ring_mark),
 diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
 --- a/rtl/lane/bronzite_parser.sv	2026-12-22 07:06:34.681193195 +0000
-+++ b/rtl/lane/bronzite_parser.sv	2026-12-22 07:31:39.306658265 +0000
++++ b/rtl/lane/bronzite_parser.sv	2026-12-22 09:11:46.896684361 +0000
 @@ -32,7 +32,6 @@
      input  logic        pack_behind,
  
@@ -347,10 +347,10 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
 -    assign go = !out_stall && !decider_append;
 -    assign go_bits = go && have_word;
 +    assign go = !out_stall;
-+    // macroblock codes are at most 24 bits long and increment codes 11, so the macroblock layer needs 24 valid
-+    // bits and an increment 16, not a word, which keeps a refill from stopping it for a cycle, also in a run of
-+    // escapes
-+    assign have_code = state_q[MB_INCREMENT] ? (valid_bits >= 7'd16) : (valid_bits >= 7'd24);
++    // macroblock codes are at most 24 bits long, increment and type codes 11, so the macroblock layer needs 24
++    // valid bits and an increment or a type 16, not a word, which keeps a refill from stopping it for a cycle,
++    // also behind a run of escapes
++    assign have_code = (state_q[MB_INCREMENT] || state_q[MB_TYPE]) ? (valid_bits >= 7'd16) : (valid_bits >= 7'd24);
 +    assign go_bits = go && (have_word || (in_macroblock && have_code));
      assign suppress = emergency_q;
      assign in_tail = state_q[MV_SELECT] || state_q[MV_CODE] || state_q[MV_RESIDUAL] || state_q[MV_DMV]

@@ -79,8 +79,8 @@ diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
                  end
              end
 diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
---- a/rtl/lane/bronzite_parser.sv	2026-12-22 07:31:39.504001307 +0000
-+++ b/rtl/lane/bronzite_parser.sv	2026-12-22 07:31:39.728639760 +0000
+--- a/rtl/lane/bronzite_parser.sv	2026-12-22 09:11:47.105674095 +0000
++++ b/rtl/lane/bronzite_parser.sv	2026-12-22 09:11:47.313710783 +0000
 @@ -35,6 +35,7 @@
      output logic        decide,
      output logic        decide_last,
