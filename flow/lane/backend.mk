@@ -101,14 +101,32 @@ LANE_VIEW_LIBS_slow_1p08V_125C := $(LANE_LIBS_SLOW)
 LANE_VIEW_LIBS_typ_1p20V_25C := $(CELL_LIB_TYP) $(LANE_MACRO_LIBS_TYP)
 LANE_VIEW_LIBS_fast_1p32V_m40C := $(LANE_LIBS_FAST)
 
+# Each view reads the final extraction, which is nominal. With LANE_VIEW_SPEF_SCALES (pairs CORNER:FACTOR) each
+# corner's view reads a copy whose capacitance is scaled to that corner, as the sign-off extraction scales its own,
+# so that the fast view does not carry nominal wires into the chip's hold.
+LANE_VIEW_SPEF_SCALES :=
+lane_view_scale = $(patsubst $(1):%,%,$(filter $(1):%,$(LANE_VIEW_SPEF_SCALES)))
+lane_view_spef = $(if $(LANE_VIEW_SPEF_SCALES),$(LANE_BACKEND)/6_1_final_$(1).spef,$(LANE_BACKEND)/6_1_final.spef)
+
 $(LANE_BACKEND)/bronzite_lane_%.lib: $(LANE_BACKEND)/6_1_final.odb $(LANE_VIEW_SCRIPT)
+	$(if $(LANE_VIEW_SPEF_SCALES),$(call scale_spef,$(LANE_BACKEND)/6_1_final.spef,$(call lane_view_scale,$*),$(call lane_view_spef,$*)))
 	$(LANE_STAGE_ENV) TIMING_LIBS="$(LANE_VIEW_LIBS_$*)" STAGE_IN=$< VIEW_NAME=bronzite_lane_$* VIEW_LIB=$@ \
-		VIEW_SPEF=$(LANE_BACKEND)/6_1_final.spef CLOCK_TREE_BUILT=1 \
+		VIEW_SPEF=$(call lane_view_spef,$*) CLOCK_TREE_BUILT=1 \
 		$(call layout,$(LANE_VIEW_SCRIPT),$(LANE_BACKEND)/views_$*.log)
 
 $(LANE_BACKEND)/bronzite_lane.lef: $(LANE_BACKEND)/6_1_final.odb $(LANE_VIEW_SCRIPT)
 	$(LANE_STAGE_ENV) STAGE_IN=$< VIEW_LEF=$@ \
 		$(call layout,$(LANE_VIEW_SCRIPT),$(LANE_BACKEND)/views_lef.log)
+
+# a parasitics file with its capacitance unit scaled: $(call scale_spef,SPEF,FACTOR,OUT)
+# An empty factor or a header that is not the extraction's 1 PF fails, rather than leave the copy nominal.
+define scale_spef
+	test -n "$(2)"
+	grep -q '^\*C_UNIT 1 PF$$' $(1)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(2) PF/' $(1) > $(3).part
+	grep -q '^\*C_UNIT $(2) PF$$' $(3).part
+	mv $(3).part $(3)
+endef
 
 # stream out with KLayout, cells and SRAMs from the kit, metal fill from the DEF
 $(LANE_BACKEND)/bronzite_lane.gds: $(LANE_BACKEND)/6_1_final.odb flow/lane/gds.py flow/common/fill.py
