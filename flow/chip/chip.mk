@@ -114,7 +114,10 @@ $(CHIP)/2_3_pdn.odb: $(CHIP)/2_2_scan.odb flow/chip/pdn.tcl
 CHIP_SPI_FENCE := SPI_FENCE_CELLS="u_spi.* u_spi_clock_mux.*" SPI_FENCE_BESIDE=u_resume.u_table.u_macro SPI_FENCE_GAP=10 SPI_FENCE_WIDTH=300 \
 	PLAN_NORTH_STRIP=$(PLAN_NORTH_STRIP)
 
-$(CHIP)/3_1_place.odb: $(CHIP)/2_3_pdn.odb flow/chip/place.tcl
+# the database that global placement starts from, which a release may give a stage of its own
+CHIP_PLACE_START = $(CHIP)/2_3_pdn.odb
+
+$(CHIP)/3_1_place.odb: $(CHIP_PLACE_START) flow/chip/place.tcl
 	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/3_1_place $(CHIP_SPI_FENCE) \
 		$(call layout,flow/chip/place.tcl,$(CHIP)/3_1_place.log)
 
