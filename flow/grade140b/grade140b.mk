@@ -36,14 +36,20 @@ G140B_CHIP_RTL = $(sort $(wildcard $(G140B_SRC)/rtl/common/*.sv)) $(sort $(wildc
 LANE_140B_SETTINGS = LANE=$(LANE_140B) LANE_BACKEND=$(LANE_140B_BACKEND) LANE_RTL="$(G140B_LANE_RTL)" \
 	LANE_SDC_FUNC=constraints/lane_140_func.sdc LANE_SDC_SHIFT=constraints/lane_140_shift.sdc \
 	LANE_SDC_PREFIX=constraints/lane_140_ $(LANE_140_FLOW) $(LANE_140B_FLOW)
-LANE_140B_FLOW :=
+# Each corner's timing view reads the final extraction with its capacitance scaled to that corner, as the
+# sign-off extraction scales its own (max RC at slow, min RC at fast). Read nominal, as in release 2.0, the fast
+# view gives the lane's outputs a later clock-to-output than its wires have at that corner, which hides hold at the
+# chip.
+G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)"
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \
 	CHIP_RTL="$(G140B_CHIP_RTL)" CHIP_SDC_FUNC=constraints/chip_140_func.sdc \
 	CHIP_SDC_SHIFT=constraints/chip_140_shift.sdc CHIP_SDC_PREFIX=constraints/chip_140_ \
 	CHIP_LANE_VIEWS=$(LANE_140B_BACKEND) PAD_LIST=doc/pad_list.csv \
 	CHIP_LANE_CLOCK_REPORT=$(LANE_140B_BACKEND)/clock_report.txt $(CHIP_140B_FLOW)
-CHIP_140B_FLOW :=
+# the spi_miso enable gate stands by its pad before global placement, as the ECO of release 1.1 placed it
+CHIP_140B_FLOW := CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PLACE_START=$(CHIP_140B)/2_4_gates.odb
 
 # any target of the lane or chip flow, for this release: make lane_140b/TARGET, make chip_140b/TARGET
 lane_140b/%: $(G140B_APPLIED)
@@ -51,3 +57,44 @@ lane_140b/%: $(G140B_APPLIED)
 
 chip_140b/%: $(G140B_APPLIED)
 	$(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) $*
+
+# gates held in the core rows nearest the pad pins that they drive, ahead of global placement
+CHIP_PAD_GATES :=
+CHIP_PAD_GATE_REACH := 300
+
+$(CHIP)/2_4_gates.odb: $(CHIP)/2_3_pdn.odb flow/grade140b/pad_gates.tcl
+	test -n "$(CHIP_PAD_GATES)"
+	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/2_4_gates PAD_GATES="$(CHIP_PAD_GATES)" \
+		PAD_GATE_REACH=$(CHIP_PAD_GATE_REACH) $(call layout,flow/grade140b/pad_gates.tcl,$(CHIP)/2_4_gates.log)
+	@cat $(CHIP)/2_4_gates.rpt
+
+# sign-off of both levels, the lane first, since the chip's levels check reads its report
+.PHONY: signoff-lane_140b signoff-chip_140b
+signoff-lane_140b: $(G140B_APPLIED)
+	$(MAKE) --no-print-directory $(LANE_140B_SETTINGS) lane gds-lane views-lane clock-report-lane
+	signoff run signoff/lane_140b.toml $(SIGNOFF_FLAGS)
+
+signoff-chip_140b: signoff-lane_140b
+	$(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) chip gds-chip clock-report-chip
+	signoff run signoff/chip_140b.toml -D lane_views=$(LANE_140B_BACKEND) $(SIGNOFF_FLAGS)
+
+# placed slack by path group at the slow corner, ideal clocks
+.PHONY: path-groups-lane_140b
+path-groups-lane_140b: lane_140b/lane-detail
+	$(LANE_STAGE_ENV) STAGE_IN=$(LANE_140B)/3_4_detail.odb STAGE_OUT=$(LANE_140B)/paths_func.tsv \
+		REPORT_SDC=constraints/lane_140_func.sdc $(call layout,flow/grade140/path_groups.tcl,$(LANE_140B)/paths_func.log)
+	python3 scripts/path_groups.py $(LANE_140B)/paths_func.tsv | tee $(LANE_140B)/path_groups.txt
+
+# routed slack by path group on the sign-off parasitics, setup at slow and hold at fast
+.PHONY: routed-groups-lane_140b routed-groups-chip_140b
+routed-groups-lane_140b: $(BUILD)/signoff/lane_140b/report.json
+	$(call routed_groups,$(LANE_140B_BACKEND)/6_1_final.odb,constraints/lane_140_func.sdc,$(BUILD)/signoff/lane_140b,$(BUILD)/groups/lane_140b)
+
+routed-groups-chip_140b: $(BUILD)/signoff/chip_140b/report.json
+	$(call chip_groups,$(CHIP_140B_BACKEND)/6_1_final.odb,constraints/chip_140_func.sdc,$(BUILD)/signoff/chip_140b,$(LANE_140B_BACKEND),$(BUILD)/groups/chip_140b)
+
+# the placed pictures of both levels, committed under doc/images
+.PHONY: picture-140b
+picture-140b: lane_140b/lane-picture chip_140b/picture-chip
+	cp $(LANE_140B)/lane.png doc/images/lane_140b.png
+	cp $(CHIP_140B)/chip.png doc/images/chip_140b.png
