@@ -23,6 +23,9 @@ include flow/grade140/sdc_check.mk
 include scripts/grade140_checks.mk
 include flow/grade140/handoff140.mk
 include flow/grade140b/grade140b.mk
+include scripts/grade140b_checks.mk
+include flow/grade140b/handoff140b.mk
+include $(wildcard flow/grade140b/bench140b.mk flow/grade140b/code_rate.mk)
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 
@@ -102,12 +105,12 @@ rtl-check:
 clean-lane:
 	rm -rf $(LANE)
 
-# whole sign-off of release 1.0's levels from the RTL, of the ECO on release 1.0's chip (release 1.1) and of both
-# levels of the 140 MHz grade (release 2.0), outside CI; each lane's run must come first, because the levels check
-# of the chip runs reads its report
+# whole sign-off of release 1.0's levels from the RTL, of the ECO on release 1.0's chip (release 1.1), of both
+# levels of the 140 MHz grade (release 2.0) and of both levels of release 2.1, outside CI; each lane's run must come
+# first, because the levels check of the chip runs reads its report
 .PHONY: signoff signoff-lane signoff-chip signoff-eco1
-signoff: signoff-lane signoff-chip signoff-eco1 signoff-lane_140 signoff-chip_140 checks checks-eco1 checks-140 reports \
-	reports-eco1 reports-140
+signoff: signoff-lane signoff-chip signoff-eco1 signoff-lane_140 signoff-chip_140 signoff-lane_140b signoff-chip_140b \
+	checks checks-eco1 checks-140 checks-140b reports reports-eco1 reports-140 reports-140b
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=

@@ -2,10 +2,9 @@ HANDOFF_140 := $(BUILD)/handoff-140
 HANDOFF_140_WORK := $(BUILD)/handoff-140-work
 REPORTS_140 := $(BUILD)/reports-140
 
-.PHONY: handoff handoff-140 handoff-140-bad reports-140 reports-140-bad
+.PHONY: handoff-2.0 handoff-140 handoff-140-bad reports-140 reports-140-bad
 
-# the newest release
-handoff: handoff-140
+handoff-2.0: handoff-140
 
 checks-140-bad: handoff-140-bad reports-140-bad
 
