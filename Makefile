@@ -34,58 +34,73 @@ define shrink_picture
 	ffmpeg -loglevel error -nostdin -y -i $(1) -vf "split[a][b];[a]palettegen=max_colors=64[p];[b][p]paletteuse=dither=none" $(2)
 endef
 
-# the function checks that CI runs at both levels; coverage joined them at RTL freeze
+# the function checks that CI runs on the levels under work; coverage joined them at RTL freeze
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+# the released levels, whose sources and testbench are locked and whose mutants and coverage make signoff runs
+RELEASED_BENCH_CHECKS := lock,design,bench
 
 .PHONY: all lane ci ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan \
-	ci-chip-floorplan ci-random-starts ci-lane_140-bench ci-chip_140-bench ci-constraints check-floorplan-bad rtl-check clean-lane
+	ci-chip-floorplan ci-random-starts ci-lane_140-bench ci-chip_140-bench ci-lane_140b-bench ci-chip_140b-bench \
+	ci-constraints check-floorplan-bad rtl-check clean-lane
 
 all: lane
 
 lane: lane-detail lane-check lane-timing lane-picture lane-views
 
 # continuous integration; each step stands alone, so that make -k reports every failure
-# The function checks run for every release; placement, equivalence and the early sign-off run on the 140 MHz grade.
-CI_STEPS := ci-lane-bench ci-chip-bench ci-random-starts ci-eco1-bench ci-lane_140-bench ci-chip_140-bench ci-lane \
-	ci-lane-early ci-chip-early ci-constraints ci-model ci-floorplan ci-chip-floorplan
+# Every level's bench runs; mutants, coverage, random starts and the layout steps run on release 2.1, the release
+# under work. The slowest steps come first, so that make -j2 does not leave one of them to run alone at the end.
+CI_STEPS := ci-chip_140b-bench ci-lane_140b-bench ci-lane ci-lane-early ci-chip-early ci-constraints ci-floorplan \
+	ci-chip-floorplan ci-random-starts ci-lane-bench ci-chip-bench ci-eco1-bench ci-lane_140-bench ci-chip_140-bench \
+	ci-model
 ci: $(CI_STEPS)
 
-ci-lane-bench: lane-bench
+ci-lane-bench:
+	signoff run signoff/lane.toml -j $(THREADS) --only $(RELEASED_BENCH_CHECKS) --out $(BUILD)/signoff-lane-bench
 
 ci-chip-bench:
-	signoff run signoff/chip.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip-bench
+	signoff run signoff/chip.toml -j $(THREADS) --only $(RELEASED_BENCH_CHECKS) --out $(BUILD)/signoff-chip-bench
 
-ci-random-starts: bench-random-starts
+ci-eco1-bench: ECO1_BENCH_CHECKS := $(RELEASED_BENCH_CHECKS)
 
 ci-lane_140-bench: $(G140_APPLIED)
-	signoff run signoff/lane_140.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-lane_140-bench
+	signoff run signoff/lane_140.toml -j $(THREADS) --only $(RELEASED_BENCH_CHECKS) --out $(BUILD)/signoff-lane_140-bench
 
 ci-chip_140-bench: $(G140_APPLIED)
-	signoff run signoff/chip_140.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip_140-bench
+	signoff run signoff/chip_140.toml -j $(THREADS) --only $(RELEASED_BENCH_CHECKS) --out $(BUILD)/signoff-chip_140-bench
 
-# The function checks may run side by side (make -j2). The layout steps share the build folders of lane_140 and
-# chip_140, so each runs its targets one at a time and waits for the step before.
-ci-lane: $(G140_APPLIED)
-	$(MAKE) -j1 --no-print-directory lane_140/lane-detail lane_140/lane-check lane_140/lane-timing lane_140/lane-equivalence
+# the chip bench of release 2.1 holds the floor run
+ci-lane_140b-bench: $(G140B_APPLIED)
+	signoff run signoff/lane_140b.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-lane_140b-bench
+
+ci-chip_140b-bench: $(G140B_APPLIED)
+	signoff run signoff/chip_140b.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-chip_140b-bench
+
+ci-random-starts: bench-random-starts-140b
+
+# The layout steps share the build folders of lane_140b and chip_140b, so each runs its targets one at a time and
+# waits for the step before.
+ci-lane: $(G140B_APPLIED)
+	$(MAKE) -j1 --no-print-directory lane_140b/lane-detail lane_140b/lane-check lane_140b/lane-timing lane_140b/lane-equivalence
 
 ci-lane-early: | ci-lane
-	signoff run signoff/lane_140.toml --early $(LANE_140)/3_4_detail.def --out $(BUILD)/signoff-lane_140-early
+	signoff run signoff/lane_140b.toml --early $(LANE_140B)/3_4_detail.def --out $(BUILD)/signoff-lane_140b-early
 
 ci-chip-early: | ci-lane-early
-	$(MAKE) -j1 --no-print-directory chip_140/lane-views chip_140/chip-synth
-	signoff run signoff/chip_140.toml --early $(CHIP_140)/synth.v -D lane_views=$(LANE_140) --out $(BUILD)/signoff-chip_140-early
+	$(MAKE) -j1 --no-print-directory chip_140b/lane-views chip_140b/chip-synth
+	signoff run signoff/chip_140b.toml --early $(CHIP_140B)/synth.v -D lane_views=$(LANE_140B) --out $(BUILD)/signoff-chip_140b-early
 
 ci-constraints: | ci-chip-early
-	$(MAKE) -j1 --no-print-directory max-delay-check-140 max-delay-check-140-bad
+	$(MAKE) -j1 --no-print-directory max-delay-check-140b max-delay-check-140b-bad
 
 ci-model:
 	python3 -m pytest -q tests/model
 
 ci-floorplan: | ci-constraints
-	$(MAKE) -j1 --no-print-directory lane_140/lane-check-floorplan check-floorplan-bad
+	$(MAKE) -j1 --no-print-directory lane_140b/lane-check-floorplan check-floorplan-bad
 
 ci-chip-floorplan: | ci-floorplan
-	$(MAKE) -j1 --no-print-directory chip_140/check-chip-floorplan chip_140/check-chip-floorplan-bad
+	$(MAKE) -j1 --no-print-directory chip_140b/check-chip-floorplan chip_140b/check-chip-floorplan-bad
 
 # the floorplan check must refuse a DEF with a rotated SRAM, for that reason
 BAD_FLOORPLAN := tests/cases/flow/rotated_macro.def

@@ -98,3 +98,29 @@ routed-groups-chip_140b: $(BUILD)/signoff/chip_140b/report.json
 picture-140b: lane_140b/lane-picture chip_140b/picture-chip
 	cp $(LANE_140B)/lane.png doc/images/lane_140b.png
 	cp $(CHIP_140B)/chip.png doc/images/chip_140b.png
+
+# every set_max_delay of both modes at most one core_clk period, on this release's netlists, with the enable arc
+# exempt as for release 2.0
+MAX_DELAY_CHECK_140B := $(BUILD)/max_delay_check_140b
+MAX_DELAY_CHIP_140B_LIBS = $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(LANE_140B)/bronzite_lane_slow_1p08V_125C.lib
+
+.PHONY: max-delay-check-140b max-delay-check-140b-bad
+max-delay-check-140b: chip_140b/chip-synth
+	status=0; \
+	$(call max_delay_check,$(LANE_140B)/synth.v,$(LANE_TOP),$(MAX_DELAY_LANE_LIBS),$(MAX_DELAY_CHECK_140B)/lane_140b,$(MAX_DELAY_LANE_MODES)) || status=1; \
+	$(call max_delay_check,$(CHIP_140B)/synth.v,$(CHIP_TOP),$(MAX_DELAY_CHIP_140B_LIBS),$(MAX_DELAY_CHECK_140B)/chip_140b,$(MAX_DELAY_CHIP_MODES)) || status=1; \
+	exit $$status
+
+# the if_clk to core_clk crossing left at release 1.0's period must fail by its line
+MAX_DELAY_140B_BAD := $(MAX_DELAY_CHECK_140B)/bad
+max-delay-check-140b-bad: chip_140b/chip-synth
+	rm -rf $(MAX_DELAY_140B_BAD) && mkdir -p $(MAX_DELAY_140B_BAD)
+	sed 's/^set_max_delay $$core_period \(-ignore_clock_latency -from \[get_clocks if_clk\] -to \[get_clocks core_clk\]\)$$/set_max_delay 8.474 \1/' \
+		constraints/chip_140_func.sdc > $(MAX_DELAY_140B_BAD)/chip_140_func.sdc
+	grep -q "^set_max_delay 8.474 -ignore_clock_latency -from \[get_clocks if_clk\] -to \[get_clocks core_clk\]$$" \
+		$(MAX_DELAY_140B_BAD)/chip_140_func.sdc
+	! $(call max_delay_check,$(CHIP_140B)/synth.v,$(CHIP_TOP),$(MAX_DELAY_CHIP_140B_LIBS),$(MAX_DELAY_140B_BAD)/run,func:$(MAX_DELAY_140B_BAD)/chip_140_func.sdc) \
+		> $(MAX_DELAY_140B_BAD)/check.log 2>&1
+	cat $(MAX_DELAY_140B_BAD)/check.log
+	grep "^FAIL func: 8.474 ns above the core_clk period of 7.142 ns: set_max_delay -ignore_clock_latency -from \[get_clocks {if_clk}\] -to \[get_clocks {core_clk}\] 8.474" \
+		$(MAX_DELAY_140B_BAD)/check.log
