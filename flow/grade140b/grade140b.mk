@@ -36,14 +36,20 @@ G140B_CHIP_RTL = $(sort $(wildcard $(G140B_SRC)/rtl/common/*.sv)) $(sort $(wildc
 LANE_140B_SETTINGS = LANE=$(LANE_140B) LANE_BACKEND=$(LANE_140B_BACKEND) LANE_RTL="$(G140B_LANE_RTL)" \
 	LANE_SDC_FUNC=constraints/lane_140_func.sdc LANE_SDC_SHIFT=constraints/lane_140_shift.sdc \
 	LANE_SDC_PREFIX=constraints/lane_140_ $(LANE_140_FLOW) $(LANE_140B_FLOW)
-LANE_140B_FLOW :=
+# Each corner's timing view reads the final extraction with its capacitance scaled to that corner, as the
+# sign-off extraction scales its own (max RC at slow, min RC at fast). Read nominal, as in release 2.0, the fast
+# view gives the lane's outputs a later clock-to-output than its wires have at that corner, which hides hold at the
+# chip.
+G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)"
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \
 	CHIP_RTL="$(G140B_CHIP_RTL)" CHIP_SDC_FUNC=constraints/chip_140_func.sdc \
 	CHIP_SDC_SHIFT=constraints/chip_140_shift.sdc CHIP_SDC_PREFIX=constraints/chip_140_ \
 	CHIP_LANE_VIEWS=$(LANE_140B_BACKEND) PAD_LIST=doc/pad_list.csv \
 	CHIP_LANE_CLOCK_REPORT=$(LANE_140B_BACKEND)/clock_report.txt $(CHIP_140B_FLOW)
-CHIP_140B_FLOW :=
+# the spi_miso enable gate stands by its pad before global placement, as the ECO of release 1.1 placed it
+CHIP_140B_FLOW := CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PLACE_START=$(CHIP_140B)/2_4_gates.odb
 
 # any target of the lane or chip flow, for this release: make lane_140b/TARGET, make chip_140b/TARGET
 lane_140b/%: $(G140B_APPLIED)
@@ -51,3 +57,70 @@ lane_140b/%: $(G140B_APPLIED)
 
 chip_140b/%: $(G140B_APPLIED)
 	$(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) $*
+
+# gates held in the core rows nearest the pad pins that they drive, ahead of global placement
+CHIP_PAD_GATES :=
+CHIP_PAD_GATE_REACH := 300
+
+$(CHIP)/2_4_gates.odb: $(CHIP)/2_3_pdn.odb flow/grade140b/pad_gates.tcl
+	test -n "$(CHIP_PAD_GATES)"
+	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/2_4_gates PAD_GATES="$(CHIP_PAD_GATES)" \
+		PAD_GATE_REACH=$(CHIP_PAD_GATE_REACH) $(call layout,flow/grade140b/pad_gates.tcl,$(CHIP)/2_4_gates.log)
+	@cat $(CHIP)/2_4_gates.rpt
+
+# sign-off of both levels, the lane first, since the chip's levels check reads its report
+.PHONY: signoff-lane_140b signoff-chip_140b
+signoff-lane_140b: $(G140B_APPLIED)
+	$(MAKE) --no-print-directory $(LANE_140B_SETTINGS) lane gds-lane views-lane clock-report-lane
+	signoff run signoff/lane_140b.toml $(SIGNOFF_FLAGS)
+
+signoff-chip_140b: signoff-lane_140b
+	$(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) chip gds-chip clock-report-chip
+	signoff run signoff/chip_140b.toml -D lane_views=$(LANE_140B_BACKEND) $(SIGNOFF_FLAGS)
+
+# placed slack by path group at the slow corner, ideal clocks
+.PHONY: path-groups-lane_140b
+path-groups-lane_140b: lane_140b/lane-detail
+	$(LANE_STAGE_ENV) STAGE_IN=$(LANE_140B)/3_4_detail.odb STAGE_OUT=$(LANE_140B)/paths_func.tsv \
+		REPORT_SDC=constraints/lane_140_func.sdc $(call layout,flow/grade140/path_groups.tcl,$(LANE_140B)/paths_func.log)
+	python3 scripts/path_groups.py $(LANE_140B)/paths_func.tsv | tee $(LANE_140B)/path_groups.txt
+
+# routed slack by path group on the sign-off parasitics, setup at slow and hold at fast
+.PHONY: routed-groups-lane_140b routed-groups-chip_140b
+routed-groups-lane_140b: $(BUILD)/signoff/lane_140b/report.json
+	$(call routed_groups,$(LANE_140B_BACKEND)/6_1_final.odb,constraints/lane_140_func.sdc,$(BUILD)/signoff/lane_140b,$(BUILD)/groups/lane_140b)
+
+routed-groups-chip_140b: $(BUILD)/signoff/chip_140b/report.json
+	$(call chip_groups,$(CHIP_140B_BACKEND)/6_1_final.odb,constraints/chip_140_func.sdc,$(BUILD)/signoff/chip_140b,$(LANE_140B_BACKEND),$(BUILD)/groups/chip_140b)
+
+# the placed pictures of both levels, committed under doc/images
+.PHONY: picture-140b
+picture-140b: lane_140b/lane-picture chip_140b/picture-chip
+	cp $(LANE_140B)/lane.png doc/images/lane_140b.png
+	cp $(CHIP_140B)/chip.png doc/images/chip_140b.png
+
+# every set_max_delay of both modes at most one core_clk period, on this release's netlists, with the enable arc
+# exempt as for release 2.0
+MAX_DELAY_CHECK_140B := $(BUILD)/max_delay_check_140b
+MAX_DELAY_CHIP_140B_LIBS = $(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(LANE_140B)/bronzite_lane_slow_1p08V_125C.lib
+
+.PHONY: max-delay-check-140b max-delay-check-140b-bad
+max-delay-check-140b: chip_140b/chip-synth
+	status=0; \
+	$(call max_delay_check,$(LANE_140B)/synth.v,$(LANE_TOP),$(MAX_DELAY_LANE_LIBS),$(MAX_DELAY_CHECK_140B)/lane_140b,$(MAX_DELAY_LANE_MODES)) || status=1; \
+	$(call max_delay_check,$(CHIP_140B)/synth.v,$(CHIP_TOP),$(MAX_DELAY_CHIP_140B_LIBS),$(MAX_DELAY_CHECK_140B)/chip_140b,$(MAX_DELAY_CHIP_MODES)) || status=1; \
+	exit $$status
+
+# the if_clk to core_clk crossing left at release 1.0's period must fail by its line
+MAX_DELAY_140B_BAD := $(MAX_DELAY_CHECK_140B)/bad
+max-delay-check-140b-bad: chip_140b/chip-synth
+	rm -rf $(MAX_DELAY_140B_BAD) && mkdir -p $(MAX_DELAY_140B_BAD)
+	sed 's/^set_max_delay $$core_period \(-ignore_clock_latency -from \[get_clocks if_clk\] -to \[get_clocks core_clk\]\)$$/set_max_delay 8.474 \1/' \
+		constraints/chip_140_func.sdc > $(MAX_DELAY_140B_BAD)/chip_140_func.sdc
+	grep -q "^set_max_delay 8.474 -ignore_clock_latency -from \[get_clocks if_clk\] -to \[get_clocks core_clk\]$$" \
+		$(MAX_DELAY_140B_BAD)/chip_140_func.sdc
+	! $(call max_delay_check,$(CHIP_140B)/synth.v,$(CHIP_TOP),$(MAX_DELAY_CHIP_140B_LIBS),$(MAX_DELAY_140B_BAD)/run,func:$(MAX_DELAY_140B_BAD)/chip_140_func.sdc) \
+		> $(MAX_DELAY_140B_BAD)/check.log 2>&1
+	cat $(MAX_DELAY_140B_BAD)/check.log
+	grep "^FAIL func: 8.474 ns above the core_clk period of 7.142 ns: set_max_delay -ignore_clock_latency -from \[get_clocks {if_clk}\] -to \[get_clocks {core_clk}\] 8.474" \
+		$(MAX_DELAY_140B_BAD)/check.log
