@@ -23,7 +23,6 @@ include flow/grade140/sdc_check.mk
 include scripts/grade140_checks.mk
 include flow/grade140/handoff140.mk
 include flow/grade140b/grade140b.mk
-include flow/grade140b/paths140b.mk
 include flow/grade140b/code_rate.mk
 include scripts/grade140b_checks.mk
 include flow/grade140b/handoff140b.mk
