@@ -23,6 +23,7 @@ include flow/grade140/sdc_check.mk
 include scripts/grade140_checks.mk
 include flow/grade140/handoff140.mk
 include flow/grade140b/grade140b.mk
+include flow/grade140b/bench140b.mk
 include flow/grade140b/paths140b.mk
 include flow/grade140b/code_rate.mk
 
