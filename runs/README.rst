@@ -336,6 +336,24 @@ produced by that run.
      - 0
      - 0
      - 192,520
+   * - 25
+     - lane_140 sources
+     - floor cases of release 2.1 on release 2.0's lane, code rate per case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 26
+     - lane_140b
+     - first whole sign-off of release 2.1's lane, before the record row
+     - +0.052
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
