@@ -106,7 +106,9 @@ lanes at the guaranteed rate, and ``in_ready`` then stops the link.
 In release 2.0 ``core_clk`` runs at 140 MHz, and each lane is guaranteed
 140 Mb/s of stream. The guarantee belongs to each lane, and a program always
 stays whole on the lane that its MAP entry names. The host must therefore
-write MAP so that no lane carries more than 36% of the stream. With such a
+write MAP so that no lane carries more than 36% of the stream, and pace each
+lane's packets to at most its floor rate over the long term, with bursts
+within the lane's input buffer. With such a
 map the chip takes the full 400 Mb/s of packets with any legal stream. Note
 that spreading the programs as evenly as possible is not always enough. With
 sixteen programs of equal rate one lane must take six of them, 37.5% of the

@@ -128,7 +128,12 @@ and 118 Mb/s in release 1.x. MAP[p] sends every packet of program p to one
 lane, so a program is never split over lanes, and the busiest lane sets the
 rate that the whole input can be held to, since ``in_ready`` is shared.
 
-In release 2.0 the host's map must keep each lane at most 36% of the stream.
+In release 2.0 the host's map must keep each lane at most 36% of the stream,
+and the host must pace each lane's packets so that a lane gets at most its
+floor rate over the long term and no burst larger than its input buffer.
+The map alone is not enough, because ``in_ready`` is shared: in random packet
+order a lane at 36% of a floor stream meets a full input buffer and stops the
+link.
 With such a map the chip takes the full 400 Mb/s of packets (387.9 Mb/s of
 stream) with any legal stream, as the Bronzite-TR specification, section
 Release 2.0, derives. A map that breaks the rule can still run at the full
