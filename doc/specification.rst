@@ -2099,3 +2099,301 @@ the hand-off reports on its sign-off extraction).
    * - ``bench_floor_bits_per_cycle``
      - at least 1.0
      - 1.22
+
+Release 2.1: one code per cycle
+-------------------------------
+
+Release 2.1 is release 2.0 with the parser held to one variable-length code
+per ``core_clk`` cycle on the worst legal streams. Clocks, modes, ports, pads,
+outline, lane bands, SRAM places, power grid, read path, constraints and every
+target are release 2.0's. The levels are ``lane_140b`` and ``chip_140b``, each
+signed off with its own configuration on the specification's limits of that
+name. The sources are release 2.0's with the patches in ``eco/grade140b``.
+Output bytes are release 2.0's byte for byte; only the cycles change.
+
+Floor cases
+~~~~~~~~~~~
+
+The model's generator writes ten cases of 1920-wide pictures with one
+full-row slice (120 macroblocks) per row, each with the anchor pictures its
+target pictures need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 10 10
+
+   * - Case
+     - Target macroblocks
+     - Codes
+     - Bits
+   * - ``floor_p``
+     - P, increment '1', MC not coded, two zero motion codes; converted
+     - 4
+     - 6
+   * - ``floor_b_backward``
+     - B, backward not coded; converted
+     - 4
+     - 6
+   * - ``floor_b_forward``
+     - B, forward not coded; converted
+     - 4
+     - 7
+   * - ``floor_b_interpolated``
+     - B, interpolated not coded, four zero motion codes; converted
+     - 6
+     - 7
+   * - ``floor_p_vector``
+     - P with a constant non-zero vector; never converted
+     - 4
+     - 6
+   * - ``floor_b_alternate``
+     - B alternating backward and forward; never converted
+     - 4
+     - 6.5
+   * - ``floor_b_field``
+     - B with field motion, ``frame_pred_frame_dct`` = 0
+     - 15
+     - 17
+   * - ``floor_mixed``
+     - an emitted macroblock after a converted one
+     - 5
+     - 6.5
+   * - ``floor_skip``
+     - skip runs with escapes ahead of a shortest macroblock
+     - 4.75
+     - 16.5
+   * - ``floor_single``
+     - slices of one macroblock, a unit of their own
+     - 6.7
+     - 46.6
+
+Codes and bits are per target macroblock, averaged as the code-rate check
+counts them (for ``floor_single`` per one-macroblock unit, start code to the
+next start code).
+
+Cycle table
+~~~~~~~~~~~
+
+The code-rate check of the project's own runs one lane with its input kept
+full and its output never held, and counts the codes and cycles over the
+macroblock layer of every full-row target slice, from the first code of its
+first macroblock to the last code of its last. ``make code-rate-table-140``
+(release 2.0's sources) and ``make code-rate-table-140b`` (release 2.1's)
+write the tables that this section quotes; runs/ keeps them as run 27.
+
+.. list-table:: Per macroblock of the target slices
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Case
+     - Codes
+     - Bits
+     - Cycles, 2.0
+     - Cycles, 2.1
+     - Codes per cycle, 2.0 / 2.1
+   * - ``floor_p``
+     - 4.00
+     - 6.00
+     - 5.04
+     - 4.00
+     - 0.794 / 1.000
+   * - ``floor_b_backward``
+     - 4.00
+     - 6.00
+     - 5.04
+     - 4.00
+     - 0.794 / 1.000
+   * - ``floor_b_forward``
+     - 4.00
+     - 7.00
+     - 5.03
+     - 4.00
+     - 0.795 / 1.000
+   * - ``floor_b_interpolated``
+     - 6.00
+     - 7.00
+     - 7.00
+     - 6.00
+     - 0.857 / 1.000
+   * - ``floor_p_vector``
+     - 4.00
+     - 6.02
+     - 4.99
+     - 4.00
+     - 0.801 / 1.000
+   * - ``floor_b_alternate``
+     - 4.00
+     - 6.50
+     - 5.00
+     - 4.00
+     - 0.801 / 1.000
+   * - ``floor_b_field``
+     - 15.00
+     - 17.00
+     - 15.07
+     - 15.00
+     - 0.995 / 1.000
+   * - ``floor_mixed``
+     - 5.00
+     - 6.50
+     - 6.01
+     - 5.00
+     - 0.831 / 1.000
+   * - ``floor_skip``
+     - 4.75
+     - 16.50
+     - 5.24
+     - 4.75
+     - 0.906 / 1.000
+   * - ``floor_single`` (per unit)
+     - 6.71
+     - 46.57
+     - 16.07
+     - 16.07
+     - 2.90 bits per cycle in both
+
+Release 2.0 misses one code per cycle on every full-row case and release 2.1
+meets it on every one. Only ``floor_single`` already met its rule in release
+2.0: its units carry more bits than they take cycles.
+
+Stops inside the slices, counted per case over all its target slices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Cause
+     - Release 2.0
+     - Release 2.1
+   * - Parser waits for the skip decider at the first tail code of the next
+       macroblock (``previous_pending_q`` with the decider busy)
+     - 1,197 to 1,492 cycles on each converted or emitted 4- and 6-code case;
+       none on ``floor_b_field``; 19 on ``floor_skip``
+     - none: the rollback mark travels with the next word in the front
+       output's queue, and the next macroblock's codes are parsed while the
+       decider works
+   * - Window refill short of a full word
+     - 50 on ``floor_b_field``, 44 on ``floor_skip``, up to 3 elsewhere
+     - none: a macroblock-layer code is taken with 24 valid bits, an
+       increment or a type with 16
+   * - Output drain, front output request of the decider
+     - up to 2; the decider's own request (``decider_append``) only for
+       emergency pictures, never seen
+     - none
+
+Per unit of the target pictures, outside the macroblock spans, both releases
+take the same cycles: about 32 for a picture unit (19 waiting for the rate
+controller's picture answer, 6 for the resume record, 1 for the start code
+and about 2.7 copying the header), 13 for an extension unit (6 record, 1
+start code, about 2.7 copy) and 12 for a slice (5 record, and one each for
+the start code, the slice header and the slice end). A unit of 44 bits
+therefore fits in 44 cycles: a one-macroblock slice unit took 16.07 cycles for
+46.57 bits.
+
+Units on the macroblock path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Busy cycles per macroblock of each unit on release 2.1, inside the spans,
+with the output never held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - ``floor_p`` (converted, 4 cycles)
+     - ``floor_p_vector`` (emitted, 4 cycles)
+     - ``floor_b_field`` (emitted, 15 cycles)
+   * - Skip decider
+     - 1.99
+     - 1.98
+     - 1.98
+   * - Front output requests (one port)
+     - 1.99
+     - 1.99
+     - 11.99
+   * - Record store pushes / pops
+     - 0.01 / 0.02
+     - 0.99 / 0.99
+     - 0.99 / 1.00
+   * - 256x32 writes / reads
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 512x32 ring writes / reads
+     - 0.99 / 0.02
+     - 0.99 / 0.99
+     - 0.99 / 1.00
+   * - 512x32 input writes and prefetch reads
+     - 0.33
+     - 0.34
+     - 0.98
+   * - Packer
+     - 0.09
+     - 3.98 (4.97 in release 2.0)
+     - 5.03
+   * - Output FIFO writes
+     - 0.02
+     - 1.12
+     - 1.40
+
+The front output's single request port and the 512x32 each leave at least
+one spare cycle in every 4-cycle macroblock (2 of 4 and 2.3 of 4 used). With
+the output never held, every record passes through the record store's head
+buffer, so the 256x32 is not accessed. After output backpressure, records
+go through the 256x32; a record of a macroblock without a quantiser field or
+``dct_type``, with an increment below 128 and a tail below 4,096 bits, is one
+word (bit 31 set), one write and one read, 2 of the port's 4 cycles, so a
+backlog drains within the slice. In release 2.0 every record was two words
+each way, all 4 cycles. The packer takes 3.98 of 4 cycles on a shortest
+emitted macroblock, so it keeps pace with the parser but has no spare cycle:
+a backlog that output backpressure leaves is bounded by ``pack_behind`` and
+drains in the slice and unit headers, not inside a slice of shortest emitted
+macroblocks.
+
+Parser lead and header latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packer raises ``pack_behind`` while it owes more than 4 output rows ahead
+of the next record (ring words, records pending and rows staged), and the
+parser holds a macroblock's possible last code in the cycle after
+``pack_behind`` was high. When a last code is consumed the packer therefore
+owes at most 4 rows, and it writes one row to the output FIFO in each cycle in
+which the FIFO has room. From the last code, decision, record, the packer's
+take and the first row write take 6 cycles: the code-rate check measured at
+most 6 on every case of both releases, with the output free. The header
+therefore begins entering the output FIFO within 6 + 4 = 10 cycles of the
+last code, counting only cycles in which the FIFO has room. The packer's
+assertion holds this count in every bench run.
+
+A conversion candidate is decided only once the bits that follow show
+whether the slice ends, because the last macroblock of a slice is never
+converted. For an emitted candidate the 10 cycles count from the cycle in
+which those bits are in the parser's window (``mb_end_unknown`` low), and the
+assertion counts the same way. In release 2.1 the parser takes a
+macroblock-layer code only with 24 valid bits, so when the input stops right
+after a macroblock's last code, that code, and with it the decision of a
+macroblock that is not a candidate, waits for the input to resume. The
+architecture asks that such a macroblock be decided without the bits that
+follow; release 2.1 does not meet that, and it is listed as open with its
+cause.
+
+Floor at the ports
+~~~~~~~~~~~~~~~~~~
+
+The chip bench's floor run saturates lane 0 with each case in turn and
+measures the stream bits taken per ``core_clk`` cycle over a window inside
+the target pictures (the testbench reference gives the window and the refused
+share that each case must reach). ``FIGURE floor_bits_per_cycle`` is the
+lowest over the cases, and the limits of ``chip_140b`` hold it to at least
+1.0. The sign-off bench check of ``chip_140b`` measured 1.165 (``floor_b_field``
+lowest), against 1.085 for release 2.0's RTL on the same cases
+(``floor_b_interpolated`` lowest).
+
+Program map
+~~~~~~~~~~~
+
+The 36% rule of release 2.0 holds with host pacing per lane: each lane gets
+at most its floor rate over the long term and no burst larger than its input
+buffer. The Bronzite-TR interface, section Lane floor and program map, states
+it that way.

@@ -354,6 +354,15 @@ produced by that run.
      - 0
      - 0
      - -
+   * - 27
+     - lane_140 and lane_140b sources
+     - cycle table of both releases on the floor cases: codes per cycle 0.794 to 0.995 before, 1.000 after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).

@@ -48,3 +48,10 @@ CODE_RATE_TABLE_140 := $(CODE_RATE_OUT)/table_140
 code-rate-table-140: $(G140_APPLIED) $(CODE_RATE_INPUTS)
 	$(call code_rate_run,$(CODE_RATE_TABLE_140),$(G140_SRC),$(G140_LANE_RTL),+define+CODE_RATE_CAUSES)
 	python3 $(CODE_RATE) table --log $(CODE_RATE_TABLE_140)/simulation.log --out $(CODE_RATE_TABLE_140)/table.txt
+
+# release 2.1 measured the same way, the after column of the cycle table
+CODE_RATE_TABLE_140B := $(CODE_RATE_OUT)/table_140b
+.PHONY: code-rate-table-140b
+code-rate-table-140b: $(G140B_APPLIED) $(CODE_RATE_INPUTS)
+	$(call code_rate_run,$(CODE_RATE_TABLE_140B),$(G140B_SRC),$(G140B_LANE_RTL),+define+CODE_RATE_CAUSES +define+CODE_RATE_R140B)
+	python3 $(CODE_RATE) table --release 2.1 --log $(CODE_RATE_TABLE_140B)/simulation.log --out $(CODE_RATE_TABLE_140B)/table.txt

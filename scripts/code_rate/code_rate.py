@@ -52,6 +52,8 @@ class Run:
     slices: list = field(default_factory=list)
     units: list = field(default_factory=list)
     ended: bool = False
+    headers: int = -1
+    latency: int = -1
 
 
 def case_names(cases):
@@ -177,6 +179,11 @@ def read_log(path, names):
                 run.cycles, run.taken, run.bytes_out, run.syntax_errors = map(int, match.groups()[1:])
                 run.ended = True
                 current = None
+            elif kind == "LATENCY":
+                match = re.fullmatch(r"CODE_RATE LATENCY (\S+) (\d+) headers (\d+) cycles at most", line)
+                if not match or match.group(1) != current:
+                    raise ValueError(line)
+                runs[current].headers, runs[current].latency = int(match.group(2)), int(match.group(3))
             elif kind == "DONE":
                 done = True
             elif kind == "FAIL":
@@ -282,7 +289,7 @@ def table(options):
     streams = {name: read_stream(options.cases, name) for name in names}
     runs = read_log(options.log, names)
     lines = []
-    lines.append("Release 2.0 on the floor cases, one lane with its input full and its output never held.")
+    lines.append(f"Release {options.release} on the floor cases, one lane with its input full and its output never held.")
     lines.append("Per macroblock over the full-row target slices (first code of the first macroblock to the last "
                  "code of the last); floor_single per one-macroblock unit (start code to the next start code).")
     lines.append("")
@@ -337,6 +344,15 @@ def table(options):
         lines.append("{:22s} {}".format(name, " ".join("{:9.2f}".format(activity.get(key, 0) / macroblocks)
                                                        for key in keys)))
     lines.append("activity keys: " + ", ".join(keys))
+    lines.append("")
+    lines.append("Header latency as the packer's assertion counts it (cycles after a macroblock's last code, at the output "
+                 "fifo write that carries its header), over the whole case:")
+    lines.append("{:22s} {:>8s} {:>10s}".format("case", "headers", "at most"))
+    for name in names:
+        run = runs[name]
+        if run.latency < 0:
+            raise CheckError("{}: no header latency line for {}".format(options.log, name))
+        lines.append("{:22s} {:8d} {:10d}".format(name, run.headers, run.latency))
     text = "\n".join(lines) + "\n"
     options.out.write_text(text)
     print(text, end="")
@@ -406,6 +422,7 @@ def main(argv=None):
     tabling.add_argument("--cases", type=Path, default=Path("tests/cases"))
     tabling.add_argument("--log", type=Path, required=True)
     tabling.add_argument("--out", type=Path, required=True)
+    tabling.add_argument("--release", default="2.0")
     options = parser.parse_args(argv)
     try:
         return {"cases": write_cases, "judge": judge, "table": table}[options.command](options)

@@ -164,6 +164,15 @@ module code_rate_tb;
 
     function automatic int cause();
         if (`PARSER.out_stall) return 0;
+`ifdef CODE_RATE_R140B
+        // release 2.1: the decider's request is the front's, and the macroblock layer waits only for the window
+        if (u_lane.u_front.decider_append) return 1;
+        if (`PARSER.in_macroblock) begin
+            if (`PARSER.state_q[`PARSER.MV_CODE] && `PARSER.hold_q && `PARSER.last_candidate) return 4;
+            if (!`PARSER.have_code) return 5;
+            return 6;
+        end
+`else
         if (`PARSER.decider_append) return 1;
         if (`PARSER.in_macroblock) begin
             if (`PARSER.state_q[`PARSER.MB_INCREMENT] && `PARSER.previous_pending_q && `PARSER.decider_busy)
@@ -173,6 +182,7 @@ module code_rate_tb;
             if (`PARSER.state_q[`PARSER.MV_CODE] && `PARSER.hold_q && `PARSER.last_candidate) return 4;
             return 6;
         end
+`endif
         if (`PARSER.state_q[`PARSER.SYNC] || `PARSER.state_q[`PARSER.START_CODE]) return 7;
         if (`PARSER.state_q[`PARSER.START_RECORD] || `PARSER.state_q[`PARSER.SLICE_BITS]
             || `PARSER.state_q[`PARSER.PICTURE_START] || `PARSER.state_q[`PARSER.CLOSE_BITS]
@@ -208,6 +218,16 @@ module code_rate_tb;
             default: return u_lane.u_front.decider_append;
         endcase
     endfunction
+
+    // header latency as the packer's assertion counts it, at each output fifo write that carries a header
+    int latency_max;
+    int latency_headers;
+    always @(posedge core_clk) begin
+        if (running && u_lane.u_packer.latency_written != 4'd0) begin
+            latency_headers += int'(u_lane.u_packer.latency_written);
+            if (int'(u_lane.u_packer.latency[0]) > latency_max) latency_max = int'(u_lane.u_packer.latency[0]);
+        end
+    end
 `else
     localparam int CAUSES = 1;
     localparam string CAUSE_NAME [CAUSES] = '{"stall"};
@@ -379,6 +399,10 @@ module code_rate_tb;
             slice_open = 1'b0;
             unit_index = 0;
             unit_open = 1'b0;
+`ifdef CODE_RATE_CAUSES
+            latency_max = 0;
+            latency_headers = 0;
+`endif
             running = 1'b1;
             $display("CODE_RATE CASE %s %0d beats", case_name, beat_count);
             idle = 0;
@@ -392,6 +416,9 @@ module code_rate_tb;
             if (cycle >= CASE_CYCLES) begin
                 $display("CODE_RATE FAIL %s did not finish in %0d cycles", case_name, CASE_CYCLES);
             end
+`ifdef CODE_RATE_CAUSES
+            $display("CODE_RATE LATENCY %s %0d headers %0d cycles at most", case_name, latency_headers, latency_max);
+`endif
             $display("CODE_RATE END %s %0d cycles %0d beats taken %0d bytes out %0d syntax errors", case_name,
                      cycle, beat_next, out_bytes, syntax_errors);
         end
