@@ -37,7 +37,8 @@ program-map-140b: $(G140B_APPLIED) $(PROGRAM_MAP_INPUTS)
 		--figure paced:map_paced_mbps --figure random:map_random_mbps > $(PROGRAM_MAP_OUT)/r140b/result.log; \
 		status=$$?; cat $(PROGRAM_MAP_OUT)/r140b/result.log; exit $$status
 
-# one lane given more than its floor rate in paced order must hold the link under the full rate
+# one lane given more than its floor rate in paced order must hold the link under the full rate, and a missing log
+# and a run without its end must each fail the judge
 PROGRAM_MAP_BAD_SHARE := 0.45
 program-map-140b-bad: $(G140B_APPLIED) $(PROGRAM_MAP_INPUTS)
 	$(call program_map_run,$(PROGRAM_MAP_OUT)/r140b_bad,paced:paced:$(PROGRAM_MAP_BAD_SHARE):$(PROGRAM_MAP_SEED))
@@ -46,6 +47,14 @@ program-map-140b-bad: $(G140B_APPLIED) $(PROGRAM_MAP_INPUTS)
 		> $(PROGRAM_MAP_OUT)/r140b_bad/result.log
 	cat $(PROGRAM_MAP_OUT)/r140b_bad/result.log
 	grep -q "^FAIL paced: .* under the .* required" $(PROGRAM_MAP_OUT)/r140b_bad/result.log
+	! python3 $(PROGRAM_MAP) judge --log $(PROGRAM_MAP_OUT)/r140b_bad/missing.log \
+		--run paced:$(PROGRAM_MAP_OUT)/r140b_bad/paced:full > $(PROGRAM_MAP_OUT)/r140b_bad/missing.txt
+	grep -q "^FAIL no simulation log" $(PROGRAM_MAP_OUT)/r140b_bad/missing.txt
+	grep -v "^PROGRAM_MAP END" $(PROGRAM_MAP_OUT)/r140b_bad/simulation.log > $(PROGRAM_MAP_OUT)/r140b_bad/cut.log
+	! python3 $(PROGRAM_MAP) judge --log $(PROGRAM_MAP_OUT)/r140b_bad/cut.log \
+		--run paced:$(PROGRAM_MAP_OUT)/r140b_bad/paced:full > $(PROGRAM_MAP_OUT)/r140b_bad/cut.txt
+	grep -q "^FAIL run paced did not reach its end" $(PROGRAM_MAP_OUT)/r140b_bad/cut.txt
+	@echo "program map check fails with 45% on lane 0, a missing log and a run without its end"
 
 checks-140b: program-map-140b
 checks-140b-bad: program-map-140b-bad

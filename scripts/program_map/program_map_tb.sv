@@ -102,7 +102,6 @@ module program_map_tb;
 
     // source: every beat offered 5 ns after the rising edge until it is taken
     int          beat_next;
-    bit          sending;
     realtime     mark_ns [SEGMENTS + 1];
     longint      ready_low [SEGMENTS];
     longint      stream_bytes [SEGMENTS];
@@ -116,7 +115,6 @@ module program_map_tb;
         quiet = 0;
         segment = -1;
         beat_next = 0;
-        sending = 1'b1;
         while (beat_next < beat_count) begin
             in_valid = 1'b1;
             in_start = beat_word[beat_next][9];
@@ -150,7 +148,6 @@ module program_map_tb;
         in_start = 1'b0;
         in_end = 1'b0;
         in_data = 8'h00;
-        sending = 1'b0;
     endtask
 
     // sink: out_ready always high, every stream byte against its program's expected bytes
@@ -255,7 +252,6 @@ module program_map_tb;
         in_start = 1'b0;
         in_end = 1'b0;
         in_data = 8'h00;
-        sending = 1'b0;
         out_program = 0;
         for (int p = 0; p < 64; p++) begin
             expected_length[p] = 0;
