@@ -8,6 +8,13 @@ define simulate_check
 		$(if $(3),+incdir+$(3)) -f $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
+# a run whose judge reads the whole log, assertion messages included: $(call simulate_logged,TOP,FILE_LIST,PLUSARGS,LOG)
+# The exit code goes into the log, since a failed assertion ends the run with 1 after its last line.
+define simulate_logged
+	timeout $(CHECK_SIM_SECONDS) $(SIMULATOR) sim -nospecify --threads $(THREADS) --seed 1 --top $(1) \
+		-f $(2) $(3) > $(4) 2>&1; echo "exit $$?" >> $(4)
+endef
+
 # a bench run from a random two-state start of one design module, the bench itself in four states:
 # $(call random_start_run,TOP,MODULE,FILE_LIST,SEED,PLUSARGS,LOG)
 # The exit code goes into the log, so that every seed runs and the judge sees each verdict.
