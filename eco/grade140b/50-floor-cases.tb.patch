@@ -2,11 +2,14 @@ Release 2.1 testbench: the floor run measures each floor case of release 2.1 ove
 pictures, between refusal onsets, with the refused share derived from the case's bits and codes, and prints the
 lowest figure. The floor run adds out_ready holds on floor_p_vector under the header latency assertion, streams
 adds input stops after a candidate's and a non-candidate's last code, and errors adds a value byte that waits
-with exactly 32 bits in the window (lane mutant 15 at 7.142 ns).
+with exactly 32 bits in the window (lane mutant 15 at 7.142 ns). On floor_p_vector, whose macroblocks are never
+candidates, two stops come after byte 64 of a slice, and the output packet of slice bytes 32 to 63 must have left
+the chip when the input resumes, since the macroblock that completes it has its last code in the lane. The
+header latency assertion cannot show this, because it counts from the cycle that consumed the last code.
 
 diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
---- a/tb/bronzite_tb.sv	2026-12-22 09:12:08.324122573 +0000
-+++ b/tb/bronzite_tb.sv	2026-12-22 09:12:08.332168466 +0000
+--- a/tb/bronzite_tb.sv	2026-12-22 16:51:49.134905906 +0000
++++ b/tb/bronzite_tb.sv	2026-12-22 16:52:20.111532134 +0000
 @@ -169,15 +169,28 @@
    realtime captured_rise_ns;
    int captured_low_run;
@@ -189,10 +192,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    real required;
 +    real share;
 +    real error;
- 
--    floor_offered = 0;
--    floor_refused = 0;
--    floor_stream_beats = 0;
++
 +    name = floor_case_name[index];
 +    if (!case_exists(name)) begin
 +      fail($sformatf("floor: case %s is missing", name));
@@ -210,7 +210,10 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +      return;
 +    end
 +    overhead = beats_per_stream_beat();
-+
+ 
+-    floor_offered = 0;
+-    floor_refused = 0;
+-    floor_stream_beats = 0;
 +    foreach (floor_count[i])
 +      floor_count[i] = 0;
 +    floor_history = '{8'hff, 8'hff, 8'hff};
@@ -228,13 +231,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    wait_drained(name, 200);
      floor_counting = 1'b0;
 +    cases_checked++;
- 
--    share = (floor_offered > 0) ? 100.0 * real'(floor_refused) / real'(floor_offered) : 0.0;
--    $display("floor: %0d of %0d offered beats refused (%0.1f%%), at least %0d%% required", floor_refused,
--             floor_offered, share, FLOOR_REFUSED_PERCENT);
--    if (share < real'(FLOOR_REFUSED_PERCENT)) begin
--      fail($sformatf("floor: %0.1f%% of the offered beats refused, under %0d%%, so no lane was saturated",
--                     share, FLOOR_REFUSED_PERCENT));
++
 +    // a lane that never refused inside the window is measured over its accepted beats
 +    saturated = floor_onsets >= 2;
 +    if (saturated) begin
@@ -250,10 +247,16 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    cycles = span_ns / period_ns;
 +    if (floor_accepts < 2 || cycles <= 0.0 || window_bits <= 0.0) begin
 +      fail($sformatf("floor: case %s left no window inside its target pictures", name));
-       return;
-     end
++      return;
++    end
 +    bits_per_cycle = window_bits / cycles;
-+
+ 
+-    share = (floor_offered > 0) ? 100.0 * real'(floor_refused) / real'(floor_offered) : 0.0;
+-    $display("floor: %0d of %0d offered beats refused (%0.1f%%), at least %0d%% required", floor_refused,
+-             floor_offered, share, FLOOR_REFUSED_PERCENT);
+-    if (share < real'(FLOOR_REFUSED_PERCENT)) begin
+-      fail($sformatf("floor: %0.1f%% of the offered beats refused, under %0d%%, so no lane was saturated",
+-                     share, FLOOR_REFUSED_PERCENT));
 +    codes = 8.0 * real'((last[FLOOR_SLICE_BYTES] - first[FLOOR_SLICE_BYTES])
 +                        - FLOOR_SLICE_HEADER_BYTES * (last[FLOOR_SLICES] - first[FLOOR_SLICES]))
 +            * real'(floor_case_codes[index]) / real'(floor_case_bits[index]);
@@ -290,13 +293,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +  task automatic run_floor();
 +    string chosen;
 +    int offset;
- 
--    cycles = (floor_last_refused_ns - floor_first_refused_ns) / period_ns;
--    bits_per_cycle = 8.0 * real'(floor_last_refused_beats - floor_first_refused_beats) / cycles;
--    $display("floor: %0d stream bits taken in %0.0f core_clk cycles from %0.1f ns to %0.1f ns",
--             8 * (floor_last_refused_beats - floor_first_refused_beats), cycles, floor_first_refused_ns,
--             floor_last_refused_ns);
--    $display("FIGURE floor_bits_per_cycle %0.3f", bits_per_cycle);
++
 +    read_lane_count();
 +    chosen = "";
 +    void'($value$plusargs("floor_cases=%s", chosen));
@@ -318,12 +315,18 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    check_counts("floor cases", 1'b0);
 +    if (floor_least_case == "") begin
 +      fail("floor: no case measured");
-+      return;
-+    end
+       return;
+     end
 +    $display("floor: lowest %0.3f bits per cycle, case %s", floor_least, floor_least_case);
 +    $display("FIGURE floor_bits_per_cycle %0.3f", floor_least);
-   endtask
++  endtask
  
+-    cycles = (floor_last_refused_ns - floor_first_refused_ns) / period_ns;
+-    bits_per_cycle = 8.0 * real'(floor_last_refused_beats - floor_first_refused_beats) / cycles;
+-    $display("floor: %0d stream bits taken in %0.0f core_clk cycles from %0.1f ns to %0.1f ns",
+-             8 * (floor_last_refused_beats - floor_first_refused_beats), cycles, floor_first_refused_ns,
+-             floor_last_refused_ns);
+-    $display("FIGURE floor_bits_per_cycle %0.3f", bits_per_cycle);
 +  // Case floor_p_vector at the full link rate with out_ready held low for 1, 2 and 4 us in turn, 3.3 us apart, so
 +  // that holds fall inside its slices while the lane is saturated. A hold of 1 us stops the packer behind a full
 +  // output FIFO only where the FIFO was already filling, and one of 4 us always does. None of its macroblocks is converted, so every header
@@ -361,8 +364,8 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    wait_drained(name, 200);
 +    cases_checked++;
 +    $display("held output: case %s with out_ready held low %0d times", name, holds);
-+  endtask
-+
+   endtask
+ 
 +  // whether a comma-separated list holds a name
 +  function automatic bit listed(input string list, input string name);
 +    int start;
@@ -380,22 +383,25 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
    // every program once on each lane, relabelled onto free program numbers after the first pass
    task automatic run_streams();
      string name;
-@@ -862,6 +1116,87 @@
+@@ -862,6 +1116,147 @@
        run_case_in_full("burst", 1'b0, 2);
      if (case_exists("start_tail"))
        run_case_in_full("start_tail", 1'b0, 0);
 +
-+    run_input_stops("floor_p");
-+    run_input_stops("floor_p_vector");
++    run_input_stops("floor_p", 1'b1);
++    run_input_stops("floor_p_vector", 1'b0);
 +  endtask
 +
 +  // The case offered at a third of the link rate, below the lane's rate, from 600 bytes ahead of its first target
 +  // slice to its last stop, with the input stopped for 5 us right after
-+  // the last byte of three slices and after three consecutive bytes inside another. A slice's last byte holds the
-+  // end of its last macroblock, and one of three consecutive bytes ends a 6-bit macroblock. Each stop ends a
-+  // packet, so the lane holds every byte sent. In floor_p the macroblocks are conversion candidates, and the last
-+  // one of a slice is emitted once the bits behind it show the slice end. In floor_p_vector none is a candidate.
-+  task automatic run_input_stops(input string name);
++  // the last byte of three slices, after three consecutive bytes inside another and after byte 64 of two more. A
++  // slice's last byte holds the end of its last macroblock, and one of three consecutive bytes ends a 6-bit
++  // macroblock. Each stop ends a packet, so the lane holds every byte sent. In floor_p the macroblocks are
++  // conversion candidates, and the last one of a slice is emitted once the bits behind it show the slice end. In
++  // floor_p_vector none is a candidate, so every macroblock whose last code has arrived must be decided during the
++  // stop. A 6-bit macroblock ends between the first bit of byte 64 and the end of that byte, so the output packet of
++  // bytes 32 to 63 must leave the chip before the input resumes.
++  task automatic run_input_stops(input string name, input bit candidates);
 +    int lanes [64];
 +    int stream_beat [$];
 +    logic [7:0] data [$];
@@ -403,6 +409,13 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    longint target;
 +    int stops [$];
 +    int shift;
++    int program_number;
++    logic [7:0] output_data [$];
++    int input_slices [$];
++    int output_slices [$];
++    int packet_stops [$];
++    longint packet_need [int];
++    longint matched_before;
 +
 +    if (!case_exists(name)) begin
 +      fail($sformatf("input stops: case %s is missing", name));
@@ -429,10 +442,52 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +      return;
 +    end
 +
-+    // slice ends, before the start codes of slices 2, 3 and 5, and bytes 40 to 42 of slice 4
++    // slice ends, before the start codes of slices 2, 3 and 5, bytes 40 to 42 of slice 4, and byte 64 of slices 5
++    // and 6
++    packet_stops = '{slice_first[4] + 64, slice_first[5] + 64};
 +    stops = '{slice_first[1] - 1, slice_first[2] - 1, slice_first[3] + 40, slice_first[3] + 41, slice_first[3] + 42,
-+              slice_first[4] - 1};
++              slice_first[4] - 1, packet_stops[0], packet_stops[1]};
 +    stops.sort();
++
++    // output bytes that must be out by the end of a stop after byte 64, where no macroblock is a candidate
++    program_number = NONE;
++    for (int b = stream_beat[slice_first[0]]; b >= 0 && program_number == NONE; b--)
++      if (u_source.beat_word[b][9])
++        program_number = int'(u_source.beat_word[b][5:0]);
++    for (int i = 0; i < (1 << 18) && u_sink.word[i] != 16'hffff; i++)
++      if (int'(u_sink.word[i][13:8]) == program_number)
++        output_data.push_back(u_sink.word[i][7:0]);
++    for (int i = 0; i + 3 < data.size(); i++)
++      if (data[i] == 8'h00 && data[i + 1] == 8'h00 && data[i + 2] == 8'h01 && data[i + 3] >= 8'h01
++          && data[i + 3] <= 8'haf)
++        input_slices.push_back(i);
++    for (int i = 0; i + 3 < output_data.size(); i++)
++      if (output_data[i] == 8'h00 && output_data[i + 1] == 8'h00 && output_data[i + 2] == 8'h01
++          && output_data[i + 3] >= 8'h01 && output_data[i + 3] <= 8'haf)
++        output_slices.push_back(i);
++    matched_before = u_sink.matched[program_number];
++    if (!candidates)
++      foreach (packet_stops[k]) begin
++        int slice;
++        int first;
++
++        slice = NONE;
++        foreach (input_slices[i])
++          if (input_slices[i] == packet_stops[k] - 64)
++            slice = i;
++        if (slice == NONE || slice >= output_slices.size()) begin
++          fail($sformatf("input stops: case %s has no output slice for the stop after byte %0d", name,
++                         packet_stops[k]));
++          return;
++        end
++        first = output_slices[slice];
++        for (int j = 0; j < 64; j++)
++          if (first + j >= output_data.size() || output_data[first + j] != data[packet_stops[k] - 64 + j]) begin
++            fail($sformatf("input stops: case %s, slice %0d is not copied through its byte 63", name, slice));
++            return;
++          end
++        packet_need[packet_stops[k]] = matched_before + first + 64;
++      end
 +    shift = 0;
 +    foreach (stops[i]) begin
 +      u_source.hold_after.push_back(stream_beat[stops[i]] + shift);
@@ -453,7 +508,15 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +      floor_count[i] = 0;
 +    floor_window_from = 0;
 +    floor_counting = 1'b1;
-+    wait (u_source.hold_after.size() == 0 || !u_source.busy);
++    foreach (stops[i]) begin
++      wait (u_source.holding || !u_source.busy);
++      if (!u_source.busy)
++        break;
++      wait (!u_source.holding);
++      if (packet_need.exists(stops[i]) && u_sink.matched[program_number] < packet_need[stops[i]])
++        fail($sformatf("input stops: case %s, %0d of %0d output bytes out when the input resumed, so a macroblock whose last code had arrived was not decided",
++                       name, u_sink.matched[program_number] - matched_before, packet_need[stops[i]] - matched_before));
++    end
 +    floor_counting = 1'b0;
 +    u_source.offer_percent = 100;
 +    wait (!u_source.busy);
@@ -468,7 +531,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
    endtask
  
    task automatic run_emergency();
-@@ -1565,6 +1900,70 @@
+@@ -1565,6 +1960,70 @@
      registers_compared++;
      if (value[0] !== 1'b0)
        fail($sformatf("STATUS reads 0x%04h with a move pending", value));
@@ -540,9 +603,9 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
  
    task automatic run_rate();
 diff -ruN a/tb/bronzite_tb_source.sv b/tb/bronzite_tb_source.sv
---- a/tb/bronzite_tb_source.sv	2026-12-22 09:12:08.324547786 +0000
-+++ b/tb/bronzite_tb_source.sv	2026-12-22 09:12:08.332704467 +0000
-@@ -41,6 +41,11 @@
+--- a/tb/bronzite_tb_source.sv	2026-12-22 16:51:49.135086554 +0000
++++ b/tb/bronzite_tb_source.sv	2026-12-22 16:52:11.675033909 +0000
+@@ -41,6 +41,12 @@
    bit stop_request;
    bit cut_on_stall;
  
@@ -550,19 +613,21 @@ diff -ruN a/tb/bronzite_tb_source.sv b/tb/bronzite_tb_source.sv
 +  int hold_after [$];
 +  int hold_cycles;
 +  int next_beat;
++  bit holding;
 +
    // results
    bit busy;
    bit was_cut;
-@@ -74,6 +79,7 @@
+@@ -74,6 +80,8 @@
      send_mask = '1;
      stop_request = 1'b0;
      cut_on_stall = 1'b0;
 +    hold_cycles = 0;
++    holding = 1'b0;
      busy = 1'b0;
      was_cut = 1'b0;
      errors = 0;
-@@ -129,6 +135,24 @@
+@@ -129,6 +137,24 @@
      beat_count++;
    endfunction
  
@@ -587,7 +652,7 @@ diff -ruN a/tb/bronzite_tb_source.sv b/tb/bronzite_tb_source.sv
    // load a case's beats, adding offset to every program number
    task automatic load(input string path, input int offset);
      int file;
-@@ -423,9 +447,15 @@
+@@ -423,9 +449,17 @@
  
      if (!scheduled || !well_formed) begin
        for (int b = 0; b < beat_count; b++) begin
@@ -597,8 +662,10 @@ diff -ruN a/tb/bronzite_tb_source.sv b/tb/bronzite_tb_source.sv
            break;
 +        if (hold_after.size() != 0 && hold_after[0] == b) begin
 +          void'(hold_after.pop_front());
++          holding = 1'b1;
 +          repeat (hold_cycles)
 +            idle_cycle();
++          holding = 1'b0;
 +        end
        end
      end else begin
