@@ -6,10 +6,11 @@ with exactly 32 bits in the window (lane mutant 15 at 7.142 ns). On floor_p_vect
 candidates, two stops come after byte 64 of a slice, and the output packet of slice bytes 32 to 63 must have left
 the chip when the input resumes, since the macroblock that completes it has its last code in the lane. The
 header latency assertion cannot show this, because it counts from the cycle that consumed the last code.
+floor_p_vector's stops run on every lane, the others on a program that no earlier run opened.
 
 diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 --- a/tb/bronzite_tb.sv	2026-12-22 16:51:49.134905906 +0000
-+++ b/tb/bronzite_tb.sv	2026-12-22 16:52:20.111532134 +0000
++++ b/tb/bronzite_tb.sv	2026-12-22 17:26:57.131967609 +0000
 @@ -169,15 +169,28 @@
    realtime captured_rise_ns;
    int captured_low_run;
@@ -192,7 +193,10 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    real required;
 +    real share;
 +    real error;
-+
+ 
+-    floor_offered = 0;
+-    floor_refused = 0;
+-    floor_stream_beats = 0;
 +    name = floor_case_name[index];
 +    if (!case_exists(name)) begin
 +      fail($sformatf("floor: case %s is missing", name));
@@ -210,10 +214,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +      return;
 +    end
 +    overhead = beats_per_stream_beat();
- 
--    floor_offered = 0;
--    floor_refused = 0;
--    floor_stream_beats = 0;
++
 +    foreach (floor_count[i])
 +      floor_count[i] = 0;
 +    floor_history = '{8'hff, 8'hff, 8'hff};
@@ -250,13 +251,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +      return;
 +    end
 +    bits_per_cycle = window_bits / cycles;
- 
--    share = (floor_offered > 0) ? 100.0 * real'(floor_refused) / real'(floor_offered) : 0.0;
--    $display("floor: %0d of %0d offered beats refused (%0.1f%%), at least %0d%% required", floor_refused,
--             floor_offered, share, FLOOR_REFUSED_PERCENT);
--    if (share < real'(FLOOR_REFUSED_PERCENT)) begin
--      fail($sformatf("floor: %0.1f%% of the offered beats refused, under %0d%%, so no lane was saturated",
--                     share, FLOOR_REFUSED_PERCENT));
++
 +    codes = 8.0 * real'((last[FLOOR_SLICE_BYTES] - first[FLOOR_SLICE_BYTES])
 +                        - FLOOR_SLICE_HEADER_BYTES * (last[FLOOR_SLICES] - first[FLOOR_SLICES]))
 +            * real'(floor_case_codes[index]) / real'(floor_case_bits[index]);
@@ -293,7 +288,13 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +  task automatic run_floor();
 +    string chosen;
 +    int offset;
-+
+ 
+-    share = (floor_offered > 0) ? 100.0 * real'(floor_refused) / real'(floor_offered) : 0.0;
+-    $display("floor: %0d of %0d offered beats refused (%0.1f%%), at least %0d%% required", floor_refused,
+-             floor_offered, share, FLOOR_REFUSED_PERCENT);
+-    if (share < real'(FLOOR_REFUSED_PERCENT)) begin
+-      fail($sformatf("floor: %0.1f%% of the offered beats refused, under %0d%%, so no lane was saturated",
+-                     share, FLOOR_REFUSED_PERCENT));
 +    read_lane_count();
 +    chosen = "";
 +    void'($value$plusargs("floor_cases=%s", chosen));
@@ -320,13 +321,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    $display("floor: lowest %0.3f bits per cycle, case %s", floor_least, floor_least_case);
 +    $display("FIGURE floor_bits_per_cycle %0.3f", floor_least);
 +  endtask
- 
--    cycles = (floor_last_refused_ns - floor_first_refused_ns) / period_ns;
--    bits_per_cycle = 8.0 * real'(floor_last_refused_beats - floor_first_refused_beats) / cycles;
--    $display("floor: %0d stream bits taken in %0.0f core_clk cycles from %0.1f ns to %0.1f ns",
--             8 * (floor_last_refused_beats - floor_first_refused_beats), cycles, floor_first_refused_ns,
--             floor_last_refused_ns);
--    $display("FIGURE floor_bits_per_cycle %0.3f", bits_per_cycle);
++
 +  // Case floor_p_vector at the full link rate with out_ready held low for 1, 2 and 4 us in turn, 3.3 us apart, so
 +  // that holds fall inside its slices while the lane is saturated. A hold of 1 us stops the packer behind a full
 +  // output FIFO only where the FIFO was already filling, and one of 4 us always does. None of its macroblocks is converted, so every header
@@ -335,7 +330,13 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    string name;
 +    int lanes [64];
 +    int holds;
-+
+ 
+-    cycles = (floor_last_refused_ns - floor_first_refused_ns) / period_ns;
+-    bits_per_cycle = 8.0 * real'(floor_last_refused_beats - floor_first_refused_beats) / cycles;
+-    $display("floor: %0d stream bits taken in %0.0f core_clk cycles from %0.1f ns to %0.1f ns",
+-             8 * (floor_last_refused_beats - floor_first_refused_beats), cycles, floor_first_refused_ns,
+-             floor_last_refused_ns);
+-    $display("FIGURE floor_bits_per_cycle %0.3f", bits_per_cycle);
 +    name = "floor_p_vector";
 +    if (!case_exists(name)) begin
 +      fail($sformatf("held output: case %s is missing", name));
@@ -383,13 +384,26 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
    // every program once on each lane, relabelled onto free program numbers after the first pass
    task automatic run_streams();
      string name;
-@@ -862,6 +1116,147 @@
+@@ -862,6 +1116,163 @@
        run_case_in_full("burst", 1'b0, 2);
      if (case_exists("start_tail"))
        run_case_in_full("start_tail", 1'b0, 0);
 +
-+    run_input_stops("floor_p", 1'b1);
-+    run_input_stops("floor_p_vector", 1'b0);
++    run_input_stops("floor_p", 1'b1, 0, NONE);
++    run_input_stops("floor_p_vector", 1'b0, 0, NONE);
++
++    // the other lanes, each on a program that no earlier run opened, so that the map write moves nothing
++    for (int lane = 1; lane < num_lanes; lane++) begin
++      int program_number;
++
++      program_number = free_program(used);
++      if (program_number == NONE) begin
++        fail("input stops: no free program number");
++        break;
++      end
++      used[program_number] = 1'b1;
++      run_input_stops("floor_p_vector", 1'b0, program_number, lane);
++    end
 +  endtask
 +
 +  // The case offered at a third of the link rate, below the lane's rate, from 600 bytes ahead of its first target
@@ -401,7 +415,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +  // floor_p_vector none is a candidate, so every macroblock whose last code has arrived must be decided during the
 +  // stop. A 6-bit macroblock ends between the first bit of byte 64 and the end of that byte, so the output packet of
 +  // bytes 32 to 63 must leave the chip before the input resumes.
-+  task automatic run_input_stops(input string name, input bit candidates);
++  task automatic run_input_stops(input string name, input bit candidates, input int offset, input int lane);
 +    int lanes [64];
 +    int stream_beat [$];
 +    logic [7:0] data [$];
@@ -422,9 +436,10 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +      return;
 +    end
 +    read_lane_count();
-+    load_case(name, 0, '1);
-+    no_lane_choice(lanes);
-+    apply_config(0, '1, lanes);
++    load_case(name, offset, '1);
++    for (int p = 0; p < program_total; p++)
++      lanes[p] = lane;
++    apply_config(offset, '1, lanes);
 +    clear_events();
 +
 +    target = target_offset();
@@ -455,7 +470,7 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +      if (u_source.beat_word[b][9])
 +        program_number = int'(u_source.beat_word[b][5:0]);
 +    for (int i = 0; i < (1 << 18) && u_sink.word[i] != 16'hffff; i++)
-+      if (int'(u_sink.word[i][13:8]) == program_number)
++      if (relabel(int'(u_sink.word[i][13:8]), offset) == program_number)
 +        output_data.push_back(u_sink.word[i][7:0]);
 +    for (int i = 0; i + 3 < data.size(); i++)
 +      if (data[i] == 8'h00 && data[i + 1] == 8'h00 && data[i + 2] == 8'h01 && data[i + 3] >= 8'h01
@@ -514,8 +529,9 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +        break;
 +      wait (!u_source.holding);
 +      if (packet_need.exists(stops[i]) && u_sink.matched[program_number] < packet_need[stops[i]])
-+        fail($sformatf("input stops: case %s, %0d of %0d output bytes out when the input resumed, so a macroblock whose last code had arrived was not decided",
-+                       name, u_sink.matched[program_number] - matched_before, packet_need[stops[i]] - matched_before));
++        fail($sformatf("input stops: case %s on program %0d, %0d of %0d output bytes out when the input resumed, so a macroblock whose last code had arrived was not decided",
++                       name, program_number, u_sink.matched[program_number] - matched_before,
++                       packet_need[stops[i]] - matched_before));
 +    end
 +    floor_counting = 1'b0;
 +    u_source.offer_percent = 100;
@@ -527,11 +543,12 @@ diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 +    wait_drained(name, 200);
 +    check_counts(name, 1'b0);
 +    cases_checked++;
-+    $display("input stops: case %s, input stopped %0d times for 5 us", name, stops.size());
++    $display("input stops: case %s on program %0d, input stopped %0d times for 5 us", name, program_number,
++             stops.size());
    endtask
  
    task automatic run_emergency();
-@@ -1565,6 +1960,70 @@
+@@ -1565,6 +1976,70 @@
      registers_compared++;
      if (value[0] !== 1'b0)
        fail($sformatf("STATUS reads 0x%04h with a move pending", value));
