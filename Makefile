@@ -25,6 +25,7 @@ include flow/grade140/handoff140.mk
 include flow/grade140b/grade140b.mk
 include flow/grade140b/bench140b.mk
 include flow/grade140b/code_rate.mk
+include flow/grade140b/input_stops.mk
 include scripts/grade140b_checks.mk
 include flow/grade140b/handoff140b.mk
 

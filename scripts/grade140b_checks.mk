@@ -30,6 +30,11 @@ checks-140b-bad: scan-shift-140b-bad xcheck-140b-bad bench-random-starts-140b-ba
 checks-140b: code-rate-140b
 checks-140b-bad: code-rate-140b-bad
 
+# output bytes against release 2.0's lane with the input stopped, and the judge's bad inputs
+# (flow/grade140b/input_stops.mk)
+checks-140b: input-stops-140b
+checks-140b-bad: input-stops-140b-bad
+
 checks-bad: checks-140b-bad
 
 # scan shift through every chain of both final netlists

@@ -1,0 +1,57 @@
+# output bytes of release 2.0's and release 2.1's lanes on every test case, with the input stopped after random
+# beats, each stop ending a packet; any difference fails
+INPUT_STOPS := scripts/input_stops/input_stops.py
+INPUT_STOPS_TB := scripts/input_stops/input_stops_tb.sv
+INPUT_STOPS_OUT := $(BUILD)/input_stops
+INPUT_STOPS_INPUTS := $(INPUT_STOPS) $(INPUT_STOPS_TB) $(wildcard tests/cases/*/input.hex)
+
+# seed, share of beats followed by a stop, and the shortest and longest stop in cycles
+INPUT_STOPS_SETS := 1:0.05:40:400 2:0.2:1:20 3:0.05:5:3000 4:0.1:1:200
+
+# $(call input_stops_run,OUTDIR,CASES_FILE,SOURCES,LANE_RTL,PLUSARGS)
+define input_stops_run
+	mkdir -p $(1)
+	printf '%s\n' $(4) $(3)/rtl/chip/bronzite_resume.sv $(3)/rtl/chip/bronzite_rate.sv $(CODE_RATE_MODELS) \
+		$(INPUT_STOPS_TB) > $(1)/files.f
+	$(call simulate_logged,input_stops_tb,$(1)/files.f,+cases=$(2) $(5),$(1)/simulation.log)
+endef
+
+.PHONY: input-stops-140b input-stops-140b-bad
+
+input-stops-140b: $(G140_APPLIED) $(G140B_APPLIED) $(INPUT_STOPS_INPUTS)
+	rm -rf $(INPUT_STOPS_OUT) && mkdir -p $(INPUT_STOPS_OUT)
+	for set in $(INPUT_STOPS_SETS); do \
+		IFS=: read seed share low high <<< "$$set"; \
+		python3 $(INPUT_STOPS) prepare --out $(INPUT_STOPS_OUT)/seed_$$seed --seed $$seed --share $$share \
+			--hold-low $$low --hold-high $$high || exit 1; \
+	done
+	$(foreach set,$(INPUT_STOPS_SETS),$(call input_stops_pair,$(INPUT_STOPS_OUT)/seed_$(firstword $(subst :, ,$(set)))))
+	status=0; for set in $(INPUT_STOPS_SETS); do \
+		folder=$(INPUT_STOPS_OUT)/seed_$${set%%:*}; echo "seed $${set%%:*}:"; \
+		python3 $(INPUT_STOPS) compare --cases-file $$folder/cases.txt --before $$folder/r140/simulation.log \
+			--after $$folder/r140b/simulation.log > $$folder/result.log || status=1; \
+		grep -v "^PASS " $$folder/result.log; \
+	done; exit $$status
+
+# $(call input_stops_pair,FOLDER): release 2.0's lane, then release 2.1's with the header latency probe
+define input_stops_pair
+	$(call input_stops_run,$(1)/r140,$(1)/cases.txt,$(G140_SRC),$(G140_LANE_RTL),)
+	$(call input_stops_run,$(1)/r140b,$(1)/cases.txt,$(G140B_SRC),$(G140B_LANE_RTL),+define+HEADER_LATENCY)
+
+endef
+
+# the judge must fail on one output byte changed and on a case that did not reach its end
+INPUT_STOPS_BAD := $(INPUT_STOPS_OUT)/bad
+input-stops-140b-bad: input-stops-140b
+	rm -rf $(INPUT_STOPS_BAD) && mkdir -p $(INPUT_STOPS_BAD)
+	awk '/^OUT floor_p_vector / && !done { $$4 = ($$4 == "00") ? "01" : "00"; done = 1 } { print }' \
+		$(INPUT_STOPS_OUT)/seed_1/r140b/simulation.log > $(INPUT_STOPS_BAD)/changed.log
+	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_OUT)/seed_1/cases.txt \
+		--before $(INPUT_STOPS_OUT)/seed_1/r140/simulation.log --after $(INPUT_STOPS_BAD)/changed.log \
+		> $(INPUT_STOPS_BAD)/changed.txt
+	grep "^FAIL floor_p_vector: output differs at byte 0 " $(INPUT_STOPS_BAD)/changed.txt
+	grep -v "^END workload " $(INPUT_STOPS_OUT)/seed_1/r140b/simulation.log > $(INPUT_STOPS_BAD)/no_end.log
+	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_OUT)/seed_1/cases.txt \
+		--before $(INPUT_STOPS_OUT)/seed_1/r140/simulation.log --after $(INPUT_STOPS_BAD)/no_end.log \
+		> $(INPUT_STOPS_BAD)/no_end.txt
+	grep "^FAIL workload: the release 2.1 run did not reach its end" $(INPUT_STOPS_BAD)/no_end.txt

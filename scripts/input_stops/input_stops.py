@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Output bytes of two lane builds on the test cases with the input stopped at random points."""
+
+import argparse
+import pathlib
+import random
+import re
+import sys
+
+
+def read_beats(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def split_at(beats, stops, rng, hold_low, hold_high):
+    """End the packet at each stop beat, open another of the same program behind it, and list the holds."""
+    out = []
+    holds = []
+    program = None
+    for index, word in enumerate(beats):
+        start = bool(word & 0x200)
+        end = bool(word & 0x100)
+        if start:
+            program = word & 0xFF
+        if index in stops and not start and program is not None:
+            holds.append((len(out), rng.randint(hold_low, hold_high)))
+            if end or index + 1 == len(beats):
+                out.append(word)
+            else:
+                out.append(word | 0x100)
+                out.append(0x200 | program)
+            continue
+        out.append(word)
+    return out, holds
+
+
+def prepare(args):
+    rng = random.Random(args.seed)
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    lines = []
+    total = 0
+    for case in sorted(pathlib.Path(args.cases).iterdir()):
+        source = case / "input.hex"
+        if not source.is_file():
+            continue
+        beats = read_beats(source)
+        count = max(1, int(len(beats) * args.share))
+        stops = set(rng.sample(range(len(beats)), min(count, len(beats))))
+        split, holds = split_at(beats, stops, rng, args.hold_low, args.hold_high)
+        (out / f"{case.name}.beats").write_text("".join(f"{word:03x}\n" for word in split))
+        (out / f"{case.name}.stops").write_text("".join(f"{beat << 12 | cycles:08x}\n" for beat, cycles in holds))
+        lines.append(f"{case.name} {out / (case.name + '.beats')} {len(split)} {out / (case.name + '.stops')} {len(holds)}\n")
+        total += len(holds)
+    (out / "cases.txt").write_text("".join(lines))
+    print(f"{len(lines)} cases, {total} stops")
+
+
+def read_log(path):
+    outputs = {}
+    ends = {}
+    latency = []
+    errors = []
+    current = ""
+    pattern_out = re.compile(r"^OUT (\S+) (\d\d) ([0-9a-f]{2})$")
+    pattern_end = re.compile(r"^END (\S+) (\d+) cycles (\d+) of (\d+) beats (\d+) stops$")
+    pattern_latency = re.compile(r"^LATENCY (\S+) (\d+) kind (\d) stopped (\d)$")
+    for line in pathlib.Path(path).read_text(errors="replace").splitlines():
+        match = pattern_out.match(line)
+        if match:
+            outputs.setdefault(match.group(1), []).append(match.group(2) + match.group(3))
+            continue
+        match = pattern_end.match(line)
+        if match:
+            ends[match.group(1)] = tuple(int(value) for value in match.group(2, 3, 4, 5))
+            continue
+        match = pattern_latency.match(line)
+        if match:
+            latency.append((match.group(1), int(match.group(2)), int(match.group(3)), match.group(4) == "1"))
+            continue
+        if line.startswith("CASE "):
+            current = line.split()[1]
+            continue
+        if "error" in line.lower():
+            errors.append(f"{current}: {line.rsplit(': ', 1)[-1]}")
+    return outputs, ends, latency, errors
+
+
+def compare(args):
+    cases = [line.split()[0] for line in pathlib.Path(args.cases_file).read_text().splitlines() if line.strip()]
+    before, before_ends, _, before_errors = read_log(args.before)
+    after, after_ends, latency, after_errors = read_log(args.after)
+    for name, errors in (("release 2.0", before_errors), ("release 2.1", after_errors)):
+        for text in sorted(set(errors)):
+            print(f"note: the {name} run reported '{text}' {errors.count(text)} times")
+    failures = 0
+    stops = 0
+    for case in cases:
+        for name, ends in (("release 2.0", before_ends), ("release 2.1", after_ends)):
+            if case not in ends:
+                print(f"FAIL {case}: the {name} run did not reach its end")
+                failures += 1
+            elif ends[case][1] != ends[case][2]:
+                print(f"FAIL {case}: the {name} run took {ends[case][1]} of {ends[case][2]} beats")
+                failures += 1
+        if case not in before_ends or case not in after_ends:
+            continue
+        stops += after_ends[case][3]
+        first = before.get(case, [])
+        second = after.get(case, [])
+        if first != second:
+            index = next((i for i, (a, b) in enumerate(zip(first, second)) if a != b), min(len(first), len(second)))
+            print(f"FAIL {case}: output differs at byte {index} ({len(first)} and {len(second)} bytes)")
+            failures += 1
+        else:
+            print(f"PASS {case}: {len(first)} output bytes equal, {after_ends[case][3]} stops")
+    kinds = ("decided at once, from the last code", "decided once the bits after the last code arrived",
+             "held candidates, from the deciding bits")
+    for kind, text in enumerate(kinds):
+        values = [value for _, value, was, stopped in latency if was == kind and stopped]
+        if values:
+            print(f"header latency with fewer than 24 bits after the last code, {text}: {len(values)} headers, "
+                  f"at most {max(values)} cycles")
+    if failures or not cases:
+        print(f"INPUT STOPS FAIL {failures} of {len(cases)} cases")
+        return 1
+    print(f"INPUT STOPS PASS {len(cases)} cases, {stops} stops, output bytes equal")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    making = commands.add_parser("prepare")
+    making.add_argument("--cases", default="tests/cases")
+    making.add_argument("--out", required=True)
+    making.add_argument("--seed", type=int, default=1)
+    making.add_argument("--share", type=float, default=0.05, help="share of beats followed by a stop")
+    making.add_argument("--hold-low", type=int, default=40)
+    making.add_argument("--hold-high", type=int, default=400)
+    judging = commands.add_parser("compare")
+    judging.add_argument("--cases-file", required=True)
+    judging.add_argument("--before", required=True)
+    judging.add_argument("--after", required=True)
+    args = parser.parse_args()
+    if args.command == "prepare":
+        prepare(args)
+        return 0
+    return compare(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
