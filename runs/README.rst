@@ -354,6 +354,15 @@ produced by that run.
      - 0
      - 0
      - -
+   * - 27
+     - lane_140b
+     - placed, handover with the input stopped (patch 13)
+     - -0.022
+     - -0.668
+     - -
+     - -
+     - -
+     - 224,565 after synthesis
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
