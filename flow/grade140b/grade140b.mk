@@ -49,7 +49,8 @@ CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP
 	CHIP_LANE_VIEWS=$(LANE_140B_BACKEND) PAD_LIST=doc/pad_list.csv \
 	CHIP_LANE_CLOCK_REPORT=$(LANE_140B_BACKEND)/clock_report.txt $(CHIP_140B_FLOW)
 # the spi_miso enable gate stands by its pad before global placement, as the ECO of release 1.1 placed it
-CHIP_140B_FLOW := CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PLACE_START=$(CHIP_140B)/2_4_gates.odb
+CHIP_140B_FLOW := CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PAD_GATE_BUFFER=sg13g2_buf_4 \
+	CHIP_PLACE_START=$(CHIP_140B)/2_4_gates.odb
 
 # any target of the lane or chip flow, for this release: make lane_140b/TARGET, make chip_140b/TARGET
 lane_140b/%: $(G140B_APPLIED)
@@ -61,11 +62,13 @@ chip_140b/%: $(G140B_APPLIED)
 # gates held in the core rows nearest the pad pins that they drive, ahead of global placement
 CHIP_PAD_GATES :=
 CHIP_PAD_GATE_REACH := 300
+CHIP_PAD_GATE_BUFFER :=
 
 $(CHIP)/2_4_gates.odb: $(CHIP)/2_3_pdn.odb flow/grade140b/pad_gates.tcl
 	test -n "$(CHIP_PAD_GATES)"
 	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/2_4_gates PAD_GATES="$(CHIP_PAD_GATES)" \
-		PAD_GATE_REACH=$(CHIP_PAD_GATE_REACH) $(call layout,flow/grade140b/pad_gates.tcl,$(CHIP)/2_4_gates.log)
+		PAD_GATE_REACH=$(CHIP_PAD_GATE_REACH) \
+		PAD_GATE_BUFFER=$(CHIP_PAD_GATE_BUFFER) $(call layout,flow/grade140b/pad_gates.tcl,$(CHIP)/2_4_gates.log)
 	@cat $(CHIP)/2_4_gates.rpt
 
 # sign-off of both levels, the lane first, since the chip's levels check reads its report

@@ -107,6 +107,81 @@ foreach pad_pin $::env(PAD_GATES) {
     $gate setLocation $x $y
     $gate setPlacementStatus FIRM
 
+    # the gate keeps the pad pin alone and a copy of it takes its other loads; an input that a pad within reach
+    # drives reaches the copy through a buffer, so the nets between the pads hold two and three pins and repair
+    # leaves them as they are
+    if {[info exists ::env(PAD_GATE_BUFFER)] && $::env(PAD_GATE_BUFFER) ne ""} {
+        set name [$gate getName]
+        set output ""
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $gate && $iterm ne $pin} {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            set copy [odb::dbInst_create $block [$gate getMaster] ${name}_loads]
+            foreach iterm [$gate getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set mterm_name [[$iterm getMTerm] getName]
+                set in_net [$iterm getNet]
+                set pad_driver ""
+                foreach other [$in_net getITerms] {
+                    if {[$other isOutputSignal] && [[[$other getInst] getMaster] isPad]} {
+                        set pad_driver $other
+                    }
+                }
+                if {$pad_driver ne ""} {
+                    lassign [$pad_driver getAvgXY] found driver_x driver_y
+                    if {!$found} {
+                        set box [$pad_driver getBBox]
+                        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    }
+                    set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                    if {$span > $reach} {
+                        puts $report "$name $mterm_name: [[$pad_driver getInst] getName] is\
+[format %.0f [expr {$span / double($dbu)}]] um away, beyond reach, its net stays shared"
+                        set pad_driver ""
+                    }
+                }
+                if {$pad_driver ne ""} {
+                    set short [odb::dbNet_create $block ${name}_${mterm_name}_pad]
+                    $short setSigType SIGNAL
+                    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PAD_GATE_BUFFER)] \
+                        ${name}_${mterm_name}_buffer]
+                    $pad_driver disconnect
+                    $pad_driver connect $short
+                    $iterm disconnect
+                    $iterm connect $short
+                    [$buffer findITerm A] connect $short
+                    [$buffer findITerm X] connect $in_net
+                    $short setDoNotTouch 1
+                    puts $report "$name $mterm_name: [[$pad_driver getInst] getName] drives it alone, \
+[$buffer getName] carries [$in_net getName] on"
+                }
+                [$copy findITerm $mterm_name] connect $in_net
+            }
+            set short [odb::dbNet_create $block ${name}_pad]
+            $short setSigType SIGNAL
+            $output disconnect
+            $output connect $short
+            $pin disconnect
+            $pin connect $short
+            [$copy findITerm [[$output getMTerm] getName]] connect $net
+            $short setDoNotTouch 1
+            puts $report "$name drives $pad_pin alone, [$copy getName] its $loads other loads"
+            global_connect
+        }
+    }
+
     set line "[$gate getName] [[$gate getMaster] getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient,\
 [format %.2f [expr {$best_distance / double($dbu)}]] um from $pad_pin"
     puts $line
