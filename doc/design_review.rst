@@ -14,7 +14,11 @@ a frame. That review worked cases at limits, mode changes and budgets, and
 finding 25 came from reading the constraints of release 1.0 against the
 specification. Findings 30 to 33 come from the review of the release 2.0 plan,
 which runs ``core_clk`` at 140 MHz. That review recomputed the budgets at
-140 MHz and worked cases at limits, corners and mode changes.
+140 MHz and worked cases at limits, corners and mode changes. Findings 34 to 38
+come from the review of the release 2.1 plan, which holds the parser to one
+code per cycle. That review worked the shortest legal macroblocks through
+the record path, the header latency rule, the floor measurement and the
+program map.
 
 Findings
 --------
@@ -376,6 +380,55 @@ Findings
        stand-in check.
      - ``chip_140`` sign-off, pad load check on the ``chip_140`` layout
        (run 24)
+   * - 34
+     - No spare cycle in the record path: at one code per cycle a never
+       converted 6-bit P macroblock every 4 cycles takes 2 record writes and
+       2 reads of the 256x32, all 4 cycles, so a backlog left by output
+       backpressure never drains within the slice.
+     - serious
+     - One-word records for macroblocks without a quantiser field or
+       ``dct_type`` (patch 11), 2 of the port's 4 cycles.
+     - Cycle table of the specification, section Release 2.1 (run 27); the
+       bench's held-output step on ``floor_p_vector`` with the packer's
+       latency assertion. That step passes on release 2.0's RTL too, so it
+       does not show the failure the finding describes.
+   * - 35
+     - Header latency with missing input: a macroblock's decision can wait
+       thousands of cycles for the bits after its last code on a lane that
+       is not saturated.
+     - medium
+     - A non-candidate is decided without those bits; for an emitted
+       candidate the 10 cycles count from the cycle in which the deciding
+       bits are in the window (patch 12 for the count).
+     - The bench's input stops after byte 64 of ``floor_p_vector`` slices
+       on every lane fail on patches 10 to 12 and pass with patch 13;
+       ``make input-stops-140b`` (run 28). Open: the latency assertion fires
+       at a slice's last macroblock with ``pack_behind`` high in an own lane
+       simulation, cause not traced
+   * - 36
+     - The floor figure is diluted by anchor pictures and headers.
+     - serious
+     - A window inside the target pictures, long against the input
+       buffering, lowest over the cases (``chip_140b``'s goal).
+     - Floor run of the chip bench (testbench patch 50): 1.165 on release
+       2.1, 1.085 on release 2.0's RTL
+   * - 37
+     - The floor cases miss the worst streams (converted macroblocks leave
+       the record path idle; field motion; one-macroblock slices).
+     - serious
+     - Ten floor cases of 1920-wide pictures, emitted and converted,
+       field motion, skip runs and one-macroblock slices.
+     - Model tests; ``make code-rate-140b`` (1.000 codes per cycle on every
+       full-row case) and its bad input on release 2.0 (run 27)
+   * - 38
+     - The 36% map rule alone does not give 400 Mb/s, since ``in_ready`` is
+       shared.
+     - medium
+     - The rule stated as host pacing per lane in the interface and
+       integration notes; release 2.0's README corrected.
+     - ``make program-map-140b``: paced 400.0 Mb/s, random order 399.2 Mb/s
+       on streams where the 36% lane is loaded to about 84%; the bad input
+       (45% on one lane) 382.5 Mb/s
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of

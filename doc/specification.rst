@@ -2370,13 +2370,28 @@ A conversion candidate is decided only once the bits that follow show
 whether the slice ends, because the last macroblock of a slice is never
 converted. For an emitted candidate the 10 cycles count from the cycle in
 which those bits are in the parser's window (``mb_end_unknown`` low), and the
-assertion counts the same way. In release 2.1 the parser takes a
-macroblock-layer code only with 24 valid bits, so when the input stops right
-after a macroblock's last code, that code, and with it the decision of a
-macroblock that is not a candidate, waits for the input to resume. The
-architecture asks that such a macroblock be decided without the bits that
-follow; release 2.1 does not meet that, and it is listed as open with its
-cause.
+assertion counts the same way.
+
+With the input stopped, the parser takes a macroblock-layer code that lies
+wholly in its valid bits, one code every second cycle, through a registered
+flag set only after a cycle that consumed nothing (patch 13). A macroblock
+whose last code leaves fewer than eight valid zeros behind it goes to the
+decider at once where no start code can follow that began in the consumed
+bits. A macroblock that is not a candidate is then decided at once; a
+candidate waits in the decider's HOLD state until the bits show whether the
+slice ends, with ``mb_end_unknown`` high. The patch gives the argument that
+the output bytes stay release 2.0's, and ``make input-stops-140b`` compares
+both releases' lanes on every test case with the input stopped at 31,963
+random points. With fewer than 24 bits after the last code, a header decided
+at once entered the output FIFO within 7 cycles of its last code, and a held
+candidate's within 4 cycles of the bits that decided it (run 28).
+
+The 10-cycle derivation above holds only while the packer's backlog is the
+one ``pack_behind`` bounds. A lane simulation of the project's own with the
+input offered at one beat per cycle saw the packer's latency assertion fire
+at the last macroblock of a slice with ``pack_behind`` high, on patches 10 to
+12 as on patch 13 (1 to 4 times in each of four seeded sets). The sign-off
+bench does not reach it. Its cause was not traced, and it is listed as open.
 
 Floor at the ports
 ~~~~~~~~~~~~~~~~~~
@@ -2397,3 +2412,14 @@ The 36% rule of release 2.0 holds with host pacing per lane: each lane gets
 at most its floor rate over the long term and no burst larger than its input
 buffer. The Bronzite-TR interface, section Lane floor and program map, states
 it that way.
+
+``make program-map-140b`` runs release 2.1's chip with 21 programs of long
+floor streams (field-motion B, interpolated B and mixed, anchors about 8% of
+the bytes), lane 0 carrying 36% of the stream, the link offered at 400 Mb/s
+and the output free. In paced order the link took 400.0 Mb/s of packets
+(387.9 Mb/s of stream) with ``in_ready`` never low; in random packet order
+(seed 38) it took 399.2 Mb/s with ``in_ready`` low 0.19% of the time. On
+these streams lane 0 takes at most 166.9 Mb/s, so at 36% it is loaded to
+about 84%, not the 99.7% of a lane at its floor. The check's bad input puts
+45% of the stream on lane 0, and the paced link falls to 382.5 Mb/s. The
+testbench reference gives the window, the tolerance and further runs.
