@@ -41,7 +41,11 @@ LANE_140B_SETTINGS = LANE=$(LANE_140B) LANE_BACKEND=$(LANE_140B_BACKEND) LANE_RT
 # view gives the lane's outputs a later clock-to-output than its wires have at that corner, which hides hold at the
 # chip.
 G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
-LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)"
+# each clock leaf of the 512x32 read registers at least 0.14 ns behind the SRAM on the global routes: with only
+# the mean held at the tree stage, a leaf of two registers ended 0.103 ns behind it after routing and failed setup
+# by 0.010 ns under the early derate, while one at 0.142 ns passed
+LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)" \
+	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14"
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \
 	CHIP_RTL="$(G140B_CHIP_RTL)" CHIP_SDC_FUNC=constraints/chip_140_func.sdc \

@@ -35,6 +35,47 @@ global_route -verbose -congestion_report_file $::env(GLOBAL_OUT).congestion.rpt
 # repair on the routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# With SRAM_LEAF_LEAST (SRAM, register pattern, least lead), each clock leaf of an SRAM's read registers whose
+# earliest register is behind the SRAM by less than the least, on the global routes, gets one more stage: the
+# tree stage holds only the registers' mean, and its placement estimate misses an early leaf.
+if {[info exists ::env(SRAM_LEAF_LEAST)] && $::env(SRAM_LEAF_LEAST) ne ""} {
+    lassign $::env(SRAM_LEAF_LEAST) macro pattern least
+    set sram_pin [get_pins $macro/$::env(SRAM_CLOCK_PIN)]
+    set sram_arrival [get_property $sram_pin arrival_max_rise]
+    set leaves {}
+    foreach register [all_registers -clock_pins] {
+        if {[string match $pattern [get_full_name [get_cells -of_objects $register]]]} {
+            dict lappend leaves [get_full_name [get_nets -of_objects $register]] $register
+        }
+    }
+    if {![dict size $leaves]} {
+        error "no register matches $pattern"
+    }
+    set label_base [regsub -all {[^A-Za-z0-9]} $macro _]_read_leaf
+    set index 0
+    foreach {net loads} $leaves {
+        set lead [expr {[tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_max_rise}]] - $sram_arrival}]
+        if {$lead < $least} {
+            set buffer [insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -load_pins $loads \
+                -buffer_name ${label_base}_$index -net_name ${label_base}_$index]
+            set_dont_touch $buffer
+            puts "$net: [llength $loads] registers [format %.3f $lead] ns behind $macro, one more stage"
+        }
+        incr index
+    }
+    estimate_parasitics -global_routing
+    set sram_arrival [get_property $sram_pin arrival_max_rise]
+    set arrivals {}
+    foreach register [all_registers -clock_pins] {
+        if {[string match $pattern [get_full_name [get_cells -of_objects $register]]]} {
+            lappend arrivals [expr {[get_property $register arrival_max_rise] - $sram_arrival}]
+        }
+    }
+    puts "$macro: read registers [format %.3f [tcl::mathfunc::min {*}$arrivals]] to\
+[format %.3f [tcl::mathfunc::max {*}$arrivals]] ns behind it,\
+mean [format %.3f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]] ns"
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
