@@ -2388,7 +2388,8 @@ candidate's within 4 cycles of the bits that decided it (run 28).
 
 The 10-cycle derivation above holds only while the packer's backlog is the
 one ``pack_behind`` bounds. A lane simulation of the project's own with the
-input offered at one beat per cycle saw the packer's latency assertion fire
+input offered at one byte per cycle, about 2.8 times the stream rate that the
+link delivers to all lanes together, saw the packer's latency assertion fire
 at the last macroblock of a slice with ``pack_behind`` high, on patches 10 to
 12 as on patch 13 (1 to 4 times in each of four seeded sets). The sign-off
 bench does not reach it. Its cause was not traced, and it is listed as open.
