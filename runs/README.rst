@@ -372,6 +372,15 @@ produced by that run.
      - -
      - -
      - 224,565 after synthesis
+   * - 29
+     - lane_140b, chip_140b
+     - GDS, whole sign-off of both levels (patches 10 to 13); chip setup missed on one path
+     - -0.052
+     - -0.052
+     - +0.104
+     - 0
+     - 0
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
