@@ -381,6 +381,15 @@ produced by that run.
      - 0
      - 0
      - -
+   * - 30
+     - all levels
+     - release run of release 2.1 from a clean clone of 173984e; lane, chip, lane_140, lane_140b PASS; chip_eco1, chip_140, chip_140b OPEN on listed rows
+     - -0.052
+     - -0.052
+     - +0.102
+     - 0
+     - 0
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
