@@ -56,15 +56,15 @@ a22oi_1 driving routed nets of 546 and 566 um (130 and 134 fF at sign-off)::
 
 Three attempts, each from the clock tree stage:
 
-=============================================  ==========================  ==============================
-attempt                                        flow's timer after routing  result
-=============================================  ==========================  ==============================
+==============================================  ==========================  ==============================
+attempt                                         flow's timer after routing  result
+==============================================  ==========================  ==============================
 setup margin 0.3 ns in the global-route repair  -0.140 ns                   the repair rebuilt the path
-                                                                           with an a22oi_1 on the 566 um
-                                                                           net
-nets over 300 um buffered there                +0.032 ns (1,713 buffers)   sign-off slack still failing
-nets over 500 um buffered there                -0.119 ns (370 buffers)     sign-off slack failing
-=============================================  ==========================  ==============================
+                                                                            with an a22oi_1 on the 566 um
+                                                                            net
+nets over 300 um buffered there                 +0.032 ns (1,713 buffers)   sign-off slack still failing
+nets over 500 um buffered there                 -0.119 ns (370 buffers)     sign-off slack failing
+==============================================  ==========================  ==============================
 
 The release keeps the layout without them: ``chip_140b`` setup -0.052 ns,
 hold +0.107 ns, and a pending row with that figure and cause. The project's
