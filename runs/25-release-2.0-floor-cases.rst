@@ -11,21 +11,21 @@ The figures are per macroblock over the macroblock layer of the full-row
 target slices, and for ``floor_single`` per one-macroblock unit, from its
 start code to the next one.
 
-=====================  =====  ======  =====  =====  ======  =========  =====
-case                   slices  mbs    codes  bits   cycles  codes per  met
-                                                            cycle
-=====================  =====  ======  =====  =====  ======  =========  =====
-floor_p                12     1440    4.00   6.00   5.04    0.794      no
-floor_b_backward       12     1440    4.00   6.00   5.04    0.794      no
-floor_b_forward        10     1200    4.00   7.00   5.03    0.795      no
-floor_b_interpolated   10     1200    6.00   7.00   7.00    0.857      no
-floor_p_vector         12     1440    4.00   6.02   4.99    0.801      no
-floor_b_alternate      12     1440    4.00   6.50   5.00    0.801      no
-floor_b_field          6      720     15.00  17.00  15.07   0.995      no
-floor_mixed            12     1440    5.00   6.50   6.01    0.831      no
-floor_skip             32     128     4.75   16.50  5.24    0.906      no
-floor_single           112    112     6.71   46.57  16.07   2.556 bits yes
-=====================  =====  ======  =====  =====  ======  =========  =====
+====================  ======  ====  =====  =====  ======  ==========  ===
+case                  slices  mbs   codes  bits   cycles  codes per   met
+                                                          cycle
+====================  ======  ====  =====  =====  ======  ==========  ===
+floor_p               12      1440  4.00   6.00   5.04    0.794       no
+floor_b_backward      12      1440  4.00   6.00   5.04    0.794       no
+floor_b_forward       10      1200  4.00   7.00   5.03    0.795       no
+floor_b_interpolated  10      1200  6.00   7.00   7.00    0.857       no
+floor_p_vector        12      1440  4.00   6.02   4.99    0.801       no
+floor_b_alternate     12      1440  4.00   6.50   5.00    0.801       no
+floor_b_field         6       720   15.00  17.00  15.07   0.995       no
+floor_mixed           12      1440  5.00   6.50   6.01    0.831       no
+floor_skip            32      128   4.75   16.50  5.24    0.906       no
+floor_single          112     112   6.71   46.57  16.07   2.556 bits  yes
+====================  ======  ====  =====  =====  ======  ==========  ===
 
 Every full-row case misses one code per cycle. Only the one-macroblock units
 keep one bit per cycle, with 46.6 bits in 16.1 cycles.
