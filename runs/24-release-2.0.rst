@@ -43,6 +43,31 @@ The DEFs of ``lane_140`` (placed and final) and the placed DEF of
 their header, and the clock tree stage of ``chip_140`` gave the same lane
 clock taps.
 
+The release
+-----------
+
+Release 2.0 (commit abf7a8f, the 140 MHz grade) runs ``core_clk`` at 140 MHz
+(7.142 ns) with the function of release 1.1. A lane takes one code a cycle and
+a code is at least one bit, so each lane is guaranteed 140 Mb/s of stream, and
+a program-to-lane map that keeps each lane at most 36% of the stream over the
+long term, with each lane's bursts kept within its input buffer by the host's
+pacing, covers the full 400 Mb/s input (the Bronzite-TR specification, section
+Release 2.0; the Bronzite-TR interface, section Lane floor and program map).
+The map rule alone is not enough, because ``in_ready`` is shared and a lane
+near its floor that meets a full input buffer stops the whole link. The floor
+itself rests on one code per cycle, which release 2.0's parser does not reach
+on the shortest macroblocks (run 25), and release 2.1 closes that. Both levels
+were synthesized, placed, clock-tree synthesized and routed again as
+``lane_140`` and ``chip_140``, on release 1.0's outline, pad ring, lane bands,
+SRAM places and power grid. No RTL change was needed. The 512x32 read path was
+closed in the flow, and the floor run is a testbench patch (``eco/grade140``).
+In this run, ``make signoff`` rebuilt and signed off releases 1.0 and 1.1 as
+before, then gave SIGNOFF PASS for ``lane_140`` and SIGNOFF OPEN for
+``chip_140``, whose only open item is the tri-state pad's capacitance, a fault
+of the sign-off command (listed in ``signoff/pending``). Every own check of
+the three releases passed, and ``make handoff`` wrote the 24 views of release
+2.0.
+
 Release 1.1 against release 2.0
 -------------------------------
 
@@ -95,6 +120,25 @@ it is the enable arc's path from ``spi_cs_n`` to ``spi_miso``, reported by
 the sign-off command's output setup check. Release 1.1's hold figures of the
 path groups, and its chip-level ``core_clk`` group, were timed on release
 1.1's layout as rebuilt in this session, whose DEFs equal run 22's.
+
+The read path of the 512x32 SRAM had no logic on it and still missed by
+0.174 ns at placement, because the macro's clock-to-output takes 6.74 ns of
+the period. Its 32 registers became ``sg13g2_sdfbbp_1``, a scan flop with
+less setup that keeps them in the scan chain, they are placed at the macro's
+pins before global placement, and the clock tree stage schedules the SRAM's
+clock up to 0.2 ns ahead of them. At the chip the tree builder left the lane
+flops about 0.2 ns ahead of the chip's registers, which with the SRAM offset
+took the flat skew to 0.695 ns, so each lane clock pin is now delayed by two
+buffers (run 23).
+
+Every crossing, ``rst_n`` and ``irq`` bound of the constraints of release 2.0
+is written from the ``core_clk`` period variable. The locked limit
+``max_delay_ns = 90`` of ``chip_140`` exists for the ``spi_miso`` enable arc,
+so the sign-off command no longer bounds the crossings to one period. ``make
+max-delay-check-140`` stands in: it reads each mode's constraints of both
+levels as the timer read them and fails on any ``set_max_delay`` above one
+``core_clk`` period other than the enable arc, and ``make
+max-delay-check-140-bad`` shows it failing on a crossing left at 8.474 ns.
 
 Own checks of release 2.0
 -------------------------
