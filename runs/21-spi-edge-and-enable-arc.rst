@@ -38,6 +38,9 @@ because ``spi_sck`` is low and still when ``spi_cs_n`` falls and its first
 falling edge comes at least 100 ns later, but it passes and keeps no
 exception.
 
+Release 1.0 therefore met the falling-edge timing too, with 1.186 ns of
+setup. Release 1.1's own constraints time the inputs from the falling edge.
+
 The enable arc
 --------------
 

@@ -30,6 +30,24 @@ into ``runs/signoff.csv``. They equal the committed ones, since the rows of
 ``chip_eco1`` came from a trial run on the same layout. The release 1.0 DEFs of both levels came out equal
 to those of run 20, line for line apart from their header.
 
+The release
+-----------
+
+In release 1.1 (commit fa818d7) ``spi_miso`` is high impedance while
+``spi_cs_n`` is high, so that hosts can share one SPI bus between several
+slaves, and is driven inside a frame and always in test mode. It is made as a
+functional ECO on the routed chip of release 1.0: the ``spi_miso`` pad becomes
+a tri-state pad in its slot, one gate makes its enable (``test_mode`` OR NOT
+``spi_cs_n``) in place of fillers beside it, and four nets are routed again,
+with no other cell moved (the Bronzite-TR specification, section Release 1.1
+change). In this run, ``make signoff`` rebuilt release 1.0 and gave SIGNOFF
+PASS at the lane and at the chip as before, then applied the ECO and gave
+SIGNOFF OPEN for ``chip_eco1``: 30 checks passed, DRC and LVS of the filled
+ECO GDS among them, and the capacitance items of the electrical check stay
+open as a fault of the sign-off command (see Sign-off below). Every own check
+of both releases passed, and ``make handoff`` wrote the 24 views of release
+1.1. Release 1.1 is therefore not signed off by the command's verdict.
+
 The ECO
 -------
 
@@ -127,6 +145,132 @@ into 10 pF (``make eco1-enable-arc``). The data arc of the tri-state pad is
 0.15 ns slower than that of the old pad into 10 pF, which takes the
 ``spi_miso`` setup slack, the chip's worst, from +0.486 to +0.337 ns in
 function mode and the shift setup slack from +3.012 to +2.863 ns.
+
+Targets and results of release 1.1
+----------------------------------
+
+Slack is at the slow corner (setup) and the fast corner (hold) with 5% OCV,
+from the sign-off runs of the lane and of ``chip_eco1``. Clock figures are
+flat across the levels, on the sign-off extraction of each corner
+(``make reports-eco1``). The figures come from this run unless another run
+is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 30 16
+
+   * - Target (specification)
+     - Limit
+     - Measured, release 1.1
+     - Run
+   * - core_clk 118 MHz, setup
+     - slack >= 0
+     - +0.864 ns (lane), +0.337 ns (chip, at ``spi_miso``); flat +0.568 ns
+       (core_clk), +0.321 ns (spi_sck)
+     - 22
+   * - hold
+     - slack >= 0
+     - +0.081 ns (lane), +0.109 ns (chip); flat +0.065 ns (core_clk)
+     - 22
+   * - worst paths again with the metal fill grounded
+     - slack >= 0
+     - setup +0.594 ns (lane), +0.266 ns (chip, at ``spi_miso``); hold
+       +0.087 ns (lane), +0.084 ns (chip)
+     - 22
+   * - if_clk 50 MHz and spi_sck 10 MHz, flat
+     - slack >= 0
+     - if_clk setup +3.740, hold +0.116 ns; spi_sck setup +0.321, hold
+       +0.109 ns
+     - 22
+   * - stream inputs: 10 ns input delay, 2 ns hold
+     - slack >= 0
+     - setup +4.371 ns, hold +3.051 ns
+     - 22
+   * - stream outputs: 12 ns clock-to-out into 10 pF
+     - slack >= 0
+     - setup +3.754 ns, hold +2.440 ns
+     - 22
+   * - SPI: 40 ns input and output delay, inputs from the falling edge of
+       ``spi_sck``
+     - slack >= 0
+     - inputs +1.186 ns setup (``spi_mosi``), hold +51.589 ns
+       (``spi_mosi``); ``spi_miso`` +0.337 ns setup, +50.995 ns hold
+     - 21, 22
+   * - ``spi_miso`` driven and released within 7 ns of ``spi_cs_n``, at the
+       pins into 10 pF
+     - slack >= 0 on the 90 ns bound
+     - driven in 5.824 ns (slow) and 2.498 ns (fast), released in 3.341 and
+       1.154 ns; slack +0.930 / +4.401 and +3.362 / +5.725 ns
+     - 21, 22
+   * - scan shift at 25 MHz
+     - slack >= 0
+     - chip setup +2.863 ns, hold +0.109 ns; scan inputs +26.619 / +0.390
+       ns, scan outputs +16.655 / +4.831 ns
+     - 22
+   * - clock insertion from each pad (least to greatest, slow)
+     - <= 3.5 ns
+     - core_clk 2.524 to 2.841, if_clk 2.149 to 2.283, spi_sck 1.264 to
+       1.467 ns; shift clock 2.458 to 2.841 ns
+     - 22
+   * - clock skew per domain, SRAM clock pins included
+     - <= 0.6 ns
+     - core_clk 0.318, if_clk 0.134, spi_sck 0.203 ns at slow; shift clock
+       over all trees 0.383 / 0.278 / 0.198 ns at slow / typical / fast
+     - 22
+   * - hold buffers
+     - < 8% of standard-cell area
+     - 1.46% flat (1,159 buffers); 3.70% of the chip level, 0.98% of a lane
+     - 22
+   * - utilization
+     - 56% at RTL freeze
+     - 55.9% at freeze; 61.6% of the core after placement and repair, lane
+       bands 67.3%
+     - 22
+   * - static IR drop, typical (the sign-off power corner)
+     - 2.0% chip, 1.0% lane, 3% per rail in sum
+     - VDD 0.343% + 0.059% = 0.402%; VSS 0.218% + 0.042% = 0.260%
+     - 22
+   * - load at the outputs
+     - 10 pF into the pad tables' range
+     - 10.000 pF outside the ``spi_miso`` pad at every corner (own check);
+       the sign-off check reads 10.25 pF there (open, see Sign-off)
+     - 22
+   * - signal layers
+     - Metal1 to Metal5
+     - both levels route on Metal2 to Metal5; the chip's signal ports are
+       Metal5 pins on their bond pads
+     - 22
+   * - die area (outline fixed at freeze)
+     - chip 5,216,656 um2, lane band 622,480 um2
+     - 5,216,656 um2 (2,284 um square); lane 622,479 um2
+     - 22
+   * - ECO held to the frozen release 1.0 chip
+     - placement, clock trees, ports, pins, pin order and outline kept
+     - 1 cell added, 1 resized (the pad), 0 moved or removed, 5 nets
+       routed again; every frozen item unchanged
+     - 22
+   * - scan: four chains, shifted through the final netlists
+     - every chain
+     - 2,600 / 2,600 / 2,600 / 1,558 cycles through the ECO netlist, all
+       pass
+     - 22
+   * - accepted input rate, workload in random lane order
+     - >= 400 Mb/s
+     - 400 Mb/s (offered 400, never refused)
+     - 22
+   * - input bits per core_clk cycle, each lane saturated alone
+     - >= 1.0
+     - 3.39 (the offered rate; no lane refused)
+     - 22
+   * - header latency from the last code to the output FIFO
+     - <= 10 cycles
+     - 7 cycles at most over all bench runs, by the RTL assertion
+     - 16
+   * - size
+     - about 31,000 cells
+     - 44,573 cells in release 1.0 (3 x 12,692 + 6,497), one gate more in
+       release 1.1; the lane is about twice the plan's 6,400
+     - 01, 05, 20
 
 Release bars
 ------------
