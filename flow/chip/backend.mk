@@ -79,7 +79,7 @@ CHIP_BUILT_SDCS := $(CHIP_BACKEND)/chip_func_built.sdc $(CHIP_BACKEND)/chip_shif
 
 CHIP_BACKEND_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(CHIP_TECH_LEF) CELL_LEF=$(CHIP_CELL_LEF) \
 	MACRO_LEFS="$(CHIP_MACRO_LEFS)" TIMING_LIBS= SLOW_LIBS="$(CHIP_BACKEND_LIBS_SLOW)" FAST_LIBS="$(CHIP_BACKEND_LIBS_FAST)" \
-	RC_TCL=$(RC_TCL) STAGE_SDC=$(abspath $(CHIP_BACKEND)/chip_func_built.sdc) \
+	RC_TCL=$(CHIP_RC_TCL) STAGE_SDC=$(abspath $(CHIP_BACKEND)/chip_func_built.sdc) \
 	SHIFT_SDC=$(abspath $(CHIP_BACKEND)/chip_shift_built.sdc) DESIGN_TOP=$(CHIP_TOP) \
 	SIGNAL_LAYERS=$(CHIP_ROUTE_LAYERS) CLOCK_LAYERS=$(CHIP_CLOCK_LAYERS) SETUP_MARGIN=$(CHIP_SETUP_MARGIN) \
 	FREE_PORTS="$(CHIP_FREE_PORTS)" BACKEND_DONT_USE="$(CHIP_BACKEND_DONT_USE)" HOLD_MARGIN=$(CHIP_HOLD_MARGIN)
@@ -124,8 +124,29 @@ $(CHIP_BACKEND)/5_2_route.odb: $(CHIP_BACKEND)/4_1_cts.odb flow/chip/route.tcl
 	@$(call chip_backend_end,routing)
 	@cat $(CHIP_BACKEND)/5_1_global.summary.rpt $(CHIP_BACKEND)/5_2_route.summary.rpt
 
+# drivers of long nets on late paths sized up on the sign-off extraction, and their nets routed again, where a
+# release asks for it; the stage's report lists each change
+CHIP_ROUTE_ECO :=
+CHIP_ROUTED = $(if $(CHIP_ROUTE_ECO),$(CHIP_BACKEND)/5_3_eco.odb,$(CHIP_BACKEND)/5_2_route.odb)
+CHIP_ECO_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CHIP_ECO_CUT_RESISTANCE := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+CHIP_ECO_SPEF_SCALES := slow 1.12 fast 0.88
+CHIP_ECO_LONG_NET := 150
+CHIP_ECO_SETUP_TARGET := 0.05
+CHIP_ECO_ROUNDS := 4
+
+$(CHIP_BACKEND)/5_3_eco.odb: $(CHIP_BACKEND)/5_2_route.odb flow/chip/route_eco.tcl
+	@$(call chip_backend_start,route_eco)
+	$(CHIP_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP_BACKEND)/5_3_eco BOND_PAD=$(CHIP_BOND_PAD) \
+		ECO_RCX_RULES=$(CHIP_ECO_RCX_RULES) ECO_CUT_RESISTANCE="$(CHIP_ECO_CUT_RESISTANCE)" \
+		ECO_SPEF_SCALES="$(CHIP_ECO_SPEF_SCALES)" ECO_LONG_NET=$(CHIP_ECO_LONG_NET) \
+		ECO_SETUP_TARGET=$(CHIP_ECO_SETUP_TARGET) ECO_ROUNDS=$(CHIP_ECO_ROUNDS) \
+		$(call layout,flow/chip/route_eco.tcl,$(CHIP_BACKEND)/5_3_eco.log)
+	@$(call chip_backend_end,route_eco)
+	@head -4 $(CHIP_BACKEND)/5_3_eco.rpt
+
 # antennas left after routing, fill cells, metal fill, final database, DEF, netlist and parasitics
-$(CHIP_BACKEND)/6_1_final.odb: $(CHIP_BACKEND)/5_2_route.odb flow/chip/finish.tcl flow/common/metal_fill.tcl flow/common/fill.py
+$(CHIP_BACKEND)/6_1_final.odb: $(CHIP_ROUTED) flow/chip/finish.tcl flow/common/metal_fill.tcl flow/common/fill.py
 	@$(call chip_backend_start,finishing)
 	$(CHIP_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP_BACKEND)/6_1_final \
 		ANTENNA_CELL=$(CHIP_ANTENNA_CELL) ANTENNA_MARGIN=$(CHIP_ANTENNA_MARGIN) FILL_CELLS="$(CHIP_FILL_CELLS)" \

@@ -47,10 +47,13 @@ CHIP_FREE_PORTS := scan_en
 CHIP_PAD_CLOCK_MUXES := u_if_clock_mux.u_cell
 CHIP_SIGNAL_LAYERS := Metal2-Metal5
 CHIP_PLACE_DENSITY := 0.55
+# wire values of the estimates from placement to global routing; a release may give its own in place of the
+# platform's
+CHIP_RC_TCL = $(RC_TCL)
 CHIP_SETUP_MARGIN := 0.05
 
 CHIP_STAGE_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(CHIP_TECH_LEF) CELL_LEF=$(CHIP_CELL_LEF) \
-	MACRO_LEFS="$(CHIP_MACRO_LEFS)" TIMING_LIBS="$(CHIP_LIBS_SLOW)" RC_TCL=$(RC_TCL) \
+	MACRO_LEFS="$(CHIP_MACRO_LEFS)" TIMING_LIBS="$(CHIP_LIBS_SLOW)" RC_TCL=$(CHIP_RC_TCL) \
 	STAGE_SDC=$(abspath $(CHIP_SDC_FUNC)) DESIGN_TOP=$(CHIP_TOP) SIGNAL_LAYERS=$(CHIP_SIGNAL_LAYERS) \
 	PLACE_DENSITY=$(CHIP_PLACE_DENSITY) SETUP_MARGIN=$(CHIP_SETUP_MARGIN) FREE_PORTS="$(CHIP_FREE_PORTS)" \
 	PAD_CLOCK_MUXES="$(CHIP_PAD_CLOCK_MUXES)"
@@ -117,7 +120,7 @@ CHIP_SPI_FENCE := SPI_FENCE_CELLS="u_spi.* u_spi_clock_mux.*" SPI_FENCE_BESIDE=u
 # the database that global placement starts from, which a release may give a stage of its own
 CHIP_PLACE_START = $(CHIP)/2_3_pdn.odb
 
-$(CHIP)/3_1_place.odb: $(CHIP_PLACE_START) flow/chip/place.tcl
+$(CHIP)/3_1_place.odb: $(CHIP_PLACE_START) flow/chip/place.tcl $(CHIP_RC_TCL)
 	$(CHIP_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(CHIP)/3_1_place $(CHIP_SPI_FENCE) \
 		$(call layout,flow/chip/place.tcl,$(CHIP)/3_1_place.log)
 
