@@ -29,6 +29,7 @@ include flow/grade140b/program_map.mk
 include flow/grade140b/input_stops.mk
 include scripts/grade140b_checks.mk
 include flow/grade140b/handoff140b.mk
+include flow/grade140b/rate_controller.mk
 
 CHIP_SYNTH_NETLIST ?= $(BUILD)/chip/synth.v
 

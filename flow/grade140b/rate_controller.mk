@@ -1,0 +1,60 @@
+# the rate controller of chip_140 and chip_140b: its placement, with each difference of the flow between the
+# two releases taken back in turn
+RATE_CONTROLLER := $(BUILD)/rate_controller
+
+RATE_ENV = FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) RC_TCL=$(RC_TCL) \
+	STAGE_SDC=$(abspath constraints/chip_140_func.sdc) FREE_PORTS="$(CHIP_FREE_PORTS)" \
+	RATE_CELLS="u_rate.*" RATE_TABLE_MASTER=$(CHIP_TABLE) LANE_MASTER=$(LANE_TOP) LANE_RC_PINS="rc_*" \
+	PATH_FROM="u_rate.level\[6\]*" PATH_TO="u_rate.rc_emergency*"
+# the chip read against a lane's views: $(call rate_views,LANE_DIR)
+rate_views = MACRO_LEFS="$(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(1)/bronzite_lane.lef" \
+	TIMING_LIBS="$(CELL_LIB_SLOW) $(CHIP_PAD_LIB_SLOW) $(CHIP_TABLE_LIB_SLOW) $(1)/bronzite_lane_slow_1p08V_125C.lib"
+
+# placement figures of one database: $(call rate_placement,LABEL,DATABASE,LANE_DIR,OUT)
+define rate_placement
+	@mkdir -p $(dir $(4))
+	$(RATE_ENV) $(call rate_views,$(3)) RATE_LABEL=$(1) STAGE_IN=$(2) STAGE_OUT=$(4) \
+		$(call layout,flow/grade140b/rc_placement.tcl,$(4:.tsv=.log))
+	@grep "^path\|^table" $(4:.tsv=.log)
+endef
+
+# both releases at global placement, after repair and detailed placement, and routed
+.PHONY: rc-placement-140b
+rc-placement-140b:
+	$(call rate_placement,chip_140:3_1_place,$(CHIP_140)/3_1_place.odb,$(LANE_140),$(RATE_CONTROLLER)/placement/chip_140_3_1.tsv)
+	$(call rate_placement,chip_140:3_place,$(CHIP_140)/3_place.odb,$(LANE_140),$(RATE_CONTROLLER)/placement/chip_140_3.tsv)
+	$(call rate_placement,chip_140:6_1_final,$(CHIP_140_BACKEND)/6_1_final.odb,$(LANE_140_BACKEND),$(RATE_CONTROLLER)/placement/chip_140_6_1.tsv)
+	$(call rate_placement,chip_140b:3_1_place,$(CHIP_140B)/3_1_place.odb,$(LANE_140B),$(RATE_CONTROLLER)/placement/chip_140b_3_1.tsv)
+	$(call rate_placement,chip_140b:3_place,$(CHIP_140B)/3_place.odb,$(LANE_140B),$(RATE_CONTROLLER)/placement/chip_140b_3.tsv)
+	$(call rate_placement,chip_140b:6_1_final,$(CHIP_140B_BACKEND)/6_1_final.odb,$(LANE_140B_BACKEND),$(RATE_CONTROLLER)/placement/chip_140b_6_1.tsv)
+	python3 scripts/rate_table.py $(RATE_CONTROLLER)/placement/chip_140_3_1.tsv $(RATE_CONTROLLER)/placement/chip_140b_3_1.tsv \
+		$(RATE_CONTROLLER)/placement/chip_140_3.tsv $(RATE_CONTROLLER)/placement/chip_140b_3.tsv \
+		$(RATE_CONTROLLER)/placement/chip_140_6_1.tsv $(RATE_CONTROLLER)/placement/chip_140b_6_1.tsv \
+		| tee $(RATE_CONTROLLER)/placement.txt
+
+# chip_140b's global placement again in a copy of its build, with one difference from release 2.0 taken back:
+# $(call rate_trial,NAME,STAGES_TO_REDO,MAKE_SETTINGS)
+RATE_TRIALS := $(RATE_CONTROLLER)/trials
+define rate_trial
+	rm -rf $(RATE_TRIALS)/$(1) && mkdir -p $(RATE_TRIALS)
+	cp -a $(CHIP_140B) $(RATE_TRIALS)/$(1)
+	cd $(RATE_TRIALS)/$(1) && rm -f $(foreach stage,$(2) 3_1_place 3_2_stitch 3_place,$(stage).odb $(stage).def)
+	$(MAKE) --no-print-directory CHIP_140B=$(RATE_TRIALS)/$(1) $(3) chip_140b/$(RATE_TRIALS)/$(1)/3_1_place.odb
+	$(call rate_placement,$(1):3_1_place,$(RATE_TRIALS)/$(1)/3_1_place.odb,$(LANE_140B),$(RATE_TRIALS)/$(1).tsv)
+endef
+
+# the release's own settings again, to show that the placement repeats; the pad gate stage left out, so that
+# placement starts from the grid stage as in release 2.0; the gate held by its pad without the copy that takes
+# its other loads; the lane's placed timing view of release 2.0, with the netlist of release 2.1. The lanes'
+# pins are the same in both releases (their abstracts differ only in antenna figures), and the corner-scaled
+# lane parasitics reach only the routed lane's views, which the clock tree stage reads, not placement.
+.PHONY: rc-trials-140b
+rc-trials-140b:
+	$(call rate_trial,release,,)
+	$(call rate_trial,no_pad_gate,,CHIP_140B_FLOW="CHIP_PLACE_START=$(RATE_TRIALS)/no_pad_gate/2_3_pdn.odb")
+	$(call rate_trial,gate_unsplit,2_4_gates,CHIP_140B_FLOW="CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PLACE_START=$(RATE_TRIALS)/gate_unsplit/2_4_gates.odb")
+	$(call rate_trial,lane_140_view,,LANE_VIEW_LIB=$(LANE_140)/bronzite_lane_slow_1p08V_125C.lib)
+	python3 scripts/rate_table.py $(CHIP_140B_RATE_PLACED) $(foreach trial,release no_pad_gate gate_unsplit lane_140_view,$(RATE_TRIALS)/$(trial).tsv) \
+		| tee $(RATE_CONTROLLER)/trials.txt
+CHIP_140B_RATE_PLACED := $(RATE_CONTROLLER)/placement/chip_140_3_1.tsv $(RATE_CONTROLLER)/placement/chip_140b_3_1.tsv
+
