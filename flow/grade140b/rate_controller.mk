@@ -1,5 +1,6 @@
 # the rate controller of chip_140 and chip_140b: its placement, with each difference of the flow between the
-# two releases taken back in turn
+# two releases taken back in turn, the wire values against sign-off's extraction, and the timing of its path with
+# either set of values
 RATE_CONTROLLER := $(BUILD)/rate_controller
 
 RATE_ENV = FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) RC_TCL=$(RC_TCL) \
@@ -57,4 +58,57 @@ rc-trials-140b:
 	python3 scripts/rate_table.py $(CHIP_140B_RATE_PLACED) $(foreach trial,release no_pad_gate gate_unsplit lane_140_view,$(RATE_TRIALS)/$(trial).tsv) \
 		| tee $(RATE_CONTROLLER)/trials.txt
 CHIP_140B_RATE_PLACED := $(RATE_CONTROLLER)/placement/chip_140_3_1.tsv $(RATE_CONTROLLER)/placement/chip_140b_3_1.tsv
+
+# wire values: the flow's estimates (placement and global routes) with the platform's values and with the
+# project's, the flow's own extraction and sign-off's at each corner, on the routed nets of both levels
+RATE_WIRES := $(RATE_CONTROLLER)/wires
+RATE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PROJECT_RC := flow/common/layer_rc.tcl
+RATE_RC_RUNS := platform=$(RC_TCL)=1 project=$(abspath $(PROJECT_RC))=0
+RATE_PATH_DRIVERS := rebuffer2757/X u_rate._2015_/Y
+# the resistance of one via cut that sign-off's extraction sets on Via1 to Via4
+SIGNOFF_VIA_OHMS := 20
+
+RATE_CHIP_ENV = FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) RC_TCL=$(RC_TCL) \
+	STAGE_SDC=$(abspath constraints/chip_140_func.sdc) FREE_PORTS="$(CHIP_FREE_PORTS)" \
+	SIGNAL_LAYERS=$(CHIP_ROUTE_LAYERS) CLOCK_LAYERS=$(CHIP_CLOCK_LAYERS) $(call rate_views,$(LANE_140B_BACKEND))
+RATE_LANE_ENV = FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) RC_TCL=$(RC_TCL) \
+	STAGE_SDC=$(abspath constraints/lane_140_func.sdc) FREE_PORTS="$(LANE_FREE_PORTS)" \
+	SIGNAL_LAYERS=$(LANE_ROUTE_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) MACRO_LEFS="$(LANE_MACRO_LEFS)" \
+	TIMING_LIBS="$(LANE_LIBS_SLOW)"
+
+# $(call rate_wires,ENV,LEVEL,BACKEND)
+define rate_wires
+	@mkdir -p $(RATE_WIRES)
+	$(1) STAGE_IN=$(3)/6_1_final.odb STAGE_OUT=$(RATE_WIRES)/$(2).tsv ESTIMATE_STEM=$(RATE_WIRES)/$(2) \
+		RATE_RUNS="$(RATE_RC_RUNS)" $(call layout,flow/grade140b/wire_table.tcl,$(RATE_WIRES)/$(2).log)
+	python3 scripts/rc_correlation.py --level $(2) --wires $(RATE_WIRES)/$(2).tsv \
+		$(foreach corner,$(RATE_CORNERS),--spef signoff_$(firstword $(subst _, ,$(corner)))=$(BUILD)/signoff/$(2)/parasitics/$(corner).spef) \
+		--spef flow_rcx=$(3)/6_1_final.spef \
+		$(foreach run,platform project,--spef $(run)_place=$(RATE_WIRES)/$(2)_$(run)_placement.spef \
+			--spef $(run)_groute=$(RATE_WIRES)/$(2)_$(run)_global_routing.spef) \
+		$(foreach pin,$(4),--path-driver $(pin)) --via-ohms $(SIGNOFF_VIA_OHMS) > $(RATE_WIRES)/$(2).txt
+endef
+
+.PHONY: rc-correlation-140b
+rc-correlation-140b: $(PROJECT_RC)
+	$(call rate_wires,$(RATE_CHIP_ENV),chip_140b,$(CHIP_140B_BACKEND),$(RATE_PATH_DRIVERS))
+	$(call rate_wires,$(RATE_LANE_ENV),lane_140b,$(LANE_140B_BACKEND))
+	cat $(RATE_WIRES)/chip_140b.txt $(RATE_WIRES)/lane_140b.txt | tee $(RATE_CONTROLLER)/correlation.txt
+
+# the project's wire values, written from chip_140b's table: sign-off's layers and vias at slow, scaled so that
+# the estimates on the global routes and on the placement give sign-off's load of the long nets
+.PHONY: rc-layer-values
+rc-layer-values:
+	test -s $(RATE_WIRES)/chip_140b.tsv
+	python3 scripts/rc_correlation.py --level chip_140b --wires $(RATE_WIRES)/chip_140b.tsv \
+		--spef signoff_slow=$(BUILD)/signoff/chip_140b/parasitics/slow_1p08V_125C.spef \
+		--spef platform_place=$(RATE_WIRES)/chip_140b_platform_placement.spef \
+		--spef platform_groute=$(RATE_WIRES)/chip_140b_platform_global_routing.spef --via-ohms $(SIGNOFF_VIA_OHMS) \
+		--platform-rc $(RC_TCL) --placement platform_place --global-routes platform_groute --write-rc $(PROJECT_RC).part \
+		--rc-note "written by make rc-layer-values from the routed nets of chip_140b and sign-off's extraction at slow" \
+		--rc-note "Drop the flow's set_wire_rc -layer lines where this file is sourced, or Metal3's values replace" \
+		--rc-note "the wire values below." > /dev/null
+	mv $(PROJECT_RC).part $(PROJECT_RC)
+	cat $(PROJECT_RC)
 
