@@ -112,3 +112,35 @@ rc-layer-values:
 	mv $(PROJECT_RC).part $(PROJECT_RC)
 	cat $(PROJECT_RC)
 
+# the failing path and the worst setup of chip_140b with the platform's and the project's wire values, on the
+# placed database (ideal clocks), after the clock tree stage and on the global routes, and after routing on the flow's own extraction, the
+# same with sign-off's slow scaling of capacitance, and sign-off's extraction
+RATE_TIMING := $(RATE_CONTROLLER)/timing
+RATE_TIMING_RUNS := platform=$(RC_TCL)=1 project=$(RC_TCL),$(abspath $(PROJECT_RC))=0
+RATE_TIMING_ENV = $(RATE_ENV) PATH_DRIVERS="$(RATE_PATH_DRIVERS)" SIGNAL_LAYERS=$(CHIP_ROUTE_LAYERS) \
+	CLOCK_LAYERS=$(CHIP_CLOCK_LAYERS)
+
+.PHONY: rc-timing-140b
+rc-timing-140b: $(PROJECT_RC)
+	@mkdir -p $(RATE_TIMING)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140B)) STAGE_IN=$(CHIP_140B)/3_place.odb RATE_STAGE=3_place CLOCK_TREE_BUILT=0 \
+		PARASITICS=placement RATE_RUNS="$(RATE_TIMING_RUNS)" STAGE_OUT=$(RATE_TIMING)/placed.tsv \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/placed.log)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140B_BACKEND)) STAGE_IN=$(CHIP_140B_BACKEND)/4_1_cts.odb RATE_STAGE=4_1_cts CLOCK_TREE_BUILT=1 \
+		PARASITICS=placement RATE_RUNS="$(RATE_TIMING_RUNS)" STAGE_OUT=$(RATE_TIMING)/clock_tree.tsv \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/clock_tree.log)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140B_BACKEND)) STAGE_IN=$(CHIP_140B_BACKEND)/5_1_global.odb RATE_STAGE=5_1_global CLOCK_TREE_BUILT=1 \
+		PARASITICS=global_routing RATE_RUNS="$(RATE_TIMING_RUNS)" STAGE_OUT=$(RATE_TIMING)/global.tsv \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/global.log)
+	$(call scale_spef,$(CHIP_140B_BACKEND)/6_1_final.spef,1.12,$(RATE_TIMING)/6_1_final_scaled.spef)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140B_BACKEND)) STAGE_IN=$(CHIP_140B_BACKEND)/6_1_final.odb RATE_STAGE=6_1_final CLOCK_TREE_BUILT=1 \
+		PARASITICS=spef STAGE_OUT=$(RATE_TIMING)/routed.tsv \
+		RATE_RUNS="flow=$(CHIP_140B_BACKEND)/6_1_final.spef scaled=$(RATE_TIMING)/6_1_final_scaled.spef \
+			signoff=$(BUILD)/signoff/chip_140b/parasitics/slow_1p08V_125C.spef" \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/routed.log)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140_BACKEND)) STAGE_IN=$(CHIP_140_BACKEND)/6_1_final.odb RATE_STAGE=chip_140:6_1_final CLOCK_TREE_BUILT=1 \
+		PARASITICS=spef STAGE_OUT=$(RATE_TIMING)/release_2.0.tsv \
+		RATE_RUNS="flow=$(CHIP_140_BACKEND)/6_1_final.spef signoff=$(BUILD)/signoff/chip_140/parasitics/slow_1p08V_125C.spef" \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/release_2.0.log)
+	{ head -1 $(RATE_TIMING)/placed.tsv; tail -q -n +2 $(RATE_TIMING)/placed.tsv $(RATE_TIMING)/clock_tree.tsv $(RATE_TIMING)/global.tsv \
+		$(RATE_TIMING)/routed.tsv $(RATE_TIMING)/release_2.0.tsv; } | column -t -s "$$(printf '\t')" | tee $(RATE_TIMING).txt
