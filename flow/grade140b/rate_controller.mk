@@ -59,6 +59,23 @@ rc-trials-140b:
 		| tee $(RATE_CONTROLLER)/trials.txt
 CHIP_140B_RATE_PLACED := $(RATE_CONTROLLER)/placement/chip_140_3_1.tsv $(RATE_CONTROLLER)/placement/chip_140b_3_1.tsv
 
+# the other way round: chip_140's global placement again, as released and with release 2.1's pad gate stage
+# $(call rate_trial_140,NAME,STAGES_TO_REDO,MAKE_SETTINGS)
+define rate_trial_140
+	rm -rf $(RATE_TRIALS)/$(1) && mkdir -p $(RATE_TRIALS)
+	cp -a $(CHIP_140) $(RATE_TRIALS)/$(1)
+	cd $(RATE_TRIALS)/$(1) && rm -f $(foreach stage,$(2) 3_1_place 3_2_stitch 3_place,$(stage).odb $(stage).def)
+	$(MAKE) --no-print-directory CHIP_140=$(RATE_TRIALS)/$(1) $(3) chip_140/$(RATE_TRIALS)/$(1)/3_1_place.odb
+	$(call rate_placement,$(1):3_1_place,$(RATE_TRIALS)/$(1)/3_1_place.odb,$(LANE_140),$(RATE_TRIALS)/$(1).tsv)
+endef
+
+.PHONY: rc-trials-140
+rc-trials-140:
+	$(call rate_trial_140,release_2.0,,)
+	$(call rate_trial_140,release_2.0_pad_gate,,CHIP_140_FLOW="$(CHIP_140_FLOW) CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PAD_GATE_BUFFER=sg13g2_buf_4 CHIP_PLACE_START=$(RATE_TRIALS)/release_2.0_pad_gate/2_4_gates.odb")
+	python3 scripts/rate_table.py $(CHIP_140B_RATE_PLACED) $(foreach trial,release_2.0 release_2.0_pad_gate,$(RATE_TRIALS)/$(trial).tsv) \
+		| tee $(RATE_CONTROLLER)/trials_140.txt
+
 # wire values: the flow's estimates (placement and global routes) with the platform's values and with the
 # project's, the flow's own extraction and sign-off's at each corner, on the routed nets of both levels
 RATE_WIRES := $(RATE_CONTROLLER)/wires
