@@ -150,17 +150,28 @@ def main():
             rows.append(lead + [name, f"{cap / length:.4f}", f"{res / length:.3f}", f"{cap / base_c:.3f}", f"{res / base_r:.3f}"])
     print(format_table(rows))
 
-    # per layer: capacitance and resistance per um of each layer, and resistance per via cut, fitted over the
-    # signal nets of 20 um or more, each net weighted by its routed length
-    fitted = [n for n in common if wires[n]["class"] == "signal" and wires[n]["length"] >= 20]
+    # per layer, over the signal nets of 20 um or more (these values are written out) and over the long ones
+    minimum = [n for n in common if wires[n]["class"] == "signal" and wires[n]["length"] >= 20]
+    layers, fits = fit_layers(wires, minimum, sources, "the signal nets of 20 um or more")
+    fit_layers(wires, [n for n in minimum if wires[n]["length"] > args.long], sources,
+               f"the signal nets over {args.long:.0f} um", layers)
+
+    if args.write_rc:
+        write_rc(args, wires, common, dict(sources), fits[reference], layers, len(minimum))
+
+
+def fit_layers(wires, fitted, sources, title, layers=None):
+    """Capacitance and resistance per um of each layer and resistance per via cut, each net weighted by its
+    routed length; prints both tables."""
     totals = {layer: sum(wires[n]["lengths"][layer] for n in fitted) for layer in METALS}
     all_length = sum(totals.values())
-    layers = [layer for layer in METALS if totals[layer] > 0.005 * all_length]
+    if layers is None:
+        layers = [layer for layer in METALS if totals[layer] > 0.005 * all_length]
     weights = numpy.sqrt([wires[n]["length"] for n in fitted])
     shares = numpy.array([[wires[n]["lengths"][layer] / wires[n]["length"] for layer in layers] for n in fitted])
     cuts = numpy.array([[sum(wires[n]["vias"][cut] for cut in CUTS[:4]) / wires[n]["length"]] for n in fitted])
-    print(f"\nby layer: {len(fitted)} signal nets of 20 um or more, fitted per um of each layer and per via cut "
-          f"(Via1 to Via4), weighted by length; rms error per um in brackets\n")
+    print(f"\nby layer, {title} ({len(fitted)}): fitted per um of each layer and per via cut (Via1 to Via4), "
+          f"weighted by length; rms error per um in brackets\n")
     fits = {}
     for name, nets in sources:
         caps = numpy.array([nets[n][0] / wires[n]["length"] for n in fitted])
@@ -185,7 +196,8 @@ def main():
     rows.append(["rms", "", ""] + [f"({fits[name][3]:.3f})" for name, _ in sources])
     print("\nresistance, ohm/um")
     print(format_table(rows))
-    print()
+    return layers, fits
+
 
     if args.write_rc:
         write_rc(args, wires, common, dict(sources), fits[reference], layers, len(fitted))
