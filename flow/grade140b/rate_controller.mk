@@ -133,6 +133,8 @@ rc-layer-values:
 # placed database (ideal clocks), after the clock tree stage and on the global routes, and after routing on the flow's own extraction, the
 # same with sign-off's slow scaling of capacitance, and sign-off's extraction
 RATE_TIMING := $(RATE_CONTROLLER)/timing
+# the drivers of the same path's two long nets in chip_140
+RATE_PATH_DRIVERS_140 := rebuffer2686/X u_rate._2045_/Y
 RATE_TIMING_RUNS := platform=$(RC_TCL)=1 project=$(RC_TCL),$(abspath $(PROJECT_RC))=0
 RATE_TIMING_ENV = $(RATE_ENV) PATH_DRIVERS="$(RATE_PATH_DRIVERS)" SIGNAL_LAYERS=$(CHIP_ROUTE_LAYERS) \
 	CLOCK_LAYERS=$(CHIP_CLOCK_LAYERS)
@@ -155,9 +157,38 @@ rc-timing-140b: $(PROJECT_RC)
 		RATE_RUNS="flow=$(CHIP_140B_BACKEND)/6_1_final.spef scaled=$(RATE_TIMING)/6_1_final_scaled.spef \
 			signoff=$(BUILD)/signoff/chip_140b/parasitics/slow_1p08V_125C.spef" \
 		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/routed.log)
-	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140_BACKEND)) STAGE_IN=$(CHIP_140_BACKEND)/6_1_final.odb RATE_STAGE=chip_140:6_1_final CLOCK_TREE_BUILT=1 \
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140_BACKEND)) STAGE_IN=$(CHIP_140_BACKEND)/4_1_cts.odb RATE_STAGE=chip_140:4_1_cts \
+		CLOCK_TREE_BUILT=1 PARASITICS=placement RATE_RUNS="$(RATE_TIMING_RUNS)" PATH_DRIVERS="$(RATE_PATH_DRIVERS_140)" \
+		STAGE_OUT=$(RATE_TIMING)/release_2.0_clock_tree.tsv $(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/release_2.0_clock_tree.log)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140_BACKEND)) PATH_DRIVERS="$(RATE_PATH_DRIVERS_140)" STAGE_IN=$(CHIP_140_BACKEND)/6_1_final.odb RATE_STAGE=chip_140:6_1_final CLOCK_TREE_BUILT=1 \
 		PARASITICS=spef STAGE_OUT=$(RATE_TIMING)/release_2.0.tsv \
 		RATE_RUNS="flow=$(CHIP_140_BACKEND)/6_1_final.spef signoff=$(BUILD)/signoff/chip_140/parasitics/slow_1p08V_125C.spef" \
 		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TIMING)/release_2.0.log)
 	{ head -1 $(RATE_TIMING)/placed.tsv; tail -q -n +2 $(RATE_TIMING)/placed.tsv $(RATE_TIMING)/clock_tree.tsv $(RATE_TIMING)/global.tsv \
-		$(RATE_TIMING)/routed.tsv $(RATE_TIMING)/release_2.0.tsv; } | column -t -s "$$(printf '\t')" | tee $(RATE_TIMING).txt
+		$(RATE_TIMING)/routed.tsv $(RATE_TIMING)/release_2.0_clock_tree.tsv $(RATE_TIMING)/release_2.0.tsv; } | column -t -s "$$(printf '\t')" | tee $(RATE_TIMING).txt
+
+# chip_140b's clock tree, routing and finishing again in copies of both backend folders, with the lane views
+# written again: as released, and from the lane's nominal extraction as in release 2.0. The path is then timed
+# on the flow's own extraction, nominal and scaled to sign-off's slow capacitance.
+# $(call rate_backend_trial,NAME,LANE_FLOW)
+define rate_backend_trial
+	rm -rf $(RATE_TRIALS)/$(1) && mkdir -p $(RATE_TRIALS)/$(1)
+	cp -a $(LANE_140B_BACKEND) $(RATE_TRIALS)/$(1)/lane
+	cp -a $(CHIP_140B_BACKEND) $(RATE_TRIALS)/$(1)/chip
+	rm -f $(RATE_TRIALS)/$(1)/lane/bronzite_lane_*.lib $(RATE_TRIALS)/$(1)/lane/6_1_final_*.spef
+	cd $(RATE_TRIALS)/$(1)/chip && rm -f 4_1_cts.* 5_1_global.* 5_2_route.* 6_1_final.* bronzite_chip.gds
+	$(MAKE) --no-print-directory LANE_140B_BACKEND=$(RATE_TRIALS)/$(1)/lane CHIP_140B_BACKEND=$(RATE_TRIALS)/$(1)/chip \
+		LANE_140B_FLOW='$(2)' chip_140b/$(RATE_TRIALS)/$(1)/chip/6_1_final.odb
+	$(call scale_spef,$(RATE_TRIALS)/$(1)/chip/6_1_final.spef,1.12,$(RATE_TRIALS)/$(1)/6_1_final_scaled.spef)
+	$(RATE_TIMING_ENV) $(call rate_views,$(RATE_TRIALS)/$(1)/lane) STAGE_IN=$(RATE_TRIALS)/$(1)/chip/6_1_final.odb \
+		RATE_STAGE=$(1):6_1_final CLOCK_TREE_BUILT=1 PARASITICS=spef STAGE_OUT=$(RATE_TRIALS)/$(1).tsv \
+		RATE_RUNS="flow=$(RATE_TRIALS)/$(1)/chip/6_1_final.spef scaled=$(RATE_TRIALS)/$(1)/6_1_final_scaled.spef" \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TRIALS)/$(1).log)
+endef
+
+.PHONY: rc-views-trial-140b
+rc-views-trial-140b:
+	$(call rate_backend_trial,backend_release,LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)" LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14")
+	$(call rate_backend_trial,lane_views_nominal,LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14")
+	{ head -1 $(RATE_TRIALS)/backend_release.tsv; tail -q -n +2 $(RATE_TRIALS)/backend_release.tsv \
+		$(RATE_TRIALS)/lane_views_nominal.tsv; } | column -t -s "$$(printf '\t')" | tee $(RATE_CONTROLLER)/backend_trials.txt
