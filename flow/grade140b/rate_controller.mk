@@ -192,3 +192,25 @@ rc-views-trial-140b:
 	$(call rate_backend_trial,lane_views_nominal,LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14")
 	{ head -1 $(RATE_TRIALS)/backend_release.tsv; tail -q -n +2 $(RATE_TRIALS)/backend_release.tsv \
 		$(RATE_TRIALS)/lane_views_nominal.tsv; } | column -t -s "$$(printf '\t')" | tee $(RATE_CONTROLLER)/backend_trials.txt
+
+# the same from global placement on, with release 2.1's lane views: placement starting from the grid stage,
+# without the pad gate stage. A lane input ends at -0.134 ns on the global routes there, below the route stage's
+# floor, so the floor is lowered for this trial.
+# $(call rate_full_trial,NAME,CHIP_FLOW)
+define rate_full_trial
+	rm -rf $(RATE_TRIALS)/$(1) $(RATE_TRIALS)/$(1)-backend && mkdir -p $(RATE_TRIALS)/$(1)-backend
+	cp -a $(CHIP_140B) $(RATE_TRIALS)/$(1)
+	cd $(RATE_TRIALS)/$(1) && rm -f $(foreach stage,3_1_place 3_2_stitch 3_place,$(stage).odb $(stage).def)
+	$(MAKE) --no-print-directory CHIP_140B=$(RATE_TRIALS)/$(1) CHIP_140B_BACKEND=$(RATE_TRIALS)/$(1)-backend $(2) \
+		chip_140b/$(RATE_TRIALS)/$(1)-backend/6_1_final.odb
+	$(call scale_spef,$(RATE_TRIALS)/$(1)-backend/6_1_final.spef,1.12,$(RATE_TRIALS)/$(1)-backend/6_1_final_scaled.spef)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140B_BACKEND)) STAGE_IN=$(RATE_TRIALS)/$(1)-backend/6_1_final.odb \
+		RATE_STAGE=$(1):6_1_final CLOCK_TREE_BUILT=1 PARASITICS=spef STAGE_OUT=$(RATE_TRIALS)/$(1)-backend.tsv \
+		RATE_RUNS="flow=$(RATE_TRIALS)/$(1)-backend/6_1_final.spef scaled=$(RATE_TRIALS)/$(1)-backend/6_1_final_scaled.spef" \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_TRIALS)/$(1)-backend.log)
+endef
+
+.PHONY: rc-full-trial-140b
+rc-full-trial-140b:
+	$(call rate_full_trial,full_no_pad_gate,CHIP_140B_FLOW="CHIP_PLACE_START=$(RATE_TRIALS)/full_no_pad_gate/2_3_pdn.odb" CHIP_ROUTE_SETUP_FLOOR=-0.5)
+	column -t -s "$$(printf '\t')" $(RATE_TRIALS)/full_no_pad_gate-backend.tsv | tee $(RATE_CONTROLLER)/full_trials.txt
