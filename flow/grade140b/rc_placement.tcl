@@ -120,12 +120,26 @@ proc figures {label names} {
         set to_pins [expr {$to_pins + [nearest_pin $x $y]}]
     }
 
-    # signal nets of these cells: placed length by pins, routed length where wired
+    # signal nets that these cells drive, for the path only those into another of its cells: placed length by
+    # pins, routed length where wired
+    set members [dict create]
+    foreach inst $insts {
+        dict set members [$inst getName] 1
+    }
     set nets {}
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            set inside [expr {$label ne "path"}]
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [dict exists $members [[$load getInst] getName]]} {
+                    set inside 1
+                }
+            }
+            if {$inside} {
                 dict set nets [$net getName] $net
             }
         }
