@@ -95,11 +95,13 @@ def main():
     parser.add_argument("--long", type=float, default=300.0)
     parser.add_argument("--via-ohms", type=float, required=True, help="resistance of one cut, Via1 to Via4")
     parser.add_argument("--write-rc", help="write the reference's layer values to this Tcl file")
-    parser.add_argument("--rc-note", action="append", default=[], help="comment line at the top of that file")
+    parser.add_argument("--rc-note", action="append", default=[], help="comment line of that file: the first above the derivation, the rest below it")
     parser.add_argument("--platform-rc", help="the platform's values, which the estimates named below used")
     parser.add_argument("--placement", help="the placement estimate with the platform's values")
     parser.add_argument("--placement-layer", default="Metal3", help="the layer of the placement estimate's values")
     parser.add_argument("--global-routes", help="the global route estimate with the platform's values")
+    parser.add_argument("--fast", help="sign-off's fast extraction, for the values of the fast corner")
+    parser.add_argument("--fast-corner", default="fast", help="the layout sessions' name of the fast corner")
     args = parser.parse_args()
 
     wires = read_wires(args.wires)
@@ -250,12 +252,14 @@ def write_rc(args, wires, common, sources, fit, layers, fitted):
     clock_r = sum(reference[n][1] for n in clock) / clock_length
 
     with open(args.write_rc, "w") as handle:
-        for line in args.rc_note:
+        for line in args.rc_note[:1]:
             handle.write(f"# {line}\n")
         handle.write(
             f"# Layers and vias are sign-off's fit over {fitted} signal nets, the layers' capacitance divided by {excess:.3f}, by\n"
             f"# which the global routes of the {len(long_nets)} nets over {args.long:.0f} um load them more than their detailed routes. The wire\n"
             f"# values are sign-off's load of those nets over their placement estimate's length ({100 * (1 - estimated / length):.1f}% short).\n")
+        for line in args.rc_note[1:]:
+            handle.write(f"# {line}\n")
         for layer in layers:
             handle.write(f"set_layer_rc -layer {layer} -resistance {ress[layer] / 1e3:.4E} "
                          f"-capacitance {caps[layer] / excess / 1e3:.4E}\n")
@@ -263,6 +267,23 @@ def write_rc(args, wires, common, sources, fit, layers, fitted):
             handle.write(f"set_layer_rc -via {cut} -resistance {args.via_ohms / 1e3:.1E}\n")
         handle.write(f"set_wire_rc -signal -resistance {signal_r / 1e3:.4E} -capacitance {signal_c / 1e3:.4E}\n")
         handle.write(f"set_wire_rc -clock -resistance {clock_r / 1e3:.4E} -capacitance {clock_c / 1e3:.4E}\n")
+
+        # the fast corner's capacitance by sign-off's ratio of fast to slow, where the session has that corner
+        if args.fast:
+            fast = sources[args.fast]
+            signal = [n for n in common if wires[n]["class"] == "signal"]
+            scale = sum(fast[n][0] for n in signal) / sum(reference[n][0] for n in signal)
+            handle.write(f"\n# hold is repaired on these estimates too, so the fast corner gets sign-off's fast capacitance,\n"
+                         f"# {scale:.3f} of the slow one, to avoid reading its wires slow\n")
+            handle.write(f"if {{[sta::find_corner {args.fast_corner}] ne \"NULL\"}} {{\n")
+            for layer in layers:
+                handle.write(f"    set_layer_rc -corner {args.fast_corner} -layer {layer} -resistance {ress[layer] / 1e3:.4E} "
+                             f"-capacitance {caps[layer] / excess * scale / 1e3:.4E}\n")
+            handle.write(f"    set_wire_rc -corner {args.fast_corner} -signal -resistance {signal_r / 1e3:.4E} "
+                         f"-capacitance {signal_c * scale / 1e3:.4E}\n")
+            handle.write(f"    set_wire_rc -corner {args.fast_corner} -clock -resistance {clock_r / 1e3:.4E} "
+                         f"-capacitance {clock_c * scale / 1e3:.4E}\n")
+            handle.write("}\n")
 
 
 if __name__ == "__main__":

@@ -122,6 +122,7 @@ rc-layer-values:
 		--spef signoff_slow=$(BUILD)/signoff/chip_140b/parasitics/slow_1p08V_125C.spef \
 		--spef platform_place=$(RATE_WIRES)/chip_140b_platform_placement.spef \
 		--spef platform_groute=$(RATE_WIRES)/chip_140b_platform_global_routing.spef --via-ohms $(SIGNOFF_VIA_OHMS) \
+		--spef signoff_fast=$(BUILD)/signoff/chip_140b/parasitics/fast_1p32V_m40C.spef --fast signoff_fast \
 		--platform-rc $(RC_TCL) --placement platform_place --global-routes platform_groute --write-rc $(PROJECT_RC).part \
 		--rc-note "written by make rc-layer-values from the routed nets of chip_140b and sign-off's extraction at slow" \
 		--rc-note "Drop the flow's set_wire_rc -layer lines where this file is sourced, or Metal3's values replace" \
