@@ -390,6 +390,15 @@ produced by that run.
      - 0
      - 0
      - -
+   * - 31
+     - chip_140b
+     - diagnosis of the rate-controller path on release 2.1's layouts, with trial layouts in copies of the build; release 2.1 unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
