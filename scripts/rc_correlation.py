@@ -148,8 +148,8 @@ def main():
         for index, (name, nets) in enumerate(sources):
             cap = sum(nets[n][0] for n in members)
             res = sum(nets[n][1] for n in members)
-            lead = [title, len(members), f"{length:.0f}"] if index == 0 else ["", "", ""]
-            rows.append(lead + [name, f"{cap / length:.4f}", f"{res / length:.3f}", f"{cap / base_c:.3f}", f"{res / base_r:.3f}"])
+            first = [title, len(members), f"{length:.0f}"] if index == 0 else ["", "", ""]
+            rows.append(first + [name, f"{cap / length:.4f}", f"{res / length:.3f}", f"{cap / base_c:.3f}", f"{res / base_r:.3f}"])
     print(format_table(rows))
 
     # per layer, over the signal nets of 20 um or more (these values are written out) and over the long ones
