@@ -215,3 +215,24 @@ endef
 rc-full-trial-140b:
 	$(call rate_full_trial,full_no_pad_gate,CHIP_140B_FLOW="CHIP_PLACE_START=$(RATE_TRIALS)/full_no_pad_gate/2_3_pdn.odb" CHIP_ROUTE_SETUP_FLOOR=-0.5)
 	column -t -s "$$(printf '\t')" $(RATE_TRIALS)/full_no_pad_gate-backend.tsv | tee $(RATE_CONTROLLER)/full_trials.txt
+
+# chip_140b's clock tree, routing and finishing again in a copy, with the project's wire values sourced after the
+# platform's in every stage and the stages' set_wire_rc -layer lines left out, as a flow that takes the file
+# would run; the route stage's floor is lowered, since the global routes now read the long nets at sign-off's load
+RATE_VALUES_TRIAL := $(RATE_TRIALS)/project_values
+.PHONY: rc-values-trial-140b
+rc-values-trial-140b: $(PROJECT_RC)
+	rm -rf $(RATE_VALUES_TRIAL) && mkdir -p $(RATE_VALUES_TRIAL)
+	cp -a $(CHIP_140B_BACKEND) $(RATE_VALUES_TRIAL)/chip
+	cd $(RATE_VALUES_TRIAL)/chip && rm -f 4_1_cts.* 5_1_global.* 5_2_route.* 6_1_final.* bronzite_chip.gds
+	printf '%s\n' "source $(RC_TCL)" "source $(abspath $(PROJECT_RC))" "rename set_wire_rc set_wire_rc_values" \
+		'proc set_wire_rc {args} {' '    if {"-layer" ni $$args} {' '        set_wire_rc_values {*}$$args' '    }' '}' \
+		> $(RATE_VALUES_TRIAL)/wire_values.tcl
+	$(MAKE) --no-print-directory CHIP_140B_BACKEND=$(RATE_VALUES_TRIAL)/chip RC_TCL=$(abspath $(RATE_VALUES_TRIAL))/wire_values.tcl \
+		CHIP_ROUTE_SETUP_FLOOR=-0.5 chip_140b/$(RATE_VALUES_TRIAL)/chip/6_1_final.odb
+	$(call scale_spef,$(RATE_VALUES_TRIAL)/chip/6_1_final.spef,1.12,$(RATE_VALUES_TRIAL)/6_1_final_scaled.spef)
+	$(RATE_TIMING_ENV) $(call rate_views,$(LANE_140B_BACKEND)) STAGE_IN=$(RATE_VALUES_TRIAL)/chip/6_1_final.odb \
+		RATE_STAGE=project_values:6_1_final CLOCK_TREE_BUILT=1 PARASITICS=spef STAGE_OUT=$(RATE_VALUES_TRIAL).tsv \
+		RATE_RUNS="flow=$(RATE_VALUES_TRIAL)/chip/6_1_final.spef scaled=$(RATE_VALUES_TRIAL)/6_1_final_scaled.spef" \
+		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_VALUES_TRIAL).log)
+	column -t -s "$$(printf '\t')" $(RATE_VALUES_TRIAL).tsv | tee $(RATE_CONTROLLER)/values_trial.txt
