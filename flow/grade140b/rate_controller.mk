@@ -236,3 +236,14 @@ rc-values-trial-140b: $(PROJECT_RC)
 		RATE_RUNS="flow=$(RATE_VALUES_TRIAL)/chip/6_1_final.spef scaled=$(RATE_VALUES_TRIAL)/6_1_final_scaled.spef" \
 		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_VALUES_TRIAL).log)
 	column -t -s "$$(printf '\t')" $(RATE_VALUES_TRIAL).tsv | tee $(RATE_CONTROLLER)/values_trial.txt
+
+# sign-off's slack check on that trial layout: chip_140b's configuration with the trial's DEF in place of the
+# release's, in the trial folder
+.PHONY: rc-values-signoff-140b
+rc-values-signoff-140b:
+	test -s $(RATE_VALUES_TRIAL)/chip/6_1_final.def
+	sed 's|^def = "$(CHIP_140B_BACKEND)/6_1_final.def"$$|def = "$(RATE_VALUES_TRIAL)/chip/6_1_final.def"|' signoff/chip_140b.toml \
+		> $(RATE_VALUES_TRIAL)/chip_140b.toml
+	grep -q '^def = "$(RATE_VALUES_TRIAL)/chip/6_1_final.def"$$' $(RATE_VALUES_TRIAL)/chip_140b.toml
+	signoff run $(RATE_VALUES_TRIAL)/chip_140b.toml -j 3 --only slack --out $(RATE_VALUES_TRIAL)/signoff \
+		| tee $(RATE_VALUES_TRIAL)/signoff.txt
