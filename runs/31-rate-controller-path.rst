@@ -124,7 +124,9 @@ through the clock tree, routing and finishing again with the lane views read
 from the nominal extraction gives +1.238 ns on the path (+0.950 ns with the
 extraction scaled to slow capacitance) and a worst setup of +0.323 ns, while
 the release's settings repeat the release's layout exactly (``make
-rc-views-trial-140b``). Without the pad gate stage the path ends at
+rc-views-trial-140b``). Sign-off's slack check on that layout, with the
+release's lane views, gives setup +0.315 ns, hold +0.091 ns and +0.848 ns at
+``u_rate.rc_emergency`` (``make rc-views-signoff-140b``). Without the pad gate stage the path ends at
 +0.483 ns, but a lane input falls to -0.134 ns on the global routes, below
 the route stage's floor, and the worst setup with slow capacitance is
 -0.315 ns (``make rc-full-trial-140b``, the floor lowered for that trial).
@@ -254,6 +256,26 @@ With the project's values the clock tree stage sees the path failing, where
 the release's repair made its drivers smaller. The same run on chip_140's
 clock tree stage reads the path at +1.465 and +1.103 ns.
 
+The same placed database was taken through the clock tree, routing and
+finishing again in a copy, with the project's values sourced after the
+platform's in every stage and the stages' ``set_wire_rc -layer`` lines left
+out (``make rc-values-trial-140b``, the route stage's floor lowered to
+-0.5 ns). The flow's own extraction then takes the vias at 20 ohm, as sign-off
+does. Sign-off's slack check on that layout passes every item but the pending
+row, under which nothing fails any more (``make rc-values-signoff-140b``):
+
+=====================================  ===========  ================  ===========
+chip_140b at slow, ns                  release 2.1  project's values  lane views
+                                                                      nominal
+=====================================  ===========  ================  ===========
+flow's timer, path                     +0.151       +0.981            +1.238
+flow's timer, path, capacitance x1.12  -0.256       +0.684            +0.950
+sign-off setup                         -0.052       +0.265            +0.315
+sign-off, ``u_rate.rc_emergency``      -0.052       +0.826            +0.848
+sign-off hold (fast)                   +0.107       +0.107            +0.091
+=====================================  ===========  ================  ===========
+
+
 The flow's post-route timing on nominal extraction made the +0.151 ns. On the
 final layout the flow's timer reads:
 
@@ -276,11 +298,11 @@ parasitics, spread over the stages of the path.
 Not checked
 -----------
 
-- Sign-off was not run on any trial layout. Trial figures are the flow's
+- Of sign-off only the slack check ran on the two trial layouts above, and
+  no other trial was taken to sign-off. The other trial figures are the flow's
   timer on the flow's own extraction, nominal and scaled.
-- The project's values were not run through the flow, which is a flow change.
-  Their effect is shown only on release 2.1's databases, and hold at fast with
-  them was not measured.
+- The project's values ran only in a copy, from the clock tree stage on, with
+  the placement of release 2.1. The flow itself was not changed.
 - The wire values are the chip's. With them the placement estimate reads the
   lane's long nets 37% above sign-off (global routes 2% below).
 - The project's values read the chip's clock nets 26 to 31% above sign-off,

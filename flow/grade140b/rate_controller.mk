@@ -179,7 +179,8 @@ define rate_backend_trial
 	rm -f $(RATE_TRIALS)/$(1)/lane/bronzite_lane_*.lib $(RATE_TRIALS)/$(1)/lane/6_1_final_*.spef
 	cd $(RATE_TRIALS)/$(1)/chip && rm -f 4_1_cts.* 5_1_global.* 5_2_route.* 6_1_final.* bronzite_chip.gds
 	$(MAKE) --no-print-directory LANE_140B_BACKEND=$(RATE_TRIALS)/$(1)/lane CHIP_140B_BACKEND=$(RATE_TRIALS)/$(1)/chip \
-		LANE_140B_FLOW='$(2)' chip_140b/$(RATE_TRIALS)/$(1)/chip/6_1_final.odb
+		LANE_140B_FLOW='$(2)' chip_140b/$(RATE_TRIALS)/$(1)/chip/6_1_final.odb \
+		lane_140b/$(RATE_TRIALS)/$(1)/lane/bronzite_lane_typ_1p20V_25C.lib
 	$(call scale_spef,$(RATE_TRIALS)/$(1)/chip/6_1_final.spef,1.12,$(RATE_TRIALS)/$(1)/6_1_final_scaled.spef)
 	$(RATE_TIMING_ENV) $(call rate_views,$(RATE_TRIALS)/$(1)/lane) STAGE_IN=$(RATE_TRIALS)/$(1)/chip/6_1_final.odb \
 		RATE_STAGE=$(1):6_1_final CLOCK_TREE_BUILT=1 PARASITICS=spef STAGE_OUT=$(RATE_TRIALS)/$(1).tsv \
@@ -237,13 +238,20 @@ rc-values-trial-140b: $(PROJECT_RC)
 		$(call layout,flow/grade140b/rc_timing.tcl,$(RATE_VALUES_TRIAL).log)
 	column -t -s "$$(printf '\t')" $(RATE_VALUES_TRIAL).tsv | tee $(RATE_CONTROLLER)/values_trial.txt
 
-# sign-off's slack check on that trial layout: chip_140b's configuration with the trial's DEF in place of the
-# release's, in the trial folder
-.PHONY: rc-values-signoff-140b
+# sign-off's slack check on a trial layout: chip_140b's configuration with the trial's DEF in place of the
+# release's, in the trial folder: $(call rate_signoff,TRIAL,DEF,LANE_VIEWS)
+define rate_signoff
+	test -s $(2)
+	sed 's|^def = "$(CHIP_140B_BACKEND)/6_1_final.def"$$|def = "$(2)"|' signoff/chip_140b.toml > $(1)/chip_140b.toml
+	grep -q '^def = "$(2)"$$' $(1)/chip_140b.toml
+	signoff run $(1)/chip_140b.toml -j 3 -D lane_views=$(3) --only slack --out $(1)/signoff | tee $(1)/signoff.txt
+endef
+
+# the layout with the project's wire values, and the one built against lane views from the nominal extraction,
+# both judged with the release's lane views
+.PHONY: rc-values-signoff-140b rc-views-signoff-140b
 rc-values-signoff-140b:
-	test -s $(RATE_VALUES_TRIAL)/chip/6_1_final.def
-	sed 's|^def = "$(CHIP_140B_BACKEND)/6_1_final.def"$$|def = "$(RATE_VALUES_TRIAL)/chip/6_1_final.def"|' signoff/chip_140b.toml \
-		> $(RATE_VALUES_TRIAL)/chip_140b.toml
-	grep -q '^def = "$(RATE_VALUES_TRIAL)/chip/6_1_final.def"$$' $(RATE_VALUES_TRIAL)/chip_140b.toml
-	signoff run $(RATE_VALUES_TRIAL)/chip_140b.toml -j 3 --only slack --out $(RATE_VALUES_TRIAL)/signoff \
-		| tee $(RATE_VALUES_TRIAL)/signoff.txt
+	$(call rate_signoff,$(RATE_VALUES_TRIAL),$(RATE_VALUES_TRIAL)/chip/6_1_final.def,$(LANE_140B_BACKEND))
+
+rc-views-signoff-140b:
+	$(call rate_signoff,$(RATE_TRIALS)/lane_views_nominal,$(RATE_TRIALS)/lane_views_nominal/chip/6_1_final.def,$(LANE_140B_BACKEND))
