@@ -119,20 +119,20 @@ chip_140b, 3,988 and 2,194 in chip_140; excerpt in ``tools/``), made it a
 wire values that stage read the path at +0.412 ns with 99 and 103 fF on its
 two nets, so nothing held the drivers, and no later stage restored them.
 
-The corner-scaled lane views tipped it. The same placed database taken
-through the clock tree, routing and finishing again with the lane views read
-from the nominal extraction gives +1.238 ns on the path (+0.950 ns with the
-extraction scaled to slow capacitance) and a worst setup of +0.323 ns, while
-the release's settings repeat the release's layout exactly (``make
+The corner-scaled lane views tipped it. The same placed database taken through
+the clock tree, routing and finishing again with the lane views read from the
+nominal extraction gives +1.238 ns on the path (+0.950 ns with the extraction
+scaled to slow capacitance) and a worst setup of +0.323 ns, while the
+release's settings repeat the release's layout exactly (``make
 rc-views-trial-140b``). Sign-off's slack check on that layout, with the
 release's lane views, gives setup +0.315 ns, hold +0.091 ns and +0.848 ns at
-``u_rate.rc_emergency`` (``make rc-views-signoff-140b``). Without the pad gate stage the path ends at
-+0.483 ns, but a lane input falls to -0.134 ns on the global routes, below
-the route stage's floor, and the worst setup with slow capacitance is
--0.315 ns (``make rc-full-trial-140b``, the floor lowered for that trial).
-Which long net is left on a weak driver thus moves with any change to the
-layout. The cause is the estimate that the repair works from, and not a
-flow setting or the placement.
+``u_rate.rc_emergency`` (``make rc-views-signoff-140b``). Without the pad gate
+stage the path ends at +0.483 ns, but a lane input falls to -0.134 ns on the
+global routes, below the route stage's floor, and the worst setup with slow
+capacitance is -0.315 ns (``make rc-full-trial-140b``, the floor lowered for
+that trial). Which long net is left on a weak driver thus moves with any
+change to the layout. The cause is the estimate that the repair works from,
+and not a flow setting or the placement.
 
 Wire values
 -----------
