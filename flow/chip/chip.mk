@@ -48,13 +48,14 @@ CHIP_PAD_CLOCK_MUXES := u_if_clock_mux.u_cell
 CHIP_SIGNAL_LAYERS := Metal2-Metal5
 CHIP_PLACE_DENSITY := 0.55
 # wire values of the estimates from placement to global routing; a release may give its own in place of the
-# platform's
+# platform's, with its own wire values rather than those of these two layers
 CHIP_RC_TCL = $(RC_TCL)
+CHIP_WIRE_LAYERS := Metal3 Metal4
 CHIP_SETUP_MARGIN := 0.05
 
 CHIP_STAGE_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(CHIP_TECH_LEF) CELL_LEF=$(CHIP_CELL_LEF) \
 	MACRO_LEFS="$(CHIP_MACRO_LEFS)" TIMING_LIBS="$(CHIP_LIBS_SLOW)" RC_TCL=$(CHIP_RC_TCL) \
-	STAGE_SDC=$(abspath $(CHIP_SDC_FUNC)) DESIGN_TOP=$(CHIP_TOP) SIGNAL_LAYERS=$(CHIP_SIGNAL_LAYERS) \
+	WIRE_LAYERS="$(CHIP_WIRE_LAYERS)" STAGE_SDC=$(abspath $(CHIP_SDC_FUNC)) DESIGN_TOP=$(CHIP_TOP) SIGNAL_LAYERS=$(CHIP_SIGNAL_LAYERS) \
 	PLACE_DENSITY=$(CHIP_PLACE_DENSITY) SETUP_MARGIN=$(CHIP_SETUP_MARGIN) FREE_PORTS="$(CHIP_FREE_PORTS)" \
 	PAD_CLOCK_MUXES="$(CHIP_PAD_CLOCK_MUXES)"
 

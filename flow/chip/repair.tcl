@@ -1,8 +1,11 @@
 source [file join $::env(FLOW_COMMON) open_stage.tcl]
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+# wire values of the estimates from two layers' values, unless the wire file gives its own
+if {[llength $::env(WIRE_LAYERS)] == 2} {
+    set_wire_rc -signal -layer [lindex $::env(WIRE_LAYERS) 0]
+    set_wire_rc -clock -layer [lindex $::env(WIRE_LAYERS) 1]
+}
 
 # no incremental global placement after stitching: the scan nets would pull registers off their pads, as
 # they did spi_miso by 700 um, and the chains' few latches stand beside their flops already

@@ -2,8 +2,11 @@ source [file join [file dirname [info script]] .. lane open_backend.tcl]
 read_modes
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+# wire values of the estimates from two layers' values, unless the wire file gives its own
+if {[llength $::env(WIRE_LAYERS)] == 2} {
+    set_wire_rc -signal -layer [lindex $::env(WIRE_LAYERS) 0]
+    set_wire_rc -clock -layer [lindex $::env(WIRE_LAYERS) 1]
+}
 set_dont_use $::env(BACKEND_DONT_USE)
 
 # diodes at the lanes

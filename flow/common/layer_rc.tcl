@@ -2,8 +2,8 @@
 # Layers and vias are sign-off's fit over 5969 signal nets, the layers' capacitance divided by 1.171, by
 # which the global routes of the 1238 nets over 300 um load them more than their detailed routes. The wire
 # values are sign-off's load of those nets over their placement estimate's length (6.8% short).
-# Drop the flow's set_wire_rc -layer lines where this file is sourced, or Metal3's values replace
-# the wire values below.
+# A flow that reads this file leaves its wire layers empty (CHIP_WIRE_LAYERS), or Metal3's and
+# Metal4's values replace the wire values below.
 set_layer_rc -layer Metal2 -resistance 4.4263E-04 -capacitance 1.5894E-04
 set_layer_rc -layer Metal3 -resistance 4.4202E-04 -capacitance 1.6601E-04
 set_layer_rc -layer Metal4 -resistance 4.3987E-04 -capacitance 1.7864E-04

@@ -54,7 +54,8 @@ CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP
 	CHIP_LANE_CLOCK_REPORT=$(LANE_140B_BACKEND)/clock_report.txt $(CHIP_140B_FLOW)
 # the spi_miso enable gate stands by its pad before global placement, as the ECO of release 1.1 placed it
 CHIP_140B_FLOW := CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PAD_GATE_BUFFER=sg13g2_buf_4 \
-	CHIP_PLACE_START=$(CHIP_140B)/2_4_gates.odb
+	CHIP_PLACE_START=$(CHIP_140B)/2_4_gates.odb CHIP_RC_TCL=flow/common/layer_rc.tcl CHIP_WIRE_LAYERS= \
+	CHIP_ROUTE_ECO=1
 
 # any target of the lane or chip flow, for this release: make lane_140b/TARGET, make chip_140b/TARGET
 lane_140b/%: $(G140B_APPLIED)

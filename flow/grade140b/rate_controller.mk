@@ -125,8 +125,8 @@ rc-layer-values:
 		--spef signoff_fast=$(BUILD)/signoff/chip_140b/parasitics/fast_1p32V_m40C.spef --fast signoff_fast \
 		--platform-rc $(RC_TCL) --placement platform_place --global-routes platform_groute --write-rc $(PROJECT_RC).part \
 		--rc-note "written by make rc-layer-values from the routed nets of chip_140b and sign-off's extraction at slow" \
-		--rc-note "Drop the flow's set_wire_rc -layer lines where this file is sourced, or Metal3's values replace" \
-		--rc-note "the wire values below." > /dev/null
+		--rc-note "A flow that reads this file leaves its wire layers empty (CHIP_WIRE_LAYERS), or Metal3's and" \
+		--rc-note "Metal4's values replace the wire values below." > /dev/null
 	mv $(PROJECT_RC).part $(PROJECT_RC)
 	cat $(PROJECT_RC)
 
