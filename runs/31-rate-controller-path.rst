@@ -295,14 +295,96 @@ and an earlier capture clock). The -0.147 ns is the figure of ``make
 reports-140b``. The flow's timer and sign-off's differ by 0.095 ns on the same
 parasitics, spread over the stages of the path.
 
+Fix in release 2.2
+------------------
+
+Release 2.2 gives the chip_140b flow the project's wire values from
+placement to global routing, with the stages' wire layers left empty
+(``CHIP_WIRE_LAYERS``) so that the file's wire values stand, and adds an ECO
+stage on the routed database (``5_3_eco``, ``flow/chip/route_eco.tcl``).
+The lane keeps the platform's values: its sign-off reads its nets 10 to 30%
+below the chip's per um, and the chip's fit would put its placement estimate
+37% above sign-off on its long nets. Releases 1.0 and 2.0 keep the platform's
+values.
+
+The ECO stage extracts the routed chip as sign-off does (its rules file, vias
+at 20 ohm, capacitance scaled by 1.12 at slow and 0.88 at fast) and times both
+modes at both corners. On each path under 0.05 ns of setup it sizes up, one
+drive step a round, every driver of a net over 150 um, holds every other cell
+in place while the resized cells are legalized, routes only their nets
+again, and writes each change with the slack before and after into
+``5_3_eco.rpt``. On release 2.1's routed chip (``5_2_route.odb`` of commit
+173984e, run in a copy) it sized 12 drivers in one round and routed 27 nets
+again, one cell moving in legalization::
+
+    before: setup -0.194 ns (3 endpoints below 0.050 ns), hold 0.084 ns
+    after routing: setup 0.260 ns (0 endpoints below 0.050 ns), hold 0.084 ns
+    u_rate.level[6]   sdfrbpq_1 -> sdfrbpq_2   368 um
+    rebuffer6888      inv_1 -> inv_2           309 um
+    rebuffer2757      buf_1 -> buf_2           539 um
+    u_rate._2015_     nor2_1 -> nor2_2         578 um
+
+Its timer read that layout 0.142 ns below sign-off's -0.052 ns. With the
+project's wire values the stage finds no path under its target and changes
+nothing (a pass with no change, listed in its report).
+
+Fence
+~~~~~
+
+The rate controller was first held in a region found from the rate table's
+outline and the lanes' ``rc_`` pins: the rows of the band between the table
+and the lowest lane, from the core's east edge over a given width, and the
+column east of the lanes up from that band over a given height. Each shape
+was taken from release 2.1's pad gate stage through global placement, and
+the ones that placed without a miss through global routing, in copies of the
+build. Distances are the controller's mean distance from its centroid.
+
+=======================  =======  ========  ============  ===================
+band width / column (um) placed   distance  path, placed  global route
+                         setup    (um)      (ns)
+=======================  =======  ========  ============  ===================
+none (release 2.1)       +0.091   517       +1.437        no overflow
+whole band / to top pin  -2.293   436       +2.429        not run
+400 / 500                +0.091   280       +2.414        32 edges overflow
+800 / 500                -0.921   378       +1.399        not run
+300 / 800                +0.330   332       +2.388        not run
+250 / 350                +0.147   211       +2.854        6 edges overflow
+800 / 350                -1.204   -         -             router gave up
+500 / 350                +0.213   -         -             setup -1.071 ns
+800 / 200                +0.377   -         -             router gave up
+250 / 500                +0.302   -         -             15 edges overflow
+250 / 700                -0.049   -         -             84 edges overflow
+150 / 500                +0.536   -         -             15 edges overflow
+=======================  =======  ========  ============  ===================
+
+Every fence shortened the path, and every one that did overflowed the band at
+its west edge or at the table's pin row. The table's 64-bit word runs along
+its whole 784 um top edge (data, mask and test pins at about 12 um a bit)
+under a band of 56 um, so a controller held east of the table's middle draws
+about 130 pin nets through the band to the fence, and a fence over the whole
+band packs the controller into it. The path's spread follows the word's bit
+order (fullness in bits 0 to 23, budget and size above them), so it is not a
+placement fault, and release 2.2 sets no fence.
+
+Sign-off of the release 2.2 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SIGNOFF_LINE_140B
+
+A first layout with the project's layer and via values but the stages' wire
+layers left at Metal3 and Metal4, whose wire values then come below the
+platform's, also signed off every item but the pad's capacitance, with setup
++0.305 ns and hold +0.112 ns. The release takes the layout with the fitted
+wire values, which the correlation supports.
+
 Not checked
 -----------
 
 - Of sign-off only the slack check ran on the two trial layouts above, and
   no other trial was taken to sign-off. The other trial figures are the flow's
   timer on the flow's own extraction, nominal and scaled.
-- The project's values ran only in a copy, from the clock tree stage on, with
-  the placement of release 2.1. The flow itself was not changed.
+- The trials above ran in copies of the build; release 2.2's flow runs the
+  project's values from global placement on.
 - The wire values are the chip's. With them the placement estimate reads the
   lane's long nets 37% above sign-off (global routes 2% below).
 - The project's values read the chip's clock nets 26 to 31% above sign-off,
