@@ -119,7 +119,7 @@ endef
 fill-timing-lane: $(LANE_BACKEND)/6_1_final.odb $(FILL_TIMING)
 	$(call fill_timing,$(CHECKS)/fill_timing_lane,$(LANE_BACKEND)/6_1_final.def,$(LANE_FILL_TIMING))
 
-fill-timing-chip: $(CHIP_BACKEND)/6_1_final.odb $(FILL_TIMING)
+fill-timing-chip: $(CHIP_BACKEND)/6_1_final.odb $(CHIP_LANE_LEF) $(FILL_TIMING)
 	$(call fill_timing,$(CHECKS)/fill_timing_chip,$(CHIP_BACKEND)/6_1_final.def,$(CHIP_FILL_TIMING))
 
 # the routed lane before finishing has no fill, which must be refused, and a slack floor of 5 ns must fail

@@ -91,5 +91,5 @@ bond-plan-check-eco1: $(ECO1_DEF) flow/chip/bond_plan.py $(PAD_LIST)
 # worst paths of the ECO's layout timed again with the metal fill grounded, in the ECO's own constraints
 ECO1_FILL_TIMING := $(subst $(CHIP_SDC_FUNC),$(ECO1_SDC_FUNC),$(subst $(CHIP_SDC_SHIFT),$(ECO1_SDC_SHIFT),$(CHIP_FILL_TIMING)))
 
-fill-timing-eco1: $(ECO1_DEF) $(FILL_TIMING) $(ECO1_SDC_FUNC) $(ECO1_SDC_SHIFT)
+fill-timing-eco1: $(ECO1_DEF) $(CHIP_LANE_LEF) $(FILL_TIMING) $(ECO1_SDC_FUNC) $(ECO1_SDC_SHIFT)
 	$(call fill_timing,$(CHECKS)/fill_timing_eco1,$(ECO1_DEF),$(ECO1_FILL_TIMING))

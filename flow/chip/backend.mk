@@ -138,7 +138,7 @@ $(CHIP_BACKEND)/6_1_final.odb: $(CHIP_BACKEND)/5_2_route.odb flow/chip/finish.tc
 # fill from the DEF, then the kit's seal ring and the project's own device fill
 CHIP_LANE_MACRO_GDS := $(foreach macro,$(LANE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-$(CHIP_BACKEND)/bronzite_chip.gds: $(CHIP_BACKEND)/6_1_final.odb flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS)
+$(CHIP_BACKEND)/bronzite_chip.gds: $(CHIP_BACKEND)/6_1_final.odb flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS) $(CHIP_LANE_LEF)
 	@$(call chip_backend_start,stream_out)
 	python3 flow/chip/gds.py --def $(CHIP_BACKEND)/6_1_final.def --top $(CHIP_TOP) \
 		--lef $(CHIP_TECH_LEF) $(CHIP_CELL_LEF) $(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(CHIP_LANE_LEF) \
@@ -166,7 +166,7 @@ CHIP_FLAT_CLOCK_VIEWS := --top $(CHIP_TOP) --block $(LANE_TOP) $(CHIP_LANE_NETLI
 	--timer "$(LAYOUT)"
 
 $(CHIP_BACKEND)/clock_report.txt: $(CHIP_BACKEND)/6_1_final.odb scripts/flat_clock_report.py scripts/clock_report.py \
-		$(CHIP_LANE_NETLIST) $(CHIP_LANE_SPEF)
+		$(CHIP_LANE_NETLIST) $(CHIP_LANE_SPEF) $(CHIP_LANE_CELLS)
 	@$(call chip_backend_start,clock_report)
 	python3 scripts/flat_clock_report.py $(CHIP_FLAT_CLOCK_VIEWS) --netlist $(CHIP_BACKEND)/6_1_final.v \
 		--spef $(CHIP_BACKEND)/6_1_final.spef --cells $(CHIP_BACKEND)/6_1_final.cells.tsv --block-cells $(CHIP_LANE_CELLS) \

@@ -116,7 +116,7 @@ $(ECO1_DEF): $(ECO1_FINAL) flow/eco/def.tcl
 	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/eco/def.tcl,$(ECO1)/6_final_def.log)
 
 # stream out as for release 1.0
-$(ECO1_GDS): $(ECO1_DEF) flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS)
+$(ECO1_GDS): $(ECO1_DEF) flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS) $(CHIP_LANE_LEF)
 	python3 flow/chip/gds.py --def $(ECO1_DEF) --top $(CHIP_TOP) \
 		--lef $(CHIP_TECH_LEF) $(CHIP_CELL_LEF) $(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(CHIP_LANE_LEF) \
 		--gds $(CHIP_CELL_GDS) $(CHIP_PAD_GDS) $(CHIP_TABLE_GDS) $(CHIP_LANE_MACRO_GDS) $(CHIP_LANE_GDS) \

@@ -87,7 +87,8 @@ $(LANE_BACKEND)/5_2_route.odb: $(LANE_BACKEND)/4_1_cts.odb flow/lane/route.tcl f
 	@cat $(LANE_BACKEND)/5_1_global.summary.rpt $(LANE_BACKEND)/5_2_route.summary.rpt
 
 # antennas left after routing, fill cells, metal fill, final database, DEF, netlist and parasitics
-$(LANE_BACKEND)/6_1_final.odb: $(LANE_BACKEND)/5_2_route.odb flow/lane/finish.tcl flow/lane/open_backend.tcl \
+$(LANE_BACKEND)/6_1_final.odb $(LANE_BACKEND)/6_1_final.v $(LANE_BACKEND)/6_1_final.spef \
+		$(LANE_BACKEND)/6_1_final.cells.tsv &: $(LANE_BACKEND)/5_2_route.odb flow/lane/finish.tcl flow/lane/open_backend.tcl \
 		flow/common/metal_fill.tcl flow/common/fill.py
 	@$(call backend_start,finishing)
 	$(LANE_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(LANE_BACKEND)/6_1_final ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) \

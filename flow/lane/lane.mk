@@ -107,7 +107,7 @@ $(LANE)/3_1_place.odb: $(LANE)/2_3_pdn.odb flow/lane/global_place.tcl flow/commo
 	@$(call stage_end,global_placement)
 
 # one chain by location, after global placement
-$(LANE)/3_2_stitch.odb: $(LANE)/3_1_place.odb flow/common/scan_stitch.tcl
+$(LANE)/3_2_stitch.odb $(LANE)/3_2_stitch.rpt &: $(LANE)/3_1_place.odb flow/common/scan_stitch.tcl
 	@$(call stage_start,scan_stitch)
 	$(LANE_STAGE_ENV) STAGE_IN=$< STAGE_OUT=$(LANE)/3_2_stitch SCAN_COLUMN=$(LANE_SCAN_COLUMN) \
 		SCAN_IN=scan_in SCAN_OUT=scan_out SCAN_TIE_HIGH=sg13g2_tiehi SCAN_LOCKUP=$(LANE_SCAN_LOCKUP) SCAN_BUFFER=sg13g2_buf_2 \
