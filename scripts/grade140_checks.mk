@@ -5,8 +5,8 @@ LANE_140_FINAL := $(LANE_140_BACKEND)/6_1_final
 CHIP_140_FINAL := $(CHIP_140_BACKEND)/6_1_final
 G140_XCHECK_RTL = $(G140_LANE_RTL) $(filter-out $(G140_LANE_RTL),$(G140_CHIP_RTL))
 
-# the routed chip of the grade, which builds the routed lane and its views first
-G140_LAYOUT := chip_140/finish-chip
+# both levels of the grade as the sign-off runs read them, from the same make as make signoff-chip_140
+G140_LAYOUT := layout-chip_140
 
 # rules of releases 1.0 and 1.1 run again with this grade's settings, into a check folder of its own
 check_140 = $(MAKE) --no-print-directory $(CHIP_140_SETTINGS) CHECKS=$(CHECKS_140)

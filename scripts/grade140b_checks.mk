@@ -4,8 +4,8 @@ LANE_140B_FINAL := $(LANE_140B_BACKEND)/6_1_final
 CHIP_140B_FINAL := $(CHIP_140B_BACKEND)/6_1_final
 G140B_XCHECK_RTL = $(G140B_LANE_RTL) $(filter-out $(G140B_LANE_RTL),$(G140B_CHIP_RTL))
 
-# the routed chip of this release, which builds the routed lane and its views first
-G140B_LAYOUT := chip_140b/finish-chip
+# both levels of this release as the sign-off runs read them, from the same make as make signoff-chip_140b
+G140B_LAYOUT := layout-chip_140b
 
 # rules of releases 1.0 and 1.1 run again with this release's settings, into a check folder of its own
 check_140b = $(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) CHECKS=$(CHECKS_140B)

@@ -63,14 +63,22 @@ lane_140/%: $(G140_APPLIED)
 chip_140/%: $(G140_APPLIED)
 	$(MAKE) --no-print-directory $(CHIP_140_SETTINGS) $*
 
+# the layout of each level of this grade, each from one make
+# Two makes on the same level would build its missing files side by side, so the chip's make starts once the lane's
+# has ended, and the checks that start a make on this grade's layout wait for the chip's.
+.PHONY: layout-lane_140 layout-chip_140
+layout-lane_140: $(G140_APPLIED)
+	$(MAKE) --no-print-directory $(LANE_140_SETTINGS) lane gds-lane views-lane clock-report-lane
+
+layout-chip_140: layout-lane_140
+	$(MAKE) --no-print-directory $(CHIP_140_SETTINGS) chip gds-chip clock-report-chip
+
 # sign-off of both levels of this grade, the lane first, since the chip's levels check reads its report
 .PHONY: signoff-lane_140 signoff-chip_140
-signoff-lane_140: $(G140_APPLIED)
-	$(MAKE) --no-print-directory $(LANE_140_SETTINGS) lane gds-lane views-lane clock-report-lane
+signoff-lane_140: layout-lane_140
 	signoff run signoff/lane_140.toml $(SIGNOFF_FLAGS)
 
-signoff-chip_140: signoff-lane_140
-	$(MAKE) --no-print-directory $(CHIP_140_SETTINGS) chip gds-chip clock-report-chip
+signoff-chip_140: signoff-lane_140 layout-chip_140
 	signoff run signoff/chip_140.toml -D lane_views=$(LANE_140_BACKEND) $(SIGNOFF_FLAGS)
 
 # placed slack by path group at the slow corner, ideal clocks

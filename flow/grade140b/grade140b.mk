@@ -75,14 +75,20 @@ $(CHIP)/2_4_gates.odb: $(CHIP)/2_3_pdn.odb flow/grade140b/pad_gates.tcl
 		PAD_GATE_BUFFER=$(CHIP_PAD_GATE_BUFFER) $(call layout,flow/grade140b/pad_gates.tcl,$(CHIP)/2_4_gates.log)
 	@cat $(CHIP)/2_4_gates.rpt
 
+# the layout of each level, each from one make, as for release 2.0
+.PHONY: layout-lane_140b layout-chip_140b
+layout-lane_140b: $(G140B_APPLIED)
+	$(MAKE) --no-print-directory $(LANE_140B_SETTINGS) lane gds-lane views-lane clock-report-lane
+
+layout-chip_140b: layout-lane_140b
+	$(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) chip gds-chip clock-report-chip
+
 # sign-off of both levels, the lane first, since the chip's levels check reads its report
 .PHONY: signoff-lane_140b signoff-chip_140b
-signoff-lane_140b: $(G140B_APPLIED)
-	$(MAKE) --no-print-directory $(LANE_140B_SETTINGS) lane gds-lane views-lane clock-report-lane
+signoff-lane_140b: layout-lane_140b
 	signoff run signoff/lane_140b.toml $(SIGNOFF_FLAGS)
 
-signoff-chip_140b: signoff-lane_140b
-	$(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) chip gds-chip clock-report-chip
+signoff-chip_140b: signoff-lane_140b layout-chip_140b
 	signoff run signoff/chip_140b.toml -D lane_views=$(LANE_140B_BACKEND) $(SIGNOFF_FLAGS)
 
 # placed slack by path group at the slow corner, ideal clocks
