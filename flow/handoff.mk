@@ -8,8 +8,14 @@ HANDOFF_MODES := func shift
 SIGNOFF_LANE := $(BUILD)/signoff/lane
 SIGNOFF_CHIP := $(BUILD)/signoff/chip
 
+# In make signoff each report waits for its run, so that the checks and reports that read it follow that run with
+# -j too. Any other goal takes the report as it stands.
+in_make_signoff = $(if $(filter signoff,$(MAKECMDGOALS)),$(1))
+
+$(SIGNOFF_LANE)/report.json: $(call in_make_signoff,signoff-lane)
+$(SIGNOFF_CHIP)/report.json: $(call in_make_signoff,signoff-chip)
 $(SIGNOFF_LANE)/report.json $(SIGNOFF_CHIP)/report.json:
-	@echo "$@ is missing: run make signoff first" && exit 1
+	@test -f $@ || { echo "$@ is missing: run make signoff first"; exit 1; }
 
 # $(call signoff_after,REPORT,LAYOUT) fails where the sign-off run is older than the layout
 signoff_after = test $(1) -nt $(2) || { echo "$(1) is older than $(2): run make signoff again"; exit 1; }

@@ -15,8 +15,10 @@ check_140 = $(MAKE) --no-print-directory $(CHIP_140_SETTINGS) CHECKS=$(CHECKS_14
 SIGNOFF_LANE_140 := $(BUILD)/signoff/lane_140
 SIGNOFF_CHIP_140 := $(BUILD)/signoff/chip_140
 
+$(SIGNOFF_LANE_140)/report.json: $(call in_make_signoff,signoff-lane_140)
+$(SIGNOFF_CHIP_140)/report.json: $(call in_make_signoff,signoff-chip_140)
 $(SIGNOFF_LANE_140)/report.json $(SIGNOFF_CHIP_140)/report.json:
-	@echo "$@ is missing: run make signoff-chip_140 first" && exit 1
+	@test -f $@ || { echo "$@ is missing: run make signoff-chip_140 first"; exit 1; }
 
 .PHONY: checks-140 checks-140-bad scan-shift-140 scan-shift-140-bad xcheck-140 xcheck-140-rtl xcheck-140-bad \
 	bench-random-starts-140 bench-random-starts-140-bad bond-plan-check-140 bond-plan-check-140-bad fill-timing-140 \

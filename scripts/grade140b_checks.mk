@@ -14,8 +14,10 @@ check_140b = $(MAKE) --no-print-directory $(CHIP_140B_SETTINGS) CHECKS=$(CHECKS_
 SIGNOFF_LANE_140B := $(BUILD)/signoff/lane_140b
 SIGNOFF_CHIP_140B := $(BUILD)/signoff/chip_140b
 
+$(SIGNOFF_LANE_140B)/report.json: $(call in_make_signoff,signoff-lane_140b)
+$(SIGNOFF_CHIP_140B)/report.json: $(call in_make_signoff,signoff-chip_140b)
 $(SIGNOFF_LANE_140B)/report.json $(SIGNOFF_CHIP_140B)/report.json:
-	@echo "$@ is missing: run make signoff-chip_140b first" && exit 1
+	@test -f $@ || { echo "$@ is missing: run make signoff-chip_140b first"; exit 1; }
 
 .PHONY: checks-140b checks-140b-bad scan-shift-140b scan-shift-140b-bad xcheck-140b xcheck-140b-rtl xcheck-140b-bad \
 	bench-random-starts-140b bench-random-starts-140b-bad bond-plan-check-140b bond-plan-check-140b-bad fill-timing-140b \

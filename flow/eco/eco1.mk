@@ -148,12 +148,12 @@ ECO1_PAD_LOAD = --pin $(ECO1_PAD_PIN) --cell $(ECO1_PAD_MASTER) \
 	--corner fast_1p32V_m40C $(CHIP_PAD_LIB_FAST) $(SIGNOFF_ECO1)/timing/func/fast_1p32V_m40C/max_capacitance.rpt
 
 .PHONY: pad-load-eco1 pad-load-eco1-bad
-pad-load-eco1: scripts/pad_load.py
+pad-load-eco1: $(SIGNOFF_ECO1)/report.json scripts/pad_load.py
 	@mkdir -p $(ECO1)
 	python3 scripts/pad_load.py $(ECO1_PAD_LOAD) > $(ECO1)/pad_load.txt; status=$$?; cat $(ECO1)/pad_load.txt; exit $$status
 
 # half a picofarad more on the board must fail
-pad-load-eco1-bad: scripts/pad_load.py
+pad-load-eco1-bad: $(SIGNOFF_ECO1)/report.json scripts/pad_load.py
 	@mkdir -p $(ECO1)
 	! python3 scripts/pad_load.py $(ECO1_PAD_LOAD) --extra-pf 0.5 > $(ECO1)/pad_load_bad.txt
 	grep "^FAIL slow_1p08V_125C $(ECO1_PAD_PIN): .* 10.5000 pF outside, tables up to 10.0000 pF" $(ECO1)/pad_load_bad.txt

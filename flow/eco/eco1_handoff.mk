@@ -3,8 +3,8 @@ HANDOFF_ECO1_WORK := $(BUILD)/handoff-eco1-work
 REPORTS_ECO1 := $(BUILD)/reports-eco1
 
 # the ECO's whole sign-off run extracts each corner and analyses the static drop; it is never started here
-$(SIGNOFF_ECO1)/report.json:
-	@echo "$@ is missing: run the ECO's sign-off first" && exit 1
+$(SIGNOFF_ECO1)/report.json: $(call in_make_signoff,signoff-eco1)
+	@test -f $@ || { echo "$@ is missing: run the ECO's sign-off first"; exit 1; }
 
 .PHONY: handoff-eco1 handoff-eco1-liberty-bad reports-eco1 bond-plan-eco1
 

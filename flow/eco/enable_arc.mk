@@ -18,7 +18,7 @@ enable_arc_corner = ARC_LIBS="$(ECO1_ARC_LIBS_$(1))" ARC_NETLIST=$(ECO1_ARC_EXTR
 .PHONY: eco1-arc-extraction eco1-enable-arc eco1-enable-arc-bad
 
 # sign-off's own netlist and parasitics of the ECO database
-eco1-arc-extraction:
+eco1-arc-extraction: $(SIGNOFF_ECO1)/report.json
 	test -f $(ECO1)/6_final.def
 	@mkdir -p $(ECO1_ARC)
 	signoff run signoff/chip_eco1.toml -j $(THREADS) -D lane_views=$(LANE_BACKEND) --only parasitics \

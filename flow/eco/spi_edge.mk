@@ -15,7 +15,7 @@ $(SPI_EDGE_SDC): $(ECO1_SDC_FUNC)
 	mv $@.part $@
 
 .PHONY: spi-edge-release-1.0
-spi-edge-release-1.0: $(SPI_EDGE_SDC)
+spi-edge-release-1.0: $(SPI_EDGE_SDC) $(SIGNOFF_CHIP)/report.json
 	test -f $(CHIP_BACKEND)/6_1_final.def && test -d $(SPI_EDGE_RELEASE_TIMING)
 	signoff run signoff/chip.toml -j $(THREADS) -D lane_views=$(LANE_BACKEND) -D func_sdc=$(SPI_EDGE_SDC) \
 		--only slack --out $(SPI_EDGE)/signoff > $(SPI_EDGE)/signoff.log 2>&1; \
