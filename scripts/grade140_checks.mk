@@ -5,8 +5,8 @@ LANE_140_FINAL := $(LANE_140_BACKEND)/6_1_final
 CHIP_140_FINAL := $(CHIP_140_BACKEND)/6_1_final
 G140_XCHECK_RTL = $(G140_LANE_RTL) $(filter-out $(G140_LANE_RTL),$(G140_CHIP_RTL))
 
-# the routed chip of the grade, which builds the routed lane and its views first
-G140_LAYOUT := chip_140/finish-chip
+# both levels of the grade as the sign-off runs read them, from the same make as make signoff-chip_140
+G140_LAYOUT := layout-chip_140
 
 # rules of releases 1.0 and 1.1 run again with this grade's settings, into a check folder of its own
 check_140 = $(MAKE) --no-print-directory $(CHIP_140_SETTINGS) CHECKS=$(CHECKS_140)
@@ -15,8 +15,10 @@ check_140 = $(MAKE) --no-print-directory $(CHIP_140_SETTINGS) CHECKS=$(CHECKS_14
 SIGNOFF_LANE_140 := $(BUILD)/signoff/lane_140
 SIGNOFF_CHIP_140 := $(BUILD)/signoff/chip_140
 
+$(SIGNOFF_LANE_140)/report.json: $(call in_make_signoff,signoff-lane_140)
+$(SIGNOFF_CHIP_140)/report.json: $(call in_make_signoff,signoff-chip_140)
 $(SIGNOFF_LANE_140)/report.json $(SIGNOFF_CHIP_140)/report.json:
-	@echo "$@ is missing: run make signoff-chip_140 first" && exit 1
+	@test -f $@ || { echo "$@ is missing: run make signoff-chip_140 first"; exit 1; }
 
 .PHONY: checks-140 checks-140-bad scan-shift-140 scan-shift-140-bad xcheck-140 xcheck-140-rtl xcheck-140-bad \
 	bench-random-starts-140 bench-random-starts-140-bad bond-plan-check-140 bond-plan-check-140-bad fill-timing-140 \

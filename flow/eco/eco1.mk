@@ -116,7 +116,7 @@ $(ECO1_DEF): $(ECO1_FINAL) flow/eco/def.tcl
 	$(ECO1_ENV) STAGE_IN=$< STAGE_OUT=$@ $(call layout,flow/eco/def.tcl,$(ECO1)/6_final_def.log)
 
 # stream out as for release 1.0
-$(ECO1_GDS): $(ECO1_DEF) flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS)
+$(ECO1_GDS): $(ECO1_DEF) flow/chip/gds.py flow/common/fill.py $(CHIP_LANE_GDS) $(CHIP_LANE_LEF)
 	python3 flow/chip/gds.py --def $(ECO1_DEF) --top $(CHIP_TOP) \
 		--lef $(CHIP_TECH_LEF) $(CHIP_CELL_LEF) $(CHIP_PAD_LEFS) $(CHIP_TABLE_LEF) $(CHIP_LANE_LEF) \
 		--gds $(CHIP_CELL_GDS) $(CHIP_PAD_GDS) $(CHIP_TABLE_GDS) $(CHIP_LANE_MACRO_GDS) $(CHIP_LANE_GDS) \
@@ -148,12 +148,12 @@ ECO1_PAD_LOAD = --pin $(ECO1_PAD_PIN) --cell $(ECO1_PAD_MASTER) \
 	--corner fast_1p32V_m40C $(CHIP_PAD_LIB_FAST) $(SIGNOFF_ECO1)/timing/func/fast_1p32V_m40C/max_capacitance.rpt
 
 .PHONY: pad-load-eco1 pad-load-eco1-bad
-pad-load-eco1: scripts/pad_load.py
+pad-load-eco1: $(SIGNOFF_ECO1)/report.json scripts/pad_load.py
 	@mkdir -p $(ECO1)
 	python3 scripts/pad_load.py $(ECO1_PAD_LOAD) > $(ECO1)/pad_load.txt; status=$$?; cat $(ECO1)/pad_load.txt; exit $$status
 
 # half a picofarad more on the board must fail
-pad-load-eco1-bad: scripts/pad_load.py
+pad-load-eco1-bad: $(SIGNOFF_ECO1)/report.json scripts/pad_load.py
 	@mkdir -p $(ECO1)
 	! python3 scripts/pad_load.py $(ECO1_PAD_LOAD) --extra-pf 0.5 > $(ECO1)/pad_load_bad.txt
 	grep "^FAIL slow_1p08V_125C $(ECO1_PAD_PIN): .* 10.5000 pF outside, tables up to 10.0000 pF" $(ECO1)/pad_load_bad.txt
