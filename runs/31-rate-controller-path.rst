@@ -369,7 +369,15 @@ placement fault, and release 2.2 sets no fence.
 Sign-off of the release 2.2 layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SIGNOFF_LINE_140B
+``signoff run signoff/chip_140b.toml --record`` on the layout that the
+release 2.2 flow makes from release 2.1's lane and sources::
+
+    SIGNOFF OPEN chip_140b (not signed off): 29 passed; open: electrical
+    setup_slack_ns=0.31501 hold_slack_ns=0.070779 cell_area_um2=1.9663e+05 power_mw=45.208
+
+The only open item is the tri-state pad's capacitance, a fault of the
+command. Placed setup is +0.132 ns (release 2.1 +0.091 ns), the global routes
++0.180 ns, and the flow's nominal extraction after routing +0.309 ns.
 
 A first layout with the project's layer and via values but the stages' wire
 layers left at Metal3 and Metal4, whose wire values then come below the

@@ -33,19 +33,19 @@ chip_140,wire_length_um,1.14799e+06
 chip_140b,bench_floor_bits_per_cycle,1.165
 chip_140b,bench_input_mbps,400
 chip_140b,bench_lane_bits_per_cycle,2.857
-chip_140b,cell_area_um2,190875
+chip_140b,cell_area_um2,196632
 chip_140b,core_area_um2,2.50877e+06
 chip_140b,die_area_um2,5.21666e+06
 chip_140b,excepted_endpoints,243
 chip_140b,exceptions,19
-chip_140b,hold_slack_ns,0.10714
+chip_140b,hold_slack_ns,0.070779
 chip_140b,max_delays_ns,97.142
 chip_140b,period_ns,7.142
-chip_140b,power_mw,44.7387
-chip_140b,setup_slack_ns,-0.051504
+chip_140b,power_mw,45.208
+chip_140b,setup_slack_ns,0.315012
 chip_140b,synth_cells,6501
 chip_140b,timed_endpoints,9064
-chip_140b,wire_length_um,1.13677e+06
+chip_140b,wire_length_um,1.14477e+06
 chip_eco1,bench_input_mbps,400
 chip_eco1,bench_lane_bits_per_cycle,3.39
 chip_eco1,cell_area_um2,188019
