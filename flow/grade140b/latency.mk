@@ -1,0 +1,92 @@
+# header latency of the lanes of releases 1.0, 2.0 and 2.1, every test case into one lane in the simulator, with the
+# packer's assertion on and the bench counting the same cycles
+LATENCY := scripts/latency/latency.py
+LATENCY_TB := scripts/latency/latency_tb.sv
+LATENCY_OUT := $(BUILD)/latency
+LATENCY_CASES = $(patsubst tests/cases/%/input.hex,%,$(wildcard tests/cases/*/input.hex))
+LATENCY_INPUTS := $(LATENCY) $(LATENCY_TB) $(INPUT_STOPS) $(wildcard tests/cases/*/input.hex)
+
+# beats per core_clk cycle that the link gives one lane (if_clk over core_clk), and the longest burst at one beat per
+# cycle: the ingress FIFO's 8 entries and one byte held back by the dispatcher
+LATENCY_LINK_118 := 0.424
+LATENCY_LINK_140 := 0.357
+LATENCY_BURST := 9
+
+# the output held from the first record of a macroblock with 40 words or more, then drained at one byte per cycle
+LATENCY_HOLD := +hold_cycles=2000 +hold_after_words=40
+
+# run 28's stop sets, at one beat per cycle
+LATENCY_STOP_SETS := $(INPUT_STOPS_SETS)
+
+# $(call latency_files,LIST,SOURCES,LANE_RTL)
+define latency_files
+	mkdir -p $(dir $(1))
+	printf '%s\n' $(3) $(2)/rtl/chip/bronzite_resume.sv $(2)/rtl/chip/bronzite_rate.sv $(CODE_RATE_MODELS) \
+		$(LATENCY_TB) > $(1)
+endef
+
+# every test case from its own input: $(call latency_cases,OUTDIR,LIST,PLUSARGS)
+define latency_cases
+	rm -rf $(1) && mkdir -p $(1)
+	for name in $(LATENCY_CASES); do \
+		beats=tests/cases/$$name/input.hex; \
+		$(call simulate_logged,latency_tb,$(2),+case=$$name +beats=$$beats +count=$$(wc -l < $$beats) $(3),$(1)/$$name.log); \
+	done
+endef
+
+# every test case with the input stopped after the beats that a stop set lists: $(call latency_stops,OUTDIR,LIST,SET,PLUSARGS)
+define latency_stops
+	rm -rf $(1) && mkdir -p $(1)
+	for name in $(LATENCY_CASES); do \
+		beats=$(3)/$$name.beats; stops=$(3)/$$name.stops; \
+		$(call simulate_logged,latency_tb,$(2),+case=$$name +beats=$$beats +count=$$(wc -l < $$beats) +stops=$$stops +stop_count=$$(wc -l < $$stops) $(4),$(1)/$$name.log); \
+	done
+endef
+
+# the five sets of one lane: $(call latency_release,OUTDIR,LIST,LINK_RATE,DEFINES)
+define latency_release
+	$(call latency_cases,$(1)/full,$(2),$(4) +trace=2)
+	$(call latency_cases,$(1)/link,$(2),$(4) +rate=$(3) +depth=$(LATENCY_BURST) +trace=2)
+	$(call latency_cases,$(1)/release,$(2),$(4) +rate=$(3) +depth=$(LATENCY_BURST) +burst_at_release +trace=2)
+	$(call latency_cases,$(1)/held,$(2),$(4) +rate=$(3) +depth=$(LATENCY_BURST) $(LATENCY_HOLD) +trace=2)
+	$(foreach set,$(LATENCY_STOP_SETS),$(call latency_stop_set,$(1),$(2),$(firstword $(subst :, ,$(set))),$(4)))
+endef
+
+# $(call latency_stop_set,OUTDIR,LIST,SEED,DEFINES)
+define latency_stop_set
+	$(call latency_stops,$(1)/stops_$(3),$(2),$(LATENCY_OUT)/stops/seed_$(3),$(4) +trace=2)
+
+endef
+
+latency_sets = $(foreach set,full link release held $(foreach stop,$(LATENCY_STOP_SETS),stops_$(firstword $(subst :, ,$(stop)))),\
+	--set "$(1) $(set)=$(LATENCY_OUT)/$(2)/$(set)")
+
+.PHONY: latency-trace-140b latency-trace-140b-bad
+
+latency-trace-140b: $(G140_APPLIED) $(G140B_APPLIED) $(LATENCY_INPUTS)
+	rm -rf $(LATENCY_OUT)/stops
+	for set in $(LATENCY_STOP_SETS); do \
+		IFS=: read seed share low high <<< "$$set"; \
+		python3 $(INPUT_STOPS) prepare --out $(LATENCY_OUT)/stops/seed_$$seed --seed $$seed --share $$share \
+			--hold-low $$low --hold-high $$high || exit 1; \
+	done
+	$(call latency_files,$(LATENCY_OUT)/r10/files.f,.,$(LANE_RTL))
+	$(call latency_files,$(LATENCY_OUT)/r140/files.f,$(G140_SRC),$(G140_LANE_RTL))
+	$(call latency_files,$(LATENCY_OUT)/r140b/files.f,$(G140B_SRC),$(G140B_LANE_RTL))
+	$(call latency_release,$(LATENCY_OUT)/r10,$(LATENCY_OUT)/r10/files.f,$(LATENCY_LINK_118),)
+	$(call latency_release,$(LATENCY_OUT)/r140,$(LATENCY_OUT)/r140/files.f,$(LATENCY_LINK_140),)
+	$(call latency_release,$(LATENCY_OUT)/r140b,$(LATENCY_OUT)/r140b/files.f,$(LATENCY_LINK_140),+define+END_UNKNOWN)
+	python3 $(LATENCY) summary $(call latency_sets,release 1.0,r10) $(call latency_sets,release 2.0,r140) \
+		$(call latency_sets,release 2.1,r140b) > $(LATENCY_OUT)/summary.txt; status=$$?; \
+		cat $(LATENCY_OUT)/summary.txt; exit $$status
+
+# a run cut before its end, and one whose count differs from the packer's, must each fail the summary
+LATENCY_BAD := $(LATENCY_OUT)/bad
+latency-trace-140b-bad: latency-trace-140b
+	rm -rf $(LATENCY_BAD) && mkdir -p $(LATENCY_BAD)/cut $(LATENCY_BAD)/differ
+	grep -v "^END " $(LATENCY_OUT)/r140b/full/floor_p.log > $(LATENCY_BAD)/cut/floor_p.log
+	! python3 $(LATENCY) summary --set "cut=$(LATENCY_BAD)/cut" > $(LATENCY_BAD)/cut.txt
+	grep "^FAIL cut: .*floor_p.log: the run did not reach its end" $(LATENCY_BAD)/cut.txt
+	sed 's/, 0 counts differ$$/, 1 counts differ/' $(LATENCY_OUT)/r140b/full/floor_p.log > $(LATENCY_BAD)/differ/floor_p.log
+	! python3 $(LATENCY) summary --set "differ=$(LATENCY_BAD)/differ" > $(LATENCY_BAD)/differ.txt
+	grep "^FAIL differ: .*floor_p.log: the bench's count and the packer's differ at 1 headers" $(LATENCY_BAD)/differ.txt

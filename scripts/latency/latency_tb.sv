@@ -1,0 +1,393 @@
+`timescale 1ns / 1ps
+
+module latency_tb;
+
+    localparam int MAX_BEATS = 1 << 17;
+    localparam int MAX_STOPS = 1 << 14;
+    localparam int IDLE_CYCLES = 256;
+    localparam int HISTORY = 24;
+
+    logic core_clk = 1'b0;
+    logic rst_n = 1'b0;
+    always #5 core_clk = ~core_clk;
+
+    // the lane with the chip's resume table and rate table, each served for this lane alone
+    logic        lin_valid;
+    logic [7:0]  lin_data;
+    logic        lin_start;
+    logic        lin_end;
+    logic        lin_ready;
+    logic        rs_req;
+    logic        rs_write;
+    logic [5:0]  rs_program;
+    logic [63:0] rs_wdata;
+    logic        rs_ack;
+    logic [63:0] rs_rdata;
+    logic [7:0]  lout_data;
+    logic        lout_valid;
+    logic        lout_start;
+    logic        lout_end;
+    logic        lout_ready;
+    logic        lout_packet_ready;
+    logic        rc_req;
+    logic        rc_op;
+    logic [5:0]  rc_program;
+    logic [2:0]  rc_picture_type;
+    logic [23:0] rc_bytes;
+    logic        rc_ack;
+    logic [11:0] rc_threshold;
+    logic        rc_emergency;
+    logic        st_idle;
+    logic        st_syntax_error;
+    logic        st_converted;
+    logic        st_emergency;
+    logic        spi_ack;
+    logic [15:0] spi_rdata;
+    logic        table_ready;
+    logic        scan_out;
+
+    bronzite_lane u_lane (
+        .core_clk          (core_clk),
+        .rst_n             (rst_n),
+        .test_mode         (1'b0),
+        .scan_en           (1'b0),
+        .scan_in           (1'b0),
+        .scan_out          (scan_out),
+        .lin_data          (lin_data),
+        .lin_valid         (lin_valid),
+        .lin_start         (lin_start),
+        .lin_end           (lin_end),
+        .lin_close         (1'b0),
+        .lin_ready         (lin_ready),
+        .rs_req            (rs_req),
+        .rs_write          (rs_write),
+        .rs_program        (rs_program),
+        .rs_wdata          (rs_wdata),
+        .rs_ack            (rs_ack),
+        .rs_rdata          (rs_rdata),
+        .lout_data         (lout_data),
+        .lout_valid        (lout_valid),
+        .lout_start        (lout_start),
+        .lout_end          (lout_end),
+        .lout_ready        (lout_ready),
+        .lout_packet_ready (lout_packet_ready),
+        .rc_req            (rc_req),
+        .rc_op             (rc_op),
+        .rc_program        (rc_program),
+        .rc_picture_type   (rc_picture_type),
+        .rc_bytes          (rc_bytes),
+        .rc_ack            (rc_ack),
+        .rc_threshold      (rc_threshold),
+        .rc_emergency      (rc_emergency),
+        .cfg_enable        (1'b1),
+        .st_idle           (st_idle),
+        .st_syntax_error   (st_syntax_error),
+        .st_converted      (st_converted),
+        .st_emergency      (st_emergency)
+    );
+
+    bronzite_resume #(.NUM_LANES(1)) u_resume (
+        .clk        (core_clk),
+        .rst_n      (rst_n),
+        .scan_en    (1'b0),
+        .rs_req     (rs_req),
+        .rs_write   (rs_write),
+        .rs_program (rs_program),
+        .rs_wdata   (rs_wdata),
+        .rs_ack     (rs_ack),
+        .rs_rdata   (rs_rdata)
+    );
+
+    bronzite_rate #(.NUM_LANES(1)) u_rate (
+        .clk             (core_clk),
+        .rst_n           (rst_n),
+        .hard_rst_n      (rst_n),
+        .scan_en         (1'b0),
+        .rc_req          (rc_req),
+        .rc_op           (rc_op),
+        .rc_program      (rc_program),
+        .rc_picture_type (rc_picture_type),
+        .rc_bytes        (rc_bytes),
+        .rc_ack          (rc_ack),
+        .rc_threshold    (rc_threshold),
+        .rc_emergency    (rc_emergency),
+        .spi_req         (1'b0),
+        .spi_write       (1'b0),
+        .spi_field       (2'd0),
+        .spi_program     (6'd0),
+        .spi_wdata       (16'd0),
+        .spi_ack         (spi_ack),
+        .spi_rdata       (spi_rdata),
+        .table_ready     (table_ready)
+    );
+
+    // settings
+    string  case_name;
+    string  beats_file;
+    string  stops_file;
+    int     beat_count;
+    real    rate;
+    int     depth;
+    bit     burst_at_release;
+    int     hold_cycles;
+    int     hold_after_words;
+    int     trace_limit;
+    longint max_cycles;
+
+    // input beats from a token bucket filled at the beat rate and capped at the burst depth
+    // A beat leaves the bucket only when the lane takes it, as the ingress FIFO holds a beat until the dispatcher
+    // moves it.
+    logic [11:0] beat_word [MAX_BEATS];
+    int          beat_next;
+    logic [31:0] stop_word [MAX_STOPS];
+    int          stop_count;
+    int          stop_next;
+    int          stop_left;
+    real         tokens;
+    bit          running;
+    bit          withheld;
+    longint      cycle;
+
+    assign withheld = burst_at_release && u_lane.pack_behind;
+    assign lin_valid = running && !withheld && stop_left == 0 && tokens >= 1.0 && beat_next < beat_count;
+    assign lin_start = beat_word[beat_next][9];
+    assign lin_end = beat_word[beat_next][8];
+    assign lin_data = beat_word[beat_next][7:0];
+
+    always @(posedge core_clk) begin
+        if (running) begin
+            cycle <= cycle + 1;
+            if (stop_left != 0) begin
+                stop_left <= stop_left - 1;
+            end
+            if (lin_valid && lin_ready) begin
+                if (stop_next < stop_count && stop_word[stop_next][31:12] == 20'(beat_next)) begin
+                    stop_left <= int'(stop_word[stop_next][11:0]);
+                    stop_next <= stop_next + 1;
+                end
+                beat_next <= beat_next + 1;
+                tokens <= (tokens - 1.0 + rate > real'(depth)) ? real'(depth) : tokens - 1.0 + rate;
+            end else begin
+                tokens <= (tokens + rate > real'(depth)) ? real'(depth) : tokens + rate;
+            end
+        end
+    end
+
+    // output held once, from the first record of a macroblock with a long tail, and then drained at one byte per cycle
+    longint hold_end;
+    bit     hold_done;
+
+    assign lout_ready = !(running && hold_end != 0 && cycle < hold_end);
+
+    always @(posedge core_clk) begin
+        if (running && hold_cycles != 0 && !hold_done) begin
+            if (u_lane.record_words_valid && int'(u_lane.record_words) >= hold_after_words) begin
+                hold_end <= cycle + 1 + longint'(hold_cycles);
+                hold_done <= 1'b1;
+                $display("HOLD %s output held from cycle %0d for %0d cycles", case_name, cycle + 1, hold_cycles);
+            end
+        end
+    end
+
+    // the drain runs from the end of the hold until the output FIFO is next empty
+    bit draining;
+    int drain_headers;
+    int drain_worst;
+    int drain_skipped;
+
+    always @(posedge core_clk) begin
+        if (running && hold_end != 0) begin
+            if (cycle == hold_end) begin
+                draining <= 1'b1;
+            end else if (draining && u_lane.u_output_fifo.used == 5'd0) begin
+                draining <= 1'b0;
+                $display("DRAIN %s %0d headers written while the output FIFO drained, worst %0d cycles, %0d cycles not counted",
+                         case_name, drain_headers, drain_worst, drain_skipped);
+            end
+            if (draining && u_lane.fifo_full) begin
+                drain_skipped++;
+            end
+        end
+    end
+
+    // rows owed at each last code: the packer's backlog in the cycle before, which the parser's hold reads, and the
+    // backlog with the records taken in that cycle and the two after, which belong to macroblocks decided earlier
+    int owed [3];
+    int owed_before [3];
+    bit owed_open [3];
+    int owed_worst;
+    int owed_at [longint];
+    int backlog_at [longint];
+    int owed_over;
+    int backlog_before;
+
+    always @(posedge core_clk) begin
+        if (running) begin
+            for (int step = 2; step > 0; step--) begin
+                owed[step] = owed[step - 1];
+                owed_before[step] = owed_before[step - 1];
+                owed_open[step] = owed_open[step - 1];
+            end
+            owed[0] = int'(u_lane.u_packer.backlog);
+            owed_before[0] = backlog_before;
+            owed_open[0] = u_lane.mb_last;
+            if (u_lane.record_words_valid) begin
+                for (int step = 0; step < 3; step++) begin
+                    owed[step] = owed[step] + int'(u_lane.record_words) + 1;
+                end
+            end
+            if (owed_open[2]) begin
+                if (owed[2] > owed_worst) owed_worst = owed[2];
+                owed_at[cycle - 2] = owed[2];
+                backlog_at[cycle - 2] = owed_before[2];
+                if (owed_at.num() > 64) begin
+                    longint oldest;
+                    void'(owed_at.first(oldest));
+                    owed_at.delete(oldest);
+                    backlog_at.delete(oldest);
+                end
+                if (owed[2] > 4) begin
+                    owed_over++;
+                    $display("OWE %s last code at cycle %0d, backlog %0d in the cycle before, %0d rows owed", case_name,
+                             cycle - 2, owed_before[2], owed[2]);
+                end
+            end
+            backlog_before = int'(u_lane.u_packer.backlog);
+        end
+    end
+
+    // header latency
+    // A cycle is counted unless the output FIFO cannot take the packer's next row write, which with this FIFO
+    // is exactly while it holds 16 rows. The count starts at the last code, and again at each cycle in which the
+    // bits that show a slice end are missing, and ends at the first row write that carries bits of the header.
+    bit     counted;
+    longint counted_total;
+    longint start_counted;
+    longint start_cycle;
+    longint header_start [$];
+    longint header_cycle [$];
+    int     disagree;
+    int     headers;
+    int     worst;
+    longint worst_cycle;
+    int     misses;
+    int     traced;
+    string  history [HISTORY];
+    int     history_next;
+    bit     end_unknown;
+
+    assign counted = !u_lane.fifo_full;
+
+`ifdef END_UNKNOWN
+    assign end_unknown = u_lane.mb_end_unknown;
+`else
+    assign end_unknown = 1'b0;
+`endif
+
+    always @(posedge core_clk) begin
+        if (running) begin
+            history[history_next] = $sformatf(
+                "TRACE %0d beat %0d words %0d ring_write %0d packer_read %0d prefetch_read %0d ring_words %0d records %0d behind %0d hold %0d last %0d done %0d emitted %0d row_write %0d counted %0d window %08x",
+                cycle, lin_valid && lin_ready, u_lane.input_request, u_lane.ring_grant, u_lane.packer_grant,
+                u_lane.prefetch_grant, u_lane.ring_words, u_lane.records_pending, u_lane.pack_behind,
+                u_lane.u_front.u_parser.hold_q, u_lane.mb_last, u_lane.mb_done, u_lane.mb_emitted,
+                u_lane.fifo_write, counted, u_lane.u_front.u_parser.window[63:32]);
+            history_next = (history_next + 1) % HISTORY;
+
+            counted_total = counted_total + longint'(counted);
+            // a held candidate is decided in a cycle that still shows it held, and that cycle is counted
+            if (u_lane.mb_done && u_lane.mb_emitted) begin
+                header_start.push_back(start_counted);
+                header_cycle.push_back(start_cycle);
+            end
+            if (u_lane.mb_last || end_unknown) begin
+                start_counted = counted_total;
+                start_cycle = cycle;
+            end
+            for (int index = 0; index < int'(u_lane.u_packer.latency_written); index++) begin
+                int latency;
+                if (header_start.size() != 0) begin
+                    latency = int'(counted_total - header_start[0]);
+                    headers++;
+                    if (draining) begin
+                        drain_headers++;
+                        if (latency > drain_worst) drain_worst = latency;
+                    end
+
+                    // the packer's own count of the first header written, which must agree
+                    if (index == 0 && latency != int'(u_lane.u_packer.latency[0]) + 1) begin
+                        disagree++;
+                        $display("DIFFER %s header of the last code at cycle %0d: %0d counted cycles, the packer %0d",
+                                 case_name, header_cycle[0], latency, int'(u_lane.u_packer.latency[0]) + 1);
+                    end
+                    if (latency > worst) begin
+                        worst = latency;
+                        worst_cycle = header_cycle[0];
+                    end
+                    if (latency > 10) begin
+                        misses++;
+                        $display("MISS %s header of the last code at cycle %0d written at cycle %0d, %0d counted cycles%s",
+                                 case_name, header_cycle[0], cycle, latency,
+                                 owed_at.exists(header_cycle[0])
+                                     ? $sformatf(", %0d rows owed at the last code, backlog %0d in the cycle before",
+                                                 owed_at[header_cycle[0]], backlog_at[header_cycle[0]])
+                                     : ", counted from the bits that decided it");
+                        if (traced < trace_limit) begin
+                            traced++;
+                            for (int step = 0; step < HISTORY; step++) begin
+                                $display("%s", history[(history_next + step) % HISTORY]);
+                            end
+                        end
+                    end
+                    void'(header_start.pop_front());
+                    void'(header_cycle.pop_front());
+                end
+            end
+        end
+    end
+
+    initial begin
+        int idle;
+
+        if (!$value$plusargs("case=%s", case_name)) case_name = "case";
+        if (!$value$plusargs("beats=%s", beats_file) || !$value$plusargs("count=%d", beat_count)) begin
+            $display("LATENCY FAIL no +beats=FILE +count=N");
+            $finish;
+        end
+        if (!$value$plusargs("rate=%f", rate)) rate = 1.0;
+        if (!$value$plusargs("depth=%d", depth)) depth = 1;
+        burst_at_release = $test$plusargs("burst_at_release");
+        if (!$value$plusargs("hold_cycles=%d", hold_cycles)) hold_cycles = 0;
+        if (!$value$plusargs("hold_after_words=%d", hold_after_words)) hold_after_words = 0;
+        if (!$value$plusargs("trace=%d", trace_limit)) trace_limit = 0;
+        if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 1 << 22;
+        $readmemh(beats_file, beat_word, 0, beat_count - 1);
+        if ($value$plusargs("stops=%s", stops_file) && $value$plusargs("stop_count=%d", stop_count) && stop_count != 0) begin
+            $readmemh(stops_file, stop_word, 0, stop_count - 1);
+        end
+
+        repeat (4) @(posedge core_clk);
+        @(negedge core_clk);
+        rst_n = 1'b1;
+        wait (table_ready);
+        @(negedge core_clk);
+
+        tokens = real'(depth);
+        running = 1'b1;
+        $display("CASE %s %0d beats, %0.4f beats per cycle, burst %0d%s", case_name, beat_count, rate, depth,
+                 burst_at_release ? ", withheld while the packer is behind" : "");
+        idle = 0;
+        while (idle < IDLE_CYCLES && cycle < max_cycles) begin
+            @(negedge core_clk);
+            idle = (beat_next == beat_count && st_idle && !lout_valid) ? idle + 1 : 0;
+        end
+        running = 1'b0;
+        $display("HEADERS %s %0d headers, worst %0d cycles (last code at cycle %0d), %0d over 10, %0d counts differ",
+                 case_name, headers, worst, worst_cycle, misses, disagree);
+        $display("OWED %s at most %0d rows owed at a last code, %0d last codes with more than 4", case_name,
+                 owed_worst, owed_over);
+        $display("END %s %0d cycles %0d of %0d beats", case_name, cycle, beat_next, beat_count);
+        $finish;
+    end
+
+endmodule
