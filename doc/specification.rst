@@ -574,8 +574,14 @@ as a marker or a discarded unit, is not reported.
 
 A macroblock's rewritten header begins entering the output FIFO within 10
 cycles of the cycle in which the parser consumed its last code (``mb_last``).
-Cycles in which the output FIFO is full are not counted. The header counts as
-entering at the first write of an output FIFO row that carries bits of it.
+A cycle is not counted when the output FIFO cannot take the packer's next row
+write. The FIFO refuses a row write (full, partial or last) only while all 16
+of its rows are taken (``fifo_full``). A FIFO that drains one byte per cycle
+after backpressure therefore takes a row in the cycle after each row leaves,
+and while the packer has rows to write only that cycle is counted. The header
+counts as entering at the first write of an output FIFO row that carries bits
+of it. The packer's assertion counts by this rule, and so does the lane
+simulation of section Release 2.2: header latency at the lane's input rate.
 
 The packer writes a row only when it holds 32 bits or ends a unit, so a short
 header would wait in the bit assembly for the tail words behind it. A row that
@@ -2362,9 +2368,8 @@ owes at most 4 rows, and it writes one row to the output FIFO in each cycle in
 which the FIFO has room. From the last code, decision, record, the packer's
 take and the first row write take 6 cycles: the code-rate check measured at
 most 6 on every case of both releases, with the output free. The header
-therefore begins entering the output FIFO within 6 + 4 = 10 cycles of the
-last code, counting only cycles in which the FIFO has room. The packer's
-assertion holds this count in every bench run.
+therefore begins entering the output FIFO within 6 + 4 = 10 counted cycles
+of the last code. The packer's assertion holds this count in every bench run.
 
 A conversion candidate is decided only once the bits that follow show
 whether the slice ends, because the last macroblock of a slice is never
@@ -2392,7 +2397,8 @@ input offered at one byte per cycle, about 2.8 times the stream rate that the
 link delivers to all lanes together, saw the packer's latency assertion fire
 at the last macroblock of a slice with ``pack_behind`` high, on patches 10 to
 12 as on patch 13 (1 to 4 times in each of four seeded sets). The sign-off
-bench does not reach it. Its cause was not traced, and it is listed as open.
+bench does not reach it. Its cause is traced in section Release 2.2: header
+latency at the lane's input rate.
 
 Floor at the ports
 ~~~~~~~~~~~~~~~~~~
@@ -2424,3 +2430,264 @@ these streams lane 0 takes at most 166.9 Mb/s, so at 36% it is loaded to
 about 84%, not the 99.7% of a lane at its floor. The check's bad input puts
 45% of the stream on lane 0, and the paced link falls to 382.5 Mb/s. The
 testbench reference gives the window, the tolerance and further runs.
+
+Release 2.2: header latency at the lane's input rate
+----------------------------------------------------
+
+In a lane simulation that offered one ``lin_`` beat per cycle, release 2.1's
+packer assertion fired at a few headers. Traced cycle by cycle, the cause lies
+in the way the parser's hold sees the packer's backlog, not in the input
+rate, and the same headers are late at the link's rate. The lane must
+therefore change. The change is not yet in the sources, and the miss is open.
+
+Lane simulation
+~~~~~~~~~~~~~~~
+
+``make latency-trace-140b`` runs every test case, all programs into one lane,
+with the chip's resume and rate tables, the packer's assertion on, and the
+output free unless a set holds it. Each lane runs five kinds of set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Set
+     - Input and output
+   * - full
+     - one beat offered in every cycle
+   * - link
+     - beats drawn from a store that fills at the link's rate for one lane,
+       ``if_clk`` over ``core_clk`` (0.357 beats per cycle at 140 MHz, 0.424
+       at 118 MHz), and holds at most 9 beats (the ingress FIFO's 8 entries
+       and one byte held back by the dispatcher)
+   * - release
+     - as link, with the input withheld while ``pack_behind`` is high, so
+       that a full store of beats arrives at one per cycle as the parser's
+       hold releases
+   * - held
+     - as link, with ``lout_ready`` low for 2,000 cycles from the first
+       record of a macroblock of 40 words or more, and the output then
+       drained at one byte per cycle
+   * - stops 1 to 4
+     - one beat per cycle, with the packets cut and the input stopped at the
+       points of the four seeded sets of ``make input-stops-140b``
+
+A full store lets a run of one beat per cycle last up to 13 beats at 0.357,
+so the link sets are at least as dense as the chip's bursts of 8 or 9 beats.
+The bench counts each header's latency itself, by the rule of section Output
+packets and header latency, compares it with the packer's count at the
+header's first row write, and prints the worst latency, the rows owed at
+each last code and, for a header later than 10 cycles, the 24 cycles before
+its row write. The two counts agreed at every header of every run.
+
+Results
+~~~~~~~
+
+Worst header latency over the 25 cases, in counted cycles, with the number of
+headers later than 10 cycles (``make latency-trace-140b``). Each set has
+9,261 headers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Set
+     - Release 1.0 (0.424)
+     - Release 2.0 (0.357)
+     - Release 2.1 (0.357)
+   * - full
+     - 8, none
+     - 8, none
+     - 13, one (``streams``)
+   * - link
+     - 7, none
+     - 10, none
+     - 12, one (``streams``)
+   * - release
+     - 8, none
+     - 8, none
+     - 12, one (``streams``)
+   * - held
+     - 7, none
+     - 10, none
+     - 12, one (``streams``)
+   * - stops 1
+     - 8, none
+     - 8, none
+     - 12, three (``errors``, ``start_tail``, ``streams``)
+   * - stops 2
+     - 7, none
+     - 7, none
+     - 12, one (``streams``)
+   * - stops 3
+     - 9, none
+     - 9, none
+     - 12, one (``streams``)
+   * - stops 4
+     - 7, none
+     - 7, none
+     - 15, one (``start_tail``)
+
+Releases 1.0 and 2.0 have the same lane RTL and pass every set. Release 2.1
+misses in every set, and at the link's rate as at one beat per cycle.
+
+Cause
+~~~~~
+
+The 10-cycle derivation of section Parser lead and header latency needs at
+most 4 rows owed ahead of a header when its last code is consumed. The
+parser's hold reads ``pack_behind`` through a register, so it acts on the
+backlog of the cycle before. The backlog takes in a macroblock's ring words
+and record only in the cycle after the record store takes its record, and
+that take comes at least 3 cycles after the macroblock's last code. The hold therefore
+reflects a macroblock from 5 cycles after its last code. In release 2.1 the
+parser takes a code in every cycle, so the last code of a 4-code macroblock
+(a P macroblock with a non-zero vector and no residual, for example) comes 4
+cycles after the last code of the macroblock ahead of it, while the hold
+still shows a backlog without that macroblock.
+
+The release set shows it in ``streams`` at 0.357 beats per cycle, with no
+input word between the last codes and the header. Macroblock A has 6 tail
+words, macroblock B follows with 4 codes, and cycle 0 is A's last code:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 16 40
+
+   * - Cycle
+     - 512x32 port
+     - Backlog
+     - ``pack_behind``, hold
+     - Step
+   * - 0
+     - idle
+     - 0
+     - 0, 0
+     - A's last code
+   * - 2
+     - ring write
+     - 0
+     - 0, 0
+     - A decided and emitted
+   * - 3
+     - idle
+     - 0
+     - 0, 0
+     - the record store takes A's record
+   * - 4
+     - packer read
+     - 7
+     - 1, 0
+     - B's last code consumed, 7 rows owed
+   * - 5
+     - packer read
+     - 7
+     - 1, 1
+     -
+   * - 6
+     - ring write
+     - 6
+     - 1, 1
+     - B decided, first row write (A's header)
+   * - 7 to 10
+     - packer reads
+     - 6 to 7
+     - 1, 1
+     - row writes in cycles 9 and 10
+   * - 11
+     - idle
+     - 5
+     - 1, 1
+     - the packer's four-word read buffer is full
+   * - 12
+     - packer read
+     - 5
+     - 1, 1
+     - row write
+   * - 13 to 15
+     - idle
+     - 4 to 2
+     - 1 to 0, 1
+     - row writes in cycles 13 and 14
+   * - 16
+     - idle
+     - 1
+     - 0, 0
+     - B's header row written, 12 counted cycles after B's last code
+
+B is not the last macroblock of its slice, since the bits after its last code
+begin with the next macroblock's increment. B's header is the seventh row
+written after its last code, and the 512x32 read latency of two cycles, the
+ring write in cycle 6 and the full read buffer in cycle 11 keep the packer
+from writing a row in every cycle. At one beat per
+cycle the same pair of macroblocks takes 13 cycles, with one input word and
+one ring write on the port after B's last code. The late header of every
+full, link, release and held set of release 2.1, and that of ``streams`` in
+stop sets 1 to 3, had its last code consumed with 7 rows owed and a backlog of
+0 in the cycle before.
+
+Over all cases the bench found more than 4 rows owed at 11 to 28 last codes
+in each set of release 2.1, at most 9, and only the headers listed above were
+late. Releases 1.0 and 2.0 owed at most 5 rows at a last code, one more than
+the hold allows where the backlog grew by a staged row in the last code's own
+cycle. Their parser stops for a cycle at each macroblock boundary while the
+decider issues, so a 4-code macroblock takes 5 cycles, and the hold reflects
+the macroblock ahead of it by the time its last code comes.
+
+Input words
+~~~~~~~~~~~
+
+Input words take the 512x32 ahead of ring writes and packer reads, since the
+input stage has no word buffer. With the packets cut at random beats and one
+beat per cycle, packet ends, program switch markers and start code fills
+write up to one input word per beat. Three headers of release 2.1 were late
+with input words on the port. In ``start_tail`` of stop set 1 the last code
+was consumed with 2 rows owed, and input words took 8 of the 12 cycles up to
+the header's row write (12 counted cycles). In ``errors`` of stop set 1, 5
+rows were owed and input words took 6 of the 13 cycles from the last code (12
+counted cycles). In ``start_tail`` of stop set 4, 5 rows were owed and input
+words took 8 of 16 cycles (15 counted cycles). No header was late with input
+words on the port in the link, release and held sets. Releases 1.0 and 2.0
+met the same input in the stop sets with at most 9 counted cycles.
+
+Counted cycles
+~~~~~~~~~~~~~~
+
+The packer's assertion counts by the rule of section Output packets and
+header latency: its counts advance only while ``fifo_full`` is low, and the
+output FIFO raises ``fifo_full`` exactly while it cannot take a row write.
+Release 2.2 therefore leaves the assertion as it is. In the held sets, while
+the output FIFO drained at one byte per cycle after the hold, 406 cycles of
+``streams`` and 423 or 424 of ``burst`` were not counted. The six headers
+written during those drains entered within 6 counted cycles on each lane,
+apart from the late header of ``streams`` in release 2.1 (12 cycles), which
+has the cause above.
+
+Lane change
+~~~~~~~~~~~
+
+The rule holds only if the parser's hold sees every row owed ahead of a
+header when it releases that header's last code. The lane needs two changes,
+which alter its architecture and are not yet made:
+
+- In the cycle after a macroblock's last code, its words (those written to
+  the ring since the rollback mark and those still waiting in the front's
+  output queue) and one for its record are latched and added to the count
+  behind ``pack_behind``, until the ring's backlog takes in the record. A
+  candidate that is then converted drops its words, so the hold errs on the
+  safe side only up to the decision. The parser still reads ``pack_behind``
+  through its register, so the extractor loop gains no logic. On the ten
+  floor cases at most 4 rows were owed at any last code with the output
+  free, so the hold would not have stopped the parser there, which the
+  code-rate check must confirm.
+- Input words must not take the port from the packer while a header is
+  owed, or the interface must bound the input words that a lane receives in
+  any window of 10 cycles. The first needs the input stage to keep its word
+  for a cycle with ``lin_ready`` low. The link, release and held sets show
+  no late header from input words, so the choice rests on the cut packets of
+  the stop sets.
+
+Until the change is made, the packer's assertion can fire on release 2.1's
+lane at the link's rate as at one beat per cycle, where a macroblock of 4
+codes follows an emitted macroblock with several tail words, as in
+``streams``.
