@@ -6,8 +6,8 @@ LATENCY_OUT := $(BUILD)/latency
 LATENCY_CASES = $(patsubst tests/cases/%/input.hex,%,$(wildcard tests/cases/*/input.hex))
 LATENCY_INPUTS := $(LATENCY) $(LATENCY_TB) $(INPUT_STOPS) $(wildcard tests/cases/*/input.hex)
 
-# beats per core_clk cycle that the link gives one lane (if_clk over core_clk), and the longest burst at one beat per
-# cycle: the ingress FIFO's 8 entries and one byte held back by the dispatcher
+# beats per core_clk cycle that the link gives one lane (if_clk over core_clk), and the beats that can wait for it:
+# the ingress FIFO's 8 entries and one byte held back by the dispatcher
 LATENCY_LINK_118 := 0.424
 LATENCY_LINK_140 := 0.357
 LATENCY_BURST := 9
@@ -43,7 +43,7 @@ define latency_stops
 	done
 endef
 
-# the five sets of one lane: $(call latency_release,OUTDIR,LIST,LINK_RATE,DEFINES)
+# the sets of one lane: $(call latency_release,OUTDIR,LIST,LINK_RATE,DEFINES)
 define latency_release
 	$(call latency_cases,$(1)/full,$(2),$(4) +trace=2)
 	$(call latency_cases,$(1)/link,$(2),$(4) +rate=$(3) +depth=$(LATENCY_BURST) +trace=2)
