@@ -49,16 +49,19 @@ define latency_release
 	$(call latency_cases,$(1)/link,$(2),$(4) +rate=$(3) +depth=$(LATENCY_BURST) +trace=2)
 	$(call latency_cases,$(1)/release,$(2),$(4) +rate=$(3) +depth=$(LATENCY_BURST) +burst_at_release +trace=2)
 	$(call latency_cases,$(1)/held,$(2),$(4) +rate=$(3) +depth=$(LATENCY_BURST) $(LATENCY_HOLD) +trace=2)
-	$(foreach set,$(LATENCY_STOP_SETS),$(call latency_stop_set,$(1),$(2),$(firstword $(subst :, ,$(set))),$(4)))
+	$(foreach set,$(LATENCY_STOP_SETS),$(call latency_stop_set,$(1),$(2),$(firstword $(subst :, ,$(set))),$(4),$(3)))
 endef
 
-# $(call latency_stop_set,OUTDIR,LIST,SEED,DEFINES)
+# each stop set at one beat per cycle, and with its packets cut the same way at the link's rate:
+# $(call latency_stop_set,OUTDIR,LIST,SEED,DEFINES,LINK_RATE)
 define latency_stop_set
 	$(call latency_stops,$(1)/stops_$(3),$(2),$(LATENCY_OUT)/stops/seed_$(3),$(4) +trace=2)
+	$(call latency_stops,$(1)/cut_$(3),$(2),$(LATENCY_OUT)/stops/seed_$(3),$(4) +rate=$(5) +depth=$(LATENCY_BURST) +trace=2)
 
 endef
 
-latency_sets = $(foreach set,full link release held $(foreach stop,$(LATENCY_STOP_SETS),stops_$(firstword $(subst :, ,$(stop)))),\
+LATENCY_SEEDS = $(foreach stop,$(LATENCY_STOP_SETS),$(firstword $(subst :, ,$(stop))))
+latency_sets = $(foreach set,full link release held $(addprefix stops_,$(LATENCY_SEEDS)) $(addprefix cut_,$(LATENCY_SEEDS)),\
 	--set "$(1) $(set)=$(LATENCY_OUT)/$(2)/$(set)")
 
 .PHONY: latency-trace-140b latency-trace-140b-bad
@@ -76,8 +79,11 @@ latency-trace-140b: $(G140_APPLIED) $(G140B_APPLIED) $(LATENCY_INPUTS)
 	$(call latency_release,$(LATENCY_OUT)/r10,$(LATENCY_OUT)/r10/files.f,$(LATENCY_LINK_118),)
 	$(call latency_release,$(LATENCY_OUT)/r140,$(LATENCY_OUT)/r140/files.f,$(LATENCY_LINK_140),)
 	$(call latency_release,$(LATENCY_OUT)/r140b,$(LATENCY_OUT)/r140b/files.f,$(LATENCY_LINK_140),+define+END_UNKNOWN)
+	$(call latency_cases,$(LATENCY_OUT)/r140b/link_118,$(LATENCY_OUT)/r140b/files.f,+define+END_UNKNOWN \
+		+rate=$(LATENCY_LINK_118) +depth=$(LATENCY_BURST) +trace=2)
 	python3 $(LATENCY) summary $(call latency_sets,release 1.0,r10) $(call latency_sets,release 2.0,r140) \
-		$(call latency_sets,release 2.1,r140b) > $(LATENCY_OUT)/summary.txt; status=$$?; \
+		$(call latency_sets,release 2.1,r140b) --set "release 2.1 link at 0.424=$(LATENCY_OUT)/r140b/link_118" \
+		> $(LATENCY_OUT)/summary.txt; status=$$?; \
 		cat $(LATENCY_OUT)/summary.txt; exit $$status
 
 # a run cut before its end, and one whose count differs from the packer's, must each fail the summary
