@@ -2445,7 +2445,7 @@ Lane simulation
 
 ``make latency-trace-140b`` runs every test case, all programs into one lane,
 with the chip's resume and rate tables, the packer's assertion on, and the
-output free unless a set holds it. Each lane runs five kinds of set:
+output free unless a set holds it. Each lane runs six kinds of set:
 
 .. list-table::
    :header-rows: 1
@@ -2471,6 +2471,8 @@ output free unless a set holds it. Each lane runs five kinds of set:
    * - stops 1 to 4
      - one beat per cycle, with the packets cut and the input stopped at the
        points of the four seeded sets of ``make input-stops-140b``
+   * - cut 1 to 4
+     - as stops, with the beats drawn as in link
 
 A full store lets a run of one beat per cycle last up to 13 beats at 0.357,
 so the link sets are at least as dense as the chip's bursts of 8 or 9 beats.
@@ -2527,9 +2529,27 @@ headers later than 10 cycles (``make latency-trace-140b``). Each set has
      - 7, none
      - 7, none
      - 15, one (``start_tail``)
+   * - cut 1
+     - 8, none
+     - 9, none
+     - 14, one (``streams``)
+   * - cut 2
+     - 8, none
+     - 8, none
+     - 12, one (``streams``)
+   * - cut 3
+     - 10, none
+     - 7, none
+     - 12, one (``streams``)
+   * - cut 4
+     - 10, none
+     - 7, none
+     - 9, none
 
 Releases 1.0 and 2.0 have the same lane RTL and pass every set. Release 2.1
-misses in every set, and at the link's rate as at one beat per cycle.
+misses in every set but cut 4, at the link's rate as at one beat per cycle.
+Its link set at release 1.0's 0.424 beats per cycle gives 12 cycles
+(``streams``) as well.
 
 Cause
 ~~~~~
@@ -2624,7 +2644,7 @@ cycle the same pair of macroblocks takes 13 cycles, with one input word and
 one ring write on the port after B's last code. The late header of every
 full, link, release and held set of release 2.1, and that of ``streams`` in
 stop sets 1 to 3, had its last code consumed with 7 rows owed and a backlog of
-0 in the cycle before.
+0 in the cycle before, and so had those of the cut sets.
 
 Over all cases the bench found more than 4 rows owed at 11 to 28 last codes
 in each set of release 2.1, at most 9, and only the headers listed above were
@@ -2646,9 +2666,11 @@ was consumed with 2 rows owed, and input words took 8 of the 12 cycles up to
 the header's row write (12 counted cycles). In ``errors`` of stop set 1, 5
 rows were owed and input words took 6 of the 13 cycles from the last code (12
 counted cycles). In ``start_tail`` of stop set 4, 5 rows were owed and input
-words took 8 of 16 cycles (15 counted cycles). No header was late with input
-words on the port in the link, release and held sets. Releases 1.0 and 2.0
-met the same input in the stop sets with at most 9 counted cycles.
+words took 8 of 16 cycles (15 counted cycles). Releases 1.0 and 2.0 met the
+same input in the stop sets with at most 9 counted cycles. With the packets
+cut the same way and the beats drawn at the link's rate (cut sets), no header
+of any lane was late from input words, and the worst on releases 1.0 and 2.0
+was 10 cycles.
 
 Counted cycles
 ~~~~~~~~~~~~~~
@@ -2683,9 +2705,9 @@ which alter its architecture and are not yet made:
 - Input words must not take the port from the packer while a header is
   owed, or the interface must bound the input words that a lane receives in
   any window of 10 cycles. The first needs the input stage to keep its word
-  for a cycle with ``lin_ready`` low. The link, release and held sets show
-  no late header from input words, so the choice rests on the cut packets of
-  the stop sets.
+  for a cycle with ``lin_ready`` low. The second needs a window figure that
+  these runs do not give: at the link's rate no header was late from input
+  words, and at one beat per cycle with cut packets three were.
 
 Until the change is made, the packer's assertion can fire on release 2.1's
 lane at the link's rate as at one beat per cycle, where a macroblock of 4
