@@ -2474,8 +2474,11 @@ output free unless a set holds it. Each lane runs six kinds of set:
    * - cut 1 to 4
      - as stops, with the beats drawn as in link
 
-A full store lets a run of one beat per cycle last up to 13 beats at 0.357,
-so the link sets are at least as dense as the chip's bursts of 8 or 9 beats.
+A full store lets a run of one beat per cycle last up to 13 beats at 0.357
+and 14 at 0.424, so the link sets are at least as dense as the chip's bursts
+of 8 or 9 beats. Release 1.0's lane takes 0.424 beats per cycle, and the
+lanes of releases 2.0 and 2.1 take 0.357.
+
 The bench counts each header's latency itself, by the rule of section Output
 packets and header latency, compares it with the packer's count at the
 header's first row write, and prints the worst latency, the rows owed at
@@ -2559,12 +2562,12 @@ most 4 rows owed ahead of a header when its last code is consumed. The
 parser's hold reads ``pack_behind`` through a register, so it acts on the
 backlog of the cycle before. The backlog takes in a macroblock's ring words
 and record only in the cycle after the record store takes its record, and
-that take comes at least 3 cycles after the macroblock's last code. The hold therefore
-reflects a macroblock from 5 cycles after its last code. In release 2.1 the
-parser takes a code in every cycle, so the last code of a 4-code macroblock
-(a P macroblock with a non-zero vector and no residual, for example) comes 4
-cycles after the last code of the macroblock ahead of it, while the hold
-still shows a backlog without that macroblock.
+that take comes at least 3 cycles after the macroblock's last code. The hold
+therefore reflects a macroblock 5 cycles after its last code at the earliest.
+In release 2.1 the parser takes a code in every cycle, so the last code of a
+4-code macroblock (a P macroblock with a non-zero vector and no residual, for
+example) comes 4 cycles after the last code of the macroblock ahead of it,
+while the hold still shows a backlog without that macroblock.
 
 The release set shows it in ``streams`` at 0.357 beats per cycle, with no
 input word between the last codes and the header. Macroblock A has 6 tail
