@@ -287,9 +287,9 @@ module latency_tb;
     always @(posedge core_clk) begin
         if (running) begin
             history[history_next] = $sformatf(
-                "TRACE %0d beat %0d words %0d ring_write %0d packer_read %0d prefetch_read %0d ring_words %0d records %0d behind %0d hold %0d last %0d done %0d emitted %0d row_write %0d counted %0d window %08x",
+                "TRACE %0d beat %0d words %0d ring_write %0d packer_read %0d prefetch_read %0d ring_words %0d records %0d record_taken %0d behind %0d hold %0d last %0d done %0d emitted %0d row_write %0d counted %0d window %08x",
                 cycle, lin_valid && lin_ready, u_lane.input_request, u_lane.ring_grant, u_lane.packer_grant,
-                u_lane.prefetch_grant, u_lane.ring_words, u_lane.records_pending, u_lane.pack_behind,
+                u_lane.prefetch_grant, u_lane.ring_words, u_lane.records_pending, u_lane.record_words_valid, u_lane.pack_behind,
                 u_lane.u_front.u_parser.hold_q, u_lane.mb_last, u_lane.mb_done, u_lane.mb_emitted,
                 u_lane.fifo_write, counted, u_lane.u_front.u_parser.window[63:32]);
             history_next = (history_next + 1) % HISTORY;
