@@ -2695,10 +2695,10 @@ The rule holds only if the parser's hold sees every row owed ahead of a
 header when it releases that header's last code. The lane needs two changes,
 which alter its architecture and are not yet made:
 
-- In the cycle after a macroblock's last code, its words (those written to
-  the ring since the rollback mark and those still waiting in the front's
-  output queue) and one for its record are latched and added to the count
-  behind ``pack_behind``, until the ring's backlog takes in the record. A
+- In the cycle after a macroblock's last code, its tail words (from the tail
+  bits that the decider already counts) and one for its record are latched
+  and added to the count behind ``pack_behind``, until the ring's backlog
+  takes in the record. A
   candidate that is then converted drops its words, so the hold errs on the
   safe side only up to the decision. The parser still reads ``pack_behind``
   through its register, so the extractor loop gains no logic. On the ten
