@@ -194,3 +194,8 @@ enable-arc-140b-bad: $(SIGNOFF_CHIP_140B)/report.json flow/eco/enable_arc.tcl
 	grep -q "^set_max_delay $(ECO1_ARC_TIGHT_BOUND) .*c2p_en" $(ENABLE_ARC_140B_BAD)/chip_140_func.sdc
 	! $(call enable_arc_140b,slow_1p08V_125C,$(ENABLE_ARC_140B_BAD)/chip_140_func.sdc,$(ENABLE_ARC_140B_BAD)/slow_1p08V_125C.log)
 	grep "^FAIL enable slow_1p08V_125C: .* slack -" $(ENABLE_ARC_140B_BAD)/slow_1p08V_125C.log
+
+# header latency of every test case in one lane, at the link's rate and beyond it, on this release's lane and those
+# of releases 1.0 and 2.0 (flow/grade140b/latency.mk); it fails while this release's lane writes a header late
+checks-140b: latency-trace-140b
+checks-140b-bad: latency-trace-140b-bad

@@ -1,4 +1,4 @@
-# header latency of the lanes of releases 1.0, 2.0 and 2.1, every test case into one lane in the simulator, with the
+# header latency of the lanes of releases 1.0 and 2.0 and of this release, every test case into one lane in the simulator, with the
 # packer's assertion on and the bench counting the same cycles
 LATENCY := scripts/latency/latency.py
 LATENCY_TB := scripts/latency/latency_tb.sv
@@ -64,9 +64,9 @@ LATENCY_SEEDS = $(foreach stop,$(LATENCY_STOP_SETS),$(firstword $(subst :, ,$(st
 latency_sets = $(foreach set,full link release held $(addprefix stops_,$(LATENCY_SEEDS)) $(addprefix cut_,$(LATENCY_SEEDS)),\
 	--set "$(1) $(set)=$(LATENCY_OUT)/$(2)/$(set)")
 
-.PHONY: latency-trace-140b latency-trace-140b-bad
+.PHONY: latency-runs-140b latency-trace-140b latency-trace-140b-bad
 
-latency-trace-140b: $(G140_APPLIED) $(G140B_APPLIED) $(LATENCY_INPUTS)
+latency-runs-140b: $(G140_APPLIED) $(G140B_APPLIED) $(LATENCY_INPUTS)
 	rm -rf $(LATENCY_OUT)/stops
 	for set in $(LATENCY_STOP_SETS); do \
 		IFS=: read seed share low high <<< "$$set"; \
@@ -82,13 +82,19 @@ latency-trace-140b: $(G140_APPLIED) $(G140B_APPLIED) $(LATENCY_INPUTS)
 	$(call latency_cases,$(LATENCY_OUT)/r140b/link_118,$(LATENCY_OUT)/r140b/files.f,+define+END_UNKNOWN \
 		+rate=$(LATENCY_LINK_118) +depth=$(LATENCY_BURST) +trace=2)
 	python3 $(LATENCY) summary $(call latency_sets,release 1.0,r10) $(call latency_sets,release 2.0,r140) \
-		$(call latency_sets,release 2.1,r140b) --set "release 2.1 link at 0.424=$(LATENCY_OUT)/r140b/link_118" \
+		$(call latency_sets,release 2.2,r140b) --set "release 2.2 link at 0.424=$(LATENCY_OUT)/r140b/link_118" \
 		> $(LATENCY_OUT)/summary.txt; status=$$?; \
 		cat $(LATENCY_OUT)/summary.txt; exit $$status
 
 # a run cut before its end, and one whose count differs from the packer's, must each fail the summary
 LATENCY_BAD := $(LATENCY_OUT)/bad
-latency-trace-140b-bad: latency-trace-140b
+# the same summary with this release's sets judged against the 10-cycle rule
+latency-trace-140b: latency-runs-140b
+	python3 $(LATENCY) summary $(call latency_sets,release 2.2,r140b) \
+		--set "release 2.2 link at 0.424=$(LATENCY_OUT)/r140b/link_118" --judge "release 2.2" \
+		> $(LATENCY_OUT)/judged.txt; status=$$?; tail -2 $(LATENCY_OUT)/judged.txt; exit $$status
+
+latency-trace-140b-bad: latency-runs-140b
 	rm -rf $(LATENCY_BAD) && mkdir -p $(LATENCY_BAD)/cut $(LATENCY_BAD)/differ
 	grep -v "^END " $(LATENCY_OUT)/r140b/full/floor_p.log > $(LATENCY_BAD)/cut/floor_p.log
 	! python3 $(LATENCY) summary --set "cut=$(LATENCY_BAD)/cut" > $(LATENCY_BAD)/cut.txt

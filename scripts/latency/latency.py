@@ -72,6 +72,7 @@ def read_run(path):
 
 def summary(args):
     failures = 0
+    over = {}
     for entry in args.set:
         name, _, folder = entry.partition("=")
         logs = sorted(pathlib.Path(folder).glob("*.log"))
@@ -98,6 +99,7 @@ def summary(args):
             escapes += int(run["owed"][2])
             misses += [line for _, line in run["misses"]]
             drains += run["drains"]
+        over[name] = len(misses)
         print(f"{name}: {len(logs)} runs, {headers} headers, worst {worst[0]} cycles ({worst[1]}), "
               f"{len(misses)} over 10; at most {owed} rows owed at a last code, {escapes} last codes with more than 4")
         for line in misses + drains:
@@ -106,6 +108,12 @@ def summary(args):
         print(f"LATENCY FAIL {failures} runs without figures")
         return 1
     print("LATENCY DONE every run reached its end")
+    late = [name for name, count in over.items() if count and args.judge and name.startswith(args.judge)]
+    if late:
+        print(f"LATENCY FAIL {args.judge}: headers over 10 cycles in {', '.join(late)}")
+        return 1
+    if args.judge:
+        print(f"LATENCY PASS {args.judge}: every header within 10 cycles")
     return 0
 
 
@@ -114,6 +122,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     summing = commands.add_parser("summary")
     summing.add_argument("--set", action="append", required=True, help="NAME=FOLDER of one set's logs")
+    summing.add_argument("--judge", help="fail where a set whose name starts so has a header over 10 cycles")
     args = parser.parse_args()
     return summary(args)
 
