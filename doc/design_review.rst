@@ -18,7 +18,10 @@ which runs ``core_clk`` at 140 MHz. That review recomputed the budgets at
 come from the review of the release 2.1 plan, which holds the parser to one
 code per cycle. That review worked the shortest legal macroblocks through
 the record path, the header latency rule, the floor measurement and the
-program map.
+program map. Findings 39 to 42 come from the review of the release 2.2
+plan, which closes release 2.1's open points, and findings 43 to 49 from the
+review of the lane change that the trace of the header latency called for,
+given the requirements, the plan and the change as written.
 
 Findings
 --------
@@ -429,6 +432,101 @@ Findings
      - ``make program-map-140b``: paced 400.0 Mb/s, random order 399.2 Mb/s
        on streams where the 36% lane is loaded to about 84%; the bad input
        (45% on one lane) 382.5 Mb/s
+   * - 39
+     - A long-term input rate does not bound the 10-cycle header rule: the
+       parser releases a last code with up to four rows owed, and those reads
+       and the header's row writes must fit in about 10 cycles while input
+       words take the 512x32 first.
+     - serious
+     - The rule is traced in a lane simulation before a limit is stated, and
+       a limit is taken only where the chip's worst burst passes. The trace
+       shows release 2.1's lane late at the link's rate with no input word on
+       the port (12 cycles), since the hold sees a decided macroblock's rows
+       5 cycles after its last code. No limit is stated, the lane change was
+       reviewed (findings 43 to 49) and is not made, and the miss is open.
+     - ``make latency-trace-140b`` (release, link, held, stop and cut sets on
+       the lanes of releases 1.0, 2.0 and 2.2), which fails on release 2.2's
+       lane
+   * - 40
+     - The count's exclusion can differ between the specification, the
+       assertion and the bench, so a FIFO draining one byte a cycle after
+       backpressure is counted against the rule.
+     - serious
+     - A cycle is not counted when the output FIFO cannot take the packer's
+       next row write, which for its 16 rows is exactly ``fifo_full``, since
+       full, partial and last writes are gated by it alone. The assertion
+       already counts so, and the lane bench counts alike and compares its
+       count with the packer's at every header.
+     - Held sets of ``make latency-trace-140b`` (2,000 cycles held, then one
+       byte a cycle, 406 to 424 cycles not counted, the counts equal at every
+       header)
+   * - 41
+     - The burst limit was worked at 140 MHz only, and at 118 MHz a lane
+       takes 0.424 beats a cycle.
+     - medium
+     - Each lane runs at its own clock ratio (release 1.0 at 0.424,
+       releases 2.0 and 2.2 at 0.357, release 2.2 also at 0.424). No limit
+       is derived, since release 2.2's lane misses at both.
+     - ``make latency-trace-140b``: release 1.0 and 2.0 at most 10 cycles,
+       release 2.2 12 at both rates
+   * - 43
+     - The proposed early count of a macroblock's rows has no exit for a
+       macroblock dropped after its last code (a code cut by a start code
+       prefix with the input stopped), so it stays set and holds every later
+       last code.
+     - serious
+     - The count must clear on every drop and rollback and at a syntax
+       error, with an assertion that it is zero when the front is idle.
+     - Not made in release 2.2; a damaged case with a cut code after five
+       tail words, then never-converted macroblocks
+   * - 44
+     - Keeping an input word for one cycle does not return the port cycle,
+       and holding input words while any header is owed holds them through
+       whole slices of ``floor_p_vector``, which starves the extractor and
+       stops ``in_ready``.
+     - serious
+     - Packer reads take priority over input words only while a row ahead of
+       an owed header is unread, with a 3-word input queue in flops that
+       drives ``lin_ready`` from its registered free space.
+     - Not made; code-rate check and program-map run on the change
+   * - 45
+     - The bound 6 + 4 = 10 assumes a row write every cycle with the port
+       free, so with four rows owed any lost port cycle makes 11; an input
+       bound from that derivation is zero words in 10 cycles.
+     - serious
+     - No input envelope; bounded priority as in finding 44, or a hold
+       threshold lowered by the worst number of lost port cycles.
+     - Not made; a lane run at exactly four rows owed with the 9-beat burst
+       as the hold releases
+   * - 46
+     - One count register cannot hold two macroblocks whose record takes
+       fall behind after backpressure.
+     - medium
+     - An accumulator, with the added figure carried with the record and
+       taken off at take-in or drop.
+     - Not made; finding 34's held slice with two-word records
+   * - 47
+     - The edge on which the early count hands over to the backlog is not
+       stated; cleared one cycle early it repeats the miss, and it can
+       count the full word that the backlog already counts.
+     - medium
+     - The count clears on the edge at which the backlog takes in the
+       record and leaves out the word already counted.
+     - Not made; an assertion that the sum never dips
+   * - 48
+     - One row per record undercounts a header of 33 bits or more (a long
+       increment after a converted run), so 5 rows can be owed at a count
+       of 4.
+     - medium
+     - Count ceil((header bits + tail bits) / 32) + 1 rows.
+     - Not made; a case of a long converted run then two emitted
+       macroblocks under the held set
+   * - 49
+     - The added term lengthens the backlog's carry chain in front of
+       ``pack_behind``'s register.
+     - minor
+     - Saturate both terms to three bits before adding.
+     - Not made; placed timing of ``lane_140b`` at ``pack_behind``
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of

@@ -2716,3 +2716,21 @@ Until the change is made, the packer's assertion can fire on release 2.1's
 lane at the link's rate as at one beat per cycle, where a macroblock of 4
 codes follows an emitted macroblock with several tail words, as in
 ``streams``.
+
+The change was reviewed before it was written (the Bronzite-TR design
+review, findings 43 to 49), and the review showed it incomplete. The early
+count needs an exit on every drop of a macroblock after its last code, a
+damaged slice among them, or it stays set and stops the lane. It must be an
+accumulator rather than one register, since record takes fall behind after
+backpressure, and it must count the header's rows, which exceed one for a
+header of 33 bits or more. Keeping an input word for one cycle does not
+return the lost port cycle, and holding input words for as long as any
+header is owed starves the extractor on ``floor_p_vector``. The derivation
+of 6 + 4 = 10 cycles leaves no cycle for an input word at all, so an input
+bound would be zero words in 10 cycles. Release 2.2 therefore keeps the lane
+of release 2.1, and the rule stays missed by up to 15 counted cycles on that
+lane. ``make latency-trace-140b`` fails on it, and the miss is listed among
+the open items. A later change must count the rows owed from the last code
+on, with the exits and the header rows above, and give the packer's reads a
+bounded priority over input words, with a short input queue in flops that
+drives ``lin_ready`` from its registered free space.
