@@ -284,6 +284,15 @@ def cases(lanes=NUM_LANES):
     for index, (name, kind, count, summary) in enumerate(FLOOR_CASES):
         result.append(floor_case(name, kind, count, summary, 2500 + index))
 
+    split_pictures = [frame(PICTURE_I, frame_pred_frame_dct=1, floor="intra", f_code=((1, 1), (1, 1)))]
+    split_pictures += [frame(PICTURE_P, frame_pred_frame_dct=1, floor="split", f_code=((1, 1), (1, 1)))] * 4
+    split_spec = StreamSpec(width=FLOOR_WIDTH, height=FLOOR_HEIGHT, progressive=True, slices_per_row=1,
+                            gops=[(False, split_pictures)], mix=Mix(skip=0.0, shortest=True))
+    result.append(Case("split_increment", "Program 0 on lane 0 alone, an I picture of 1920x32 ahead of 4 P "
+                       "pictures of shortest macroblocks with a full-row slice per row. The fifth increment of "
+                       "each slice is an 11-bit code of 26 to 33 whose first seven bits end slice byte 8.",
+                       [Program(0, split_spec, 2600, rate=(0, 0, 0))], order="sequential", seed=2600))
+
     streams_programs = [
         Program(0, StreamSpec(width=96, height=32, gops=[frame_gop(f_code=((8, 5), (7, 5)))],
                               mix=replace(TYPICAL, worst_case=0.05, quant=0.45, convertible=0.4,

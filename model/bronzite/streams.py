@@ -15,7 +15,7 @@ BLOCK_FAULTS = ("escape_level", "escape_level_min", "coefficients", "run_overflo
 START_CODE_ZEROS = "0" * 23
 FLOOR_QUANTISER = 8
 FLOOR_PICTURE_TYPES = {"intra": PICTURE_I, "anchor": PICTURE_P, "p_zero": PICTURE_P, "p_vector": PICTURE_P,
-                       "skip": PICTURE_P, "single": PICTURE_P, "b_backward": PICTURE_B, "b_forward": PICTURE_B,
+                       "skip": PICTURE_P, "single": PICTURE_P, "split": PICTURE_P, "b_backward": PICTURE_B, "b_forward": PICTURE_B,
                        "b_interpolated": PICTURE_B, "b_alternate": PICTURE_B, "b_field": PICTURE_B,
                        "mixed": PICTURE_B}
 
@@ -883,7 +883,17 @@ class StreamWriter:
             return remaining
         if picture_spec.floor == "skip":
             return min(remaining, 67 if row % 2 else 34)
+        if picture_spec.floor == "split":
+            return min(remaining, self.split_increment(picture_spec, remaining))
         return 1
+
+    def split_increment(self, picture_spec, remaining):
+        # Increments 4, 1 and 1 after column 0 put the fifth increment of a full-row slice at bit 65 from the
+        # start code, the second bit of slice byte 8, and that increment is one of the 11-bit codes of 26 to 33,
+        # a different one in each slice.
+        column = (self.spec.width + 15) // 16 - 1 - remaining
+        steps = {0: 4, 4: 1, 5: 1, 6: 26 + self.stats.slices % 8}
+        return steps.get(column, 1)
 
     def take_fault(self, faults, picture_spec):
         for index, kind in enumerate(faults):
