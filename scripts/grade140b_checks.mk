@@ -192,3 +192,8 @@ enable-arc-140b-bad: $(SIGNOFF_CHIP_140B)/report.json flow/eco/enable_arc.tcl
 	grep -q "^set_max_delay $(ECO1_ARC_TIGHT_BOUND) .*c2p_en" $(ENABLE_ARC_140B_BAD)/chip_140_func.sdc
 	! $(call enable_arc_140b,slow_1p08V_125C,$(ENABLE_ARC_140B_BAD)/chip_140_func.sdc,$(ENABLE_ARC_140B_BAD)/slow_1p08V_125C.log)
 	grep "^FAIL enable slow_1p08V_125C: .* slack -" $(ENABLE_ARC_140B_BAD)/slow_1p08V_125C.log
+
+# the record path's backlog after a held output on floor_p_vector, the judge's bad inputs, and the series with
+# two-word records (flow/grade140b/record_backlog.mk)
+checks-140b: record-backlog-140b
+checks-140b-bad: record-backlog-140b-bad record-backlog-140b-two-word
