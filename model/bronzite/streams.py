@@ -15,7 +15,7 @@ BLOCK_FAULTS = ("escape_level", "escape_level_min", "coefficients", "run_overflo
 START_CODE_ZEROS = "0" * 23
 FLOOR_QUANTISER = 8
 FLOOR_PICTURE_TYPES = {"intra": PICTURE_I, "anchor": PICTURE_P, "p_zero": PICTURE_P, "p_vector": PICTURE_P,
-                       "skip": PICTURE_P, "single": PICTURE_P, "split": PICTURE_P, "b_backward": PICTURE_B, "b_forward": PICTURE_B,
+                       "skip": PICTURE_P, "single": PICTURE_P, "split": PICTURE_P, "vector_split": PICTURE_P, "b_backward": PICTURE_B, "b_forward": PICTURE_B,
                        "b_interpolated": PICTURE_B, "b_alternate": PICTURE_B, "b_field": PICTURE_B,
                        "mixed": PICTURE_B}
 
@@ -59,6 +59,7 @@ class PictureSpec:
     backward_only: bool = False
     extension: bool = True
     single_slices: int = 0
+    cut: tuple = ()
     sweep: bool = False
     floor: str = ""
 
@@ -632,7 +633,7 @@ class MacroblockWriter:
 
     def floor_target(self):
         # a vertical half-sample vector stays inside the picture on every row but the last
-        if self.spec.floor != "p_vector":
+        if self.spec.floor not in ("p_vector", "vector_split"):
             return (0, 0)
         return (0, 1) if 16 * (self.row + 1) < self.height else (0, -1)
 
@@ -654,6 +655,10 @@ class MacroblockWriter:
         if field_motion:
             writer.write(unsigned(MOTION_FIELD, 2))
         target = self.floor_target()
+        # the macroblocks skipped ahead of this one act on the predictors before its vectors are coded
+        predictors = copy.deepcopy(self.predictors)
+        for _ in range(increment - 1):
+            predictors.skip()
         for s, used in enumerate((forward, backward)):
             if not used:
                 continue
@@ -662,7 +667,7 @@ class MacroblockWriter:
                     writer.write(str(r))
                 for t in range(2):
                     f_code = picture.extension.f_code[s][t]
-                    prediction = self.predictors.vector_prediction(r, s, t, field_motion)
+                    prediction = predictors.vector_prediction(r, s, t, field_motion)
                     motion_code, residual = encode_vector_component(f_code, target[t], prediction)
                     writer.write(vlc.MOTION_CODE.encode(motion_code))
                     if f_code != 1 and motion_code != 0:
@@ -824,9 +829,19 @@ class StreamWriter:
         increment = first_column + 1
         first = True
         fault_placed = False
+        # a damaged slice in the first row: macroblock cut[0] is cut after its first cut[1] bits, where the next
+        # start code follows
+        cut_index = picture_spec.cut[0] if picture_spec.cut and row == 0 else None
+        index = 0
         while True:
             last = column == last_column
             macroblocks.column = column
+            if index == cut_index:
+                bits = macroblocks.macroblock(increment, first, last)
+                body += bits[:picture_spec.cut[1]]
+                self.stats.faults.append("cut")
+                break
+            index += 1
             place_fault = fault is not None and not first and not fault_placed and (last or self.chance(0.3))
             after_worst = macroblocks.after_worst
             for attempt in range(50):
@@ -883,7 +898,7 @@ class StreamWriter:
             return remaining
         if picture_spec.floor == "skip":
             return min(remaining, 67 if row % 2 else 34)
-        if picture_spec.floor == "split":
+        if picture_spec.floor in ("split", "vector_split"):
             return min(remaining, self.split_increment(picture_spec, remaining))
         return 1
 
