@@ -197,3 +197,7 @@ enable-arc-140b-bad: $(SIGNOFF_CHIP_140B)/report.json flow/eco/enable_arc.tcl
 # two-word records (flow/grade140b/record_backlog.mk)
 checks-140b: record-backlog-140b
 checks-140b-bad: record-backlog-140b-bad record-backlog-140b-two-word
+
+# patch 13's short take without each guard term changes the output of the input-stop comparison
+# (flow/grade140b/input_stops.mk)
+checks-140b-bad: input-stops-140b-terms

@@ -8,6 +8,10 @@ INPUT_STOPS_INPUTS := $(INPUT_STOPS) $(INPUT_STOPS_TB) $(wildcard tests/cases/*/
 # seed, share of beats followed by a stop, and the shortest and longest stop in cycles
 INPUT_STOPS_SETS := 1:0.05:40:400 2:0.2:1:20 3:0.05:5:3000 4:0.1:1:200
 
+# Set 5 stops around every start code prefix and inside every split 11-bit increment, each stop long enough for
+# the parser to reach it, since these places are where patch 13's short take reads bits that have not arrived.
+INPUT_STOPS_TARGETED := 5:400:1500
+
 # $(call input_stops_run,OUTDIR,CASES_FILE,SOURCES,LANE_RTL,PLUSARGS)
 define input_stops_run
 	mkdir -p $(1)
@@ -25,8 +29,11 @@ input-stops-140b: $(G140_APPLIED) $(G140B_APPLIED) $(INPUT_STOPS_INPUTS)
 		python3 $(INPUT_STOPS) prepare --out $(INPUT_STOPS_OUT)/seed_$$seed --seed $$seed --share $$share \
 			--hold-low $$low --hold-high $$high || exit 1; \
 	done
-	$(foreach set,$(INPUT_STOPS_SETS),$(call input_stops_pair,$(INPUT_STOPS_OUT)/seed_$(firstword $(subst :, ,$(set)))))
-	status=0; for set in $(INPUT_STOPS_SETS); do \
+	IFS=: read seed low high <<< "$(INPUT_STOPS_TARGETED)"; \
+		python3 $(INPUT_STOPS) prepare --out $(INPUT_STOPS_OUT)/seed_$$seed --seed $$seed --targeted \
+			--hold-low $$low --hold-high $$high
+	$(foreach set,$(INPUT_STOPS_SETS) $(INPUT_STOPS_TARGETED),$(call input_stops_pair,$(INPUT_STOPS_OUT)/seed_$(firstword $(subst :, ,$(set)))))
+	status=0; for set in $(INPUT_STOPS_SETS) $(INPUT_STOPS_TARGETED); do \
 		folder=$(INPUT_STOPS_OUT)/seed_$${set%%:*}; echo "seed $${set%%:*}:"; \
 		python3 $(INPUT_STOPS) compare --cases-file $$folder/cases.txt --before $$folder/r140/simulation.log \
 			--after $$folder/r140b/simulation.log > $$folder/result.log || status=1; \
@@ -55,3 +62,39 @@ input-stops-140b-bad: input-stops-140b
 		--before $(INPUT_STOPS_OUT)/seed_1/r140/simulation.log --after $(INPUT_STOPS_BAD)/no_end.log \
 		> $(INPUT_STOPS_BAD)/no_end.txt
 	grep "^FAIL workload: the release 2.1 run did not reach its end" $(INPUT_STOPS_BAD)/no_end.txt
+
+# patch 13's short take without each of its two guard terms, each in a copy of its own: the increment's invalid flag
+# (code_invalid) and the one among the valid bits. On the targeted set each copy must change the output of the case
+# that holds its place, split_increment and cut_residual, against release 2.0's lane on the same stops.
+INPUT_STOPS_TERMS := $(INPUT_STOPS_OUT)/terms
+INPUT_STOPS_TERM_SET := $(INPUT_STOPS_TERMS)/set
+INPUT_STOPS_TERM_FILE := rtl/lane/bronzite_parser.sv
+input_stops_term_invalid := s/^\(    assign short_fit = in_macroblock \&\& !have_code \&\& !start_crossed\) \&\& !code_invalid$$/\1/
+input_stops_term_one := s/^\(                    \&\& ({1'b0, code_bits} <= valid_bits)\) \&\& ({2'b00, leading_zeros} < valid_bits);$$/\1;/
+input_stops_term_case_invalid := split_increment
+input_stops_term_case_one := cut_residual
+
+# $(call input_stops_term,TERM)
+define input_stops_term
+	mkdir -p $(INPUT_STOPS_TERMS)/$(1)/src
+	cp -r $(G140B_SRC)/rtl $(INPUT_STOPS_TERMS)/$(1)/src/
+	sed -i "$(input_stops_term_$(1))" $(INPUT_STOPS_TERMS)/$(1)/src/$(INPUT_STOPS_TERM_FILE)
+	diff $(G140B_SRC)/$(INPUT_STOPS_TERM_FILE) $(INPUT_STOPS_TERMS)/$(1)/src/$(INPUT_STOPS_TERM_FILE) | grep -c '^>' | grep -qx 1
+	$(call input_stops_run,$(INPUT_STOPS_TERMS)/$(1),$(INPUT_STOPS_TERM_SET)/cases.txt,$(INPUT_STOPS_TERMS)/$(1)/src,$(sort $(wildcard $(G140B_SRC)/rtl/common/*.sv)) $(patsubst $(G140B_SRC)/%,$(INPUT_STOPS_TERMS)/$(1)/src/%,$(sort $(wildcard $(G140B_SRC)/rtl/lane/*.sv))),)
+	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_TERM_SET)/cases.txt \
+		--before $(INPUT_STOPS_TERM_SET)/r140/simulation.log --after $(INPUT_STOPS_TERMS)/$(1)/simulation.log \
+		> $(INPUT_STOPS_TERMS)/$(1)/result.log
+	grep "^FAIL " $(INPUT_STOPS_TERMS)/$(1)/result.log
+	grep -q "^FAIL $(input_stops_term_case_$(1)): output differs at byte " $(INPUT_STOPS_TERMS)/$(1)/result.log
+
+endef
+
+.PHONY: input-stops-140b-terms
+input-stops-140b-terms: $(G140_APPLIED) $(G140B_APPLIED) $(INPUT_STOPS_INPUTS)
+	rm -rf $(INPUT_STOPS_TERMS) && mkdir -p $(INPUT_STOPS_TERMS)
+	IFS=: read seed low high <<< "$(INPUT_STOPS_TARGETED)"; \
+		python3 $(INPUT_STOPS) prepare --out $(INPUT_STOPS_TERM_SET) --seed $$seed --targeted --hold-low $$low --hold-high $$high
+	$(call input_stops_run,$(INPUT_STOPS_TERM_SET)/r140,$(INPUT_STOPS_TERM_SET)/cases.txt,$(G140_SRC),$(G140_LANE_RTL),)
+	$(call input_stops_term,invalid)
+	$(call input_stops_term,one)
+	@echo "each guard term of the short take changes the output where its place is stopped"

@@ -34,6 +34,29 @@ def split_at(beats, stops, rng, hold_low, hold_high):
     return out, holds
 
 
+def targeted_stops(beats):
+    """Beats after which a stop cuts a code short: the three bytes ahead of each start code prefix (00 00 01) of a
+    program and its first two bytes, and byte 8 of a slice where the first seven bits of an 11-bit increment end
+    (bytes 8 and 9 of the slice 01 and 1xxxxxxx after a start of 0000, as in split_increment)."""
+    streams = {}
+    program = None
+    for index, word in enumerate(beats):
+        if word & 0x200:
+            program = word & 0xFF
+            continue
+        streams.setdefault(program, []).append((index, word & 0xFF))
+    stops = set()
+    for stream in streams.values():
+        data = [byte for _, byte in stream]
+        for at in range(len(data) - 2):
+            if data[at] == 0 and data[at + 1] == 0 and data[at + 2] == 1:
+                stops.update(stream[near][0] for near in range(max(at - 3, 0), at + 2))
+                if (at + 9 < len(data) and 0x01 <= data[at + 3] <= 0xAF and data[at + 8] & 0x7F == 0x01
+                        and data[at + 9] & 0x80):
+                    stops.add(stream[at + 8][0])
+    return stops
+
+
 def prepare(args):
     rng = random.Random(args.seed)
     out = pathlib.Path(args.out)
@@ -45,8 +68,11 @@ def prepare(args):
         if not source.is_file():
             continue
         beats = read_beats(source)
-        count = max(1, int(len(beats) * args.share))
-        stops = set(rng.sample(range(len(beats)), min(count, len(beats))))
+        if args.targeted:
+            stops = targeted_stops(beats)
+        else:
+            count = max(1, int(len(beats) * args.share))
+            stops = set(rng.sample(range(len(beats)), min(count, len(beats))))
         split, holds = split_at(beats, stops, rng, args.hold_low, args.hold_high)
         (out / f"{case.name}.beats").write_text("".join(f"{word:03x}\n" for word in split))
         (out / f"{case.name}.stops").write_text("".join(f"{beat << 12 | cycles:08x}\n" for beat, cycles in holds))
@@ -138,6 +164,8 @@ def main():
     making.add_argument("--share", type=float, default=0.05, help="share of beats followed by a stop")
     making.add_argument("--hold-low", type=int, default=40)
     making.add_argument("--hold-high", type=int, default=400)
+    making.add_argument("--targeted", action="store_true",
+                        help="stop around every start code prefix and inside every split 11-bit increment")
     judging = commands.add_parser("compare")
     judging.add_argument("--cases-file", required=True)
     judging.add_argument("--before", required=True)
