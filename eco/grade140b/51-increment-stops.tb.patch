@@ -10,7 +10,9 @@ streams now ends with case split_increment on every lane, each on a program that
 is sent at a third of the link rate from its first P picture, and the input stops for 5 us after byte 8 of each of
 its eight P slices, where the first seven bits of an 11-bit increment end. Every output byte and the counters are
 checked as in the other input stops. A copy of patch 13 with the flag cleared in every lane fails the run with 8
-syntax errors on each lane, and the run takes 1.2 s more in Verilator (6.6 s against 5.4 s).
+syntax errors on each lane, and the run takes about 0.6 s more in Verilator. The sign-off command's lock, design,
+bench and mutants checks of chip_140b on these sources pass, the bench with 17 of 17 items in 31 s, and mutant 95
+is caught by streams; the survivors are chip 3, 4, 93, 102 and 104.
 
 diff -ruN a/tb/bronzite_tb.sv b/tb/bronzite_tb.sv
 --- a/tb/bronzite_tb.sv	2026-12-23 00:38:45.243725393 +0000
