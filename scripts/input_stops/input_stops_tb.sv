@@ -12,11 +12,6 @@ module input_stops_tb;
     always #5 core_clk = ~core_clk;
 
     // the lane with the chip's resume table and rate table, each served for this lane alone
-    // The lane gets a fixed threshold and no emergency instead of the rate table's answers. A picture's threshold
-    // depends on whether the lane's byte report of the previous picture reached the table before its request, which
-    // an input stop can change, so release 2.0's own output bytes would vary with the stops.
-    localparam logic [11:0] THRESHOLD = 12'd48;
-
     logic        lin_valid;
     logic [7:0]  lin_data;
     logic        lin_start;
@@ -81,8 +76,8 @@ module input_stops_tb;
         .rc_picture_type   (rc_picture_type),
         .rc_bytes          (rc_bytes),
         .rc_ack            (rc_ack),
-        .rc_threshold      (THRESHOLD),
-        .rc_emergency      (1'b0),
+        .rc_threshold      (rc_threshold),
+        .rc_emergency      (rc_emergency),
         .cfg_enable        (1'b1),
         .st_idle           (st_idle),
         .st_syntax_error   (st_syntax_error),
