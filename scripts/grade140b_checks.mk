@@ -199,3 +199,12 @@ enable-arc-140b-bad: $(SIGNOFF_CHIP_140B)/report.json flow/eco/enable_arc.tcl
 # of releases 1.0 and 2.0 (flow/grade140b/latency.mk); it fails while this release's lane writes a header late
 checks-140b: latency-trace-140b
 checks-140b-bad: latency-trace-140b-bad
+
+# the record path's backlog after a held output on floor_p_vector, the judge's bad inputs, and the series with
+# two-word records (flow/grade140b/record_backlog.mk)
+checks-140b: record-backlog-140b
+checks-140b-bad: record-backlog-140b-bad record-backlog-140b-two-word
+
+# patch 13's short take without each guard term changes the output of the input-stop comparison
+# (flow/grade140b/input_stops.mk)
+checks-140b-bad: input-stops-140b-terms
