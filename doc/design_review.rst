@@ -394,7 +394,12 @@ Findings
      - Cycle table of the specification, section Release 2.1 (run 27); the
        bench's held-output step on ``floor_p_vector`` with the packer's
        latency assertion. That step passes on release 2.0's RTL too, so it
-       does not show the failure the finding describes.
+       does not show the failure the finding describes. ``make
+       record-backlog-140b`` (release 2.2) holds the output 1,200 cycles in
+       five target slices of ``floor_p_vector``: 2 records are left in the
+       256x32 at each release and drain in 24 cycles, none at a slice end,
+       and no macroblock record reaches the 256x32, with patch 11 reversed
+       too (finding 42).
    * - 35
      - Header latency with missing input: a macroblock's decision can wait
        thousands of cycles for the bits after its last code on a lane that
@@ -469,6 +474,20 @@ Findings
        is derived, since release 2.2's lane misses at both.
      - ``make latency-trace-140b``: release 1.0 and 2.0 at most 10 cycles,
        release 2.2 12 at both rates
+   * - 42
+     - The bad input of finding 34's test can fail without measuring
+       anything: a copy without patch 11 can stop at a reject or build a lane
+       that fails by mismatch, which reads as the expected failure.
+     - medium
+     - The bad input is the whole series with patch 11 reversed, seen to
+       build, and its log must print the backlog figure that misses the
+       cycle table.
+     - ``make record-backlog-140b-two-word``: the reversed series builds and
+       passes the chip bench's floor run, but the check passes on it too,
+       because ``pack_behind`` keeps every macroblock record out of the
+       256x32 in both series, so the failure of finding 34 does not arise in
+       this RTL. Listed as a miss; the judge fails on a backlog left at a
+       slice's end and on two-word records (``make record-backlog-140b-bad``)
    * - 43
      - The proposed early count of a macroblock's rows has no exit for a
        macroblock dropped after its last code (a code cut by a start code
