@@ -2424,3 +2424,110 @@ these streams lane 0 takes at most 166.9 Mb/s, so at 36% it is loaded to
 about 84%, not the 99.7% of a lane at its floor. The check's bad input puts
 45% of the stream on lane 0, and the paced link falls to 382.5 Mb/s. The
 testbench reference gives the window, the tolerance and further runs.
+
+Release 2.2: output with the input stopped
+------------------------------------------
+
+The front output queue holds the words of the parser and the decider until
+the 512x32 takes them. The first tail code of each macroblock sets a rollback
+mark, which goes to the ring with the first word pushed after it. While the
+skip decider works on one macroblock, the mark of the next is held
+(``mark_wait_q``), and the word that carries it stays in the queue with every
+word behind it. A conversion drops the ring back to the converted
+macroblock's own mark, so its drop must reach the ring after the last word of
+that macroblock and before the first word of the next. The queue reports that
+point as settled.
+
+Input words take the port ahead of ring writes, and a packet end followed by
+a packet of another program writes four input words in consecutive cycles:
+the last full word, the partial word, the switch marker and the program byte.
+Where that burst follows a macroblock's last code, the macroblock's own marked
+tail word can still be queued when the next mark is held. Up to patch 13 the
+queue read the held flag against whatever mark stood at its head. It kept the
+older word back and reported itself settled, so the conversion's drop reached
+the ring first. The word was written after the drop, no record counted it,
+and the packer took it as the first word of the next emitted macroblock, so
+every later ring word of the case moved by one. Release 2.0 never met this
+state, because its parser waited at the next macroblock's first tail code
+until the decider had issued.
+
+Patch 15 keeps the queue slot of the newest marked word. The head is held only
+when the held mark has been pushed and the head is its slot. An older marked
+word goes to the ring like any other, and the queue is settled only once it
+has gone. A conversion's drop therefore follows every word of the converted
+macroblock, whatever the input's timing. The input stop is not the cause
+itself. It moves the lane's cycles against the input beats, and the two
+failures of ``make input-stops-140b`` are the places where the burst met a
+conversion:
+
+.. list-table:: Cycles of the input-stop testbench, patches 10 to 13
+   :header-rows: 1
+   :widths: 16 40 11 11 11 11
+
+   * - Case, set
+     - Smallest failing stops
+     - Word pushed
+     - Input words
+     - Drop
+     - Word written
+   * - ``streams``, 5
+     - 3,000 cycles after beat 2651, the third byte behind program 1's
+       picture coding extension start code (00 00 01 B5 85 46 41)
+     - 6817
+     - 6817 to 6820
+     - 6821
+     - 6822
+   * - ``errors``, 1
+     - after beats 3562, 3602, 3606 and 3649, for 46, 116, 106 and 169
+       cycles
+     - 6315
+     - 6316 to 6319
+     - 6320
+     - 6321
+
+The ``streams`` stop fails from 397 cycles on and passes at 396 and less,
+since the lane's cycles after a longer stop are the same for every length.
+Patches 10 to 12 fail it the same way. The ``errors`` failure also needs the
+stop at beat 3562, in the B picture ahead, and patches 10 to 12 pass those
+stops only because patch 13 consumes codes during a stop, which moves the
+parser against the input beats. A probe of the lane testbench saw a drop
+taken with an older word still queued at exactly these places over the five
+sets, and at the ``streams`` place alone on patches 10 to 12. The probe is not
+committed.
+
+With patch 15 every set gives release 2.0's output bytes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 20 40
+
+   * - Set
+     - Stops
+     - Cases
+     - Output bytes
+   * - 1
+     - 4,236
+     - 28
+     - equal (``errors`` failed before)
+   * - 2
+     - 16,920
+     - 28
+     - equal
+   * - 3
+     - 4,245
+     - 28
+     - equal
+   * - 4
+     - 8,448
+     - 28
+     - equal
+   * - 5
+     - 13,696
+     - 28
+     - equal (``streams`` failed before)
+
+``make code-rate-140b`` gives the same table as before, one code per cycle on
+every full-row case and 2.556 bits per cycle at the lowest ``floor_single``
+unit. The packer's header latency assertion still fires in the ``streams``
+case of sets 1, 2, 3 and 5 (3, 1, 1 and 1 times), as it did before patch 15.
+That is the open item of section Parser lead and header latency.
