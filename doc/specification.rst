@@ -2727,9 +2727,9 @@ header of 33 bits or more. Keeping an input word for one cycle does not
 return the lost port cycle, and holding input words for as long as any
 header is owed starves the extractor on ``floor_p_vector``. The derivation
 of 6 + 4 = 10 cycles leaves no cycle for an input word at all, so an input
-bound would be zero words in 10 cycles. Release 2.2 therefore keeps the lane
-of release 2.1, and the rule stays missed by up to 15 counted cycles on that
-lane. ``make latency-trace-140b`` fails on it, and the miss is listed among
+bound would be zero words in 10 cycles. Release 2.2 therefore keeps the
+parser's hold and the backlog count of release 2.1, and the rule stays missed
+by up to 15 counted cycles. ``make latency-trace-140b`` fails on it, and the miss is listed among
 the open items. A later change must count the rows owed from the last code
 on, with the exits and the header rows above, and give the packer's reads a
 bounded priority over input words, with a short input queue in flops that
