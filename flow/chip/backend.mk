@@ -87,10 +87,11 @@ CHIP_BACKEND_ENV := FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(CHIP_TECH_LEF)
 chip_backend_start = date +%s > $(CHIP_BACKEND)/$(1).start
 chip_backend_end = echo "$(1) $$(( $$(date +%s) - $$(cat $(CHIP_BACKEND)/$(1).start) )) s" >> $(CHIP_BACKEND)/stage_times.txt
 
-.PHONY: cts-chip route-chip finish-chip gds-chip clock-report-chip
+.PHONY: cts-chip route-chip route-eco-chip finish-chip gds-chip clock-report-chip
 
 cts-chip: $(CHIP_BACKEND)/4_1_cts.odb
 route-chip: $(CHIP_BACKEND)/5_2_route.odb
+route-eco-chip: $(CHIP_BACKEND)/5_3_eco.odb
 finish-chip: $(CHIP_BACKEND)/6_1_final.odb
 gds-chip: $(CHIP_BACKEND)/bronzite_chip.gds
 clock-report-chip: $(CHIP_BACKEND)/clock_report.txt
