@@ -392,13 +392,22 @@ produced by that run.
      - -
    * - 31
      - chip_140b
-     - diagnosis of the rate-controller path on release 2.1's layouts, with trial layouts in copies of the build; release 2.1 unchanged
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - diagnosis of the rate-controller path on release 2.1's layouts, then the project's wire values and the ECO stage on release 2.1's lane; fence shapes tried, each overflowing or missing at global route
+     - +0.315
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 196,632
+   * - 32
+     - lane_140b, chip_140b
+     - header latency traced (miss kept, change reviewed), patch 15 for the input stops, both levels to GDS and sign-off; lane PASS, chip OPEN on the pad's capacitance
+     - +0.020 / +0.333
+     - 0
+     - +0.096 / +0.108
+     - 0
+     - 0
+     - 294,280 / 194,510
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).

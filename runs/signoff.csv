@@ -33,19 +33,19 @@ chip_140,wire_length_um,1.14799e+06
 chip_140b,bench_floor_bits_per_cycle,1.165
 chip_140b,bench_input_mbps,400
 chip_140b,bench_lane_bits_per_cycle,2.857
-chip_140b,cell_area_um2,196632
+chip_140b,cell_area_um2,194509
 chip_140b,core_area_um2,2.50877e+06
 chip_140b,die_area_um2,5.21666e+06
 chip_140b,excepted_endpoints,243
 chip_140b,exceptions,19
-chip_140b,hold_slack_ns,0.070779
+chip_140b,hold_slack_ns,0.10772
 chip_140b,max_delays_ns,97.142
 chip_140b,period_ns,7.142
-chip_140b,power_mw,45.208
-chip_140b,setup_slack_ns,0.315012
-chip_140b,synth_cells,6501
+chip_140b,power_mw,45.1187
+chip_140b,setup_slack_ns,0.332562
+chip_140b,synth_cells,6507
 chip_140b,timed_endpoints,9064
-chip_140b,wire_length_um,1.14477e+06
+chip_140b,wire_length_um,1.13506e+06
 chip_eco1,bench_input_mbps,400
 chip_eco1,bench_lane_bits_per_cycle,3.39
 chip_eco1,cell_area_um2,188019
@@ -93,16 +93,16 @@ lane_140,timed_endpoints,12782
 lane_140,wire_length_um,796502
 lane_140b,bench_input_mbps,400
 lane_140b,bench_lane_bits_per_cycle,2.857
-lane_140b,cell_area_um2,295729
+lane_140b,cell_area_um2,294279
 lane_140b,core_area_um2,608621
 lane_140b,die_area_um2,622479
 lane_140b,excepted_endpoints,8
 lane_140b,exceptions,6
-lane_140b,hold_slack_ns,0.103779
+lane_140b,hold_slack_ns,0.095722
 lane_140b,max_delays_ns,7.142
 lane_140b,period_ns,7.142
-lane_140b,power_mw,9.32832
-lane_140b,setup_slack_ns,0.076112
-lane_140b,synth_cells,13218
-lane_140b,timed_endpoints,12970
-lane_140b,wire_length_um,808208
+lane_140b,power_mw,9.39886
+lane_140b,setup_slack_ns,0.020107
+lane_140b,synth_cells,13097
+lane_140b,timed_endpoints,12982
+lane_140b,wire_length_um,801759
