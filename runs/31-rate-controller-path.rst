@@ -339,23 +339,23 @@ was taken from release 2.1's pad gate stage through global placement, and
 the ones that placed without a miss through global routing, in copies of the
 build. Distances are the controller's mean distance from its centroid.
 
-=======================  =======  ========  ============  ===================
-band width / column (um) placed   distance  path, placed  global route
-                         setup    (um)      (ns)
-=======================  =======  ========  ============  ===================
-none (release 2.1)       +0.091   517       +1.437        no overflow
-whole band / to top pin  -2.293   436       +2.429        not run
-400 / 500                +0.091   280       +2.414        32 edges overflow
-800 / 500                -0.921   378       +1.399        not run
-300 / 800                +0.330   332       +2.388        not run
-250 / 350                +0.147   211       +2.854        6 edges overflow
-800 / 350                -1.204   -         -             router gave up
-500 / 350                +0.213   -         -             setup -1.071 ns
-800 / 200                +0.377   -         -             router gave up
-250 / 500                +0.302   -         -             15 edges overflow
-250 / 700                -0.049   -         -             84 edges overflow
-150 / 500                +0.536   -         -             15 edges overflow
-=======================  =======  ========  ============  ===================
+========================  =======  ========  ============  ===================
+band width / column (um)  placed   distance  path, placed  global route
+                          setup    (um)      (ns)
+========================  =======  ========  ============  ===================
+none (release 2.1)        +0.091   517       +1.437        no overflow
+whole band / to top pin   -2.293   436       +2.429        not run
+400 / 500                 +0.091   280       +2.414        32 edges overflow
+800 / 500                 -0.921   378       +1.399        not run
+300 / 800                 +0.330   332       +2.388        not run
+250 / 350                 +0.147   211       +2.854        6 edges overflow
+800 / 350                 -1.204   -         -             router gave up
+500 / 350                 +0.213   -         -             setup -1.071 ns
+800 / 200                 +0.377   -         -             router gave up
+250 / 500                 +0.302   -         -             15 edges overflow
+250 / 700                 -0.049   -         -             84 edges overflow
+150 / 500                 +0.536   -         -             15 edges overflow
+========================  =======  ========  ============  ===================
 
 Every fence shortened the path, and every one that did overflowed the band at
 its west edge or at the table's pin row. The table's 64-bit word runs along
