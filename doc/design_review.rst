@@ -768,6 +768,13 @@ These were found by tests, mutants, reports or reading, and are not closed.
        is caught by ``errors`` at 8.474 ns but survives the ``lane_140``
        draw at 7.142 ns. Its cause was not traced.
      - open; the testbench reference lists it
+   * - ``lane_140b`` of release 2.2 keeps 0.020 ns of setup at slow on the
+       512x32 read data, against +0.076 ns in release 2.1, after patch 15
+       changed its synthesis (13,097 cells, 13,218 before).
+     - accepted; met at sign-off (run 32)
+   * - The header latency rule is missed on the lane of release 2.2 by up to
+       15 counted cycles (findings 39 and 43 to 49).
+     - open; listed in ``signoff/pending``
    * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
        0.4 mm in from the body edge) is assumed, and wires are checked only
        for crossing, not for length or angle.
