@@ -773,7 +773,7 @@ These were found by tests, mutants, reports or reading, and are not closed.
        changed its synthesis (13,097 cells, 13,218 before).
      - accepted; met at sign-off (run 32)
    * - The header latency rule is missed on the lane of release 2.2 by up to
-       15 counted cycles (findings 39 and 43 to 49).
+       14 counted cycles (findings 39 and 43 to 49, run 33).
      - open; listed in ``signoff/pending``
    * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
        0.4 mm in from the body edge) is assumed, and wires are checked only

@@ -2729,7 +2729,8 @@ header is owed starves the extractor on ``floor_p_vector``. The derivation
 of 6 + 4 = 10 cycles leaves no cycle for an input word at all, so an input
 bound would be zero words in 10 cycles. Release 2.2 therefore keeps the
 parser's hold and the backlog count of release 2.1, and the rule stays missed
-by up to 15 counted cycles. ``make latency-trace-140b`` fails on it, and the miss is listed among
+by up to 15 counted cycles on release 2.1's lane and 14 on release 2.2's
+(run 33). ``make latency-trace-140b`` fails on it, and the miss is listed among
 the open items. A later change must count the rows owed from the last code
 on, with the exits and the header rows above, and give the packer's reads a
 bounded priority over input words, with a short input queue in flops that

@@ -408,6 +408,15 @@ produced by that run.
      - 0
      - 0
      - 294,280 / 194,510
+   * - 33
+     - all levels
+     - release run of release 2.2 from a clean clone of 4239060; lane, chip, lane_140, lane_140b PASS; chip_eco1, chip_140, chip_140b OPEN on the pad's capacitance; own checks of latency, record backlog bad input and flat timing fail as listed
+     - +0.020 / +0.333
+     - 0
+     - +0.096 / +0.108
+     - 0
+     - 0
+     - 294,280 / 194,510
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
