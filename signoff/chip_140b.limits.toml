@@ -1,4 +1,4 @@
-# Bronzite-TR chip, 140 MHz grade with one code per cycle (releases 2.1 and 2.2, with the function of release 2.0): the specification's limits, with the path delay bound of the enable arc
+# Bronzite-TR chip, 140 MHz grade with one code per cycle (releases 2.1 to 2.3, with the function of release 2.0): the specification's limits, with the path delay bound of the enable arc
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 11000                      # twice the planned 5,500 cells of the chip level, lanes excluded

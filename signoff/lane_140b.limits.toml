@@ -1,4 +1,4 @@
-# Bronzite-TR lane partition, 140 MHz grade with one code per cycle (releases 2.1 and 2.2): the specification's limits
+# Bronzite-TR lane partition, 140 MHz grade with one code per cycle (releases 2.1 to 2.3): the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 25500                      # twice the 12,700 cells of one lane at its first synthesis
