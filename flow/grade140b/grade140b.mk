@@ -107,6 +107,39 @@ routed-groups-lane_140b: $(BUILD)/signoff/lane_140b/report.json
 routed-groups-chip_140b: $(BUILD)/signoff/chip_140b/report.json
 	$(call chip_groups,$(CHIP_140B_BACKEND)/6_1_final.odb,constraints/chip_140_func.sdc,$(BUILD)/signoff/chip_140b,$(LANE_140B_BACKEND),$(BUILD)/groups/chip_140b)
 
+# the worst 512x32 read path of the routed lane on its sign-off parasitics at slow, by the flow's timer and by
+# OpenROAD, each with the kit's cell library and with the platform's copy of it (revision 0.1.3 against the kit's
+# 0.1.4), which the sign-off command reads
+READ_PATH_140B := $(BUILD)/read_path_140b
+READ_PATH_SPEF_140B := $(BUILD)/signoff/lane_140b/parasitics/slow_1p08V_125C.spef
+READ_PATH_PLATFORM_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+READ_PATH_TIMER := openroad -no_splash -threads $(THREADS) -exit
+
+# $(call read_path_140b,NAME,CELL_LIBRARY,TIMER)
+define read_path_140b
+	FLOW_COMMON=$(abspath flow/common) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(LANE_MACRO_LEFS)" \
+		TIMING_LIBS="$(2) $(LANE_MACRO_LIBS_SLOW)" DESIGN_TOP=$(LANE_TOP) STAGE_SDC=$(abspath constraints/lane_140_func.sdc) \
+		READ_PATH_NETLIST=$(LANE_140B_BACKEND)/6_1_final.v READ_PATH_SPEF=$(READ_PATH_SPEF_140B) \
+		READ_PATH_MACRO=u_arbiter.u_sram.u_macro READ_PATH_REGISTERS="u_arbiter.read_data*" \
+		READ_PATH_REPORT=$(READ_PATH_140B)/$(1).rpt $(3) flow/grade140b/read_path.tcl > $(READ_PATH_140B)/$(1).log 2>&1 \
+		|| { tail -20 $(READ_PATH_140B)/$(1).log; exit 1; }
+endef
+
+.PHONY: read-path-timers-140b
+read-path-timers-140b: flow/grade140b/read_path.tcl scripts/read_path_table.py
+	test -s $(READ_PATH_SPEF_140B)
+	test -s $(LANE_140B_BACKEND)/6_1_final.v
+	rm -rf $(READ_PATH_140B) && mkdir -p $(READ_PATH_140B)
+	$(call read_path_140b,flow_kit,$(CELL_LIB_SLOW),STAGE_HOOK=$(abspath $(LAYOUT_HOOK)) $(LAYOUT))
+	$(call read_path_140b,flow_platform,$(READ_PATH_PLATFORM_LIB),STAGE_HOOK=$(abspath $(LAYOUT_HOOK)) $(LAYOUT))
+	$(call read_path_140b,openroad_kit,$(CELL_LIB_SLOW),$(READ_PATH_TIMER))
+	$(call read_path_140b,openroad_platform,$(READ_PATH_PLATFORM_LIB),$(READ_PATH_TIMER))
+	python3 scripts/read_path_table.py "flow's timer, kit library=$(READ_PATH_140B)/flow_kit.rpt" \
+		"flow's timer, platform library=$(READ_PATH_140B)/flow_platform.rpt" \
+		"OpenROAD, kit library=$(READ_PATH_140B)/openroad_kit.rpt" \
+		"OpenROAD, platform library=$(READ_PATH_140B)/openroad_platform.rpt" > $(READ_PATH_140B)/table.tsv
+	column -t -s "$$(printf '\t')" $(READ_PATH_140B)/table.tsv
+
 # the placed pictures of both levels, committed under doc/images
 .PHONY: picture-140b
 picture-140b: lane_140b/lane-picture chip_140b/picture-chip
