@@ -44,8 +44,12 @@ G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
 # each clock leaf of the 512x32 read registers at least 0.14 ns behind the SRAM on the global routes: with only
 # the mean held at the tree stage, a leaf of two registers ended 0.103 ns behind it after routing and failed setup
 # by 0.010 ns under the early derate, while one at 0.142 ns passed
+# A read leaf that parts from the SRAM's branch above the SRAM's leaf buffer, and keeps less than the lane's setup
+# margin on the global routes, hangs from a copy of that buffer. Release 2.2's tree parted 11 of the 32 registers
+# from the SRAM at the root, and at the same lead they kept 0.09 ns less slack than the 21 on its branch.
 LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)" \
-	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14"
+	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14" \
+	LANE_SRAM_LEAF_BRANCH="u_arbiter.u_sram.u_macro u_arbiter.read_data* $(LANE_SETUP_MARGIN)"
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \
 	CHIP_RTL="$(G140B_CHIP_RTL)" CHIP_SDC_FUNC=constraints/chip_140_func.sdc \

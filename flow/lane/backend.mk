@@ -16,6 +16,7 @@ LANE_SRAM_TAP_TOLERANCE := 0.05
 # SRAMs clocked ahead of their read-data registers: the macro, the registers and the most it may lead them by
 LANE_SRAM_LEADS :=
 LANE_SRAM_LEAF_LEAST :=
+LANE_SRAM_LEAF_BRANCH :=
 # hold margin for the SRAM inputs, which sign-off times on extracted wires that the flow only estimates
 LANE_HOLD_MARGIN := 0.10
 LANE_BACKEND_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* \
@@ -81,7 +82,7 @@ $(LANE_BACKEND)/5_2_route.odb: $(LANE_BACKEND)/4_1_cts.odb flow/lane/route.tcl f
 		ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) LAYER_ADJUSTMENTS="$(LANE_LAYER_ADJUSTMENTS)" \
 		ANTENNA_CELL=$(LANE_ANTENNA_CELL) ANTENNA_MARGIN=$(LANE_ANTENNA_MARGIN) ROUTE_SETUP_FLOOR=$(LANE_ROUTE_SETUP_FLOOR) \
 		RCX_RULES=$(LANE_RCX_RULES) SRAM_CLOCK_PIN=$(LANE_SRAM_CLOCK_PIN) SRAM_TAP_BUFFER=$(LANE_SRAM_TAP_BUFFER) \
-		SRAM_LEAF_LEAST="$(LANE_SRAM_LEAF_LEAST)" \
+		SRAM_LEAF_LEAST="$(LANE_SRAM_LEAF_LEAST)" SRAM_LEAF_BRANCH="$(LANE_SRAM_LEAF_BRANCH)" \
 		$(call layout,flow/lane/route.tcl,$(LANE_BACKEND)/5_2_route.log)
 	@$(call backend_end,routing)
 	@cat $(LANE_BACKEND)/5_1_global.summary.rpt $(LANE_BACKEND)/5_2_route.summary.rpt

@@ -36,6 +36,103 @@ global_route -verbose -congestion_report_file $::env(GLOBAL_OUT).congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 
+# With SRAM_LEAF_BRANCH (SRAM, register pattern, least slack), each clock leaf of an SRAM's read registers that
+# parts from the SRAM's branch above the SRAM's own leaf buffer, and whose read path has less setup slack than the
+# least on the global routes, is hung from a copy of that leaf buffer on the same feed. The tree builder can part
+# the SRAM from some of its registers at the root, where the derates act on about 1 ns of clock path on each side,
+# and pessimism removal gives back only what the two paths share.
+if {[info exists ::env(SRAM_LEAF_BRANCH)] && $::env(SRAM_LEAF_BRANCH) ne ""} {
+    lassign $::env(SRAM_LEAF_BRANCH) macro pattern least
+
+    proc clock_input {cell} {
+        foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+            if {[llength [get_property $pin clocks]]} {
+                return $pin
+            }
+        }
+        error "[get_full_name $cell] has no clock input"
+    }
+    proc net_driver {net} {
+        return [get_pins -of_objects $net -filter "direction==output"]
+    }
+    # the nets from a clock pin up to the root
+    proc upper_nets {pin} {
+        set nets {}
+        while {1} {
+            set net [get_nets -of_objects $pin]
+            lappend nets [get_full_name $net]
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                return $nets
+            }
+            set pin [clock_input [get_cells -of_objects $driver]]
+        }
+    }
+    proc read_slack {macro loads} {
+        set path [lindex [find_timing_paths -from [get_cells $macro] -to [get_cells -of_objects $loads] -path_delay max] 0]
+        return [get_property $path slack]
+    }
+
+    set sram_pin [get_pins $macro/$::env(SRAM_CLOCK_PIN)]
+    set sram_leaf [get_cells -of_objects [net_driver [get_nets -of_objects $sram_pin]]]
+    set feed_pin [clock_input $sram_leaf]
+    set feed [get_nets -of_objects $feed_pin]
+    set feed_loads [llength [get_pins -of_objects $feed -filter "direction==input"]]
+
+    set leaves {}
+    foreach register [all_registers -clock_pins] {
+        if {[string match $pattern [get_full_name [get_cells -of_objects $register]]]} {
+            dict lappend leaves [get_full_name [get_nets -of_objects $register]] $register
+        }
+    }
+    if {![dict size $leaves]} {
+        error "no register matches $pattern"
+    }
+
+    # each leaf driver moves onto the feed of the SRAM's leaf buffer, and the copy then takes them from there
+    set inputs {}
+    set kept {}
+    foreach {name loads} $leaves {
+        if {[get_full_name $feed] in [upper_nets [lindex $loads 0]]} {
+            continue
+        }
+        set slack [read_slack $macro $loads]
+        if {$slack >= $least} {
+            continue
+        }
+        set driver [net_driver [get_nets -of_objects [lindex $loads 0]]]
+        set input [clock_input [get_cells -of_objects $driver]]
+        puts "$name: [llength $loads] registers at [format %.3f $slack] ns from $macro, moved from\
+[get_full_name [get_nets -of_objects $input]] onto its branch"
+
+        # the tree stage keeps its leaf drivers untouched, so the hold is lifted for the move only
+        set cell [get_cells -of_objects $driver]
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            lappend kept $cell
+            unset_dont_touch $cell
+        }
+        set iterm [sta::sta_to_db_pin $input]
+        $iterm disconnect
+        $iterm connect [sta::sta_to_db_net $feed]
+        lappend inputs $input
+    }
+    # one copy drives them all, and the feed takes one more load, under the kit's fanout limit of 8
+    if {[llength $inputs] > 8 || ([llength $inputs] && $feed_loads >= 8)} {
+        error "[llength $inputs] read leaves of $macro to move onto [get_full_name $feed], which drives $feed_loads"
+    }
+    if {[llength $inputs]} {
+        set label [regsub -all {[^A-Za-z0-9]} $macro _]_read_branch
+        set buffer [insert_buffer -buffer_cell [get_property $sram_leaf ref_name] -load_pins $inputs \
+            -buffer_name $label -net_name $label]
+        set_dont_touch [concat $buffer $kept]
+        estimate_parasitics -global_routing
+        foreach {name loads} $leaves {
+            puts "$name: [format %.3f [read_slack $macro $loads]] ns"
+        }
+    }
+    puts "$macro: [llength $inputs] read leaves moved onto its branch"
+}
+
 # With SRAM_LEAF_LEAST (SRAM, register pattern, least lead), each clock leaf of an SRAM's read registers whose
 # earliest register is behind the SRAM by less than the least, on the global routes, gets one more stage: the
 # tree stage holds only the registers' mean, and its placement estimate misses an early leaf.
