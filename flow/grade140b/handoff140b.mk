@@ -142,16 +142,23 @@ endef
 
 reports-140b: $(REPORTS_140B)/summary.tsv
 
-$(REPORTS_140B)/summary.tsv: $(SIGNOFF_CHIP_140B)/report.json $(SIGNOFF_LANE_140B)/report.json scripts/flat_clock_report.py \
-		scripts/clock_report.py scripts/handoff_report.py
+# The flat report keeps its figures and pin tables whatever its verdict, which clocks.status holds, so that the
+# summary and the SRAM lead both judge them. A session that leaves no figures fails here.
+$(REPORT_FIGURES_140B): $(SIGNOFF_CHIP_140B)/report.json $(SIGNOFF_LANE_140B)/report.json scripts/flat_clock_report.py \
+		scripts/clock_report.py
 	@$(call signoff_after,$(SIGNOFF_LANE_140B)/report.json,$(LANE_140B_FINAL).odb)
 	@$(call signoff_after,$(SIGNOFF_CHIP_140B)/report.json,$(CHIP_140B_FINAL).odb)
 	rm -rf $(REPORTS_140B) && mkdir -p $(REPORTS_140B)
 	python3 scripts/flat_clock_report.py $(FLAT_CLOCK_VIEWS_140B) --netlist $(CHIP_140B_FINAL).v \
 		--spef $(SIGNOFF_CHIP_140B)/parasitics/{corner}.spef --cells $(CHIP_140B_FINAL).cells.tsv \
-		--block-cells $(LANE_140B_FINAL).cells.tsv --work $(REPORTS_140B)/clocks --figures $(REPORT_FIGURES_140B) \
+		--block-cells $(LANE_140B_FINAL).cells.tsv --work $(REPORTS_140B)/clocks --figures $@ \
 		--insertion-limit $(CHIP_INSERTION_LIMIT) --skew-limit $(CHIP_SKEW_LIMIT) --hold-limit $(CHIP_HOLD_SHARE_LIMIT) \
-		--sram-pins > $(REPORTS_140B)/clocks.txt; clocks=$$?; \
+		--sram-pins > $(REPORTS_140B)/clocks.txt; echo $$? > $(REPORTS_140B)/clocks.status
+	test -s $@ || { tail -5 $(REPORTS_140B)/clocks.txt; exit 1; }
+
+$(REPORTS_140B)/summary.tsv: $(REPORT_FIGURES_140B) scripts/handoff_report.py
+	rm -f $@ $(REPORTS_140B)/summary.failed.tsv
+	clocks=$$(cat $(REPORTS_140B)/clocks.status) || exit 1; \
 	$(call handoff_summary_140b,$(REPORT_FIGURES_140B),$(REPORTS_140B)/summary,$(SIGNOFF_CHIP_140B),$(CHIP_SKEW_LIMIT)); summary=$$?; \
 	if [ $$clocks -ne 0 ]; then grep "^FAIL" $(REPORTS_140B)/clocks.txt; tail -1 $(REPORTS_140B)/clocks.txt; fi; \
 	if [ $$clocks -ne 0 ] || [ $$summary -ne 0 ]; then mv $@ $(REPORTS_140B)/summary.failed.tsv; exit 1; fi
@@ -183,13 +190,14 @@ SRAM_LEAD_140B := python3 scripts/sram_lead.py $(REPORTS_140B)/clocks --sram u_a
 	--registers "u_arbiter.read_data["
 
 .PHONY: sram-lead-140b sram-lead-140b-bad
+# It reads the pin tables whatever the verdict of the flat timing, and keeps the script's status through tee.
 reports-140b: sram-lead-140b
-sram-lead-140b: $(REPORTS_140B)/summary.tsv scripts/sram_lead.py
-	$(SRAM_LEAD_140B) --limit 0.2 | tee $(REPORTS_140B)/sram_lead.txt
+sram-lead-140b: $(REPORT_FIGURES_140B) scripts/sram_lead.py
+	set -o pipefail; $(SRAM_LEAD_140B) --limit 0.2 | tee $(REPORTS_140B)/sram_lead.txt
 
 # a limit under the offset at slow must fail by its line
 checks-140b-bad: sram-lead-140b-bad
-sram-lead-140b-bad: $(REPORTS_140B)/summary.tsv scripts/sram_lead.py
+sram-lead-140b-bad: $(REPORT_FIGURES_140B) scripts/sram_lead.py
 	! $(SRAM_LEAD_140B) --limit 0.15 > $(REPORTS_140B)/sram_lead_bad.txt
 	grep "^FAIL slow_1p08V_125C func g_lane\[0\].u_lane: the SRAM leads its registers by .* ns, over 0.15 ns" \
 		$(REPORTS_140B)/sram_lead_bad.txt
