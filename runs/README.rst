@@ -417,6 +417,15 @@ produced by that run.
      - 0
      - 0
      - 294,280 / 194,510
+   * - 34
+     - lane_140b, chip_140b
+     - 512x32 read path traced between the two timers to the cell library's revision; read leaves moved onto the SRAM's branch, lane from routing and chip from its tree stage to GDS, sign-off timing checks only; flat timing and SRAM lead pass
+     - +0.091 / +0.329
+     - 0
+     - +0.082 / +0.094
+     - 0
+     - 0
+     - 294,392 / 191,910
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
