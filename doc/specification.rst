@@ -2842,3 +2842,28 @@ every full-row case and 2.556 bits per cycle at the lowest ``floor_single``
 unit. The packer's header latency assertion still fires in the ``streams``
 case of sets 1, 2, 3 and 5 (3, 1, 1 and 1 times), as it did before patch 15.
 That is the open item of section Parser lead and header latency.
+
+Release 2.3: the 512x32 read path on the SRAM's branch
+------------------------------------------------------
+
+The tree builder places the 512x32's clock pin and its 32 read-data registers
+by location, and can part some of them at the root. Their launch and capture
+clocks then share only the root buffer, and the 5% derates on about 1 ns of
+clock path on each side cost about 0.1 ns that pessimism removal does not
+give back. In release 2.2, 11 of the 32 registers were parted so, and kept
+0.09 ns less setup slack than the others at the same lead. A further delay
+stage on their leaves would lift the mean offset above its 0.2 ns.
+
+The routing stage of ``lane_140b`` therefore moves each read leaf whose clock
+path parts from the SRAM's above the SRAM's own leaf buffer, and whose read
+path keeps less than the lane's setup margin of 0.05 ns on the global routes,
+onto a copy of that leaf buffer on the same feed. The leaf stage's least lead
+of 0.14 ns applies afterwards, as before. On release 2.2's lane this moved 4
+leaves (11 registers), and the read path went from -0.006 to +0.081 ns by the
+flow's timer and from +0.020 to +0.091 ns by the sign-off command's, with the
+offset at 0.175 ns at slow (the Bronzite-TR runs, record 34).
+
+The flow and the flat timing read the kit's standard-cell Liberty (revision
+0.1.4), the sign-off command the copy in the flow platform (revision 0.1.3).
+On the read path the older revision gives about 0.026 ns more slack, so the
+flat timing is the one that binds there.
