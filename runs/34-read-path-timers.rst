@@ -227,14 +227,22 @@ check``), while ``make sram-lead-140b`` ran on the same pin tables::
      - 1.24%
 
 ``make lane_140b/equivalence-lane`` proves the new routed netlist of the lane
-equal to its RTL. Each mode gives the same offset, since shift mode runs the
-same tree. The
-lane's insertion rose by about 0.02 ns at every sink because the routed
-clock input net came out with 115 fF against 100 fF, which the chip's tree,
-built against the new views, absorbs. The moved leaves' copy adds one load to
-the feed of the SRAM's leaf buffer, so the SRAM's clock pin is slightly later
-and the hold at its data inputs drops by 0.013 ns at fast, with the flow's
-hold margin of 0.1 ns still applied there.
+equal to its RTL. A whole sign-off run of the new lane (``signoff run
+signoff/lane_140b.toml``, its own ``--out``) passed 29 checks and failed only
+the lock, since the locked ``signoff/lane_140b.limits.toml`` and
+``signoff/chip_140b.limits.toml`` now name releases 2.1 to 2.3 in their title
+comment and the project's copies name 2.1 and 2.2::
+
+    SIGNOFF FAIL lane_140b (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
+    setup_slack_ns=0.091311 hold_slack_ns=0.081621 synth_cells=13097 power_mw=9.4058
+
+Each mode gives the same offset, since shift mode runs the same tree. The
+lane's insertion rose by about 0.02 ns at every sink because the routed clock
+input net came out with 115 fF against 100 fF, which the chip's tree, built
+against the new views, absorbs. The moved leaves' copy adds one load to the
+feed of the SRAM's leaf buffer, so the SRAM's clock pin is slightly later and
+the hold at its data inputs drops by 0.013 ns at fast, with the flow's hold
+margin of 0.1 ns still applied there.
 
 Hand-off reports
 ----------------
@@ -253,12 +261,10 @@ pin-table folder now fails, and ``make sram-lead-140b-bad`` fails by its line
 Not checked
 -----------
 
-- Only the timing checks of the sign-off command ran on the new layouts,
-  not whole runs: bench, gate-level simulation, the command's own
-  equivalence and structure checks, power and static drop are left to the
-  release run, and so are the chip's placement, routing, antennas, DRC and
-  LVS. The hand-off summary's figures other than the static
-  drop were read from these partial runs.
+- The chip had the timing group of the sign-off command only. Its bench,
+  gate-level simulation, equivalence, power, static drop, placement,
+  routing, antennas, DRC and LVS on the new lane are left to the release
+  run, and the hand-off summary was read from that timing-only run.
 - The rule was tried on release 2.2's lane only. Release 2.3's lane will
   part other leaves from the SRAM; the stage stops with an error where more
   than 8 leaves must move or the feed has no room under the fanout limit.
