@@ -182,7 +182,7 @@ SRAM_LEAD_140 := python3 scripts/sram_lead.py $(REPORTS_140)/clocks --sram u_arb
 .PHONY: sram-lead-140 sram-lead-140-bad
 reports-140: sram-lead-140
 sram-lead-140: $(REPORTS_140)/summary.tsv scripts/sram_lead.py
-	$(SRAM_LEAD_140) --limit 0.2 | tee $(REPORTS_140)/sram_lead.txt
+	set -o pipefail; $(SRAM_LEAD_140) --limit 0.2 | tee $(REPORTS_140)/sram_lead.txt
 
 # a limit under the offset at slow must fail by its line
 checks-140-bad: sram-lead-140-bad
