@@ -19,6 +19,7 @@ LANE_SRAM_LEAF_LEAST :=
 LANE_SRAM_LEAF_BRANCH :=
 # hold margin for the SRAM inputs, which sign-off times on extracted wires that the flow only estimates
 LANE_HOLD_MARGIN := 0.10
+LANE_HOLD_FREE_PORTS :=
 LANE_BACKEND_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* \
 	sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_*
 
@@ -47,7 +48,8 @@ LANE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_LIBS_FAST := $(CELL_LIB_FAST) $(LANE_MACRO_LIBS_FAST)
 
 LANE_BACKEND_ENV := $(LANE_STAGE_ENV) SHIFT_SDC=$(abspath $(LANE_SDC_SHIFT)) TIMING_LIBS= SLOW_LIBS="$(LANE_LIBS_SLOW)" FAST_LIBS="$(LANE_LIBS_FAST)" \
-	CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) BACKEND_DONT_USE="$(LANE_BACKEND_DONT_USE)" HOLD_MARGIN=$(LANE_HOLD_MARGIN)
+	CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) BACKEND_DONT_USE="$(LANE_BACKEND_DONT_USE)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+	HOLD_FREE_PORTS="$(LANE_HOLD_FREE_PORTS)"
 
 backend_start = date +%s > $(LANE_BACKEND)/$(1).start
 backend_end = echo "$(1) $$(( $$(date +%s) - $$(cat $(LANE_BACKEND)/$(1).start) )) s" >> $(LANE_BACKEND)/stage_times.txt
@@ -62,7 +64,7 @@ gds-lane: $(LANE_BACKEND)/bronzite_lane.gds
 clock-report-lane: $(LANE_BACKEND)/clock_report.txt
 
 # clock tree, then setup and hold repair at the slow and fast corners
-$(LANE_BACKEND)/4_1_cts.odb: $(LANE_PLACED) flow/lane/cts.tcl flow/lane/open_backend.tcl $(LANE_CTS_HOOK) $(LANE_SDC_SHIFT)
+$(LANE_BACKEND)/4_1_cts.odb: $(LANE_PLACED) flow/lane/cts.tcl flow/lane/hold_free_ports.tcl flow/lane/open_backend.tcl $(LANE_CTS_HOOK) $(LANE_SDC_SHIFT)
 	@mkdir -p $(LANE_BACKEND)
 	@$(call backend_start,clock_tree)
 	$(LANE_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(LANE_BACKEND)/4_1_cts \
@@ -76,7 +78,7 @@ $(LANE_BACKEND)/4_1_cts.odb: $(LANE_PLACED) flow/lane/cts.tcl flow/lane/open_bac
 	@cat $(LANE_BACKEND)/4_1_cts.summary.rpt
 
 # global route, antenna repair and detailed route
-$(LANE_BACKEND)/5_2_route.odb: $(LANE_BACKEND)/4_1_cts.odb flow/lane/route.tcl flow/lane/open_backend.tcl
+$(LANE_BACKEND)/5_2_route.odb: $(LANE_BACKEND)/4_1_cts.odb flow/lane/route.tcl flow/lane/hold_free_ports.tcl flow/lane/open_backend.tcl
 	@$(call backend_start,routing)
 	$(LANE_BACKEND_ENV) STAGE_IN=$< GLOBAL_OUT=$(LANE_BACKEND)/5_1_global STAGE_OUT=$(LANE_BACKEND)/5_2_route \
 		ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) LAYER_ADJUSTMENTS="$(LANE_LAYER_ADJUSTMENTS)" \

@@ -99,7 +99,18 @@ estimate_parasitics -placement
 # repair
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+
+# The lane's reset input reaches the reset synchroniser in func and, through the test bypass, every register in
+# shift. Its shift-mode removal hold is repaired behind the bypass, because a delay cell at the port would also
+# lengthen the func path that the chip times through the lane's view.
+source [file join [file dirname [info script]] hold_free_ports.tcl]
+if {$::hold_free_nets ne {}} {
+    set_dont_touch $::hold_free_nets
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+if {$::hold_free_nets ne {}} {
+    unset_dont_touch $::hold_free_nets
+}
 detailed_placement
 check_placement -verbose
 
