@@ -49,7 +49,8 @@ G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
 # from the SRAM at the root, and at the same lead they kept 0.09 ns less slack than the 21 on its branch.
 LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)" \
 	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14" \
-	LANE_SRAM_LEAF_BRANCH="u_arbiter.u_sram.u_macro u_arbiter.read_data* $(LANE_SETUP_MARGIN)"
+	LANE_SRAM_LEAF_BRANCH= \
+	LANE_HOLD_FREE_PORTS=rst_n
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \
 	CHIP_RTL="$(G140B_CHIP_RTL)" CHIP_SDC_FUNC=constraints/chip_140_func.sdc \

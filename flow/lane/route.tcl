@@ -116,15 +116,26 @@ if {[info exists ::env(SRAM_LEAF_BRANCH)] && $::env(SRAM_LEAF_BRANCH) ne ""} {
         $iterm connect [sta::sta_to_db_net $feed]
         lappend inputs $input
     }
-    # one copy drives them all, and the feed takes one more load, under the kit's fanout limit of 8
-    if {[llength $inputs] > 8 || ([llength $inputs] && $feed_loads >= 8)} {
+    # one copy drives up to 8 of them, and the feed takes one more load for each copy, under the kit's fanout
+    # limit of 8
+    set copies [expr {([llength $inputs] + 7) / 8}]
+    if {$feed_loads + $copies > 8} {
         error "[llength $inputs] read leaves of $macro to move onto [get_full_name $feed], which drives $feed_loads"
     }
-    if {[llength $inputs]} {
+    for {set copy 0} {$copy < $copies} {incr copy} {
         set label [regsub -all {[^A-Za-z0-9]} $macro _]_read_branch
-        set buffer [insert_buffer -buffer_cell [get_property $sram_leaf ref_name] -load_pins $inputs \
+        if {$copy > 0} {
+            append label _$copy
+        }
+        set group [lrange $inputs [expr {$copy * 8}] [expr {$copy * 8 + 7}]]
+        set buffer [insert_buffer -buffer_cell [get_property $sram_leaf ref_name] -load_pins $group \
             -buffer_name $label -net_name $label]
-        set_dont_touch [concat $buffer $kept]
+        set_dont_touch $buffer
+    }
+    if {[llength $inputs]} {
+        if {$kept ne {}} {
+            set_dont_touch $kept
+        }
         estimate_parasitics -global_routing
         foreach {name loads} $leaves {
             puts "$name: [format %.3f [read_slack $macro $loads]] ns"
@@ -175,7 +186,18 @@ mean [format %.3f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]] 
 }
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
+
+# The lane's reset input reaches the reset synchroniser in func and, through the test bypass, every register in
+# shift. Its shift-mode removal hold is repaired behind the bypass, because a delay cell at the port would also
+# lengthen the func path that the chip times through the lane's view.
+source [file join [file dirname [info script]] hold_free_ports.tcl]
+if {$::hold_free_nets ne {}} {
+    set_dont_touch $::hold_free_nets
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+if {$::hold_free_nets ne {}} {
+    unset_dont_touch $::hold_free_nets
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(GLOBAL_OUT).congestion.rpt
 
