@@ -28,6 +28,7 @@ class Program:
     packet_bytes: int = PACKET_BYTES
     unit_cut: float = 0.5
     split_start_codes: bool = False
+    end_at_slices: bool = False
     tail: bytes = b""
 
 
@@ -466,6 +467,42 @@ def cases(lanes=NUM_LANES):
     return result
 
 
+# directed cases of the header latency runs, in their own folder, which the sign-off bench does not read
+
+DIRECTED_FOLDER = "latency"
+
+DIRECTED_CASES = [
+    ("cut_tail", 4, True, "The first slice of each P picture holds four kept macroblocks and then one with 12 "
+     "escape coefficients, cut by the next start code three bits into its eighth escape, after five of its tail "
+     "words; the second slice holds 120 kept macroblocks. Every slice ends its packet."),
+    ("owed_rows", 2, False, "Kept macroblocks in pairs, one of 2 to 5 tail words (2 to 6 escape coefficients) "
+     "and one of 4 codes, so that the rows of the first are owed at the second one's last code. Every sixth pair "
+     "begins with 30 tail words (40 escape coefficients), which hold the parser while input beats wait."),
+    ("long_increment", 3, False, "Each slice begins with a macroblock of 45 tail words (60 escape coefficients), "
+     "then 91 converted macroblocks, so that the next kept one is rewritten with increment 92 (two escapes and an "
+     "11-bit code), and two more kept ones."),
+    ("stuffing_end", 4, True, "Converted macroblocks. The second slice skips 12 macroblocks once, and ends in a "
+     "kept macroblock with the vertical vector -1 and a last one with a zero vector, whose motion code '010' ends "
+     "one bit past a byte boundary, so that seven stuffing zeros follow it. Every slice ends its packet there, "
+     "ahead of the next start code."),
+]
+
+
+def directed_cases():
+    result = []
+    for index, (plan, count, end_at_slices, summary) in enumerate(DIRECTED_CASES):
+        options = dict(f_code=((1, 1), (1, 1)))
+        pictures = [frame(PICTURE_I, frame_pred_frame_dct=1, floor="intra", **options)]
+        pictures += [frame(PICTURE_P, frame_pred_frame_dct=1, floor="directed", plan=plan, **options)] * count
+        spec = StreamSpec(width=FLOOR_WIDTH, height=FLOOR_HEIGHT, progressive=True, slices_per_row=1,
+                          gops=[(False, pictures)], mix=Mix(skip=0.0, shortest=True))
+        text = "Program 0 on lane 0 alone, an I picture of 1920x32 ahead of {} P pictures. {}".format(count, summary)
+        seed = 2700 + index
+        result.append(Case(plan, text, [Program(0, spec, seed, rate=(0, 0, 0), end_at_slices=end_at_slices)],
+                           order="sequential", seed=seed))
+    return result
+
+
 def inject_errors(packets):
     # header, framing and switch errors between packets of the errors case
     items = [[beat for beat in beats_of(packet)] for packet in packets]
@@ -513,6 +550,8 @@ def build(case, lanes=NUM_LANES, check_slices=True):
     packets = {}
     for program in case.programs:
         forced = [point + 2 for point in stats[program.number].split_points] if program.split_start_codes else []
+        if program.end_at_slices:
+            forced = list(stats[program.number].end_points)
         packets[program.number] = packetize(streams[program.number], rng, program.packet_bytes, program.unit_cut,
                                             forced)
     order = schedule(packets, case.order, rng, lambda number: mapping[number] % lanes)
@@ -734,6 +773,13 @@ Notes on single cases
   into a byte, and 21 zero bits and a one that starts a byte follow it. That is
   no start code, although the run of zeros is 26 bits long.
 
+Directed latency cases
+----------------------
+
+The folder ``latency`` holds the directed cases of the header latency runs,
+with a README of its own. The generator writes them with ``--directed``, and
+only those runs read them.
+
 Floorplan check input
 ---------------------
 
@@ -791,7 +837,11 @@ def main(argv=None):
     parser.add_argument("--no-check", action="store_true", help="skip the decoder check of every slice")
     parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, default=NUM_LANES,
                         help="NUM_LANES of the chip (default %(default)s)")
+    parser.add_argument("--directed", action="store_true",
+                        help="write only the directed cases of the header latency runs, into OUT/" + DIRECTED_FOLDER)
     options = parser.parse_args(argv)
+    if options.directed:
+        return write_directed(Path(options.out) / DIRECTED_FOLDER, options.lanes, not options.no_check)
 
     out = Path(options.out)
     rows = [["case", "programs", "stream bytes in", "bytes out", "macroblocks", "converted",
@@ -819,6 +869,41 @@ def main(argv=None):
                                     tail_program=2 * options.lanes, false_program=2 * options.lanes + 2)
         text = head + "\n".join(descriptions) + "\n" + table(rows) + notes
         (out / "README.rst").write_text(text)
+    return 0
+
+
+DIRECTED_README = """Directed cases of the header latency runs
+=========================================
+
+These cases are written by the stream generator of the reference model and
+must not be edited by hand. Only the header latency runs read them, so the
+sign-off bench and the input-stop comparison do not. Regenerate them from the
+repository root with::
+
+    python3 -m model.generate --out tests/cases --directed
+
+Each folder holds the files of the other cases. Program 0 is alone on lane 0
+in 1920x32 pictures with one full-row slice per row, quantiser scale code 8
+and f_code 1. A kept macroblock has a vertical vector of one half sample (+1
+in the upper row, -1 in the lower), so it is never converted, and a converted
+one is MC not coded with a zero vector.
+
+"""
+
+
+def write_directed(out, lanes, check):
+    descriptions = []
+    rows = [["case", "programs", "stream bytes in", "bytes out", "macroblocks", "converted",
+             "emergencies", "syntax errors"]]
+    for case in directed_cases():
+        config, beats, chip, stats, streams = build(case, lanes, check)
+        self_checks(case, config, beats, chip, stats, streams)
+        write_case(out / case.name, config, beats, chip)
+        rows.append(summary_row(case, config, beats, chip, stats))
+        summary = textwrap.fill(case.summary, 78, initial_indent="  ", subsequent_indent="  ")
+        descriptions.append("``{}``\n{}\n".format(case.name, summary))
+        print("{:14s} {}".format(case.name, " ".join(rows[-1][1:])))
+    (out / "README.rst").write_text(DIRECTED_README + "\n".join(descriptions) + "\n" + table(rows))
     return 0
 
 

@@ -15,7 +15,7 @@ BLOCK_FAULTS = ("escape_level", "escape_level_min", "coefficients", "run_overflo
 START_CODE_ZEROS = "0" * 23
 FLOOR_QUANTISER = 8
 FLOOR_PICTURE_TYPES = {"intra": PICTURE_I, "anchor": PICTURE_P, "p_zero": PICTURE_P, "p_vector": PICTURE_P,
-                       "skip": PICTURE_P, "single": PICTURE_P, "split": PICTURE_P, "vector_split": PICTURE_P, "b_backward": PICTURE_B, "b_forward": PICTURE_B,
+                       "skip": PICTURE_P, "single": PICTURE_P, "split": PICTURE_P, "vector_split": PICTURE_P, "directed": PICTURE_P, "b_backward": PICTURE_B, "b_forward": PICTURE_B,
                        "b_interpolated": PICTURE_B, "b_alternate": PICTURE_B, "b_field": PICTURE_B,
                        "mixed": PICTURE_B}
 
@@ -62,6 +62,7 @@ class PictureSpec:
     cut: tuple = ()
     sweep: bool = False
     floor: str = ""
+    plan: str = ""
 
 
 @dataclass
@@ -87,6 +88,7 @@ class StreamStats:
     escapes_coefficient: int = 0
     faults: list = field(default_factory=list)
     split_points: list = field(default_factory=list)
+    end_points: list = field(default_factory=list)
 
 
 def start_code(value):
@@ -260,6 +262,7 @@ class MacroblockWriter:
         self.final_code_length = 0
         self.forced_code = None
         self.column = 0
+        self.cut_at = None
 
     def chance(self, probability):
         return self.rng.random() < probability
@@ -633,7 +636,7 @@ class MacroblockWriter:
 
     def floor_target(self):
         # a vertical half-sample vector stays inside the picture on every row but the last
-        if self.spec.floor not in ("p_vector", "vector_split"):
+        if self.spec.floor not in ("p_vector", "vector_split", "directed"):
             return (0, 0)
         return (0, 1) if 16 * (self.row + 1) < self.height else (0, -1)
 
@@ -672,6 +675,48 @@ class MacroblockWriter:
                     writer.write(vlc.MOTION_CODE.encode(motion_code))
                     if f_code != 1 and motion_code != 0:
                         writer.write(unsigned(residual, f_code - 1))
+        return writer.bits()
+
+    def directed_macroblock(self, increment, kind):
+        # P macroblocks of the header latency runs: "zero" is converted where the slice allows, "vector" and
+        # "coded:N" keep a vertical vector of one half sample and are never converted, and "coded:N" carries N
+        # escape coefficients over its four luminance blocks. "cut:N:K" is coded:N cut three bits into its escape K.
+        picture = self.picture
+        fields = kind.split(":")
+        coded = fields[0] in ("coded", "cut")
+        mb_type = vlc.MacroblockType(False, True, False, coded, False)
+        writer = BitWriter()
+        writer.write(increment_code(increment))
+        writer.write(vlc.MACROBLOCK_TYPE[PICTURE_P].encode(mb_type))
+        target = (0, 0) if fields[0] == "zero" else self.floor_target()
+        predictors = copy.deepcopy(self.predictors)
+        for _ in range(increment - 1):
+            predictors.skip()
+        for t in range(2):
+            f_code = picture.extension.f_code[0][t]
+            prediction = predictors.vector_prediction(0, 0, t, False)
+            motion_code, residual = encode_vector_component(f_code, target[t], prediction)
+            writer.write(vlc.MOTION_CODE.encode(motion_code))
+            if f_code != 1 and motion_code != 0:
+                writer.write(unsigned(residual, f_code - 1))
+        self.cut_at = None
+        if coded:
+            escapes = int(fields[1])
+            writer.write(vlc.CODED_BLOCK_PATTERN.encode(60))
+            table = vlc.DCT_TABLE_ZERO
+            written = 0
+            for block in range(4):
+                count = escapes // 4 + (1 if block < escapes % 4 else 0)
+                for index in range(count):
+                    if fields[0] == "cut" and written == int(fields[2]):
+                        self.cut_at = writer.length + 3
+                    level = self.rng.choice([-1, 1]) * self.rng.randint(41, 2047)
+                    writer.write(table.encode(0, level, first=index == 0, escape=True))
+                    self.stats.escapes_coefficient += 1
+                    written += 1
+                if count == 0:
+                    writer.write(table.encode(0, 1, first=True))
+                writer.write(table.encode_end_of_block())
         return writer.bits()
 
     def write_worst_blocks(self, writer, intra):
@@ -800,6 +845,38 @@ class StreamWriter:
         cuts = sorted(self.rng.sample(range(1, mb_width), min(count - 1, mb_width - 1)))
         edges = [0] + cuts + [mb_width]
         return [(edges[index], edges[index + 1] - 1) for index in range(len(edges) - 1)]
+
+    def directed_slice(self, row, picture, picture_spec):
+        # a full-row slice whose macroblocks follow the plan; a cut macroblock ends the slice inside its code
+        writer = BitWriter()
+        writer.write_uint(FLOOR_QUANTISER, 5)
+        writer.write("0")
+        body = writer.bits()
+        size = (16 * ((self.spec.width + 15) // 16), 16 * self.mb_height())
+        macroblocks = MacroblockWriter(self.rng, picture, picture_spec, self.spec.mix, self.stats, size, row)
+        plan = directed_plan(picture_spec.plan, row, (self.spec.width + 15) // 16)
+        previous = -1
+        for index, (column, kind) in enumerate(plan):
+            increment = column - previous if index else column + 1
+            macroblocks.column = column
+            bits = macroblocks.directed_macroblock(increment, kind)
+            if START_CODE_ZEROS in body[-40:] + bits:
+                raise RuntimeError("directed macroblock {} holds a start code".format(kind))
+            if macroblocks.cut_at is not None:
+                body += bits[:macroblocks.cut_at]
+                self.stats.faults.append("cut")
+                break
+            if not macroblocks.inside(bits, increment, index == 0, column):
+                raise RuntimeError("directed macroblock {} predicts from outside the picture".format(kind))
+            macroblocks.account(bits, increment, index == 0)
+            body += bits
+            self.stats.macroblocks += 1
+            previous = column
+        self.stats.slices += 1
+        self.split_here = False
+        if picture_spec.plan == "stuffing_end" and row == 1 and (len(body) % 8 != 1 or body[-1] != "0"):
+            raise RuntimeError("stuffing_end: the slice ends {} bits past a byte boundary".format(len(body) % 8))
+        return start_code(row + 1) + bits_to_bytes(body), len(body)
 
     def slice(self, row, first_column, last_column, picture, picture_spec, fault):
         mix = self.spec.mix
@@ -935,6 +1012,11 @@ class StreamWriter:
         mb_width = (self.spec.width + 15) // 16
         for row in range(self.rows(picture_spec)):
             for first_column, last_column in self.slice_spans(mb_width, picture_spec.single_slices):
+                if picture_spec.plan:
+                    data, _ = self.directed_slice(row, picture, picture_spec)
+                    output += data
+                    self.picture_ends.append(len(output))
+                    continue
                 fault = None
                 if last_column > first_column + 1:
                     fault = self.take_fault(faults, picture_spec)
@@ -955,12 +1037,56 @@ class StreamWriter:
             output += group_of_pictures(closed, number)
             for index, picture_spec in enumerate(pictures):
                 self.picture_splits = []
+                self.picture_ends = []
                 base = len(output)
                 output += self.picture(index % 1024, picture_spec, faults)
                 self.stats.split_points += [base + point for point in self.picture_splits]
+                self.stats.end_points += [base + point for point in self.picture_ends]
                 number += 1
             if spec.emulate_reserved:
                 output += start_code(0xB2) + bytes([0x12, 0x34])
                 output += start_code(0xB0) + bytes([0x55]) + start_code(0xB1) + bytes([0x66])
         output += start_code(0xB7)
         return bytes(output)
+
+
+# macroblock plans of the header latency runs: (column, kind) of each macroblock of a full-row slice
+
+OWED_ESCAPES = (3, 5, 2, 6, 4)
+OWED_LONG = 40
+LONG_RUN = 91
+
+
+def directed_plan(plan, row, mb_width):
+    if plan == "cut_tail":
+        # four kept macroblocks, then one cut after five of its tail words; the lower row is never converted
+        if row == 0:
+            return [(column, "vector") for column in range(4)] + [(4, "cut:12:7")]
+        return [(column, "vector") for column in range(mb_width)]
+    if plan == "owed_rows":
+        # a macroblock of 2 to 5 tail words, then a 4-code one, so that the second one's last code finds the
+        # first one's rows owed; every sixth pair begins with 30 tail words, which hold the parser long enough
+        # for a full store of input beats to wait for the release
+        kinds = []
+        for column in range(mb_width):
+            pair = column // 2
+            escapes = OWED_LONG if pair % 6 == 0 else OWED_ESCAPES[pair % len(OWED_ESCAPES)]
+            kinds.append((column, "coded:{}".format(escapes) if column % 2 == 0 else "vector"))
+        return kinds
+    if plan == "long_increment":
+        # a 45-word macroblock, a converted run that makes the next increment 92 (two escapes and an 11-bit
+        # code), and two kept macroblocks after it
+        kinds = ["coded:60"] + ["zero"] * LONG_RUN + ["vector"] * 3 + ["zero"] * (mb_width - LONG_RUN - 5)
+        return list(enumerate(kinds + ["vector"]))
+    if plan == "stuffing_end":
+        # Converted macroblocks, one skip, a kept macroblock with the vector -1 and a last one with a zero vector,
+        # whose vertical motion code '010' ends one bit past a byte boundary. The skip's length sets that bit.
+        # In the upper row a vector of -1 would point outside the picture, so that slice ends on a '1'.
+        for skip in range(1, 20):
+            columns = [column for column in range(mb_width - 2) if not 0 < column - 40 < skip]
+            bits = 6 + sum(len(increment_code(column - previous)) + 5 for previous, column in
+                           zip([-1] + columns, columns)) + 8 + 8
+            if row == 0 or bits % 8 == 1:
+                return [(column, "zero") for column in columns] + [(mb_width - 2, "vector" if row else "zero"),
+                                                                    (mb_width - 1, "zero")]
+    raise ValueError("no directed plan {}".format(plan))

@@ -26,3 +26,21 @@ def test_case_size_limits():
         assert (CASES / name / "input.hex").stat().st_size < 48 * 1024
     total = sum((CASES / name).stat().st_size for name in generated_files(CASES))
     assert total < 760 * 1024
+
+
+def test_directed_cases_are_current(tmp_path):
+    # the header latency runs read their own cases, which the generator writes apart from the others
+    assert generate.main(["--out", str(tmp_path), "--directed"]) == 0
+    folder = tmp_path / generate.DIRECTED_FOLDER
+    committed = CASES / generate.DIRECTED_FOLDER
+    written = sorted(path.relative_to(folder) for path in folder.rglob("*") if path.is_file())
+    assert written == sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
+    for name in written:
+        assert (folder / name).read_bytes() == (committed / name).read_bytes(), name
+
+
+def test_directed_case_size_limits():
+    folder = CASES / generate.DIRECTED_FOLDER
+    for case in generate.directed_cases():
+        assert (folder / case.name / "input.hex").stat().st_size < 48 * 1024
+    assert sum(path.stat().st_size for path in folder.rglob("*") if path.is_file()) < 256 * 1024

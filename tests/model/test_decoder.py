@@ -17,7 +17,8 @@ from model.bronzite.vlc import DC_SIZE_LUMINANCE
 from model.trace import read_case, describe
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
-CASE_NAMES = sorted(case.name for case in generate.cases())
+CASE_NAMES = sorted(case.name for case in generate.cases()) + sorted(
+    "{}/{}".format(generate.DIRECTED_FOLDER, case.name) for case in generate.directed_cases())
 WORKERS = 4
 
 # the bitstream flag is left out because the decoder's parser leaves the second field
