@@ -4,7 +4,9 @@ TRACE_LATENCY := scripts/latency/latency.py
 TRACE_LATENCY_TB := scripts/latency/latency_tb.sv
 TRACE_LATENCY_OUT := $(BUILD)/latency
 TRACE_LATENCY_CASES = $(patsubst tests/cases/%/input.hex,%,$(wildcard tests/cases/*/input.hex))
-TRACE_LATENCY_INPUTS := $(TRACE_LATENCY) $(TRACE_LATENCY_TB) $(INPUT_STOPS) $(wildcard tests/cases/*/input.hex)
+TRACE_LATENCY_DIRECTED := tests/cases/latency
+TRACE_LATENCY_INPUTS := $(TRACE_LATENCY) $(TRACE_LATENCY_TB) $(INPUT_STOPS) $(wildcard tests/cases/*/input.hex) \
+	$(wildcard $(TRACE_LATENCY_DIRECTED)/*/input.hex)
 
 # beats per core_clk cycle that the link gives one lane (if_clk over core_clk), and the beats that can wait for it:
 # the ingress FIFO's 8 entries and one byte held back by the dispatcher
@@ -17,6 +19,15 @@ TRACE_LATENCY_HOLD := +hold_cycles=2000 +hold_after_words=40
 
 # run 28's stop sets, at one beat per cycle
 TRACE_LATENCY_STOP_SETS := $(INPUT_STOPS_SETS)
+
+# rows that the parser's hold lets a last code owe, which the owed_rows run must meet as the hold releases
+# (4 in release 2.2's lane; set it on the command line for a lane with another threshold)
+TRACE_LATENCY_THRESHOLD := 4
+
+# the input stopped for 400 cycles after every packet end, and the record store's takes held off for 2 of every
+# 7 cycles, which lets a 4-code macroblock reach its last code before the record ahead of it is taken
+TRACE_LATENCY_STOP_AT_ENDS := +stop_at_ends=400
+TRACE_LATENCY_TAKE_HOLD := +take_hold=2 +take_period=7
 
 # $(call latency_files,LIST,SOURCES,LANE_RTL)
 define latency_files
@@ -43,6 +54,29 @@ define latency_stops
 	done
 endef
 
+# one directed run: $(call latency_directed_run,OUTDIR,LIST,NAME,CASE_FOLDER,PLUSARGS)
+define latency_directed_run
+	beats=$(4)/input.hex; \
+	$(call simulate_logged,latency_tb,$(2),+case=$(3) +beats=$$beats +count=$$(wc -l < $$beats) $(5),$(1)/$(3).log)
+endef
+
+# the directed runs of one lane, each with the state that it must reach:
+# $(call latency_directed,OUTDIR,LIST,LINK_RATE,DEFINES)
+define latency_directed
+	rm -rf $(1) && mkdir -p $(1)
+	$(call latency_directed_run,$(1),$(2),cut_tail,$(TRACE_LATENCY_DIRECTED)/cut_tail,$(4) \
+		$(TRACE_LATENCY_STOP_AT_ENDS) +state=drop +state_needed=5 +trace=2)
+	$(call latency_directed_run,$(1),$(2),owed_rows,$(TRACE_LATENCY_DIRECTED)/owed_rows,$(4) \
+		+rate=$(3) +depth=$(TRACE_LATENCY_BURST) +burst_at_release +threshold=$(TRACE_LATENCY_THRESHOLD) \
+		+state=owed +state_needed=1 +trace=2)
+	$(call latency_directed_run,$(1),$(2),take_behind,tests/cases/floor_p_vector,$(4) $(TRACE_LATENCY_TAKE_HOLD) \
+		+state=shares +state_needed=2 +trace=2)
+	$(call latency_directed_run,$(1),$(2),long_increment,$(TRACE_LATENCY_DIRECTED)/long_increment,$(4) \
+		+rate=$(3) +depth=$(TRACE_LATENCY_BURST) $(TRACE_LATENCY_HOLD) +state=long +state_needed=1 +trace=2)
+	$(call latency_directed_run,$(1),$(2),stuffing_end,$(TRACE_LATENCY_DIRECTED)/stuffing_end,$(4) \
+		$(TRACE_LATENCY_STOP_AT_ENDS) +state=pending +state_needed=1 +trace=2)
+endef
+
 # the sets of one lane: $(call latency_release,OUTDIR,LIST,LINK_RATE,DEFINES)
 define latency_release
 	$(call latency_cases,$(1)/full,$(2),$(4) +trace=2)
@@ -50,6 +84,7 @@ define latency_release
 	$(call latency_cases,$(1)/release,$(2),$(4) +rate=$(3) +depth=$(TRACE_LATENCY_BURST) +burst_at_release +trace=2)
 	$(call latency_cases,$(1)/held,$(2),$(4) +rate=$(3) +depth=$(TRACE_LATENCY_BURST) $(TRACE_LATENCY_HOLD) +trace=2)
 	$(foreach set,$(TRACE_LATENCY_STOP_SETS),$(call latency_stop_set,$(1),$(2),$(firstword $(subst :, ,$(set))),$(4),$(3)))
+	$(call latency_directed,$(1)/directed,$(2),$(3),$(4))
 endef
 
 # each stop set at one beat per cycle, and with its packets cut the same way at the link's rate:
@@ -62,7 +97,7 @@ endef
 
 TRACE_LATENCY_SEEDS = $(foreach stop,$(TRACE_LATENCY_STOP_SETS),$(firstword $(subst :, ,$(stop))))
 latency_sets = $(foreach set,full link release held $(addprefix stops_,$(TRACE_LATENCY_SEEDS)) $(addprefix cut_,$(TRACE_LATENCY_SEEDS)),\
-	--set "$(1) $(set)=$(TRACE_LATENCY_OUT)/$(2)/$(set)")
+	--set "$(1) $(set)=$(TRACE_LATENCY_OUT)/$(2)/$(set)") --directed "$(1) directed=$(TRACE_LATENCY_OUT)/$(2)/directed"
 
 .PHONY: latency-runs-140b latency-trace-140b latency-trace-140b-bad
 
@@ -102,3 +137,13 @@ latency-trace-140b-bad: latency-runs-140b
 	sed 's/, 0 counts differ$$/, 1 counts differ/' $(TRACE_LATENCY_OUT)/r140b/full/floor_p.log > $(TRACE_LATENCY_BAD)/differ/floor_p.log
 	! python3 $(TRACE_LATENCY) summary --set "differ=$(TRACE_LATENCY_BAD)/differ" > $(TRACE_LATENCY_BAD)/differ.txt
 	grep "^FAIL differ: .*floor_p.log: the bench's count and the packer's differ at 1 headers" $(TRACE_LATENCY_BAD)/differ.txt
+	mkdir -p $(TRACE_LATENCY_BAD)/stateless $(TRACE_LATENCY_BAD)/unreached
+	grep -v "^STATE " $(TRACE_LATENCY_OUT)/r140b/directed/owed_rows.log > $(TRACE_LATENCY_BAD)/stateless/owed_rows.log
+	! python3 $(TRACE_LATENCY) summary --directed "stateless=$(TRACE_LATENCY_BAD)/stateless" > $(TRACE_LATENCY_BAD)/stateless.txt
+	grep "^FAIL stateless: .*owed_rows.log: no state line" $(TRACE_LATENCY_BAD)/stateless.txt
+	sed 's/^\(STATE owed_rows owed\) [0-9]* /\1 0 /' $(TRACE_LATENCY_OUT)/r140b/directed/owed_rows.log \
+		> $(TRACE_LATENCY_BAD)/unreached/owed_rows.log
+	! python3 $(TRACE_LATENCY) summary --directed "unreached=$(TRACE_LATENCY_BAD)/unreached" --judge unreached \
+		> $(TRACE_LATENCY_BAD)/unreached.txt
+	grep "^LATENCY FAIL unreached: directed cases that did not reach their state in unreached (owed_rows)" \
+		$(TRACE_LATENCY_BAD)/unreached.txt

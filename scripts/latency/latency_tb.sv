@@ -6,6 +6,8 @@ module latency_tb;
     localparam int MAX_STOPS = 1 << 14;
     localparam int IDLE_CYCLES = 256;
     localparam int HISTORY = 24;
+    localparam int CAUSES = 5;
+    localparam int OWED_KEPT = 1024;
 
     logic core_clk = 1'b0;
     logic rst_n = 1'b0;
@@ -133,6 +135,21 @@ module latency_tb;
     int     hold_after_words;
     int     trace_limit;
     longint max_cycles;
+    int     stop_at_ends;
+    int     take_hold;
+    int     take_period;
+    string  state_kind;
+    int     state_needed;
+    int     threshold;
+
+    // the last fall of pack_behind, and the input beats waiting in the store then
+    longint behind_fall;
+    bit     behind_previous;
+    real    fall_tokens;
+    int     released_codes;
+    int     released_at_threshold;
+    int     burst_longest;
+    int     released_most;
 
     // input beats from a token bucket filled at the beat rate and capped at the burst depth
     // A beat leaves the bucket only when the lane takes it, as the ingress FIFO holds a beat until the dispatcher
@@ -164,6 +181,8 @@ module latency_tb;
                 if (stop_next < stop_count && stop_word[stop_next][31:12] == 20'(beat_next)) begin
                     stop_left <= int'(stop_word[stop_next][11:0]);
                     stop_next <= stop_next + 1;
+                end else if (stop_at_ends != 0 && lin_end) begin
+                    stop_left <= stop_at_ends;
                 end
                 beat_next <= beat_next + 1;
                 tokens <= (tokens - 1.0 + rate > real'(depth)) ? real'(depth) : tokens - 1.0 + rate;
@@ -185,6 +204,19 @@ module latency_tb;
                 hold_end <= cycle + 1 + longint'(hold_cycles);
                 hold_done <= 1'b1;
                 $display("HOLD %s output held from cycle %0d for %0d cycles", case_name, cycle + 1, hold_cycles);
+            end
+        end
+    end
+
+    // record takes held off
+    // The record store's start-up flag is forced low for the first take_hold cycles of every take_period, which
+    // keeps rec_ready low, so that decided macroblocks wait with their records untaken while the parser goes on.
+    always @(posedge core_clk) begin
+        if (running && take_hold != 0) begin
+            if (cycle % longint'(take_period) < longint'(take_hold)) begin
+                force u_lane.u_records.active = 1'b0;
+            end else begin
+                release u_lane.u_records.active;
             end
         end
     end
@@ -240,7 +272,15 @@ module latency_tb;
                 if (owed[2] > owed_worst) owed_worst = owed[2];
                 owed_at[cycle - 2] = owed[2];
                 backlog_at[cycle - 2] = owed_before[2];
-                if (owed_at.num() > 64) begin
+                if (cycle - 2 >= behind_fall && cycle - 2 - behind_fall <= 2) begin
+                    released_codes++;
+                    if (owed[2] > released_most) released_most = owed[2];
+                    if (owed[2] == threshold) begin
+                        released_at_threshold++;
+                        if (fall_tokens >= real'(depth)) released_bursts++;
+                    end
+                end
+                if (owed_at.num() > OWED_KEPT) begin
                     longint oldest;
                     void'(owed_at.first(oldest));
                     owed_at.delete(oldest);
@@ -256,6 +296,141 @@ module latency_tb;
         end
     end
 
+    // packer cycles lost at the 512x32, in the cycles that the header latency counts
+    // 0 read latency: the packer's tail step waits for a word that is in flight
+    // 1 ring write, 3 input word, 4 prefetch read: that access takes the port from a packer read
+    // 2 full read buffer: words are owed but the packer's four-word read buffer leaves no room for a read
+    longint lost_total [CAUSES];
+    int     lost_cause;
+    string  cause_name [CAUSES] = '{"read latency", "ring write", "full read buffer", "input word", "prefetch read"};
+
+    always_comb begin
+        lost_cause = -1;
+        if (u_lane.packer_request && u_lane.input_request) begin
+            lost_cause = 3;
+        end else if (u_lane.packer_request && u_lane.ring_grant) begin
+            lost_cause = 1;
+        end else if (u_lane.packer_request && u_lane.prefetch_grant) begin
+            lost_cause = 4;
+        end else if (!u_lane.packer_request && u_lane.u_ring.fetch_budget != 0 && u_lane.u_ring.used != 0
+                     && u_lane.u_ring.word_used + u_lane.u_ring.word_in_flight >= 3'd4) begin
+            lost_cause = 2;
+        end else if (!u_lane.word_valid && u_lane.u_ring.word_in_flight != 0 && u_lane.u_packer.head_present
+                     && u_lane.u_packer.head.kind == 2'd2) begin
+            lost_cause = 0;
+        end
+    end
+
+    function automatic string lost_text(input longint lost [CAUSES]);
+        string text = "lost cycles:";
+        for (int index = 0; index < CAUSES; index++) begin
+            text = $sformatf("%s %s %0d%s", text, cause_name[index], lost[index], index + 1 < CAUSES ? "," : "");
+        end
+        return text;
+    endfunction
+
+    // directed states
+    // drops: syntax errors, the largest ring drop and the headers emitted after the last error
+    int     syntax_errors;
+    int     drop_largest;
+    int     drops_after_last;
+    int     emitted_after_error;
+    bit     last_since_mark;
+    // owed: last codes with the threshold's rows owed, released by the hold with a full store of beats behind it
+    int     beat_run;
+    int     released_bursts;
+    // shares: macroblocks past their last code whose records the record store has not taken
+    int     shares;
+    int     shares_most;
+    int     shares_cycles;
+    // long: emitted headers with an increment above 33, and the rows owed at the two last codes after each
+    longint last_queue [$];
+    longint emitted_queue [$];
+    int     long_headers;
+    int     long_largest;
+    int     long_follow;
+    int     long_owed;
+    // pending: a macroblock between its last code and its decision with the front idle
+    bit     pending_open;
+    int     pending_run;
+    int     pending_longest;
+    int     pending_stops;
+
+    always @(posedge core_clk) begin
+        if (running) begin
+            if (u_lane.st_syntax_error) begin
+                syntax_errors++;
+                emitted_after_error = 0;
+                last_queue.delete();
+                emitted_queue.delete();
+                shares = 0;
+            end
+            if (u_lane.ring_drop) begin
+                if (int'(u_lane.u_ring.since_mark) > drop_largest) drop_largest = int'(u_lane.u_ring.since_mark);
+                if (last_since_mark && u_lane.u_ring.since_mark >= 9'd5) drops_after_last++;
+            end
+            if (u_lane.ring_mark) begin
+                last_since_mark = 1'b0;
+            end
+            if (u_lane.mb_last) begin
+                last_since_mark = 1'b1;
+            end
+
+            if (behind_previous && !u_lane.pack_behind) begin
+                behind_fall = cycle;
+                fall_tokens = tokens;
+            end
+            behind_previous = u_lane.pack_behind;
+            if (lin_valid && lin_ready) begin
+                beat_run++;
+                if (beat_run > burst_longest) burst_longest = beat_run;
+            end else begin
+                beat_run = 0;
+            end
+
+            if (u_lane.mb_done) begin
+                if (u_lane.mb_emitted) emitted_after_error++;
+                if (last_queue.size() != 0) begin
+                    if (u_lane.mb_emitted) emitted_queue.push_back(last_queue[0]);
+                    void'(last_queue.pop_front());
+                end
+                if (!u_lane.mb_emitted && shares > 0) shares--;
+            end
+            if (u_lane.mb_last) begin
+                last_queue.push_back(cycle);
+                shares++;
+            end
+            if (u_lane.rec_valid && u_lane.rec_ready && u_lane.rec_data[63:60] == 4'd3) begin
+                if (shares > 0) shares--;
+                if (emitted_queue.size() != 0) begin
+                    if (u_lane.rec_data[24:13] > 12'd33) begin
+                        long_headers++;
+                        if (int'(u_lane.rec_data[24:13]) > long_largest) long_largest = int'(u_lane.rec_data[24:13]);
+                        long_follow = 2;
+                    end else if (long_follow > 0) begin
+                        long_follow--;
+                        if (owed_at.exists(emitted_queue[0]) && owed_at[emitted_queue[0]] > long_owed) begin
+                            long_owed = owed_at[emitted_queue[0]];
+                        end
+                    end
+                    void'(emitted_queue.pop_front());
+                end
+            end
+            if (shares > shares_most) shares_most = shares;
+            if (shares >= 2) shares_cycles++;
+
+            if (u_lane.mb_done) pending_open = 1'b0;
+            if (u_lane.mb_last) pending_open = 1'b1;
+            if (pending_open && u_lane.front_idle) begin
+                pending_run++;
+                if (pending_run > pending_longest) pending_longest = pending_run;
+                if (pending_run == 16) pending_stops++;
+            end else begin
+                pending_run = 0;
+            end
+        end
+    end
+
     // header latency
     // A cycle is counted unless the output FIFO cannot take the packer's next row write, which with this FIFO
     // is exactly while it holds 16 rows. The count starts at the last code, and again at each cycle in which the
@@ -266,6 +441,12 @@ module latency_tb;
     longint start_cycle;
     longint header_start [$];
     longint header_cycle [$];
+    logic [CAUSES-1:0][63:0] header_lost [$];
+    logic [CAUSES-1:0][63:0] header_taken [$];
+    logic [CAUSES-1:0][63:0] taken_lost;
+    logic [CAUSES-1:0][63:0] start_lost;
+    longint worst_lost [CAUSES];
+    string  worst_owed;
     int     disagree;
     int     headers;
     int     worst;
@@ -295,19 +476,31 @@ module latency_tb;
             history_next = (history_next + 1) % HISTORY;
 
             counted_total = counted_total + longint'(counted);
+            if (counted && lost_cause >= 0) begin
+                lost_total[lost_cause]++;
+            end
             // a held candidate is decided in a cycle that still shows it held, and that cycle is counted
             if (u_lane.mb_done && u_lane.mb_emitted) begin
                 header_start.push_back(start_counted);
                 header_cycle.push_back(start_cycle);
+                header_lost.push_back(start_lost);
             end
             if (u_lane.mb_last || end_unknown) begin
                 start_counted = counted_total;
                 start_cycle = cycle;
+                for (int index = 0; index < CAUSES; index++) begin
+                    start_lost[index] = 64'(lost_total[index]);
+                end
             end
             for (int index = 0; index < int'(u_lane.u_packer.latency_written); index++) begin
                 int latency;
+                longint lost [CAUSES];
                 if (header_start.size() != 0) begin
                     latency = int'(counted_total - header_start[0]);
+                    for (int cause = 0; cause < CAUSES; cause++) begin
+                        lost[cause] = header_taken.size() != 0 ? longint'(header_taken[0][cause])
+                                                               : lost_total[cause] - longint'(header_lost[0][cause]);
+                    end
                     headers++;
                     if (draining) begin
                         drain_headers++;
@@ -315,7 +508,9 @@ module latency_tb;
                     end
 
                     // the packer's own count of the first header written, which must agree
-                    if (index == 0 && latency != int'(u_lane.u_packer.latency[0]) + 1) begin
+                    // the packer's count stops at 31
+                    if (index == 0 && latency != int'(u_lane.u_packer.latency[0]) + 1
+                        && !(u_lane.u_packer.latency[0] == 5'd31 && latency > 31)) begin
                         disagree++;
                         $display("DIFFER %s header of the last code at cycle %0d: %0d counted cycles, the packer %0d",
                                  case_name, header_cycle[0], latency, int'(u_lane.u_packer.latency[0]) + 1);
@@ -323,15 +518,19 @@ module latency_tb;
                     if (latency > worst) begin
                         worst = latency;
                         worst_cycle = header_cycle[0];
+                        worst_lost = lost;
+                        worst_owed = owed_at.exists(header_cycle[0])
+                            ? $sformatf("%0d rows owed at the last code", owed_at[header_cycle[0]])
+                            : "counted from the bits that decided it";
                     end
                     if (latency > 10) begin
                         misses++;
-                        $display("MISS %s header of the last code at cycle %0d written at cycle %0d, %0d counted cycles%s",
+                        $display("MISS %s header of the last code at cycle %0d written at cycle %0d, %0d counted cycles%s, %s",
                                  case_name, header_cycle[0], cycle, latency,
                                  owed_at.exists(header_cycle[0])
                                      ? $sformatf(", %0d rows owed at the last code, backlog %0d in the cycle before",
                                                  owed_at[header_cycle[0]], backlog_at[header_cycle[0]])
-                                     : ", counted from the bits that decided it");
+                                     : ", counted from the bits that decided it", lost_text(lost));
                         if (traced < trace_limit) begin
                             traced++;
                             for (int step = 0; step < HISTORY; step++) begin
@@ -341,7 +540,18 @@ module latency_tb;
                     end
                     void'(header_start.pop_front());
                     void'(header_cycle.pop_front());
+                    void'(header_lost.pop_front());
+                    if (header_taken.size() != 0) void'(header_taken.pop_front());
                 end
+            end
+
+            // a header's lost cycles end when its first segment enters the bit assembly, since the cycles after
+            // that wait only for its own tail
+            if (u_lane.u_packer.take && u_lane.u_packer.head.first && header_taken.size() < header_lost.size()) begin
+                for (int cause = 0; cause < CAUSES; cause++) begin
+                    taken_lost[cause] = 64'(lost_total[cause]) - header_lost[header_taken.size()][cause];
+                end
+                header_taken.push_back(taken_lost);
             end
         end
     end
@@ -361,6 +571,13 @@ module latency_tb;
         if (!$value$plusargs("hold_after_words=%d", hold_after_words)) hold_after_words = 0;
         if (!$value$plusargs("trace=%d", trace_limit)) trace_limit = 0;
         if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 1 << 22;
+        if (!$value$plusargs("stop_at_ends=%d", stop_at_ends)) stop_at_ends = 0;
+        if (!$value$plusargs("take_hold=%d", take_hold)) take_hold = 0;
+        if (!$value$plusargs("take_period=%d", take_period)) take_period = 1;
+        if (!$value$plusargs("state=%s", state_kind)) state_kind = "";
+        if (!$value$plusargs("state_needed=%d", state_needed)) state_needed = 1;
+        if (!$value$plusargs("threshold=%d", threshold)) threshold = 4;
+        worst_owed = "no header";
         $readmemh(beats_file, beat_word, 0, beat_count - 1);
         if ($value$plusargs("stops=%s", stops_file) && $value$plusargs("stop_count=%d", stop_count) && stop_count != 0) begin
             $readmemh(stops_file, stop_word, 0, stop_count - 1);
@@ -386,6 +603,24 @@ module latency_tb;
                  case_name, headers, worst, worst_cycle, misses, disagree);
         $display("OWED %s at most %0d rows owed at a last code, %0d last codes with more than 4", case_name,
                  owed_worst, owed_over);
+        $display("WORST %s %0d cycles, %s, %s", case_name, worst, worst_owed, lost_text(worst_lost));
+        case (state_kind)
+            "": ;
+            "drop": $display("STATE %s drop %0d needed %0d: %0d syntax errors, largest ring drop %0d words, %0d drops of 5 words or more after the macroblock's last code, %0d headers emitted after the last error",
+                             case_name, (syntax_errors != 0 && emitted_after_error != 0) ? drop_largest : 0, state_needed,
+                             syntax_errors, drop_largest, drops_after_last, emitted_after_error);
+            "owed": $display("STATE %s owed %0d needed %0d: %0d last codes with %0d rows owed released by the hold as a full store of %0d beats began to arrive, of %0d released by the hold (%0d with %0d rows owed, at most %0d), longest burst %0d beats",
+                             case_name, released_bursts, state_needed, released_bursts, threshold, depth, released_codes,
+                             released_at_threshold, threshold, released_most, burst_longest);
+            "shares": $display("STATE %s shares %0d needed %0d: at most %0d macroblocks past their last code with their records untaken, %0d cycles with two or more",
+                               case_name, shares_most, state_needed, shares_most, shares_cycles);
+            "long": $display("STATE %s long %0d needed %0d: %0d emitted headers with an increment above 33 (largest %0d)%s, at most %0d rows owed at the two last codes after them",
+                             case_name, hold_done ? long_headers : 0, state_needed, long_headers, long_largest,
+                             hold_done ? " under the held output" : " without the held output", long_owed);
+            "pending": $display("STATE %s pending %0d needed %0d: %0d stops of 16 cycles or more with a macroblock between its last code and its decision and the front idle, longest %0d cycles",
+                                case_name, pending_stops, state_needed, pending_stops, pending_longest);
+            default: $display("LATENCY FAIL no state %s", state_kind);
+        endcase
         $display("END %s %0d cycles %0d of %0d beats", case_name, cycle, beat_next, beat_count);
         $finish;
     end
