@@ -2842,3 +2842,246 @@ every full-row case and 2.556 bits per cycle at the lowest ``floor_single``
 unit. The packer's header latency assertion still fires in the ``streams``
 case of sets 1, 2, 3 and 5 (3, 1, 1 and 1 times), as it did before patch 15.
 That is the open item of section Parser lead and header latency.
+
+Release 2.3: directed header latency runs
+-----------------------------------------
+
+Besides the sets of section Release 2.2: header latency at the lane's input
+rate, ``make latency-trace-140b`` runs a directed set on every lane. Each of
+its runs puts the lane into one state that the Bronzite-TR design review
+names in findings 43 to 54. The stream generator writes their cases into
+``tests/cases/latency`` with ``--directed``, and the folder's README gives
+each case. Only the header latency runs read that folder. The sign-off bench
+loads its cases by name and the input-stop comparison reads only the folders
+directly under ``tests/cases``, so neither changes, and the bench's run time
+stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Run
+     - Case
+     - Input and output
+     - State it must reach
+   * - ``cut_tail``
+     - ``cut_tail``
+     - one beat per cycle, the input stopped for 400 cycles after every
+       packet end
+     - a syntax error drops 5 or more ring words, and headers are emitted
+       after the last error (finding 43)
+   * - ``owed_rows``
+     - ``owed_rows``
+     - as release
+     - a last code released by the hold with the threshold's rows owed while
+       a full store of 9 beats waits behind ``pack_behind`` (findings 45 and
+       50)
+   * - ``take_behind``
+     - ``floor_p_vector``
+     - one beat per cycle, the record store's takes held off for 2 of every 7
+       cycles
+     - two macroblocks past their last code with their records untaken at
+       once (findings 46 and 54)
+   * - ``long_increment``
+     - ``long_increment``
+     - as held
+     - a header with an increment above 33 emitted after the output was held
+       (findings 48 and 51)
+   * - ``stuffing_end``
+     - ``stuffing_end``
+     - as ``cut_tail``
+     - 16 cycles or more with a macroblock between its last code and its
+       decision and ``front_idle`` high (finding 53)
+
+A run is released by the hold when its last code comes at most 2 cycles after
+``pack_behind`` falls. The threshold is the make variable
+``TRACE_LATENCY_THRESHOLD``, 4 for release 2.2's lane. The takes are held off
+by a force of the bench on the record store's start-up flag, which keeps
+``rec_ready`` low. The lane itself never holds a take for 2 cycles, so the
+headers of ``take_behind`` can be up to 2 cycles later than the lane would
+write them.
+
+Each directed run prints a ``STATE`` line with its figure and the figure it
+needs. The summary fails a directed run without that line, and the judge fails
+where a run of the judged lane does not reach its state. The headers of the
+directed set are judged against the 10-cycle rule like those of every other
+set.
+
+Lost cycles
+~~~~~~~~~~~
+
+For the worst header of each set the summary gives the rows owed at its last
+code and the packer cycles lost at the 512x32 from that last code until the
+header's first segment enters the bit assembly. Only counted cycles are
+counted, and each cycle has at most one cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cause
+     - Cycle
+   * - input word
+     - an input word takes the port while the packer requests a read
+   * - ring write
+     - a ring write takes the port while the packer requests a read
+   * - prefetch read
+     - a prefetch read takes the port while the packer requests a read
+   * - full read buffer
+     - ring words are owed to the packer, but its four-word read buffer has
+       no room for another read
+   * - read latency
+     - the packer's tail step waits for a word that is in flight
+
+The packer's own count stops at 31, so a header later than 31 counted cycles
+agrees with it when the packer's count reads 31.
+
+Release 2.2's lane
+~~~~~~~~~~~~~~~~~~
+
+``make latency-trace-140b`` on release 2.2's series, worst header of each set
+in counted cycles, with the rows owed at its last code and its lost cycles.
+The regular sets hold 10,549 headers each and the directed set 3,666:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 9 9 9 9 9 9 10
+
+   * - Set
+     - Worst (case)
+     - Rows owed
+     - Read latency
+     - Ring write
+     - Full read buffer
+     - Input word
+     - Prefetch read
+     - Over 10
+   * - full
+     - 13 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+   * - link
+     - 12 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+   * - release
+     - 12 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+   * - held
+     - 12 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+   * - stops 1
+     - 14 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 0
+     - 2
+     - 0
+     - 1
+   * - stops 2, 3
+     - 12 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+   * - stops 4
+     - 10 (``floor_b_alternate``)
+     - 4
+     - 3
+     - 1
+     - 0
+     - 2
+     - 0
+     - 0
+   * - cut 1
+     - 13 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+   * - cut 2
+     - 13 (``streams``)
+     - 7
+     - 3
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+   * - cut 3
+     - 12 (``streams``)
+     - 7
+     - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+   * - cut 4
+     - 9 (``floor_p_vector``)
+     - 4
+     - 3
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+   * - directed
+     - 43 (``owed_rows``)
+     - 32
+     - 8
+     - 1
+     - 11
+     - 0
+     - 0
+     - 15
+
+Every directed state is reached on release 2.2's lane. In ``owed_rows`` the
+4-code macroblock after one of 30 tail words is consumed with all 32 of its
+rows owed and a backlog of 0 in the cycle before, which is the cause traced in
+section Release 2.2: header latency at the lane's input rate. Its 14 late
+headers take 11 to 43 counted cycles. ``take_behind`` has one header of 11
+cycles with 4 rows owed and two input words. ``cut_tail`` drops 5 ring words
+at each of its 4 syntax errors, before the cut macroblock's last code, so no
+run shows a drop after a last code. ``long_increment`` emits 6 headers of
+increment 92 with at most 4 rows owed at the two last codes after each.
+
+The lanes of releases 1.0 and 2.0 write every directed header within 9
+counted cycles. They do not reach the states of ``take_behind`` (one share at
+most) and ``stuffing_end`` (never pending with the front idle), since their
+parser stops at each macroblock boundary and consumes a code only with 32
+valid bits.
+
+The directed set takes 3 to 4 seconds a lane, and the whole of ``make
+latency-runs-140b`` 17 minutes with ``THREADS=4`` (about 5.5 minutes a lane,
+of which the stop and cut sets 3 take 63 to 85 seconds each and the other
+sets 12 to 27).
