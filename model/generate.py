@@ -472,9 +472,11 @@ def cases(lanes=NUM_LANES):
 DIRECTED_FOLDER = "latency"
 
 DIRECTED_CASES = [
-    ("cut_tail", 4, True, "The first slice of each P picture holds four kept macroblocks and then one with 12 "
-     "escape coefficients, cut by the next start code three bits into its eighth escape, after five of its tail "
-     "words; the second slice holds 120 kept macroblocks. Every slice ends its packet."),
+    ("cut_tail", 4, True, "The first slice of each P picture holds four kept macroblocks. In the first and "
+     "third picture one with 12 escape coefficients follows, cut by the next start code three bits into its eighth "
+     "escape, after five of its tail words. In the second and fourth one of six tail words (7 escape "
+     "coefficients) follows, and then one cut after the first bit of its macroblock type. The second slice holds "
+     "120 kept macroblocks. Every slice ends its packet."),
     ("owed_rows", 2, False, "Kept macroblocks in pairs, one of 2 to 5 tail words (2 to 6 escape coefficients) "
      "and one of 4 codes, so that the rows of the first are owed at the second one's last code. Every sixth pair "
      "begins with 30 tail words (40 escape coefficients), which hold the parser while input beats wait."),
@@ -493,7 +495,8 @@ def directed_cases():
     for index, (plan, count, end_at_slices, summary) in enumerate(DIRECTED_CASES):
         options = dict(f_code=((1, 1), (1, 1)))
         pictures = [frame(PICTURE_I, frame_pred_frame_dct=1, floor="intra", **options)]
-        pictures += [frame(PICTURE_P, frame_pred_frame_dct=1, floor="directed", plan=plan, **options)] * count
+        plans = [plan, "cut_after"] * (count // 2) if plan == "cut_tail" else [plan] * count
+        pictures += [frame(PICTURE_P, frame_pred_frame_dct=1, floor="directed", plan=name, **options) for name in plans]
         spec = StreamSpec(width=FLOOR_WIDTH, height=FLOOR_HEIGHT, progressive=True, slices_per_row=1,
                           gops=[(False, pictures)], mix=Mix(skip=0.0, shortest=True))
         text = "Program 0 on lane 0 alone, an I picture of 1920x32 ahead of {} P pictures. {}".format(count, summary)

@@ -680,7 +680,8 @@ class MacroblockWriter:
     def directed_macroblock(self, increment, kind):
         # P macroblocks of the header latency runs: "zero" is converted where the slice allows, "vector" and
         # "coded:N" keep a vertical vector of one half sample and are never converted, and "coded:N" carries N
-        # escape coefficients over its four luminance blocks. "cut:N:K" is coded:N cut three bits into its escape K.
+        # escape coefficients over its four luminance blocks. "cut:N:K" is coded:N cut three bits into its escape K,
+        # and "head:B" is a vector macroblock cut after its first B bits.
         picture = self.picture
         fields = kind.split(":")
         coded = fields[0] in ("coded", "cut")
@@ -699,7 +700,7 @@ class MacroblockWriter:
             writer.write(vlc.MOTION_CODE.encode(motion_code))
             if f_code != 1 and motion_code != 0:
                 writer.write(unsigned(residual, f_code - 1))
-        self.cut_at = None
+        self.cut_at = int(fields[1]) if fields[0] == "head" else None
         if coded:
             escapes = int(fields[1])
             writer.write(vlc.CODED_BLOCK_PATTERN.encode(60))
@@ -1058,11 +1059,14 @@ LONG_RUN = 91
 
 
 def directed_plan(plan, row, mb_width):
-    if plan == "cut_tail":
-        # four kept macroblocks, then one cut after five of its tail words; the lower row is never converted
-        if row == 0:
+    if plan in ("cut_tail", "cut_after"):
+        # Four kept macroblocks, then one cut after five of its tail words, or one of six tail words and the
+        # next one cut in its macroblock type. The lower row is never converted.
+        if row == 1:
+            return [(column, "vector") for column in range(mb_width)]
+        if plan == "cut_tail":
             return [(column, "vector") for column in range(4)] + [(4, "cut:12:7")]
-        return [(column, "vector") for column in range(mb_width)]
+        return [(column, "vector") for column in range(4)] + [(4, "coded:7"), (5, "head:2")]
     if plan == "owed_rows":
         # a macroblock of 2 to 5 tail words, then a 4-code one, so that the second one's last code finds the
         # first one's rows owed; every sixth pair begins with 30 tail words, which hold the parser long enough

@@ -147,6 +147,8 @@ module latency_tb;
     bit     behind_previous;
     real    fall_tokens;
     int     released_codes;
+    longint released_first = -1;
+    longint released_first_fall = -1;
     int     released_at_threshold;
     int     burst_longest;
     int     released_most;
@@ -277,7 +279,11 @@ module latency_tb;
                     if (owed[2] > released_most) released_most = owed[2];
                     if (owed[2] == threshold) begin
                         released_at_threshold++;
-                        if (fall_tokens >= real'(depth)) released_bursts++;
+                        if (fall_tokens >= real'(depth)) begin
+                            released_bursts++;
+                            if (released_first < 0) released_first = cycle - 2;
+                            if (released_first_fall < 0) released_first_fall = behind_fall;
+                        end
                     end
                 end
                 if (owed_at.num() > OWED_KEPT) begin
@@ -334,6 +340,11 @@ module latency_tb;
     int     syntax_errors;
     int     drop_largest;
     int     drops_after_last;
+    int     drop_after_largest;
+    longint drop_cycle = -1;
+    longint error_cycle = -1;
+    int     drop_words;
+    bit     drop_after;
     int     emitted_after_error;
     bit     last_since_mark;
     // owed: last codes with the threshold's rows owed, released by the hold with a full store of beats behind it
@@ -343,6 +354,7 @@ module latency_tb;
     int     shares;
     int     shares_most;
     int     shares_cycles;
+    longint shares_first;
     // long: emitted headers with an increment above 33, and the rows owed at the two last codes after each
     longint last_queue [$];
     longint emitted_queue [$];
@@ -350,24 +362,39 @@ module latency_tb;
     int     long_largest;
     int     long_follow;
     int     long_owed;
+    longint long_first = -1;
     // pending: a macroblock between its last code and its decision with the front idle
     bit     pending_open;
     int     pending_run;
     int     pending_longest;
     int     pending_stops;
+    longint pending_first = -1;
 
     always @(posedge core_clk) begin
         if (running) begin
+            // a drop within 4 cycles of a syntax error belongs to it
+            if (u_lane.ring_drop) begin
+                drop_cycle = cycle;
+                drop_words = int'(u_lane.u_ring.since_mark);
+                drop_after = last_since_mark;
+            end
             if (u_lane.st_syntax_error) begin
                 syntax_errors++;
+                error_cycle = cycle;
                 emitted_after_error = 0;
                 last_queue.delete();
                 emitted_queue.delete();
                 shares = 0;
             end
-            if (u_lane.ring_drop) begin
-                if (int'(u_lane.u_ring.since_mark) > drop_largest) drop_largest = int'(u_lane.u_ring.since_mark);
-                if (last_since_mark && u_lane.u_ring.since_mark >= 9'd5) drops_after_last++;
+            if ((u_lane.ring_drop || u_lane.st_syntax_error) && drop_cycle >= 0 && error_cycle >= 0
+                && drop_cycle - error_cycle <= 4 && error_cycle - drop_cycle <= 4) begin
+                if (drop_words > drop_largest) drop_largest = drop_words;
+                if (drop_after) begin
+                    drops_after_last++;
+                    if (drop_words > drop_after_largest) drop_after_largest = drop_words;
+                end
+                drop_cycle = -1;
+                error_cycle = -1;
             end
             if (u_lane.ring_mark) begin
                 last_since_mark = 1'b0;
@@ -405,6 +432,7 @@ module latency_tb;
                 if (emitted_queue.size() != 0) begin
                     if (u_lane.rec_data[24:13] > 12'd33) begin
                         long_headers++;
+                        if (long_first < 0) long_first = cycle;
                         if (int'(u_lane.rec_data[24:13]) > long_largest) long_largest = int'(u_lane.rec_data[24:13]);
                         long_follow = 2;
                     end else if (long_follow > 0) begin
@@ -416,7 +444,10 @@ module latency_tb;
                     void'(emitted_queue.pop_front());
                 end
             end
-            if (shares > shares_most) shares_most = shares;
+            if (shares > shares_most) begin
+                shares_most = shares;
+                shares_first = cycle;
+            end
             if (shares >= 2) shares_cycles++;
 
             if (u_lane.mb_done) pending_open = 1'b0;
@@ -424,7 +455,10 @@ module latency_tb;
             if (pending_open && u_lane.front_idle) begin
                 pending_run++;
                 if (pending_run > pending_longest) pending_longest = pending_run;
-                if (pending_run == 16) pending_stops++;
+                if (pending_run == 16) begin
+                    pending_stops++;
+                    if (pending_first < 0) pending_first = cycle - 15;
+                end
             end else begin
                 pending_run = 0;
             end
@@ -606,19 +640,20 @@ module latency_tb;
         $display("WORST %s %0d cycles, %s, %s", case_name, worst, worst_owed, lost_text(worst_lost));
         case (state_kind)
             "": ;
-            "drop": $display("STATE %s drop %0d needed %0d: %0d syntax errors, largest ring drop %0d words, %0d drops of 5 words or more after the macroblock's last code, %0d headers emitted after the last error",
+            "drop": $display("STATE %s drop %0d needed %0d: %0d syntax errors, largest drop at an error %0d ring words, %0d drops at an error after the macroblock's last code (largest %0d words), %0d headers emitted after the last error",
                              case_name, (syntax_errors != 0 && emitted_after_error != 0) ? drop_largest : 0, state_needed,
-                             syntax_errors, drop_largest, drops_after_last, emitted_after_error);
-            "owed": $display("STATE %s owed %0d needed %0d: %0d last codes with %0d rows owed released by the hold as a full store of %0d beats began to arrive, of %0d released by the hold (%0d with %0d rows owed, at most %0d), longest burst %0d beats",
-                             case_name, released_bursts, state_needed, released_bursts, threshold, depth, released_codes,
-                             released_at_threshold, threshold, released_most, burst_longest);
-            "shares": $display("STATE %s shares %0d needed %0d: at most %0d macroblocks past their last code with their records untaken, %0d cycles with two or more",
-                               case_name, shares_most, state_needed, shares_most, shares_cycles);
-            "long": $display("STATE %s long %0d needed %0d: %0d emitted headers with an increment above 33 (largest %0d)%s, at most %0d rows owed at the two last codes after them",
-                             case_name, hold_done ? long_headers : 0, state_needed, long_headers, long_largest,
+                             syntax_errors, drop_largest, drops_after_last, drop_after_largest, emitted_after_error);
+            "owed": $display("STATE %s owed %0d needed %0d: %0d last codes with %0d rows owed released by the hold as a full store of %0d beats began to arrive (the first at cycle %0d, pack_behind low from cycle %0d), of %0d released by the hold (%0d with %0d rows owed, at most %0d), longest burst %0d beats",
+                             case_name, released_bursts, state_needed, released_bursts, threshold, depth, released_first,
+                             released_first_fall, released_codes, released_at_threshold, threshold, released_most,
+                             burst_longest);
+            "shares": $display("STATE %s shares %0d needed %0d: at most %0d macroblocks past their last code with their records untaken (first at cycle %0d), %0d cycles with two or more",
+                               case_name, shares_most, state_needed, shares_most, shares_first, shares_cycles);
+            "long": $display("STATE %s long %0d needed %0d: %0d emitted headers with an increment above 33 (largest %0d, the first taken at cycle %0d)%s, at most %0d rows owed at the two last codes after them",
+                             case_name, hold_done ? long_headers : 0, state_needed, long_headers, long_largest, long_first,
                              hold_done ? " under the held output" : " without the held output", long_owed);
-            "pending": $display("STATE %s pending %0d needed %0d: %0d stops of 16 cycles or more with a macroblock between its last code and its decision and the front idle, longest %0d cycles",
-                                case_name, pending_stops, state_needed, pending_stops, pending_longest);
+            "pending": $display("STATE %s pending %0d needed %0d: %0d stops of 16 cycles or more with a macroblock between its last code and its decision and the front idle (the first from cycle %0d), longest %0d cycles",
+                                case_name, pending_stops, state_needed, pending_stops, pending_first, pending_longest);
             default: $display("LATENCY FAIL no state %s", state_kind);
         endcase
         $display("END %s %0d cycles %0d of %0d beats", case_name, cycle, beat_next, beat_count);
