@@ -2941,7 +2941,7 @@ Release 2.2's lane
 
 ``make latency-trace-140b`` on release 2.2's series, worst header of each set
 in counted cycles, with the rows owed at its last code and its lost cycles.
-The regular sets hold 10,549 headers each and the directed set 3,666:
+The regular sets hold 10,549 headers each and the directed set 3,668:
 
 .. list-table::
    :header-rows: 1
@@ -3071,8 +3071,10 @@ rows owed and a backlog of 0 in the cycle before, which is the cause traced in
 section Release 2.2: header latency at the lane's input rate. Its 14 late
 headers take 11 to 43 counted cycles. ``take_behind`` has one header of 11
 cycles with 4 rows owed and two input words. ``cut_tail`` drops 5 ring words
-at each of its 4 syntax errors, before the cut macroblock's last code, so no
-run shows a drop after a last code. ``long_increment`` emits 6 headers of
+at the syntax errors of its first and third pictures, before the cut
+macroblock's last code, and none at those of the second and fourth, where the
+macroblock of six tail words ahead of the cut one is emitted. No directed run
+drops a macroblock after its last code. ``long_increment`` emits 6 headers of
 increment 92 with at most 4 rows owed at the two last codes after each.
 
 The lanes of releases 1.0 and 2.0 write every directed header within 9
@@ -3081,7 +3083,7 @@ most) and ``stuffing_end`` (never pending with the front idle), since their
 parser stops at each macroblock boundary and consumes a code only with 32
 valid bits.
 
-The directed set takes 3 to 4 seconds a lane, and the whole of ``make
-latency-runs-140b`` 17 minutes with ``THREADS=4`` (about 5.5 minutes a lane,
-of which the stop and cut sets 3 take 63 to 85 seconds each and the other
-sets 12 to 27).
+The directed set takes 2 to 4 seconds a lane, and the whole of ``make
+latency-runs-140b`` 16 to 17 minutes with ``THREADS=4`` (about 5.5 minutes a
+lane, of which the stop and cut sets 3 take 62 to 85 seconds each and the
+other sets 10 to 28).
