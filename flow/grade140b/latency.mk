@@ -137,7 +137,10 @@ latency-trace-140b-bad: latency-runs-140b
 	sed 's/, 0 counts differ$$/, 1 counts differ/' $(TRACE_LATENCY_OUT)/r140b/full/floor_p.log > $(TRACE_LATENCY_BAD)/differ/floor_p.log
 	! python3 $(TRACE_LATENCY) summary --set "differ=$(TRACE_LATENCY_BAD)/differ" > $(TRACE_LATENCY_BAD)/differ.txt
 	grep "^FAIL differ: .*floor_p.log: the bench's count and the packer's differ at 1 headers" $(TRACE_LATENCY_BAD)/differ.txt
-	mkdir -p $(TRACE_LATENCY_BAD)/stateless $(TRACE_LATENCY_BAD)/unreached
+	mkdir -p $(TRACE_LATENCY_BAD)/worstless $(TRACE_LATENCY_BAD)/stateless $(TRACE_LATENCY_BAD)/unreached
+	grep -v "^WORST " $(TRACE_LATENCY_OUT)/r140b/full/floor_p.log > $(TRACE_LATENCY_BAD)/worstless/floor_p.log
+	! python3 $(TRACE_LATENCY) summary --set "worstless=$(TRACE_LATENCY_BAD)/worstless" > $(TRACE_LATENCY_BAD)/worstless.txt
+	grep "^FAIL worstless: .*floor_p.log: the run did not reach its end" $(TRACE_LATENCY_BAD)/worstless.txt
 	grep -v "^STATE " $(TRACE_LATENCY_OUT)/r140b/directed/owed_rows.log > $(TRACE_LATENCY_BAD)/stateless/owed_rows.log
 	! python3 $(TRACE_LATENCY) summary --directed "stateless=$(TRACE_LATENCY_BAD)/stateless" > $(TRACE_LATENCY_BAD)/stateless.txt
 	grep "^FAIL stateless: .*owed_rows.log: no state line" $(TRACE_LATENCY_BAD)/stateless.txt
