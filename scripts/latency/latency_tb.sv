@@ -142,16 +142,22 @@ module latency_tb;
     int     state_needed;
     int     threshold;
 
-    // the last fall of pack_behind, and the input beats waiting in the store then
-    longint behind_fall;
+    // owed: last codes with the threshold's rows owed, released by the hold with a full store of beats behind it
+    longint behind_fall = -16;
     bit     behind_previous;
     real    fall_tokens;
     int     released_codes;
     longint released_first = -1;
-    longint released_first_fall = -1;
     int     released_at_threshold;
     int     burst_longest;
     int     released_most;
+    int     released_bursts;
+    // long: emitted headers with an increment above 33, and the rows owed at the two last codes after each
+    int     long_headers;
+    int     long_largest;
+    int     long_follow;
+    int     long_owed;
+    longint long_first = -1;
 
     // input beats from a token bucket filled at the beat rate and capped at the burst depth
     // A beat leaves the bucket only when the lane takes it, as the ingress FIFO holds a beat until the dispatcher
@@ -244,67 +250,122 @@ module latency_tb;
         end
     end
 
-    // rows owed at each last code: the packer's backlog in the cycle before, which the parser's hold reads, and the
-    // backlog with the records taken in that cycle and the two after, which belong to macroblocks decided earlier
-    int owed [3];
-    int owed_before [3];
-    bit owed_open [3];
-    int owed_worst;
-    int owed_at [longint];
-    int backlog_at [longint];
-    int owed_over;
-    int backlog_before;
+    // rows owed at each last code: the packer's takes from the cycle of the last code until the header's first
+    // segment is taken, each of which fills at most one output row, and the count behind pack_behind in the cycle
+    // before. A converted or dropped macroblock has no header and so no figure.
+    longint takes_total;
+    longint code_takes [$];
+    longint code_cycle [$];
+    int     code_backlog [$];
+    bit     code_released [$];
+    bit     code_full [$];
+    longint header_takes [$];
+    longint header_code [$];
+    int     header_backlog [$];
+    bit     header_released [$];
+    bit     header_full [$];
+    int     record_increment [$];
+    int     owed_worst;
+    int     owed_at [longint];
+    int     backlog_at [longint];
+    int     owed_over;
+    int     backlog_before;
 
     always @(posedge core_clk) begin
         if (running) begin
-            for (int step = 2; step > 0; step--) begin
-                owed[step] = owed[step - 1];
-                owed_before[step] = owed_before[step - 1];
-                owed_open[step] = owed_open[step - 1];
+            if (behind_previous && !u_lane.pack_behind) begin
+                behind_fall = cycle;
+                fall_tokens = tokens;
             end
-            owed[0] = int'(u_lane.u_packer.backlog);
-            owed_before[0] = backlog_before;
-            owed_open[0] = u_lane.mb_last;
-            if (u_lane.record_words_valid) begin
-                for (int step = 0; step < 3; step++) begin
-                    owed[step] = owed[step] + int'(u_lane.record_words) + 1;
+            behind_previous = u_lane.pack_behind;
+
+            if (u_lane.st_syntax_error) begin
+                code_takes.delete();
+                code_cycle.delete();
+                code_backlog.delete();
+                code_released.delete();
+                code_full.delete();
+            end
+            if (u_lane.mb_done && code_takes.size() != 0) begin
+                if (u_lane.mb_emitted) begin
+                    header_takes.push_back(code_takes[0]);
+                    header_code.push_back(code_cycle[0]);
+                    header_backlog.push_back(code_backlog[0]);
+                    header_released.push_back(code_released[0]);
+                    header_full.push_back(code_full[0]);
                 end
+                void'(code_takes.pop_front());
+                void'(code_cycle.pop_front());
+                void'(code_backlog.pop_front());
+                void'(code_released.pop_front());
+                void'(code_full.pop_front());
             end
-            if (owed_open[2]) begin
-                if (owed[2] > owed_worst) owed_worst = owed[2];
-                owed_at[cycle - 2] = owed[2];
-                backlog_at[cycle - 2] = owed_before[2];
-                if (cycle - 2 >= behind_fall && cycle - 2 - behind_fall <= 2) begin
-                    released_codes++;
-                    if (owed[2] > released_most) released_most = owed[2];
-                    if (owed[2] == threshold) begin
-                        released_at_threshold++;
-                        if (fall_tokens >= real'(depth)) begin
-                            released_bursts++;
-                            if (released_first < 0) released_first = cycle - 2;
-                            if (released_first_fall < 0) released_first_fall = behind_fall;
+            if (u_lane.mb_last) begin
+                code_takes.push_back(takes_total);
+                code_cycle.push_back(cycle);
+                code_backlog.push_back(backlog_before);
+                code_released.push_back(cycle - behind_fall <= 2);
+                code_full.push_back(fall_tokens >= real'(depth));
+            end
+            if (u_lane.rec_valid && u_lane.rec_ready && u_lane.rec_data[63:60] == 4'd3) begin
+                record_increment.push_back(int'(u_lane.rec_data[24:13]));
+            end
+
+            if (u_lane.u_packer.take && u_lane.u_packer.head.first) begin
+                int owed_now;
+                int increment;
+                increment = record_increment.size() != 0 ? record_increment.pop_front() : 0;
+                if (header_takes.size() != 0) begin
+                    owed_now = int'(takes_total - header_takes[0]);
+                    if (owed_now > owed_worst) owed_worst = owed_now;
+                    owed_at[header_code[0]] = owed_now;
+                    backlog_at[header_code[0]] = header_backlog[0];
+                    if (owed_at.num() > OWED_KEPT) begin
+                        longint oldest;
+                        void'(owed_at.first(oldest));
+                        owed_at.delete(oldest);
+                        backlog_at.delete(oldest);
+                    end
+                    if (owed_now > 4) begin
+                        owed_over++;
+                        $display("OWE %s last code at cycle %0d, backlog %0d in the cycle before, %0d rows owed", case_name,
+                                 header_code[0], header_backlog[0], owed_now);
+                    end
+                    if (header_released[0]) begin
+                        released_codes++;
+                        if (owed_now > released_most) released_most = owed_now;
+                        if (owed_now == threshold) begin
+                            released_at_threshold++;
+                            if (header_full[0]) begin
+                                released_bursts++;
+                                if (released_first < 0) released_first = header_code[0];
+                            end
                         end
                     end
-                end
-                if (owed_at.num() > OWED_KEPT) begin
-                    longint oldest;
-                    void'(owed_at.first(oldest));
-                    owed_at.delete(oldest);
-                    backlog_at.delete(oldest);
-                end
-                if (owed[2] > 4) begin
-                    owed_over++;
-                    $display("OWE %s last code at cycle %0d, backlog %0d in the cycle before, %0d rows owed", case_name,
-                             cycle - 2, owed_before[2], owed[2]);
+                    if (increment > 33) begin
+                        long_headers++;
+                        if (increment > long_largest) long_largest = increment;
+                        if (long_first < 0) long_first = cycle;
+                        long_follow = 2;
+                    end else if (long_follow > 0) begin
+                        long_follow--;
+                        if (owed_now > long_owed) long_owed = owed_now;
+                    end
+                    void'(header_takes.pop_front());
+                    void'(header_code.pop_front());
+                    void'(header_backlog.pop_front());
+                    void'(header_released.pop_front());
+                    void'(header_full.pop_front());
                 end
             end
+            takes_total = takes_total + longint'(u_lane.u_packer.take);
             backlog_before = int'(u_lane.u_packer.backlog);
         end
     end
 
     // packer cycles lost at the 512x32, in the cycles that the header latency counts
     // 0 read latency: the packer's tail step waits for a word that is in flight
-    // 1 ring write, 3 input word, 4 prefetch read: that access takes the port from a packer read
+    // 1 ring write, 3 input word, 4 prefetch read: that access is granted the port while the packer requests a read
     // 2 full read buffer: words are owed but the packer's four-word read buffer leaves no room for a read
     longint lost_total [CAUSES];
     int     lost_cause;
@@ -312,7 +373,7 @@ module latency_tb;
 
     always_comb begin
         lost_cause = -1;
-        if (u_lane.packer_request && u_lane.input_request) begin
+        if (u_lane.packer_request && u_lane.u_arbiter.input_grant) begin
             lost_cause = 3;
         end else if (u_lane.packer_request && u_lane.ring_grant) begin
             lost_cause = 1;
@@ -347,22 +408,12 @@ module latency_tb;
     bit     drop_after;
     int     emitted_after_error;
     bit     last_since_mark;
-    // owed: last codes with the threshold's rows owed, released by the hold with a full store of beats behind it
     int     beat_run;
-    int     released_bursts;
     // shares: macroblocks past their last code whose records the record store has not taken
     int     shares;
     int     shares_most;
     int     shares_cycles;
     longint shares_first;
-    // long: emitted headers with an increment above 33, and the rows owed at the two last codes after each
-    longint last_queue [$];
-    longint emitted_queue [$];
-    int     long_headers;
-    int     long_largest;
-    int     long_follow;
-    int     long_owed;
-    longint long_first = -1;
     // pending: a macroblock between its last code and its decision with the front idle
     bit     pending_open;
     int     pending_run;
@@ -382,8 +433,6 @@ module latency_tb;
                 syntax_errors++;
                 error_cycle = cycle;
                 emitted_after_error = 0;
-                last_queue.delete();
-                emitted_queue.delete();
                 shares = 0;
             end
             if ((u_lane.ring_drop || u_lane.st_syntax_error) && drop_cycle >= 0 && error_cycle >= 0
@@ -403,11 +452,6 @@ module latency_tb;
                 last_since_mark = 1'b1;
             end
 
-            if (behind_previous && !u_lane.pack_behind) begin
-                behind_fall = cycle;
-                fall_tokens = tokens;
-            end
-            behind_previous = u_lane.pack_behind;
             if (lin_valid && lin_ready) begin
                 beat_run++;
                 if (beat_run > burst_longest) burst_longest = beat_run;
@@ -417,32 +461,13 @@ module latency_tb;
 
             if (u_lane.mb_done) begin
                 if (u_lane.mb_emitted) emitted_after_error++;
-                if (last_queue.size() != 0) begin
-                    if (u_lane.mb_emitted) emitted_queue.push_back(last_queue[0]);
-                    void'(last_queue.pop_front());
-                end
                 if (!u_lane.mb_emitted && shares > 0) shares--;
             end
             if (u_lane.mb_last) begin
-                last_queue.push_back(cycle);
                 shares++;
             end
             if (u_lane.rec_valid && u_lane.rec_ready && u_lane.rec_data[63:60] == 4'd3) begin
                 if (shares > 0) shares--;
-                if (emitted_queue.size() != 0) begin
-                    if (u_lane.rec_data[24:13] > 12'd33) begin
-                        long_headers++;
-                        if (long_first < 0) long_first = cycle;
-                        if (int'(u_lane.rec_data[24:13]) > long_largest) long_largest = int'(u_lane.rec_data[24:13]);
-                        long_follow = 2;
-                    end else if (long_follow > 0) begin
-                        long_follow--;
-                        if (owed_at.exists(emitted_queue[0]) && owed_at[emitted_queue[0]] > long_owed) begin
-                            long_owed = owed_at[emitted_queue[0]];
-                        end
-                    end
-                    void'(emitted_queue.pop_front());
-                end
             end
             if (shares > shares_most) begin
                 shares_most = shares;
@@ -643,9 +668,9 @@ module latency_tb;
             "drop": $display("STATE %s drop %0d needed %0d: %0d syntax errors, largest drop at an error %0d ring words, %0d drops at an error after the macroblock's last code (largest %0d words), %0d headers emitted after the last error",
                              case_name, (syntax_errors != 0 && emitted_after_error != 0) ? drop_largest : 0, state_needed,
                              syntax_errors, drop_largest, drops_after_last, drop_after_largest, emitted_after_error);
-            "owed": $display("STATE %s owed %0d needed %0d: %0d last codes with %0d rows owed released by the hold as a full store of %0d beats began to arrive (the first at cycle %0d, pack_behind low from cycle %0d), of %0d released by the hold (%0d with %0d rows owed, at most %0d), longest burst %0d beats",
+            "owed": $display("STATE %s owed %0d needed %0d: %0d last codes with %0d rows owed released by the hold as a full store of %0d beats began to arrive (the first at cycle %0d), of %0d released by the hold (%0d with %0d rows owed, at most %0d), longest burst %0d beats",
                              case_name, released_bursts, state_needed, released_bursts, threshold, depth, released_first,
-                             released_first_fall, released_codes, released_at_threshold, threshold, released_most,
+                             released_codes, released_at_threshold, threshold, released_most,
                              burst_longest);
             "shares": $display("STATE %s shares %0d needed %0d: at most %0d macroblocks past their last code with their records untaken (first at cycle %0d), %0d cycles with two or more",
                                case_name, shares_most, state_needed, shares_most, shares_first, shares_cycles);
