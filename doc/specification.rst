@@ -2893,9 +2893,9 @@ stays as it was.
      - 16 cycles or more with a macroblock between its last code and its
        decision and ``front_idle`` high (finding 53)
 
-A run is released by the hold when its last code comes at most 2 cycles after
+A last code is released by the hold when it comes at most 2 cycles after
 ``pack_behind`` falls. The threshold is the make variable
-``TRACE_LATENCY_THRESHOLD``, 4 for release 2.2's lane. The takes are held off
+``TRACE_LATENCY_THRESHOLD``, 4 for release 2.3's lane. The takes are held off
 by a force of the bench on the record store's start-up flag, which keeps
 ``rec_ready`` low. The lane itself never holds a take for 2 cycles, so the
 headers of ``take_behind`` can be up to 2 cycles later than the lane would
@@ -2912,8 +2912,14 @@ Lost cycles
 
 For the worst header of each set the summary gives the rows owed at its last
 code and the packer cycles lost at the 512x32 from that last code until the
-header's first segment enters the bit assembly. Only counted cycles are
-counted, and each cycle has at most one cause:
+header's first segment enters the bit assembly. The rows owed are the
+packer's takes in that span (tail words, escape and header segments, start
+codes and unit ends), each of which fills at most one output row. The figures
+of section Release 2.2: header latency at the lane's input rate counted the
+backlog and the records taken in the two cycles after the last code instead,
+which also takes in a full word waiting in the bit assembly, so the two can
+differ by one. For lost cycles only counted cycles are counted, and each cycle
+has at most one cause:
 
 .. list-table::
    :header-rows: 1
@@ -2939,7 +2945,8 @@ agrees with it when the packer's count reads 31.
 Release 2.2's lane
 ~~~~~~~~~~~~~~~~~~
 
-``make latency-trace-140b`` on release 2.2's series, worst header of each set
+``make latency-trace-140b`` on release 2.2's series (patches 10 to 13 and 15),
+worst header of each set
 in counted cycles, with the rows owed at its last code and its lost cycles.
 The regular sets hold 10,549 headers each and the directed set 3,668:
 
@@ -3012,7 +3019,7 @@ The regular sets hold 10,549 headers each and the directed set 3,668:
      - 1
    * - stops 4
      - 10 (``floor_b_alternate``)
-     - 4
+     - 3
      - 3
      - 1
      - 0
@@ -3048,7 +3055,7 @@ The regular sets hold 10,549 headers each and the directed set 3,668:
      - 1
    * - cut 4
      - 9 (``floor_p_vector``)
-     - 4
+     - 3
      - 3
      - 1
      - 0
@@ -3065,23 +3072,25 @@ The regular sets hold 10,549 headers each and the directed set 3,668:
      - 0
      - 15
 
-Every directed state is reached on release 2.2's lane. In ``owed_rows`` the
-4-code macroblock after one of 30 tail words is consumed with all 32 of its
-rows owed and a backlog of 0 in the cycle before, which is the cause traced in
-section Release 2.2: header latency at the lane's input rate. Its 14 late
-headers take 11 to 43 counted cycles. ``take_behind`` has one header of 11
-cycles with 4 rows owed and two input words. ``cut_tail`` drops 5 ring words
-at the syntax errors of its first and third pictures, before the cut
-macroblock's last code, and none at those of the second and fourth, where the
-macroblock of six tail words ahead of the cut one is emitted. No directed run
-drops a macroblock after its last code. ``long_increment`` emits 6 headers of
-increment 92 with at most 4 rows owed at the two last codes after each.
+Every directed state but that of ``owed_rows`` is reached on release 2.2's
+lane. Its hold releases a last code with at most 3 rows owed, so no release
+meets the threshold of 4. In ``owed_rows`` the 4-code macroblock after one of
+30 tail words is consumed with all 32 of its rows owed and a backlog of 0 in
+the cycle before, which is the cause traced in section Release 2.2: header
+latency at the lane's input rate. Its 14 late headers take 11 to 43 counted
+cycles. ``take_behind`` has one header of 11 cycles with 3 rows owed and two
+input words. ``cut_tail`` drops 5 ring words at the syntax errors of its first
+and third pictures, before the cut macroblock's last code, and none at those
+of the second and fourth, where the macroblock of six tail words ahead of the
+cut one is emitted. No directed run drops a macroblock after its last code.
+``long_increment`` emits 6 headers of increment 92 with at most 3 rows owed at
+the two last codes after each.
 
 The lanes of releases 1.0 and 2.0 write every directed header within 9
-counted cycles. They do not reach the states of ``take_behind`` (one share at
-most) and ``stuffing_end`` (never pending with the front idle), since their
-parser stops at each macroblock boundary and consumes a code only with 32
-valid bits.
+counted cycles. They do not reach the states of ``owed_rows`` (at most 3 rows
+owed at a release), ``take_behind`` (one share at most) and ``stuffing_end``
+(never pending with the front idle), since their parser stops at each
+macroblock boundary and consumes a code only with 32 valid bits.
 
 The directed set takes 2 to 4 seconds a lane, and the whole of ``make
 latency-runs-140b`` 16 to 17 minutes with ``THREADS=4`` (about 5.5 minutes a

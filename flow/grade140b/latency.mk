@@ -20,8 +20,8 @@ TRACE_LATENCY_HOLD := +hold_cycles=2000 +hold_after_words=40
 # run 28's stop sets, at one beat per cycle
 TRACE_LATENCY_STOP_SETS := $(INPUT_STOPS_SETS)
 
-# rows that the parser's hold lets a last code owe, which the owed_rows run must meet as the hold releases
-# (4 in release 2.2's lane; set it on the command line for a lane with another threshold)
+# rows that the parser's hold lets a last code owe, in packer takes, which the owed_rows run must meet as the hold
+# releases (4 in release 2.3's lane)
 TRACE_LATENCY_THRESHOLD := 4
 
 # the input stopped for 400 cycles after every packet end, and the record store's takes held off for 2 of every
