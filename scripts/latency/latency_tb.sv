@@ -173,7 +173,15 @@ module latency_tb;
     bit          withheld;
     longint      cycle;
 
-    assign withheld = burst_at_release && u_lane.pack_behind;
+    // The input is withheld only while the packer is still taking, since a lane whose hold waits for the bits after
+    // a last code would otherwise never see them.
+    int packer_quiet;
+
+    always @(posedge core_clk) begin
+        packer_quiet <= u_lane.u_packer.take ? 0 : packer_quiet + 1;
+    end
+
+    assign withheld = burst_at_release && u_lane.pack_behind && packer_quiet < 16;
     assign lin_valid = running && !withheld && stop_left == 0 && tokens >= 1.0 && beat_next < beat_count;
     assign lin_start = beat_word[beat_next][9];
     assign lin_end = beat_word[beat_next][8];
