@@ -2901,6 +2901,12 @@ by a force of the bench on the record store's start-up flag, which keeps
 headers of ``take_behind`` can be up to 2 cycles later than the lane would
 write them.
 
+In the release set and in ``owed_rows`` the input is withheld only while the
+packer has taken an item within the last 16 cycles. Release 2.3's hold can
+wait for the bits after a held candidate's last code, and six release runs of
+its lane stopped short of their beats while the input was withheld on
+``pack_behind`` alone.
+
 Each directed run prints a ``STATE`` line with its figure and the figure it
 needs. The summary fails a directed run without that line, and the judge fails
 where a run of the judged lane does not reach its state. The headers of the
@@ -3070,14 +3076,14 @@ The regular sets hold 10,549 headers each and the directed set 3,668:
      - 11
      - 0
      - 0
-     - 15
+     - 19
 
 Every directed state but that of ``owed_rows`` is reached on release 2.2's
 lane. Its hold releases a last code with at most 3 rows owed, so no release
 meets the threshold of 4. In ``owed_rows`` the 4-code macroblock after one of
 30 tail words is consumed with all 32 of its rows owed and a backlog of 0 in
 the cycle before, which is the cause traced in section Release 2.2: header
-latency at the lane's input rate. Its 14 late headers take 11 to 43 counted
+latency at the lane's input rate. Its 18 late headers take 11 to 43 counted
 cycles. ``take_behind`` has one header of 11 cycles with 3 rows owed and two
 input words. ``cut_tail`` drops 5 ring words at the syntax errors of its first
 and third pictures, before the cut macroblock's last code, and none at those
@@ -3092,7 +3098,58 @@ owed at a release), ``take_behind`` (one share at most) and ``stuffing_end``
 (never pending with the front idle), since their parser stops at each
 macroblock boundary and consumes a code only with 32 valid bits.
 
-The directed set takes 2 to 4 seconds a lane, and the whole of ``make
-latency-runs-140b`` 16 to 17 minutes with ``THREADS=4`` (about 5.5 minutes a
-lane, of which the stop and cut sets 3 take 62 to 85 seconds each and the
-other sets 10 to 28).
+Release 2.3's lane
+~~~~~~~~~~~~~~~~~~
+
+On release 2.3's series (patches 10 to 13 and 15 to 17) ``make
+latency-trace-140b`` passes: ``LATENCY PASS release 2.3: every header within
+10 cycles``, and every directed state is reached. No last code in any set owes
+more than 4 rows, and the lane's own assertions did not fire in any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Sets
+     - Worst (case)
+     - Rows owed
+     - Lost cycles of that header
+   * - full, link, release, held, stops 1 to 4, cut 1 to 4, link at 0.424
+     - 7 (``burst``)
+     - 0
+     - none
+   * - directed
+     - 9 (``take_behind``)
+     - 3
+     - 2 of read latency
+
+The directed states on this lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - State line
+   * - ``cut_tail``
+     - 4 syntax errors, 5 ring words dropped at the largest, 120 headers
+       emitted after the last error, worst header 7 cycles
+   * - ``owed_rows``
+     - 40 last codes with 4 rows owed released by the hold as a full store of
+       9 beats began to arrive, the first at cycle 3714, of 150 released;
+       worst header 8 cycles with 4 rows owed
+   * - ``take_behind``
+     - 2 macroblocks past their last code with their records untaken, first
+       at cycle 3572, for 288 cycles; worst header 9 cycles
+   * - ``long_increment``
+     - 6 headers of increment 92 under the held output, at most 3 rows owed
+       at the two last codes after each; worst header 7 cycles
+   * - ``stuffing_end``
+     - 4 stops of 400 cycles with a macroblock between its last code and its
+       decision and the front idle, the first from cycle 19347; worst header 7
+       cycles
+
+The directed set takes 2 to 4 seconds a lane. The whole of ``make
+latency-runs-140b`` took 16 to 17 minutes with ``THREADS=4`` on release 2.2's
+series and 14 on release 2.3's, the stop and cut sets 3 taking 52 to 85
+seconds each and every other set 10 to 28.
