@@ -2842,3 +2842,223 @@ every full-row case and 2.556 bits per cycle at the lowest ``floor_single``
 unit. The packer's header latency assertion still fires in the ``streams``
 case of sets 1, 2, 3 and 5 (3, 1, 1 and 1 times), as it did before patch 15.
 That is the open item of section Parser lead and header latency.
+
+Release 2.3: the header rule at one code per cycle
+--------------------------------------------------
+
+Release 2.3 changes the parser's hold so that it sees, in the cycle in which
+the parser would consume a macroblock's last code, every take that the
+packer must make ahead of that macroblock's header. The lane's function,
+bytes, clock and ports are release 2.2's. The change is in ``rtl/lane`` as
+patches after patch 15.
+
+Rows owed
+~~~~~~~~~
+
+The packer moves one item per cycle into its bit assembly: a tail word read
+from the ring, an escape segment, a header segment, a start code or a unit
+end. Each such take fills at most one output row, and a header is taken only
+after every item ahead of it. The count behind the hold is therefore kept in
+takes, called rows owed below, and it is the sum of these terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Term
+     - Rows
+     - Register
+   * - parser share
+     - W + H of the macroblock whose last code is consumed and which waits
+       to be taken by the decider
+     - ``share_parser_q``
+   * - decider share
+     - W + H of the macroblock in the decider, until its record is taken or
+       it is converted
+     - ``share_decider_q``
+   * - ring words
+     - words taken in with their record and not yet taken by the packer
+     - ``backlog_words`` less ``copied``
+   * - records
+     - H of every record in the record store, less the segments already
+       loaded from the head record
+     - ``record_takes`` less ``head_loaded``
+   * - staged
+     - the step and each queued segment that is not a tail segment
+     - ``step_valid``, ``segment_used``
+
+For a macroblock, W is the number of its tail words, ceil(tail bits / 32),
+which is the ``record_words`` that the ring takes in with its record, and H
+is 1 plus its escape segments: one while more than 33 of the total increment
+are left, a pair while more than 66 are left. A slice holds at most 120
+macroblocks, so H is at most 3. In an emergency picture an emitted
+macroblock's record carries 2 or 3 tail bits, so W is 1. A start code record
+and a unit end each count 1, a record of unit bits 0 (its words are ring
+words).
+
+A macroblock's share enters in the cycle after its last code, from registers:
+the decider's ``tail_bits_q`` with the front output's staged tail length,
+the parser's ``increment_q``, and the skipped increment that the decider
+leaves (``skipped_q`` with the decider idle, or its ``total_increment``
+while the macroblock ahead of it can still be converted, an upper bound). The
+share moves to the decider on the edge at which the decider takes the
+macroblock, and at the decision it is recomputed from the decider's own
+fields, which can only lower it. On the edge at which the record store takes
+the record, the share leaves and the ring words and the record's H enter, so
+the hand-over neither dips nor grows the count. Loads from the head record
+into the step, steps into segments and segments into the assembly move one
+take from one term to the next on one edge. The count falls only at a take,
+at a conversion (from its decision, since a converted macroblock writes
+nothing) and where a pending macroblock is dropped: at a syntax error or an
+overflow, where the parser clears ``previous_pending_q``. A candidate held
+in the decider's HOLD state, with ``mb_end_unknown`` high at an input stop,
+keeps its share until it is decided.
+
+Each share is saturated at 7 and the sum at 15, and the sum is registered as
+``owed_q``. A saturated share exceeds the threshold, so the hold is already
+set while it stands. ``pack_behind`` compares ``owed_q`` with a constant, and
+the parser still takes ``pack_behind`` into ``hold_q``, so no adder sits
+between a register and ``hold_q`` other than that compare and the
+extractor loop gains no logic.
+
+The hold of a last code in cycle t reads the sum of cycle t-2. No other last
+code falls in between, because a macroblock has at least 4 codes, and a unit
+record is taken at least 4 cycles before the next last code (a slice's bit
+record, then increment, type and two motion codes). Every other change of the
+count between t-2 and t is a take or an exit, so the count's growth in that
+span is zero, and the parser holds a last code while ``owed_q`` exceeds the
+threshold itself.
+
+Packer port budget
+~~~~~~~~~~~~~~~~~~
+
+The header's first row write comes at the later of two times: the last code
+plus the pipeline, and the takes of the R rows owed ahead of it plus the
+header's take and row write. The owed rows are taken while the header's own
+pipeline runs, so packer cycles lost to the 512x32 port count only inside
+that drain. In the worst case every owed row is a ring word that is not yet
+read. Its read can be granted in the cycle of the last code, the word reaches
+the packer 4 cycles after the grant (command register, the macro's read,
+read-data register), the words are taken one per cycle, the header is taken
+in the next cycle and its row written in the one after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 42 30
+
+   * - Term
+     - Cycles
+     - Bound in the RTL
+     - Assertion
+   * - pipeline
+     - 6
+     - hand-over in the cycle after the last code, decision, record take by
+       the record store's bypass, step load, take, row write
+     - the packer's header latency assertion
+   * - rows owed R
+     - at most 4
+     - ``hold_q`` from ``owed_q`` > 4
+     - at each last code, the rows owed are at most the threshold
+   * - read latency
+     - 4, once
+     - the arbiter's command register and the read-data register
+     - none (fixed by the pipeline)
+   * - full read buffer
+     - 0
+     - the ring's 4 buffered or in-flight words hold every owed row for R up
+       to 4
+     - no packer read waits for buffer space while at most 4 rows are owed
+       ahead of the oldest header not yet written
+   * - ring writes
+     - 0
+     - packer reads rank above every ring write; the front output's 4-word
+       queue holds what waits, and the parser stalls at 2 words
+     - no ring write is granted while the packer requests a read
+   * - input words
+     - at most 1
+     - packer reads rank above input words while rows are owed, except that
+       an input word that has lost the port 4 times wins the next cycle; a
+       flop queue holds the waiting words and ``lin_ready`` follows its
+       registered free space
+     - no input word waits for more than 4 packer reads; the input queue
+       never overflows
+   * - prefetch reads
+     - 0
+     - packer reads rank above prefetch reads (release 2.1's order)
+     - no prefetch read is granted while the packer requests a read
+
+With R at most 4 and one lost cycle, the header's row is written at most
+max(6, 4 + 4 + 1 + 1) = 10 counted cycles after its last code, so the
+threshold is 4. Three more assertions hold the count itself: it never grows
+without a share entering or a unit record being taken, it never wraps, and it
+is zero whenever no macroblock is pending, held or in the decider and the
+record store and packer are empty.
+
+Threshold and code rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The threshold must also leave the parser free on the floor cases.
+``make code-rate-owed-140b`` runs the code-rate check on release 2.2's lane
+with the bench computing this count from the lane's signals at every cycle,
+and fails where the hold, reading the count two cycles before a last code,
+would stop the parser in a full-row target slice. With a threshold of 4 no
+last code is held on any case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Case
+     - Last codes
+     - Count read by the hold, at most
+     - Rows owed at a last code, at most
+   * - ``floor_p``
+     - 1,440
+     - 4
+     - 1
+   * - ``floor_b_backward``
+     - 1,440
+     - 4
+     - 1
+   * - ``floor_b_forward``
+     - 1,200
+     - 4
+     - 1
+   * - ``floor_b_interpolated``
+     - 1,200
+     - 2
+     - 1
+   * - ``floor_p_vector``
+     - 1,440
+     - 4
+     - 2
+   * - ``floor_b_alternate``
+     - 1,440
+     - 4
+     - 2
+   * - ``floor_b_field``
+     - 720
+     - 0
+     - 0
+   * - ``floor_mixed``
+     - 1,440
+     - 3
+     - 1
+   * - ``floor_skip``
+     - 128
+     - 4
+     - 1
+   * - ``floor_single``
+     - 112
+     - 1
+     - 1
+
+The count reads 4 on the converted cases in the decision cycle of a
+candidate after a long converted run, whose share has two escape segments
+(W = 1, H = 3), and on ``floor_p_vector`` where a header and a tail word are
+owed behind a word not yet taken. With a threshold of 3 the hold would stop
+the parser at 14 to 228 last codes on seven of the ten cases, which
+``make code-rate-owed-140b-bad`` asserts; a threshold below 2 would hold it
+at every macroblock of ``floor_p_vector``. The threshold of 4 is therefore
+both the largest that the port budget allows and the smallest that keeps one
+code per cycle.

@@ -55,3 +55,31 @@ CODE_RATE_TABLE_140B := $(CODE_RATE_OUT)/table_140b
 code-rate-table-140b: $(G140B_APPLIED) $(CODE_RATE_INPUTS)
 	$(call code_rate_run,$(CODE_RATE_TABLE_140B),$(G140B_SRC),$(G140B_LANE_RTL),+define+CODE_RATE_CAUSES +define+CODE_RATE_R140B)
 	python3 $(CODE_RATE) table --release 2.1 --log $(CODE_RATE_TABLE_140B)/simulation.log --out $(CODE_RATE_TABLE_140B)/table.txt
+
+# release 2.3's hold stops a last code while the rows owed two cycles before exceed the threshold less the
+# count's largest growth; the bench computes that count on the lane it runs, and the judge fails where the hold
+# would stop the parser in a full-row target slice
+CODE_RATE_OWED_THRESHOLD := 4
+CODE_RATE_OWED_GROWTH := 0
+CODE_RATE_OWED_OUT := $(CODE_RATE_OUT)/owed
+.PHONY: code-rate-owed-140b code-rate-owed-140b-bad
+code-rate-owed-140b: $(G140B_APPLIED) $(CODE_RATE_INPUTS)
+	$(call code_rate_run,$(CODE_RATE_OWED_OUT),$(G140B_SRC),$(G140B_LANE_RTL),+define+CODE_RATE_OWED \
+		+owed_limit=$(shell expr $(CODE_RATE_OWED_THRESHOLD) - $(CODE_RATE_OWED_GROWTH)))
+	python3 $(CODE_RATE) judge --owed --log $(CODE_RATE_OWED_OUT)/simulation.log > $(CODE_RATE_OWED_OUT)/result.log; \
+		status=$$?; cat $(CODE_RATE_OWED_OUT)/result.log; exit $$status
+
+# one row less stops the parser on the converted and emitted 4-code cases, and a log without the rows-owed lines
+# must fail the judge
+CODE_RATE_OWED_BAD := $(CODE_RATE_OUT)/owed_bad
+code-rate-owed-140b-bad: $(G140B_APPLIED) $(CODE_RATE_INPUTS)
+	$(call code_rate_run,$(CODE_RATE_OWED_BAD),$(G140B_SRC),$(G140B_LANE_RTL),+define+CODE_RATE_OWED \
+		+owed_limit=$(shell expr $(CODE_RATE_OWED_THRESHOLD) - $(CODE_RATE_OWED_GROWTH) - 1))
+	! python3 $(CODE_RATE) judge --owed --log $(CODE_RATE_OWED_BAD)/simulation.log > $(CODE_RATE_OWED_BAD)/result.log
+	for name in floor_p floor_b_backward floor_b_forward floor_p_vector; do \
+		grep -q "^FAIL $$name: the hold would stop the parser at [0-9]* last codes" $(CODE_RATE_OWED_BAD)/result.log || exit 1; \
+	done
+	grep -v "^CODE_RATE OWED " $(CODE_RATE_OWED_BAD)/simulation.log > $(CODE_RATE_OWED_BAD)/no_owed.log
+	! python3 $(CODE_RATE) judge --owed --log $(CODE_RATE_OWED_BAD)/no_owed.log > $(CODE_RATE_OWED_BAD)/no_owed.txt
+	grep -q "^FAIL .*: no rows-owed line for a measured span" $(CODE_RATE_OWED_BAD)/no_owed.txt
+	@echo "rows-owed judge fails one row under the threshold and without its lines"

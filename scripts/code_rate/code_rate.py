@@ -54,6 +54,7 @@ class Run:
     ended: bool = False
     headers: int = -1
     latency: int = -1
+    owed: list = field(default_factory=list)
 
 
 def case_names(cases):
@@ -184,6 +185,12 @@ def read_log(path, names):
                 if not match or match.group(1) != current:
                     raise ValueError(line)
                 runs[current].headers, runs[current].latency = int(match.group(2)), int(match.group(3))
+            elif kind == "OWED":
+                match = re.fullmatch(r"CODE_RATE OWED (\S+) (\d+) (\d+) last codes, hold reads at most (\d+), "
+                                     r"(\d+) held at (\d+), (\d+) rows owed at most", line)
+                if not match or match.group(1) != current or int(match.group(2)) != len(runs[current].owed):
+                    raise ValueError(line)
+                runs[current].owed.append(tuple(int(value) for value in match.groups()[2:]))
             elif kind == "DONE":
                 done = True
             elif kind == "FAIL":
@@ -213,6 +220,7 @@ class Span:
     macroblocks: int
     stalls: dict
     activity: dict
+    owed: tuple = None
 
 
 def measured_spans(stream, run):
@@ -225,7 +233,10 @@ def measured_spans(stream, run):
         raise CheckError("{}: {} slice units in the log, {} in the stream".format(
             stream.name, len(slice_units), len(stream.slices)))
     spans = []
-    for (values, stalls, activity), unit, expected in zip(run.slices, slice_units, stream.slices):
+    owed = run.owed if run.owed else [None] * len(run.slices)
+    if len(owed) != len(run.slices):
+        raise CheckError("{}: {} rows-owed lines for {} slices".format(stream.name, len(owed), len(run.slices)))
+    for (values, stalls, activity), unit, expected, slice_owed in zip(run.slices, slice_units, stream.slices, owed):
         index, value, first, last, codes, bits = values
         label = "picture {} slice {:02x}".format(expected.picture, value)
         if value != expected.value:
@@ -241,9 +252,11 @@ def measured_spans(stream, run):
                 continue
             unit_values, unit_stalls = unit
             _, _, unit_first, unit_end, unit_codes, _ = unit_values
-            spans.append(Span(label, unit_codes, expected.unit_bits, unit_end - unit_first, 1, unit_stalls, {}))
+            spans.append(Span(label, unit_codes, expected.unit_bits, unit_end - unit_first, 1, unit_stalls, {},
+                              slice_owed))
         elif expected.full_row:
-            spans.append(Span(label, expected.codes, bits, last - first + 1, expected.macroblocks, stalls, activity))
+            spans.append(Span(label, expected.codes, bits, last - first + 1, expected.macroblocks, stalls, activity,
+                              slice_owed))
     if not spans:
         raise CheckError("{}: no target slice measured".format(stream.name))
     return spans
@@ -278,10 +291,34 @@ def judge(options):
                 "FAIL" if over else "pass"))
             if over:
                 failures.append("{}: {} of {} slices took more cycles than codes".format(name, len(over), len(spans)))
+    if options.owed:
+        failures += judge_owed(names, streams, runs)
     for failure in failures:
         print("FAIL " + failure)
     print("CODE RATE {}".format("FAIL" if failures else "PASS"))
     return 1 if failures else 0
+
+
+def judge_owed(names, streams, runs):
+    # the count behind release 2.3's hold, computed by the bench, must never reach the hold at a last code of a
+    # full-row target slice, or the parser would stop there
+    failures = []
+    print("rows owed by release 2.3's count at the last codes of the measured spans: what the hold reads two cycles "
+          "before each last code, and the rows owed ahead of its header")
+    for name in names:
+        spans = measured_spans(streams[name], runs[name])
+        if any(span.owed is None for span in spans):
+            raise CheckError("{}: no rows-owed line for a measured span".format(name))
+        codes = sum(span.owed[0] for span in spans)
+        seen = max(span.owed[1] for span in spans)
+        held = sum(span.owed[2] for span in spans)
+        limit = spans[0].owed[3]
+        owed = max(span.owed[4] for span in spans)
+        print("{:22s} {:6d} last codes  hold reads at most {:2d}, held above {} at {} of them, rows owed at most {:2d}"
+              "  {}".format(name, codes, seen, limit, held, owed, "FAIL" if held else "pass"))
+        if held:
+            failures.append("{}: the hold would stop the parser at {} last codes".format(name, held))
+    return failures
 
 
 def table(options):
@@ -418,6 +455,7 @@ def main(argv=None):
     judging = commands.add_parser("judge", help="check one code per cycle over every target slice")
     judging.add_argument("--cases", type=Path, default=Path("tests/cases"))
     judging.add_argument("--log", type=Path, required=True)
+    judging.add_argument("--owed", action="store_true", help="also judge the rows owed at each last code")
     tabling = commands.add_parser("table", help="write the cycle table of a run with stall causes")
     tabling.add_argument("--cases", type=Path, default=Path("tests/cases"))
     tabling.add_argument("--log", type=Path, required=True)

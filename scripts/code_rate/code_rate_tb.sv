@@ -243,6 +243,86 @@ module code_rate_tb;
     endfunction
 `endif
 
+    // rows owed by the count behind release 2.3's hold, computed from the lane's observed signals: a macroblock's
+    // share from the cycle after its last code until its record is taken or it leaves, then its ring words and
+    // header rows through the record store, the packer's step and segments and the assembly
+`ifdef CODE_RATE_OWED
+    `define DECIDER u_lane.u_front.u_decider
+    `define PACKER u_lane.u_packer
+    int owed_limit;
+    int record_queue [$];
+    int owed_sum [4];
+    int share_parser;
+    int share_decider;
+    int share_pending [3];
+    bit last_seen [3];
+    int slice_last_codes;
+    int slice_holds;
+    int slice_seen_worst;
+    int slice_owed_worst;
+
+    // escape segments ahead of a header: a pair while more than 66 are left, else one while more than 33 are left
+    function automatic int escape_takes(int increment);
+        return int'(increment > 33) + int'(increment > 99);
+    endfunction
+
+    function automatic int record_takes(logic [63:0] data);
+        case (data[63:60])
+            4'd1: return 1;
+            4'd3: return 1 + escape_takes(int'(data[24:13]));
+            4'd4: return 1;
+            default: return 0;
+        endcase
+    endfunction
+
+    // a tail segment's words are ring words
+    function automatic int segment_takes(logic [1:0] kind);
+        return (kind == 2'd2) ? 0 : 1;
+    endfunction
+
+    function automatic int packer_takes();
+        int takes;
+        takes = 0;
+        if (`PACKER.step_valid) begin
+            takes += segment_takes(`PACKER.step_kind);
+        end
+        if (`PACKER.segment_used != 2'd0) begin
+            takes += segment_takes(`PACKER.segment[`PACKER.segment_read].kind);
+        end
+        if (`PACKER.segment_used == 2'd2) begin
+            takes += segment_takes(`PACKER.segment[!`PACKER.segment_read].kind);
+        end
+        return takes;
+    endfunction
+
+    // the head record less the segments that its step loads have staged, and every record behind it
+    function automatic int store_takes();
+        int takes;
+        takes = 0;
+        foreach (record_queue[index]) begin
+            takes += record_queue[index];
+        end
+        if (record_queue.size() != 0 && `PACKER.phase == 2'd1) begin
+            takes -= record_queue[0] - 1 - escape_takes(int'(`PACKER.increment_left));
+        end else if (record_queue.size() != 0 && `PACKER.phase == 2'd2) begin
+            takes -= record_queue[0];
+        end
+        return takes;
+    endfunction
+
+    function automatic int share_of_pending();
+        int tail;
+        int words;
+        int increment;
+        tail = int'(`DECIDER.tail_bits_q)
+            + (u_lane.u_front.u_output.count_tail ? int'(u_lane.u_front.u_output.count_length) : 0);
+        words = `PARSER.emergency_q ? 1 : (tail + 31) / 32;
+        increment = int'(`PARSER.increment_q)
+            + int'((`DECIDER.state_q != 3'd0) ? `DECIDER.total_increment : `DECIDER.skipped_q);
+        return (words + 1 + escape_takes(increment) > 7) ? 7 : words + 1 + escape_takes(increment);
+    endfunction
+`endif
+
     // a slice's span runs from its first macroblock code to its last, so cycles after a code are held
     // back until the next code of the slice
     int     slice_index;
@@ -280,8 +360,19 @@ module code_rate_tb;
             $display("CODE_RATE SLICE %s %0d %02x %0d %0d %0d %0d causes%s activity%s", case_name, slice_index,
                      slice_value, span_open ? span_first : -1, span_open ? span_last : -1, span_codes, span_bits,
                      counts(span_cause, CAUSES), counts(span_activity, ACTIVITIES));
+`ifdef CODE_RATE_OWED
+            $display("CODE_RATE OWED %s %0d %0d last codes, hold reads at most %0d, %0d held at %0d, %0d rows owed at most",
+                     case_name, slice_index, slice_last_codes, slice_seen_worst, slice_holds, owed_limit,
+                     slice_owed_worst);
+`endif
             slice_index++;
         end
+`ifdef CODE_RATE_OWED
+        slice_last_codes = 0;
+        slice_holds = 0;
+        slice_seen_worst = 0;
+        slice_owed_worst = 0;
+`endif
         slice_open = 1'b0;
     endtask
 
@@ -356,6 +447,61 @@ module code_rate_tb;
         end
     end
 
+`ifdef CODE_RATE_OWED
+    always @(posedge core_clk) begin
+        int sum;
+        int share;
+        if (!running) begin
+            record_queue.delete();
+            share_parser = 0;
+            share_decider = 0;
+            foreach (owed_sum[index]) owed_sum[index] = 0;
+            foreach (last_seen[index]) last_seen[index] = 1'b0;
+        end else begin
+            // the sum of this cycle's registers, saturated as the count is
+            sum = share_parser + share_decider + int'(u_lane.ring_words) - int'(u_lane.u_ring.copied) + store_takes()
+                + packer_takes();
+            if (sum > 15) sum = 15;
+            for (int step = 3; step > 0; step--) owed_sum[step] = owed_sum[step - 1];
+            owed_sum[0] = sum;
+            for (int step = 2; step > 0; step--) begin
+                last_seen[step] = last_seen[step - 1];
+                share_pending[step] = share_pending[step - 1];
+            end
+            last_seen[0] = u_lane.mb_last;
+
+            // the hold of a last code reads the sum of two cycles before, and the rows owed ahead of it are the sum
+            // two cycles after, less its own share
+            if (u_lane.mb_last && slice_open) begin
+                slice_last_codes++;
+                if (owed_sum[2] > slice_seen_worst) slice_seen_worst = owed_sum[2];
+                if (owed_sum[2] > owed_limit) slice_holds++;
+            end
+            if (last_seen[2] && sum - share_pending[1] > slice_owed_worst) slice_owed_worst = sum - share_pending[1];
+
+            // register updates at this edge
+            share = `PARSER.previous_pending_q ? share_of_pending() : 0;
+            share_pending[0] = share;
+            // a conversion owes no rows from its decision on
+            if (`DECIDER.finish || (`DECIDER.mb_done && !`DECIDER.mb_emitted)) begin
+                share_decider = 0;
+            end
+            if (`PARSER.previous_pending_q && `PARSER.decide && `DECIDER.state_q == 3'd0) begin
+                share_decider = share;
+                share_parser = 0;
+            end else begin
+                share_parser = share;
+            end
+            if (u_lane.u_records.accept) begin
+                record_queue.push_back(record_takes(u_lane.rec_data));
+            end
+            if (u_lane.head_pop) begin
+                void'(record_queue.pop_front());
+            end
+        end
+    end
+`endif
+
     // each case from reset, with the lane's input full and its output never held
     initial begin
         string list;
@@ -373,6 +519,12 @@ module code_rate_tb;
             $display("CODE_RATE FAIL cannot read %s", list);
             $finish;
         end
+`ifdef CODE_RATE_OWED
+        if (!$value$plusargs("owed_limit=%d", owed_limit)) begin
+            $display("CODE_RATE FAIL no +owed_limit=N");
+            $finish;
+        end
+`endif
         $display("CODE_RATE CAUSES%s", names(CAUSE_NAME, CAUSES));
         $display("CODE_RATE ACTIVITIES%s", names(ACTIVITY_NAME, ACTIVITIES));
         while ($fscanf(file, "%s %s\n", case_name, path) == 2) begin
