@@ -187,7 +187,7 @@ def read_log(path, names):
                 runs[current].headers, runs[current].latency = int(match.group(2)), int(match.group(3))
             elif kind == "OWED":
                 match = re.fullmatch(r"CODE_RATE OWED (\S+) (\d+) (\d+) last codes, hold reads at most (\d+), "
-                                     r"(\d+) held at (\d+), (\d+) rows owed at most", line)
+                                     r"(\d+) held at (\d+), (\d+) rows owed at most, (\d+) cycles differ", line)
                 if not match or match.group(1) != current or int(match.group(2)) != len(runs[current].owed):
                     raise ValueError(line)
                 runs[current].owed.append(tuple(int(value) for value in match.groups()[2:]))
@@ -304,7 +304,8 @@ def judge_owed(names, streams, runs):
     # full-row target slice, or the parser would stop there
     failures = []
     print("rows owed by release 2.3's count at the last codes of the measured spans: what the hold reads two cycles "
-          "before each last code, and the rows owed ahead of its header")
+          "before each last code, the rows owed in the cycle of the last code, and the cycles in which the lane's own "
+          "count differs from the bench's")
     for name in names:
         spans = measured_spans(streams[name], runs[name])
         if any(span.owed is None for span in spans):
@@ -314,10 +315,14 @@ def judge_owed(names, streams, runs):
         held = sum(span.owed[2] for span in spans)
         limit = spans[0].owed[3]
         owed = max(span.owed[4] for span in spans)
-        print("{:22s} {:6d} last codes  hold reads at most {:2d}, held above {} at {} of them, rows owed at most {:2d}"
-              "  {}".format(name, codes, seen, limit, held, owed, "FAIL" if held else "pass"))
+        differ = sum(span.owed[5] for span in spans)
+        print("{:22s} {:6d} last codes  hold reads at most {:2d}, held above {} at {} of them, rows owed at most {:2d}, "
+              "{} cycles differ from the lane's count  {}".format(name, codes, seen, limit, held, owed, differ,
+                                                                 "FAIL" if held or differ else "pass"))
         if held:
             failures.append("{}: the hold would stop the parser at {} last codes".format(name, held))
+        if differ:
+            failures.append("{}: the lane's count differs from the bench's in {} cycles".format(name, differ))
     return failures
 
 

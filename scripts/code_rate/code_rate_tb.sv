@@ -254,12 +254,11 @@ module code_rate_tb;
     int owed_sum [4];
     int share_parser;
     int share_decider;
-    int share_pending [3];
-    bit last_seen [3];
     int slice_last_codes;
     int slice_holds;
     int slice_seen_worst;
     int slice_owed_worst;
+    int slice_differ;
 
     // escape segments ahead of a header: a pair while more than 66 are left, else one while more than 33 are left
     function automatic int escape_takes(int increment);
@@ -361,9 +360,9 @@ module code_rate_tb;
                      slice_value, span_open ? span_first : -1, span_open ? span_last : -1, span_codes, span_bits,
                      counts(span_cause, CAUSES), counts(span_activity, ACTIVITIES));
 `ifdef CODE_RATE_OWED
-            $display("CODE_RATE OWED %s %0d %0d last codes, hold reads at most %0d, %0d held at %0d, %0d rows owed at most",
+            $display("CODE_RATE OWED %s %0d %0d last codes, hold reads at most %0d, %0d held at %0d, %0d rows owed at most, %0d cycles differ",
                      case_name, slice_index, slice_last_codes, slice_seen_worst, slice_holds, owed_limit,
-                     slice_owed_worst);
+                     slice_owed_worst, slice_differ);
 `endif
             slice_index++;
         end
@@ -372,6 +371,7 @@ module code_rate_tb;
         slice_holds = 0;
         slice_seen_worst = 0;
         slice_owed_worst = 0;
+        slice_differ = 0;
 `endif
         slice_open = 1'b0;
     endtask
@@ -456,7 +456,6 @@ module code_rate_tb;
             share_parser = 0;
             share_decider = 0;
             foreach (owed_sum[index]) owed_sum[index] = 0;
-            foreach (last_seen[index]) last_seen[index] = 1'b0;
         end else begin
             // the sum of this cycle's registers, saturated as the count is
             sum = share_parser + share_decider + int'(u_lane.ring_words) - int'(u_lane.u_ring.copied) + store_takes()
@@ -464,24 +463,20 @@ module code_rate_tb;
             if (sum > 15) sum = 15;
             for (int step = 3; step > 0; step--) owed_sum[step] = owed_sum[step - 1];
             owed_sum[0] = sum;
-            for (int step = 2; step > 0; step--) begin
-                last_seen[step] = last_seen[step - 1];
-                share_pending[step] = share_pending[step - 1];
-            end
-            last_seen[0] = u_lane.mb_last;
+            // the lane's own count is the sum of the cycle before, saturated
+            if (slice_open && int'(`PACKER.owed_q) != owed_sum[1]) slice_differ++;
 
             // the hold of a last code reads the sum of two cycles before, and the rows owed ahead of it are the sum
-            // two cycles after, less its own share
+            // of its own cycle, which does not yet hold its share
             if (u_lane.mb_last && slice_open) begin
                 slice_last_codes++;
                 if (owed_sum[2] > slice_seen_worst) slice_seen_worst = owed_sum[2];
                 if (owed_sum[2] > owed_limit) slice_holds++;
+                if (sum > slice_owed_worst) slice_owed_worst = sum;
             end
-            if (last_seen[2] && sum - share_pending[1] > slice_owed_worst) slice_owed_worst = sum - share_pending[1];
 
             // register updates at this edge
             share = `PARSER.previous_pending_q ? share_of_pending() : 0;
-            share_pending[0] = share;
             // a conversion owes no rows from its decision on
             if (`DECIDER.finish || (`DECIDER.mb_done && !`DECIDER.mb_emitted)) begin
                 share_decider = 0;
