@@ -1,0 +1,1 @@
+s/^        if (input_request \&\& (input_forced || !rows_owed)) begin$/        if (prefetch_request \&\& prefetch_starving \&\& packer_request \&\& !input_request) begin\n            prefetch_grant = 1'b1;\n        end else if (input_request \&\& (input_forced || !rows_owed)) begin/

@@ -1,0 +1,1 @@
+s/ \&\& queue_used <= 4'(QUEUE_WORDS - 4);$/;/

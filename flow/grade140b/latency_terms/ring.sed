@@ -1,0 +1,1 @@
+s/^        if (input_request \&\& (input_forced || !rows_owed)) begin$/        if (ring_request \&\& packer_request) begin\n            ring_grant = 1'b1;\n        end else if (input_request \&\& (input_forced || !rows_owed)) begin/
