@@ -16,8 +16,12 @@ macroblock, and leaves on the edge at which the record store takes its record, w
 takes enter. A conversion leaves at its decision, a pending macroblock where the parser drops it (syntax error or
 overflow), and a candidate held for the bits after its last code keeps its share. The record store keeps the takes
 of the records it holds, and the packer the loads it has made from the head record, counting every load but the
-tail step and the record's pop, up to the head record's takes (design review, finding 55). The parser still takes
-pack_behind into hold_q, so the extractor loop gains no logic. The specification's section Release 2.3: the header
+tail step and the record's pop, up to the head record's takes (design review, finding 55). While a macroblock waits for the
+bits after its last code (mb_end_unknown) the hold is released, since no later last code can come before those bits
+and the next one comes at least three cycles after them. Without that, the release set of make latency-trace-140b,
+which withholds the input while pack_behind is high, stopped in six cases (streams: 4,623 of 6,568 beats taken),
+because the share of a macroblock waiting for input kept pack_behind high. The parser still takes pack_behind into
+hold_q, so the extractor loop gains no logic. The specification's section Release 2.3: the header
 rule at one code per cycle derives the threshold.
 
 Assertions, simulation only: the rows owed in the cycle of each last code are at most the threshold (finding 58);
@@ -29,8 +33,8 @@ packer are empty; no packer read of a word ahead of a header not yet written wai
 (finding 57).
 
 diff -ruN a/rtl/lane/bronzite_decider.sv b/rtl/lane/bronzite_decider.sv
---- a/rtl/lane/bronzite_decider.sv	2026-12-23 06:52:55.128582435 +0000
-+++ b/rtl/lane/bronzite_decider.sv	2026-12-23 06:52:55.134304821 +0000
+--- a/rtl/lane/bronzite_decider.sv	2026-12-23 07:28:12.235862310 +0000
++++ b/rtl/lane/bronzite_decider.sv	2026-12-23 07:28:12.242982934 +0000
 @@ -62,7 +62,12 @@
  
      output logic        st_converted,
@@ -72,8 +76,8 @@ diff -ruN a/rtl/lane/bronzite_decider.sv b/rtl/lane/bronzite_decider.sv
      always_ff @(posedge core_clk) begin
          if (rst_n && port_rst_n) begin
 diff -ruN a/rtl/lane/bronzite_front.sv b/rtl/lane/bronzite_front.sv
---- a/rtl/lane/bronzite_front.sv	2026-12-23 06:52:55.128735571 +0000
-+++ b/rtl/lane/bronzite_front.sv	2026-12-23 06:52:55.134405159 +0000
+--- a/rtl/lane/bronzite_front.sv	2026-12-23 07:28:12.236078885 +0000
++++ b/rtl/lane/bronzite_front.sv	2026-12-23 07:28:12.243125050 +0000
 @@ -46,7 +46,12 @@
      output logic        front_idle,
      output logic        st_syntax_error,
@@ -186,8 +190,8 @@ diff -ruN a/rtl/lane/bronzite_front.sv b/rtl/lane/bronzite_front.sv
          if (rst_n && port_rst_n) begin
              assert (!(decider_request && parser_request)) else $error("front output requested twice in one cycle");
 diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
---- a/rtl/lane/bronzite_lane.sv	2026-12-23 06:52:55.128845377 +0000
-+++ b/rtl/lane/bronzite_lane.sv	2026-12-23 06:52:55.134226624 +0000
+--- a/rtl/lane/bronzite_lane.sv	2026-12-23 07:28:12.236266857 +0000
++++ b/rtl/lane/bronzite_lane.sv	2026-12-23 07:28:12.242761449 +0000
 @@ -122,6 +122,19 @@
      logic [23:0] report_bytes;
      logic        report_ack;
@@ -277,8 +281,8 @@ diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
  
      bronzite_output_fifo u_output_fifo (
 diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
---- a/rtl/lane/bronzite_packer.sv	2026-12-23 06:52:55.129089775 +0000
-+++ b/rtl/lane/bronzite_packer.sv	2026-12-23 06:52:55.134661428 +0000
+--- a/rtl/lane/bronzite_packer.sv	2026-12-23 07:28:12.236670844 +0000
++++ b/rtl/lane/bronzite_packer.sv	2026-12-23 07:28:12.243475987 +0000
 @@ -8,7 +8,6 @@
      input  logic [63:0] head_data,
      output logic        head_pop,
@@ -309,7 +313,7 @@ diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
  );
  
      localparam logic [3:0] KIND_START = 4'd1;
-@@ -595,13 +607,41 @@
+@@ -595,13 +607,47 @@
      assign report_program = report_entry[report_read][29:24];
      assign report_bytes = report_entry[report_read][23:0];
  
@@ -329,6 +333,7 @@ diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
 +    logic [1:0]  staged;
 +    logic [10:0] backlog;
 +    logic [3:0]  owed_q;
++    logic        end_wait_q;
 +
 +    always_ff @(posedge core_clk or negedge rst_n) begin
 +        if (!rst_n) begin
@@ -349,16 +354,21 @@ diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
 +    always_ff @(posedge core_clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            owed_q <= '0;
++            end_wait_q <= 1'b0;
 +        end else begin
 +            owed_q <= (backlog > 11'd15) ? 4'd15 : backlog[3:0];
++            end_wait_q <= mb_end_unknown;
 +        end
 +    end
 +
-+    assign pack_behind = owed_q > THRESHOLD;
++    // While a macroblock waits for the bits after its last code, no later last code can come, and the hold is
++    // released so that it never waits on input itself. The next last code comes at least three cycles after those
++    // bits, when the hold reads the count again.
++    assign pack_behind = owed_q > THRESHOLD && !end_wait_q;
  
      assign pack_idle = records_empty && phase == PHASE_RECORD && !step_valid && segment_used == 2'd0 && report_used == 2'd0 && !report_ready;
  
-@@ -698,4 +738,45 @@
+@@ -698,4 +744,45 @@
          !(mb_done && mb_emitted && !latency_waiting))
          else $error("macroblock decided without its last code");
  
@@ -405,8 +415,8 @@ diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
 +
  endmodule
 diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
---- a/rtl/lane/bronzite_parser.sv	2026-12-23 06:52:55.129150889 +0000
-+++ b/rtl/lane/bronzite_parser.sv	2026-12-23 06:52:55.134738844 +0000
+--- a/rtl/lane/bronzite_parser.sv	2026-12-23 07:28:12.236887760 +0000
++++ b/rtl/lane/bronzite_parser.sv	2026-12-23 07:28:12.243695959 +0000
 @@ -37,6 +37,7 @@
      output logic        decide_open,
      output logic        end_known,
@@ -424,8 +434,8 @@ diff -ruN a/rtl/lane/bronzite_parser.sv b/rtl/lane/bronzite_parser.sv
      always_ff @(posedge core_clk) begin
          if (rst_n) begin
 diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
---- a/rtl/lane/bronzite_records.sv	2026-12-23 06:52:55.129276404 +0000
-+++ b/rtl/lane/bronzite_records.sv	2026-12-23 06:52:55.134890818 +0000
+--- a/rtl/lane/bronzite_records.sv	2026-12-23 07:28:12.237201117 +0000
++++ b/rtl/lane/bronzite_records.sv	2026-12-23 07:28:12.243904180 +0000
 @@ -15,7 +15,13 @@
      input  logic        head_pop,
  
@@ -495,8 +505,8 @@ diff -ruN a/rtl/lane/bronzite_records.sv b/rtl/lane/bronzite_records.sv
 +
  endmodule
 diff -ruN a/rtl/lane/bronzite_ring.sv b/rtl/lane/bronzite_ring.sv
---- a/rtl/lane/bronzite_ring.sv	2026-12-23 06:52:55.129328372 +0000
-+++ b/rtl/lane/bronzite_ring.sv	2026-12-23 06:52:55.134946602 +0000
+--- a/rtl/lane/bronzite_ring.sv	2026-12-23 07:28:12.237266750 +0000
++++ b/rtl/lane/bronzite_ring.sv	2026-12-23 07:28:12.243966406 +0000
 @@ -30,7 +30,10 @@
      output logic [31:0] word_data,
      input  logic        word_pop,

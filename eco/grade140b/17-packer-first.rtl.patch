@@ -17,8 +17,8 @@ Assertions, simulation only: no ring write and no prefetch read is granted while
 word waits more than four cycles, and the input queue never overflows.
 
 diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
---- a/rtl/lane/bronzite_lane.sv	2026-12-23 06:52:55.139532601 +0000
-+++ b/rtl/lane/bronzite_lane.sv	2026-12-23 06:52:55.145471763 +0000
+--- a/rtl/lane/bronzite_lane.sv	2026-12-23 07:28:12.248245299 +0000
++++ b/rtl/lane/bronzite_lane.sv	2026-12-23 07:28:12.254875335 +0000
 @@ -47,6 +47,8 @@
      logic        lane_rst_n;
  
@@ -54,8 +54,8 @@ diff -ruN a/rtl/lane/bronzite_lane.sv b/rtl/lane/bronzite_lane.sv
          .share_entry     (share_entry),
          .share_excess    (share_excess),
 diff -ruN a/rtl/lane/bronzite_lane_arbiter.sv b/rtl/lane/bronzite_lane_arbiter.sv
---- a/rtl/lane/bronzite_lane_arbiter.sv	2026-12-23 06:52:55.139813857 +0000
-+++ b/rtl/lane/bronzite_lane_arbiter.sv	2026-12-23 06:52:55.145766735 +0000
+--- a/rtl/lane/bronzite_lane_arbiter.sv	2026-12-23 07:28:12.248552725 +0000
++++ b/rtl/lane/bronzite_lane_arbiter.sv	2026-12-23 07:28:12.255551751 +0000
 @@ -6,6 +6,8 @@
      input  logic        input_request,
      input  logic [5:0]  input_address,
@@ -131,8 +131,8 @@ diff -ruN a/rtl/lane/bronzite_lane_arbiter.sv b/rtl/lane/bronzite_lane_arbiter.s
      always_ff @(posedge core_clk or negedge rst_n) begin
          if (!rst_n) begin
 diff -ruN a/rtl/lane/bronzite_lane_input.sv b/rtl/lane/bronzite_lane_input.sv
---- a/rtl/lane/bronzite_lane_input.sv	2026-12-23 06:52:55.139894779 +0000
-+++ b/rtl/lane/bronzite_lane_input.sv	2026-12-23 06:52:55.145821788 +0000
+--- a/rtl/lane/bronzite_lane_input.sv	2026-12-23 07:28:12.248602638 +0000
++++ b/rtl/lane/bronzite_lane_input.sv	2026-12-23 07:28:12.255689118 +0000
 @@ -13,6 +13,7 @@
      output logic        write_request,
      output logic [5:0]  write_address,
@@ -309,8 +309,8 @@ diff -ruN a/rtl/lane/bronzite_lane_input.sv b/rtl/lane/bronzite_lane_input.sv
  
  endmodule
 diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
---- a/rtl/lane/bronzite_packer.sv	2026-12-23 06:52:55.140000397 +0000
-+++ b/rtl/lane/bronzite_packer.sv	2026-12-23 06:52:55.145966770 +0000
+--- a/rtl/lane/bronzite_packer.sv	2026-12-23 07:28:12.248748912 +0000
++++ b/rtl/lane/bronzite_packer.sv	2026-12-23 07:28:12.255868334 +0000
 @@ -34,6 +34,7 @@
  
      output logic        pack_idle,
@@ -319,10 +319,10 @@ diff -ruN a/rtl/lane/bronzite_packer.sv b/rtl/lane/bronzite_packer.sv
  
      input  logic [3:0]  share_rows,
      input  logic [2:0]  share_entry,
-@@ -642,6 +643,7 @@
-     end
- 
-     assign pack_behind = owed_q > THRESHOLD;
+@@ -648,6 +649,7 @@
+     // released so that it never waits on input itself. The next last code comes at least three cycles after those
+     // bits, when the hold reads the count again.
+     assign pack_behind = owed_q > THRESHOLD && !end_wait_q;
 +    assign rows_owed = owed_q != 4'd0;
  
      assign pack_idle = records_empty && phase == PHASE_RECORD && !step_valid && segment_used == 2'd0 && report_used == 2'd0 && !report_ready;
