@@ -2848,9 +2848,11 @@ Release 2.3: the header rule at one code per cycle
 
 Release 2.3 changes the parser's hold so that it sees, in the cycle in which
 the parser would consume a macroblock's last code, every take that the
-packer must make ahead of that macroblock's header. The lane's function,
-bytes, clock and ports are release 2.2's. The change is in ``rtl/lane`` as
-patches after patch 15.
+packer must make ahead of that macroblock's header, and it gives the
+packer's reads of the 512x32 the first place while such takes are owed.
+The lane's function, output bytes, clock and ports are release 2.2's. The
+change is patch 16 (the count and the hold) and patch 17 (the port order
+and the input queue).
 
 Rows owed
 ~~~~~~~~~
@@ -2875,14 +2877,14 @@ takes, called rows owed below, and it is the sum of these terms:
    * - decider share
      - W + H of the macroblock in the decider, until its record is taken or
        it is converted
-     - ``share_decider_q``
+     - ``share_q`` (decider)
    * - ring words
      - words taken in with their record and not yet taken by the packer
      - ``backlog_words`` less ``copied``
    * - records
-     - H of every record in the record store, less the segments already
-       loaded from the head record
-     - ``record_takes`` less ``head_loaded``
+     - the takes of every record in the record store, less the loads
+       already made from the head record
+     - ``takes_q`` (records) less ``head_loaded``
    * - staged
      - the step and each queued segment that is not a tail segment
      - ``step_valid``, ``segment_used``
@@ -2890,44 +2892,56 @@ takes, called rows owed below, and it is the sum of these terms:
 For a macroblock, W is the number of its tail words, ceil(tail bits / 32),
 which is the ``record_words`` that the ring takes in with its record, and H
 is 1 plus its escape segments: one while more than 33 of the total increment
-are left, a pair while more than 66 are left. A slice holds at most 120
-macroblocks, so H is at most 3. In an emergency picture an emitted
-macroblock's record carries 2 or 3 tail bits, so W is 1. A start code record
-and a unit end each count 1, a record of unit bits 0 (its words are ring
-words).
+are left, a pair while more than 66 are left, so that H = 1 + (n > 33) +
+(n > 99) + (n > 165) and so on, exact up to an increment of 429. A slice
+holds at most 120 macroblocks, so H is at most 3 in a valid stream. In an
+emergency picture an emitted macroblock's record carries 2 or 3 tail bits,
+so W is 1. A start code record and a unit end each count one take, a record
+of unit bits none (its words are ring words).
 
-A macroblock's share enters in the cycle after its last code, from registers:
-the decider's ``tail_bits_q`` with the front output's staged tail length,
-the parser's ``increment_q``, and the skipped increment that the decider
-leaves (``skipped_q`` with the decider idle, or its ``total_increment``
-while the macroblock ahead of it can still be converted, an upper bound). The
-share moves to the decider on the edge at which the decider takes the
-macroblock, and at the decision it is recomputed from the decider's own
-fields, which can only lower it. On the edge at which the record store takes
-the record, the share leaves and the ring words and the record's H enter, so
-the hand-over neither dips nor grows the count. Loads from the head record
-into the step, steps into segments and segments into the assembly move one
-take from one term to the next on one edge. The count falls only at a take,
-at a conversion (from its decision, since a converted macroblock writes
-nothing) and where a pending macroblock is dropped: at a syntax error or an
-overflow, where the parser clears ``previous_pending_q``. A candidate held
-in the decider's HOLD state, with ``mb_end_unknown`` high at an input stop,
-keeps its share until it is decided.
+A macroblock's share is computed from registers in the cycle after its last
+code c: the decider's ``tail_bits_q`` with the front output's staged tail
+length, the parser's ``increment_q``, and the skipped increment that the
+decider leaves (``skipped_q`` with the decider idle, or its
+``total_increment`` while the macroblock ahead of it can still be
+converted, an upper bound). It is registered at the end of c+1, so it is in
+the count from c+2, and the hold of the next last code, at c+4 for a 4-code
+macroblock, reads exactly that cycle. There is no spare cycle in this path.
+The share moves to the decider on the edge at which the decider takes the
+macroblock. The decider is idle then, so ``skipped_q`` is final and the share
+handed over is exact. On the edge at which the record store takes the record
+the share leaves and the ring words and the record's takes enter, so the
+hand-over neither dips nor grows the count while the share is below its
+saturation. Every load from the head record into the step (escapes and a
+header that is not the record's pop) raises ``head_loaded`` by one, up to the
+head record's takes, and the record's pop returns it to zero, so loads,
+steps into segments and segments into the assembly each move one take from
+one term to the next on one edge. The count falls only at a take, at a
+conversion (from its decision, since a converted macroblock writes nothing)
+and where the parser drops a pending macroblock at a syntax error or an
+overflow. A candidate held in the decider's HOLD state keeps its share until
+it is decided.
 
 Each share is saturated at 7 and the sum at 15, and the sum is registered as
-``owed_q``. A saturated share exceeds the threshold, so the hold is already
-set while it stands. ``pack_behind`` compares ``owed_q`` with a constant, and
-the parser still takes ``pack_behind`` into ``hold_q``, so no adder sits
-between a register and ``hold_q`` other than that compare and the
-extractor loop gains no logic.
+``owed_q``. At the record take of a macroblock with a saturated share (more
+than 6 tail words, as in ``streams`` and ``burst``) the count grows by the
+record's words and takes less 7, with the hold already set. ``pack_behind``
+is ``owed_q`` greater than the threshold, with the hold released while a
+macroblock waits for the bits after its last code (``mb_end_unknown``,
+registered): no later last code can come before those bits, and the next one
+comes at least three cycles after them, when the hold reads the count again.
+The parser still takes ``pack_behind`` into ``hold_q``. The fan-in of
+``pack_behind`` in the elaborated packer holds one compare, one inverter and
+one AND gate, fed by the registers ``owed_q`` and ``end_wait_q`` (read by
+hand in Yosys, assertions left out), so no adder sits between a register and
+``hold_q`` and the extractor loop gains no logic.
 
-The hold of a last code in cycle t reads the sum of cycle t-2. No other last
+The hold of a last code in cycle c reads the sum of cycle c-2. No other last
 code falls in between, because a macroblock has at least 4 codes, and a unit
-record is taken at least 4 cycles before the next last code (a slice's bit
-record, then increment, type and two motion codes). Every other change of the
-count between t-2 and t is a take or an exit, so the count's growth in that
-span is zero, and the parser holds a last code while ``owed_q`` exceeds the
-threshold itself.
+record is taken at least 3 cycles before the next last code. Every other
+change of the count in that span is a take, an exit or the refinement of a
+waiting parser share, so the count's growth there is zero, and the parser
+holds a last code while ``owed_q`` exceeds the threshold itself.
 
 Packer port budget
 ~~~~~~~~~~~~~~~~~~
@@ -2939,8 +2953,9 @@ pipeline runs, so packer cycles lost to the 512x32 port count only inside
 that drain. In the worst case every owed row is a ring word that is not yet
 read. Its read can be granted in the cycle of the last code, the word reaches
 the packer 4 cycles after the grant (command register, the macro's read,
-read-data register), the words are taken one per cycle, the header is taken
-in the next cycle and its row written in the one after.
+read-data register, the ring's word register), the words are taken one per
+cycle, the header is taken in the next cycle and its row written in the one
+after.
 
 .. list-table::
    :header-rows: 1
@@ -2958,17 +2973,17 @@ in the next cycle and its row written in the one after.
    * - rows owed R
      - at most 4
      - ``hold_q`` from ``owed_q`` > 4
-     - at each last code, the rows owed are at most the threshold
+     - in the cycle of each last code, the count is at most the threshold
    * - read latency
      - 4, once
      - the arbiter's command register and the read-data register
-     - none (fixed by the pipeline)
+     - none (fixed stages)
    * - full read buffer
      - 0
-     - the ring's 4 buffered or in-flight words hold every owed row for R up
-       to 4
-     - no packer read waits for buffer space while at most 4 rows are owed
-       ahead of the oldest header not yet written
+     - the ring's 4 buffered or in-flight words; reads go in ring order, so
+       with R up to 4 no owed word waits for buffer space
+     - no read waits for buffer space while the ring words ahead of an
+       unwritten header exceed the words buffered and in flight
    * - ring writes
      - 0
      - packer reads rank above every ring write; the front output's 4-word
@@ -2976,12 +2991,12 @@ in the next cycle and its row written in the one after.
      - no ring write is granted while the packer requests a read
    * - input words
      - at most 1
-     - packer reads rank above input words while rows are owed, except that
-       an input word that has lost the port 4 times wins the next cycle; a
-       flop queue holds the waiting words and ``lin_ready`` follows its
-       registered free space
-     - no input word waits for more than 4 packer reads; the input queue
-       never overflows
+     - packer reads rank above input words while ``owed_q`` is not zero,
+       except that an input word that has waited 4 cycles takes the next;
+       an 8-word queue in flops holds the waiting words, and ``lin_ready``
+       needs 4 of its entries free by its registered fill
+     - no input word waits more than 4 cycles; the input queue never
+       overflows
    * - prefetch reads
      - 0
      - packer reads rank above prefetch reads (release 2.1's order)
@@ -2989,20 +3004,75 @@ in the next cycle and its row written in the one after.
 
 With R at most 4 and one lost cycle, the header's row is written at most
 max(6, 4 + 4 + 1 + 1) = 10 counted cycles after its last code, so the
-threshold is 4. Three more assertions hold the count itself: it never grows
-without a share entering or a unit record being taken, it never wraps, and it
+threshold is 4. Four more assertions hold the count itself: at a decider
+record take the share equals the record's words and takes (or 7 where
+saturated); the count grows only by a share entering, a unit record's words
+and takes, or the excess of a saturated share at its take; it never wraps
+(the sum stays below 1,024, ``owed_q`` is the saturated sum of the cycle
+before, and the record store's takes are at least the head record's); and it
 is zero whenever no macroblock is pending, held or in the decider and the
 record store and packer are empty.
+
+``make latency-terms-140b-bad`` builds one copy of the lane per term with
+its bound edited out (``flow/grade140b/latency_terms``) and runs one test
+case on it, which must fail at that term's message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Term
+     - Edit
+     - Case
+   * - rows owed
+     - threshold raised to 8
+     - ``streams``
+   * - count growth
+     - tail steps counted as takes
+     - ``floor_p_vector``
+   * - record take
+     - escape segments left out of the share
+     - ``floor_skip``
+   * - count range
+     - a record's takes subtracted twice at its pop
+     - ``floor_p_vector``
+   * - count at rest
+     - the parser share kept after the parser drops its macroblock
+     - ``errors``
+   * - full read buffer
+     - ring read credits cut from 4 to 2
+     - ``streams``
+   * - ring writes
+     - ring writes ranked above packer reads
+     - ``streams``
+   * - input words
+     - the input's forced grant removed
+     - ``streams``
+   * - prefetch reads
+     - starving prefetch reads ranked above packer reads
+     - ``workload``
+
+Every copy failed at its own message. With the threshold raised to 8 the
+packer's header latency assertion also fired, at 7 headers over all cases.
+The input queue's overflow assertion has no such copy: with the free-space
+gate and the forced grant both removed, no test case filled the queue. A
+copy that delays ``pack_behind`` by one more register, which leaves the
+share one cycle late for a 4-code macroblock, passed every case of the full
+set, so no test case has a macroblock of more than 4 rows followed at once
+by a 4-code macroblock.
 
 Threshold and code rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The threshold must also leave the parser free on the floor cases.
-``make code-rate-owed-140b`` runs the code-rate check on release 2.2's lane
-with the bench computing this count from the lane's signals at every cycle,
-and fails where the hold, reading the count two cycles before a last code,
-would stop the parser in a full-row target slice. With a threshold of 4 no
-last code is held on any case:
+``make code-rate-owed-140b`` runs the code-rate check with the bench
+computing this count from the lane's signals at every cycle, compares it
+with the lane's own ``owed_q`` at every cycle of the slices, and fails where
+the hold, reading the count two cycles before a last code, would stop the
+parser in a full-row target slice. Run on release 2.2's lane before patch 16
+was written, no last code was held at a threshold of 4. On release 2.3's
+lane the two counts agree at every cycle, no last code is held, and every
+full-row case keeps 1.000 codes per cycle:
 
 .. list-table::
    :header-rows: 1
@@ -3015,27 +3085,27 @@ last code is held on any case:
    * - ``floor_p``
      - 1,440
      - 4
-     - 1
+     - 2
    * - ``floor_b_backward``
      - 1,440
      - 4
-     - 1
+     - 2
    * - ``floor_b_forward``
      - 1,200
      - 4
-     - 1
+     - 2
    * - ``floor_b_interpolated``
      - 1,200
      - 2
      - 1
    * - ``floor_p_vector``
      - 1,440
-     - 4
-     - 2
+     - 3
+     - 3
    * - ``floor_b_alternate``
      - 1,440
-     - 4
-     - 2
+     - 3
+     - 3
    * - ``floor_b_field``
      - 720
      - 0
@@ -3043,11 +3113,11 @@ last code is held on any case:
    * - ``floor_mixed``
      - 1,440
      - 3
-     - 1
+     - 2
    * - ``floor_skip``
      - 128
      - 4
-     - 1
+     - 2
    * - ``floor_single``
      - 112
      - 1
@@ -3055,10 +3125,58 @@ last code is held on any case:
 
 The count reads 4 on the converted cases in the decision cycle of a
 candidate after a long converted run, whose share has two escape segments
-(W = 1, H = 3), and on ``floor_p_vector`` where a header and a tail word are
-owed behind a word not yet taken. With a threshold of 3 the hold would stop
-the parser at 14 to 228 last codes on seven of the ten cases, which
-``make code-rate-owed-140b-bad`` asserts; a threshold below 2 would hold it
-at every macroblock of ``floor_p_vector``. The threshold of 4 is therefore
-both the largest that the port budget allows and the smallest that keeps one
-code per cycle.
+(W = 1, H = 3). With a threshold of 3 the hold would stop the parser at 16
+to 228 last codes of ``floor_p``, ``floor_b_backward``, ``floor_b_forward``
+and ``floor_skip`` (``make code-rate-owed-140b-bad``). A threshold below 2
+would hold it at every macroblock of ``floor_p_vector``, where a header and
+a tail word are owed. The threshold of 4 is therefore both the largest that
+the port budget allows and the smallest that keeps one code per cycle.
+
+Measured
+~~~~~~~~
+
+``make latency-trace-140b`` on patches 10 to 13 and 15 to 17 passes every set
+of release 2.3 (``LATENCY PASS release 2.3``), with the packer's latency
+assertion and every assertion above on. The bench found no last code with
+more than 4 rows owed in any set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Set
+     - Release 2.2, worst (case)
+     - Release 2.3, worst (case)
+   * - full
+     - 13 (``streams``)
+     - 7 (``burst``)
+   * - link, and link at 0.424
+     - 12 (``streams``)
+     - 7 (``burst``)
+   * - release
+     - 12 (``streams``)
+     - 7 (``burst``)
+   * - held
+     - 12 (``streams``)
+     - 7 (``burst``)
+   * - stops 1 to 4
+     - 14, 12, 12, 10
+     - 7 in each
+   * - cut 1 to 4
+     - 13, 13, 12, 9
+     - 7 in each
+
+Figures are counted cycles from the last code to the header's first row
+write, over 10,549 headers per set (28 cases). The bench does not count lost cycles
+itself; the term assertions show none from ring writes and prefetch reads and
+no input word waiting beyond its bound in any run. The first build of patch 16
+left the hold set on the share of a macroblock waiting for the bits after its
+last code, and the release set, which withholds the input while
+``pack_behind`` is high, stopped in six cases (``streams`` took 4,623 of its
+6,568 beats). Releasing the hold during that wait fixed it.
+
+Macroblock records now reach the 256x32. ``make record-backlog-140b``, which
+holds the output 1,200 cycles in five target slices of ``floor_p_vector``,
+passes 5 macroblock records and 10 other records through the macro (25 writes
+and 25 reads, 2.00 port cycles a macroblock record), where release 2.2 passed
+none, since its hold stopped the parser first.

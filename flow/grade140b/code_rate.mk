@@ -69,14 +69,14 @@ code-rate-owed-140b: $(G140B_APPLIED) $(CODE_RATE_INPUTS)
 	python3 $(CODE_RATE) judge --owed --log $(CODE_RATE_OWED_OUT)/simulation.log > $(CODE_RATE_OWED_OUT)/result.log; \
 		status=$$?; cat $(CODE_RATE_OWED_OUT)/result.log; exit $$status
 
-# one row less stops the parser on the converted and emitted 4-code cases, and a log without the rows-owed lines
+# one row less stops the parser on the converted 4-code cases and the skip runs, and a log without the rows-owed lines
 # must fail the judge
 CODE_RATE_OWED_BAD := $(CODE_RATE_OUT)/owed_bad
 code-rate-owed-140b-bad: $(G140B_APPLIED) $(CODE_RATE_INPUTS)
 	$(call code_rate_run,$(CODE_RATE_OWED_BAD),$(G140B_SRC),$(G140B_LANE_RTL),+define+CODE_RATE_OWED \
 		+owed_limit=$(shell expr $(CODE_RATE_OWED_THRESHOLD) - $(CODE_RATE_OWED_GROWTH) - 1))
 	! python3 $(CODE_RATE) judge --owed --log $(CODE_RATE_OWED_BAD)/simulation.log > $(CODE_RATE_OWED_BAD)/result.log
-	for name in floor_p floor_b_backward floor_b_forward floor_p_vector; do \
+	for name in floor_p floor_b_backward floor_b_forward floor_skip; do \
 		grep -q "^FAIL $$name: the hold would stop the parser at [0-9]* last codes" $(CODE_RATE_OWED_BAD)/result.log || exit 1; \
 	done
 	grep -v "^CODE_RATE OWED " $(CODE_RATE_OWED_BAD)/simulation.log > $(CODE_RATE_OWED_BAD)/no_owed.log
