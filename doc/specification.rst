@@ -3175,6 +3175,28 @@ last code, and the release set, which withholds the input while
 ``pack_behind`` is high, stopped in six cases (``streams`` took 4,623 of its
 6,568 beats). Releasing the hold during that wait fixed it.
 
+The rate and bytes are kept. ``make code-rate-140b`` gives 1.000 codes per
+cycle on every full-row floor case (``floor_single`` lowest at 2.588 bits per
+cycle, 2.556 in release 2.2). ``make input-stops-140b`` gives release 2.0's
+output bytes on all five sets (4,236, 16,920, 4,245, 8,448 and 13,696
+stops), and with fewer than 24 bits after a last code every header decided
+at once entered within 7 cycles and every held candidate's within 4 of its
+deciding bits. ``make program-map-140b`` reaches 400.0 Mb/s in paced order
+with ``in_ready`` never low, and 399.3 Mb/s in random order (``in_ready``
+low 0.18% of the time). The sign-off command's bench of both levels passes
+(``make ci-lane_140b-bench``: bench 15 of 15, mutants 28 of 30 and 16 of 20
+in control logic, line coverage 97.7%; ``make ci-chip_140b-bench``: bench 17
+of 17, floor 1.165 bits per cycle, mutants 27 of 30 and 16 of 20, line
+coverage 98.0%), apart from its lock check, which compares the two limits
+files with a lock that has since changed their title line. Three survivors
+lie in the new logic and change only cycles, never bytes: the share kept only
+in its decide cycle (``!decide`` inverted in ``share_parser_q``, lane mutant
+7), input words always first (``input_forced`` stuck at 1, lane mutant 111)
+and a share's bit 2 lost (``share_sum[2]`` stuck at 0, chip mutant 26). The
+sign-off bench compares bytes at the ports, and no test that catches them
+there is written yet; whether the header latency runs catch them was not
+run.
+
 Macroblock records now reach the 256x32. ``make record-backlog-140b``, which
 holds the output 1,200 cycles in five target slices of ``floor_p_vector``,
 passes 5 macroblock records and 10 other records through the macro (25 writes
