@@ -1,1 +1,0 @@
-s/ \&\& queue_used <= 4'(QUEUE_WORDS - 4);$/;/
