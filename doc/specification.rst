@@ -3027,6 +3027,9 @@ case on it, which must fail at that term's message:
    * - rows owed
      - threshold raised to 8
      - ``streams``
+   * - rows owed
+     - one more register between ``owed_q`` and ``pack_behind``
+     - ``streams`` at the link's rate
    * - count growth
      - tail steps counted as takes
      - ``floor_p_vector``
@@ -3054,12 +3057,13 @@ case on it, which must fail at that term's message:
 
 Every copy failed at its own message. With the threshold raised to 8 the
 packer's header latency assertion also fired, at 7 headers over all cases.
-The input queue's overflow assertion has no such copy: with the free-space
-gate and the forced grant both removed, no test case filled the queue. A
-copy that delays ``pack_behind`` by one more register, which leaves the
-share one cycle late for a 4-code macroblock, passed every case of the full
-set, so no test case has a macroblock of more than 4 rows followed at once
-by a 4-code macroblock.
+The copy with one more register before the hold, which leaves a share one
+cycle late for the next 4-code macroblock, passes every case at one beat per
+cycle and fails at the link's rate and in the held and stop sets
+(``streams``, with 5 headers over 10 cycles), so the path without a spare
+cycle is reached. The input queue's overflow assertion has no such copy:
+with the free-space gate and the forced grant both removed, no test case
+filled the queue.
 
 Threshold and code rate
 ~~~~~~~~~~~~~~~~~~~~~~~

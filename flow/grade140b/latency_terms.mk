@@ -3,9 +3,14 @@
 LATENCY_TERMS_OUT := $(BUILD)/latency_terms
 LATENCY_TERMS_EDITS := flow/grade140b/latency_terms
 
-# term: file edited, case run, message
+# term: file edited, case run, message, and the input of the run where it is not one beat per cycle
 LATENCY_TERM_threshold := bronzite_packer.sv streams
 LATENCY_TERM_threshold_MESSAGE := rows owed at a last code above the threshold
+# the share reaches the hold of a 4-code macroblock's last code with no cycle to spare, so one more register
+# between the count and the hold lets a last code pass over the threshold at the link's rate
+LATENCY_TERM_late := bronzite_packer.sv streams
+LATENCY_TERM_late_MESSAGE := rows owed at a last code above the threshold
+LATENCY_TERM_late_ARGS := +rate=$(TRACE_LATENCY_LINK_140) +depth=$(TRACE_LATENCY_BURST)
 LATENCY_TERM_growth := bronzite_packer.sv floor_p_vector
 LATENCY_TERM_growth_MESSAGE := rows owed grew without a last code or a unit record
 LATENCY_TERM_handover := bronzite_front.sv floor_skip
@@ -23,7 +28,7 @@ LATENCY_TERM_input_MESSAGE := input word waited more than four cycles for the po
 LATENCY_TERM_prefetch := bronzite_lane_arbiter.sv workload
 LATENCY_TERM_prefetch_MESSAGE := prefetch read granted ahead of a packer read
 
-LATENCY_TERMS := threshold growth handover wrap rest buffer ring input prefetch
+LATENCY_TERMS := threshold late growth handover wrap rest buffer ring input prefetch
 
 .PHONY: latency-terms-140b-bad $(addprefix latency-term-bad-,$(LATENCY_TERMS))
 latency-terms-140b-bad: $(addprefix latency-term-bad-,$(LATENCY_TERMS))
@@ -37,7 +42,8 @@ $(addprefix latency-term-bad-,$(LATENCY_TERMS)): latency-term-bad-%: $(G140B_APP
 	! cmp -s $(G140B_SRC)/rtl/lane/$(word 1,$(LATENCY_TERM_$*)) $(LATENCY_TERMS_OUT)/$*/rtl/lane/$(word 1,$(LATENCY_TERM_$*))
 	$(call latency_files,$(LATENCY_TERMS_OUT)/$*/files.f,$(LATENCY_TERMS_OUT)/$*,\
 		$(patsubst $(G140B_SRC)/%,$(LATENCY_TERMS_OUT)/$*/%,$(G140B_LANE_RTL)))
-	$(call latency_cases,$(LATENCY_TERMS_OUT)/$*/full,$(LATENCY_TERMS_OUT)/$*/files.f,+define+END_UNKNOWN +trace=2)
+	$(call latency_cases,$(LATENCY_TERMS_OUT)/$*/full,$(LATENCY_TERMS_OUT)/$*/files.f,+define+END_UNKNOWN +trace=2 \
+		$(LATENCY_TERM_$*_ARGS))
 	grep -q "^CASE $(word 2,$(LATENCY_TERM_$*)) " $(LATENCY_TERMS_OUT)/$*/full/$(word 2,$(LATENCY_TERM_$*)).log
 	grep -q "^exit 1$$" $(LATENCY_TERMS_OUT)/$*/full/$(word 2,$(LATENCY_TERM_$*)).log
 	grep -q "$(LATENCY_TERM_$*_MESSAGE)" $(LATENCY_TERMS_OUT)/$*/full/$(word 2,$(LATENCY_TERM_$*)).log

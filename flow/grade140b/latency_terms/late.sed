@@ -1,0 +1,1 @@
+s/^    assign pack_behind = owed_q > THRESHOLD \&\& !end_wait_q;$/    logic behind_late_q;\n    always_ff @(posedge core_clk) behind_late_q <= owed_q > THRESHOLD \&\& !end_wait_q;\n    assign pack_behind = behind_late_q;/
