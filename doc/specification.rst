@@ -3060,7 +3060,7 @@ packer's header latency assertion also fired, at 7 headers over all cases.
 The copy with one more register before the hold, which leaves a share one
 cycle late for the next 4-code macroblock, passes every case at one beat per
 cycle and fails at the link's rate and in the held and stop sets
-(``streams``, with 5 headers over 10 cycles), so the path without a spare
+(``streams``, with 5 headers over 10 cycles in those sets), so the path without a spare
 cycle is reached. The input queue's overflow assertion has no such copy:
 with the free-space gate and the forced grant both removed, no test case
 filled the queue.
