@@ -2843,30 +2843,369 @@ unit. The packer's header latency assertion still fires in the ``streams``
 case of sets 1, 2, 3 and 5 (3, 1, 1 and 1 times), as it did before patch 15.
 That is the open item of section Parser lead and header latency.
 
-Release 2.3: the 512x32 read path on the SRAM's branch
-------------------------------------------------------
+Release 2.3: the header rule at one code per cycle
+--------------------------------------------------
 
-The tree builder places the 512x32's clock pin and its 32 read-data registers
-by location, and can part some of them at the root. Their launch and capture
-clocks then share only the root buffer, and the 5% derates on about 1 ns of
-clock path on each side cost about 0.1 ns that pessimism removal does not
-give back. In release 2.2, 11 of the 32 registers were parted so, and kept
-0.09 ns less setup slack than the others at the same lead. A further delay
-stage on their leaves would lift the mean offset above its 0.2 ns.
+Release 2.3 changes the parser's hold so that it sees, in the cycle in which
+the parser would consume a macroblock's last code, every take that the
+packer must make ahead of that macroblock's header, and it gives the
+packer's reads of the 512x32 the first place while such takes are owed.
+The lane's function, output bytes, clock and ports are release 2.2's. The
+change is patch 16 (the count and the hold) and patch 17 (the port order
+and the input queue).
 
-The routing stage of ``lane_140b`` therefore moves each read leaf whose clock
-path parts from the SRAM's above the SRAM's own leaf buffer, and whose read
-path keeps less than the lane's setup margin of 0.05 ns on the global routes,
-onto a copy of that leaf buffer on the same feed. The leaf stage's least lead
-of 0.14 ns applies afterwards, as before. On release 2.2's lane this moved 4
-leaves (11 registers), and the read path went from -0.006 to +0.081 ns by the
-flow's timer and from +0.020 to +0.091 ns by the sign-off command's, with the
-offset at 0.175 ns at slow (the Bronzite-TR runs, record 34).
+Rows owed
+~~~~~~~~~
 
-The flow and the flat timing read the kit's standard-cell Liberty (revision
-0.1.4), the sign-off command the copy in the flow platform (revision 0.1.3).
-On the read path the older revision gives about 0.026 ns more slack, so the
-flat timing is the one that binds there.
+The packer moves one item per cycle into its bit assembly: a tail word read
+from the ring, an escape segment, a header segment, a start code or a unit
+end. Each such take fills at most one output row, and a header is taken only
+after every item ahead of it. The count behind the hold is therefore kept in
+takes, called rows owed below, and it is the sum of these terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Term
+     - Rows
+     - Register
+   * - parser share
+     - W + H of the macroblock whose last code is consumed and which waits
+       to be taken by the decider
+     - ``share_parser_q``
+   * - decider share
+     - W + H of the macroblock in the decider, until its record is taken or
+       it is converted
+     - ``share_q`` (decider)
+   * - ring words
+     - words taken in with their record and not yet taken by the packer
+     - ``backlog_words`` less ``copied``
+   * - records
+     - the takes of every record in the record store, less the loads
+       already made from the head record
+     - ``takes_q`` (records) less ``head_loaded``
+   * - staged
+     - the step and each queued segment that is not a tail segment
+     - ``step_valid``, ``segment_used``
+
+For a macroblock, W is the number of its tail words, ceil(tail bits / 32),
+which is the ``record_words`` that the ring takes in with its record, and H
+is 1 plus its escape segments: one while more than 33 of the total increment
+are left, a pair while more than 66 are left, so that H = 1 + (n > 33) +
+(n > 99) + (n > 165) and so on, exact up to an increment of 429. A slice
+holds at most 120 macroblocks, so H is at most 3 in a valid stream. In an
+emergency picture an emitted macroblock's record carries 2 or 3 tail bits,
+so W is 1. A start code record and a unit end each count one take, a record
+of unit bits none (its words are ring words).
+
+A macroblock's share is computed from registers in the cycle after its last
+code c: the decider's ``tail_bits_q`` with the front output's staged tail
+length, the parser's ``increment_q``, and the skipped increment that the
+decider leaves (``skipped_q`` with the decider idle, or its
+``total_increment`` while the macroblock ahead of it can still be
+converted, an upper bound). It is registered at the end of c+1, so it is in
+the count from c+2, and the hold of the next last code, at c+4 for a 4-code
+macroblock, reads exactly that cycle. There is no spare cycle in this path.
+The share moves to the decider on the edge at which the decider takes the
+macroblock. The decider is idle then, so ``skipped_q`` is final and the share
+handed over is exact. On the edge at which the record store takes the record
+the share leaves and the ring words and the record's takes enter, so the
+hand-over neither dips nor grows the count while the share is below its
+saturation. Every load from the head record into the step (escapes and a
+header that is not the record's pop) raises ``head_loaded`` by one, up to the
+head record's takes, and the record's pop returns it to zero, so loads,
+steps into segments and segments into the assembly each move one take from
+one term to the next on one edge. The count falls only at a take, at a
+conversion (from its decision, since a converted macroblock writes nothing)
+and where the parser drops a pending macroblock at a syntax error or an
+overflow. A candidate held in the decider's HOLD state keeps its share until
+it is decided.
+
+Each share is saturated at 7 and the sum at 15, and the sum is registered as
+``owed_q``. At the record take of a macroblock with a saturated share (more
+than 6 tail words, as in ``streams`` and ``burst``) the count grows by the
+record's words and takes less 7, with the hold already set. ``pack_behind``
+is ``owed_q`` greater than the threshold, with the hold released while a
+macroblock waits for the bits after its last code (``mb_end_unknown``,
+registered): no later last code can come before those bits, and the next one
+comes at least three cycles after them, when the hold reads the count again.
+The parser still takes ``pack_behind`` into ``hold_q``. The fan-in of
+``pack_behind`` in the elaborated packer holds one compare, one inverter and
+one AND gate, fed by the registers ``owed_q`` and ``end_wait_q`` (read by
+hand in Yosys, assertions left out), so no adder sits between a register and
+``hold_q`` and the extractor loop gains no logic.
+
+The hold of a last code in cycle c reads the sum of cycle c-2. No other last
+code falls in between, because a macroblock has at least 4 codes, and a unit
+record is taken at least 3 cycles before the next last code. Every other
+change of the count in that span is a take, an exit or the refinement of a
+waiting parser share, so the count's growth there is zero, and the parser
+holds a last code while ``owed_q`` exceeds the threshold itself.
+
+Packer port budget
+~~~~~~~~~~~~~~~~~~
+
+The header's first row write comes at the later of two times: the last code
+plus the pipeline, and the takes of the R rows owed ahead of it plus the
+header's take and row write. The owed rows are taken while the header's own
+pipeline runs, so packer cycles lost to the 512x32 port count only inside
+that drain. In the worst case every owed row is a ring word that is not yet
+read. Its read can be granted in the cycle of the last code, the word reaches
+the packer 4 cycles after the grant (command register, the macro's read,
+read-data register, the ring's word register), the words are taken one per
+cycle, the header is taken in the next cycle and its row written in the one
+after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 42 30
+
+   * - Term
+     - Cycles
+     - Bound in the RTL
+     - Assertion
+   * - pipeline
+     - 6
+     - hand-over in the cycle after the last code, decision, record take by
+       the record store's bypass, step load, take, row write
+     - the packer's header latency assertion
+   * - rows owed R
+     - at most 4
+     - ``hold_q`` from ``owed_q`` > 4
+     - in the cycle of each last code, the count is at most the threshold
+   * - read latency
+     - 4, once
+     - the arbiter's command register and the read-data register
+     - none (fixed stages)
+   * - full read buffer
+     - 0
+     - the ring's 4 buffered or in-flight words; reads go in ring order, so
+       with R up to 4 no owed word waits for buffer space
+     - no read waits for buffer space while the ring words ahead of an
+       unwritten header exceed the words buffered and in flight
+   * - ring writes
+     - 0
+     - packer reads rank above every ring write; the front output's 4-word
+       queue holds what waits, and the parser stalls at 2 words
+     - no ring write is granted while the packer requests a read
+   * - input words
+     - at most 1
+     - packer reads rank above input words while ``owed_q`` is not zero,
+       except that an input word that has waited 4 cycles takes the next;
+       an 8-word queue in flops holds the waiting words, and ``lin_ready``
+       needs 4 of its entries free by its registered fill
+     - no input word waits more than 4 cycles; the input queue never
+       overflows
+   * - prefetch reads
+     - 0
+     - packer reads rank above prefetch reads (release 2.1's order)
+     - no prefetch read is granted while the packer requests a read
+
+With R at most 4 and one lost cycle, the header's row is written at most
+max(6, 4 + 4 + 1 + 1) = 10 counted cycles after its last code, so the
+threshold is 4. Four more assertions hold the count itself: at a decider
+record take the share equals the record's words and takes (or 7 where
+saturated); the count grows only by a share entering, a unit record's words
+and takes, or the excess of a saturated share at its take; it never wraps
+(the sum stays below 1,024, ``owed_q`` is the saturated sum of the cycle
+before, and the record store's takes are at least the head record's); and it
+is zero whenever no macroblock is pending, held or in the decider and the
+record store and packer are empty.
+
+``make latency-terms-140b-bad`` builds one copy of the lane per term with
+its bound edited out (``flow/grade140b/latency_terms``) and runs one test
+case on it, which must fail at that term's message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Term
+     - Edit
+     - Case
+   * - rows owed
+     - threshold raised to 8
+     - ``streams``
+   * - rows owed
+     - one more register between ``owed_q`` and ``pack_behind``
+     - ``streams`` at the link's rate
+   * - count growth
+     - tail steps counted as takes
+     - ``floor_p_vector``
+   * - record take
+     - escape segments left out of the share
+     - ``floor_skip``
+   * - count range
+     - a record's takes subtracted twice at its pop
+     - ``floor_p_vector``
+   * - count at rest
+     - the parser share kept after the parser drops its macroblock
+     - ``errors``
+   * - full read buffer
+     - ring read credits cut from 4 to 2
+     - ``streams``
+   * - ring writes
+     - ring writes ranked above packer reads
+     - ``streams``
+   * - input words
+     - the input's forced grant removed
+     - ``streams``
+   * - prefetch reads
+     - starving prefetch reads ranked above packer reads
+     - ``workload``
+
+Every copy failed at its own message. With the threshold raised to 8 the
+packer's header latency assertion also fired, at 7 headers over all cases.
+The copy with one more register before the hold, which leaves a share one
+cycle late for the next 4-code macroblock, passes every case at one beat per
+cycle and fails at the link's rate and in the held and stop sets
+(``streams``, with 5 headers over 10 cycles in those sets), so the path without a spare
+cycle is reached. The input queue's overflow assertion has no such copy:
+with the free-space gate and the forced grant both removed, no test case
+filled the queue.
+
+Threshold and code rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The threshold must also leave the parser free on the floor cases.
+``make code-rate-owed-140b`` runs the code-rate check with the bench
+computing this count from the lane's signals at every cycle, compares it
+with the lane's own ``owed_q`` at every cycle of the slices, and fails where
+the hold, reading the count two cycles before a last code, would stop the
+parser in a full-row target slice. Run on release 2.2's lane before patch 16
+was written, no last code was held at a threshold of 4. On release 2.3's
+lane the two counts agree at every cycle, no last code is held, and every
+full-row case keeps 1.000 codes per cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Case
+     - Last codes
+     - Count read by the hold, at most
+     - Rows owed at a last code, at most
+   * - ``floor_p``
+     - 1,440
+     - 4
+     - 2
+   * - ``floor_b_backward``
+     - 1,440
+     - 4
+     - 2
+   * - ``floor_b_forward``
+     - 1,200
+     - 4
+     - 2
+   * - ``floor_b_interpolated``
+     - 1,200
+     - 2
+     - 1
+   * - ``floor_p_vector``
+     - 1,440
+     - 3
+     - 3
+   * - ``floor_b_alternate``
+     - 1,440
+     - 3
+     - 3
+   * - ``floor_b_field``
+     - 720
+     - 0
+     - 0
+   * - ``floor_mixed``
+     - 1,440
+     - 3
+     - 2
+   * - ``floor_skip``
+     - 128
+     - 4
+     - 2
+   * - ``floor_single``
+     - 112
+     - 1
+     - 1
+
+The count reads 4 on the converted cases in the decision cycle of a
+candidate after a long converted run, whose share has two escape segments
+(W = 1, H = 3). With a threshold of 3 the hold would stop the parser at 16
+to 228 last codes of ``floor_p``, ``floor_b_backward``, ``floor_b_forward``
+and ``floor_skip`` (``make code-rate-owed-140b-bad``). A threshold below 2
+would hold it at every macroblock of ``floor_p_vector``, where a header and
+a tail word are owed. The threshold of 4 is therefore both the largest that
+the port budget allows and the smallest that keeps one code per cycle.
+
+Measured
+~~~~~~~~
+
+``make latency-trace-140b`` on patches 10 to 13 and 15 to 17 passes every set
+of release 2.3 (``LATENCY PASS release 2.3``), with the packer's latency
+assertion and every assertion above on. The bench found no last code with
+more than 4 rows owed in any set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Set
+     - Release 2.2, worst (case)
+     - Release 2.3, worst (case)
+   * - full
+     - 13 (``streams``)
+     - 7 (``burst``)
+   * - link, and link at 0.424
+     - 12 (``streams``)
+     - 7 (``burst``)
+   * - release
+     - 12 (``streams``)
+     - 7 (``burst``)
+   * - held
+     - 12 (``streams``)
+     - 7 (``burst``)
+   * - stops 1 to 4
+     - 14, 12, 12, 10
+     - 7 in each
+   * - cut 1 to 4
+     - 13, 13, 12, 9
+     - 7 in each
+
+Figures are counted cycles from the last code to the header's first row
+write, over 10,549 headers per set (28 cases). The bench does not count lost cycles
+itself; the term assertions show none from ring writes and prefetch reads and
+no input word waiting beyond its bound in any run. The first build of patch 16
+left the hold set on the share of a macroblock waiting for the bits after its
+last code, and the release set, which withholds the input while
+``pack_behind`` is high, stopped in six cases (``streams`` took 4,623 of its
+6,568 beats). Releasing the hold during that wait fixed it.
+
+The rate and bytes are kept. ``make code-rate-140b`` gives 1.000 codes per
+cycle on every full-row floor case (``floor_single`` lowest at 2.588 bits per
+cycle, 2.556 in release 2.2). ``make input-stops-140b`` gives release 2.0's
+output bytes on all five sets (4,236, 16,920, 4,245, 8,448 and 13,696
+stops), and with fewer than 24 bits after a last code every header decided
+at once entered within 7 cycles and every held candidate's within 4 of its
+deciding bits. ``make program-map-140b`` reaches 400.0 Mb/s in paced order
+with ``in_ready`` never low, and 399.3 Mb/s in random order (``in_ready``
+low 0.18% of the time). The sign-off command's bench of both levels passes
+(``make ci-lane_140b-bench``: bench 15 of 15, mutants 28 of 30 and 16 of 20
+in control logic, line coverage 97.7%; ``make ci-chip_140b-bench``: bench 17
+of 17, floor 1.165 bits per cycle, mutants 27 of 30 and 16 of 20, line
+coverage 98.0%), apart from its lock check, which compares the two limits
+files with a lock that has since changed their title line. Three survivors
+lie in the new logic and change only cycles, never bytes: the share kept only
+in its decide cycle (``!decide`` inverted in ``share_parser_q``, lane mutant
+7), input words always first (``input_forced`` stuck at 1, lane mutant 111)
+and a share's bit 2 lost (``share_sum[2]`` stuck at 0, chip mutant 26). The
+sign-off bench compares bytes at the ports, and no test that catches them
+there is written yet; whether the header latency runs catch them was not
+run.
+
+Macroblock records now reach the 256x32. ``make record-backlog-140b``, which
+holds the output 1,200 cycles in five target slices of ``floor_p_vector``,
+passes 5 macroblock records and 10 other records through the macro (25 writes
+and 25 reads, 2.00 port cycles a macroblock record), where release 2.2 passed
+none, since its hold stopped the parser first.
 
 Release 2.3: directed header latency runs
 -----------------------------------------
@@ -3178,3 +3517,28 @@ The directed set takes 2 to 4 seconds a lane. The whole of ``make
 latency-runs-140b`` took 16 to 17 minutes with ``THREADS=4`` on release 2.2's
 series and 14 on release 2.3's, the stop and cut sets 3 taking 52 to 85
 seconds each and every other set 10 to 28.
+
+Release 2.3: the 512x32 read path on the SRAM's branch
+------------------------------------------------------
+
+The tree builder places the 512x32's clock pin and its 32 read-data registers
+by location, and can part some of them at the root. Their launch and capture
+clocks then share only the root buffer, and the 5% derates on about 1 ns of
+clock path on each side cost about 0.1 ns that pessimism removal does not
+give back. In release 2.2, 11 of the 32 registers were parted so, and kept
+0.09 ns less setup slack than the others at the same lead. A further delay
+stage on their leaves would lift the mean offset above its 0.2 ns.
+
+The routing stage of ``lane_140b`` therefore moves each read leaf whose clock
+path parts from the SRAM's above the SRAM's own leaf buffer, and whose read
+path keeps less than the lane's setup margin of 0.05 ns on the global routes,
+onto a copy of that leaf buffer on the same feed. The leaf stage's least lead
+of 0.14 ns applies afterwards, as before. On release 2.2's lane this moved 4
+leaves (11 registers), and the read path went from -0.006 to +0.081 ns by the
+flow's timer and from +0.020 to +0.091 ns by the sign-off command's, with the
+offset at 0.175 ns at slow (the Bronzite-TR runs, record 34).
+
+The flow and the flat timing read the kit's standard-cell Liberty (revision
+0.1.4), the sign-off command the copy in the flow platform (revision 0.1.3).
+On the read path the older revision gives about 0.026 ns more slack, so the
+flat timing is the one that binds there.
