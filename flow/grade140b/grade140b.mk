@@ -46,10 +46,12 @@ G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
 # by 0.010 ns under the early derate, while one at 0.142 ns passed
 # A read leaf that parts from the SRAM's branch above the SRAM's leaf buffer, and keeps less than the lane's setup
 # margin on the global routes, hangs from a copy of that buffer. Release 2.2's tree parted 11 of the 32 registers
-# from the SRAM at the root, and at the same lead they kept 0.09 ns less slack than the 21 on its branch.
+# from the SRAM at the root, and at the same lead they kept 0.09 ns less slack than the 21 on its branch. Release
+# 2.3's tree parts 10 of its 12 read leaves so, and with them moved the read path keeps +0.057 ns by the flow's timer
+# on sign-off's parasitics, against -0.020 ns without the stage.
 LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)" \
 	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14" \
-	LANE_SRAM_LEAF_BRANCH= \
+	LANE_SRAM_LEAF_BRANCH="u_arbiter.u_sram.u_macro u_arbiter.read_data* $(LANE_SETUP_MARGIN)" \
 	LANE_HOLD_FREE_PORTS=rst_n
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \

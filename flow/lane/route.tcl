@@ -75,8 +75,12 @@ if {[info exists ::env(SRAM_LEAF_BRANCH)] && $::env(SRAM_LEAF_BRANCH) ne ""} {
 
     set sram_pin [get_pins $macro/$::env(SRAM_CLOCK_PIN)]
     set sram_leaf [get_cells -of_objects [net_driver [get_nets -of_objects $sram_pin]]]
-    set feed_pin [clock_input $sram_leaf]
-    set feed [get_nets -of_objects $feed_pin]
+    # The SRAM's tap buffers from the tree stage are passed over to its tree leaf. A copy of a tap is a weak
+    # buffer on a long net, and left the moved registers 0.55 ns behind the SRAM.
+    while {[get_property $sram_leaf ref_name] eq $::env(SRAM_TAP_BUFFER)} {
+        set sram_leaf [get_cells -of_objects [net_driver [get_nets -of_objects [clock_input $sram_leaf]]]]
+    }
+    set feed [get_nets -of_objects [clock_input $sram_leaf]]
     set feed_loads [llength [get_pins -of_objects $feed -filter "direction==input"]]
 
     set leaves {}
@@ -119,6 +123,14 @@ if {[info exists ::env(SRAM_LEAF_BRANCH)] && $::env(SRAM_LEAF_BRANCH) ne ""} {
     # one copy drives up to 8 of them, and the feed takes one more load for each copy, under the kit's fanout
     # limit of 8
     set copies [expr {([llength $inputs] + 7) / 8}]
+
+    # each copy takes a run of neighbouring leaves along the SRAM's pin edge, in groups of equal size
+    set placed {}
+    foreach input $inputs {
+        lappend placed [list [lindex [[sta::sta_to_db_inst [get_cells -of_objects $input]] getLocation] 0] $input]
+    }
+    set inputs [lmap item [lsort -integer -index 0 $placed] {lindex $item 1}]
+    set size [expr {$copies ? ([llength $inputs] + $copies - 1) / $copies : 0}]
     if {$feed_loads + $copies > 8} {
         error "[llength $inputs] read leaves of $macro to move onto [get_full_name $feed], which drives $feed_loads"
     }
@@ -127,7 +139,7 @@ if {[info exists ::env(SRAM_LEAF_BRANCH)] && $::env(SRAM_LEAF_BRANCH) ne ""} {
         if {$copy > 0} {
             append label _$copy
         }
-        set group [lrange $inputs [expr {$copy * 8}] [expr {$copy * 8 + 7}]]
+        set group [lrange $inputs [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
         set buffer [insert_buffer -buffer_cell [get_property $sram_leaf ref_name] -load_pins $group \
             -buffer_name $label -net_name $label]
         set_dont_touch $buffer
