@@ -2857,11 +2857,34 @@ stage on their leaves would lift the mean offset above its 0.2 ns.
 The routing stage of ``lane_140b`` therefore moves each read leaf whose clock
 path parts from the SRAM's above the SRAM's own leaf buffer, and whose read
 path keeps less than the lane's setup margin of 0.05 ns on the global routes,
-onto a copy of that leaf buffer on the same feed. The leaf stage's least lead
-of 0.14 ns applies afterwards, as before. On release 2.2's lane this moved 4
-leaves (11 registers), and the read path went from -0.006 to +0.081 ns by the
-flow's timer and from +0.020 to +0.091 ns by the sign-off command's, with the
-offset at 0.175 ns at slow (the Bronzite-TR runs, record 34).
+onto a copy of that leaf buffer on the same feed. The SRAM's leaf buffer is
+the tree's last buffer above its clock pin, so the tap buffers that the tree
+stage may put in front of the pin are passed over. Each copy drives at most 8
+leaves, and the copies take runs of neighbouring leaves along the pin edge.
+The leaf stage's least lead of 0.14 ns applies afterwards, as before.
+
+.. list-table:: The read path with the leaves moved (the Bronzite-TR runs, record 34)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at slow
+     - Release 2.2's lane
+     - Release 2.3's lane
+   * - Leaves moved (registers)
+     - 4 (11)
+     - 10 (28)
+   * - Read path, flow's timer, before and after
+     - -0.006, +0.081 ns
+     - -0.020, +0.057 ns
+   * - Read path, sign-off, before and after
+     - +0.020, +0.091 ns
+     - +0.001, +0.065 ns
+   * - SRAM ahead of its read registers' mean
+     - 0.175 ns
+     - 0.173 ns
+
+On release 2.3's lane the offset is 0.111 ns at typical and 0.073 ns at fast,
+and the lane's skew at slow is 0.398 ns against its limit of 0.4 ns.
 
 The flow and the flat timing read the kit's standard-cell Liberty (revision
 0.1.4), the sign-off command the copy in the flow platform (revision 0.1.3).

@@ -258,6 +258,133 @@ them, and the recipe sets ``pipefail``. ``make sram-lead-140b`` on an empty
 pin-table folder now fails, and ``make sram-lead-140b-bad`` fails by its line
 (``the SRAM leads its registers by 0.175 ns, over 0.15 ns``).
 
+Release 2.3's lane
+------------------
+
+Release 2.3's lane (patches 16 and 17 of grade140b applied) gets a new tree
+from the same clock tree stage. Its lead stage gave the 12 read leaves a
+delay stage each (``sg13g2_buf_1``), which lifted their mean lead over the
+0.2 ns, so it also put one tap buffer (``sg13g2_buf_1``) in front of the
+SRAM's clock pin. Only 2 of the 12 leaves hang from the SRAM's branch below
+``clkbuf_5_10__f_core_clk``. Of the others, 4 part from it at
+``clkbuf_3_0_0_core_clk`` and 6 higher up at ``clkbuf_2_0__f_core_clk``.
+Without the branch stage the read path kept -0.020 ns by the flow's timer on
+sign-off's parasitics, and 0.001 ns by sign-off.
+
+The branch stage found the SRAM's leaf buffer as the driver of the SRAM's
+clock net, which on this tree is the tap. It therefore hung the moved leaves
+from the tap's feed, behind two copies of the tap, each a ``sg13g2_buf_1``
+driving 4 to 8 delay stages spread over 400 um of the macro's pin edge. A
+probe of that run on the global routes traced the clock paths (condensed)::
+
+    u_arbiter.u_sram.u_macro/A_CLK  1.011 ns: clock_tap (buf_1, 1 load) < clkbuf_leaf_72 (buf_4) 0.908 < clkbuf_5_10__f 0.762
+    3 registers of read_clock_0_12_0 1.254 ns: read_clock_0_12_0 (buf_1, 3 loads) < read_branch (buf_1, 8 loads) 1.081 < clkbuf_leaf_72 0.908
+
+Each moved register was two weak stages below the SRAM's tree leaf where the
+SRAM was one, and the copy's stage alone took 0.17 ns. The stage now
+walks up past the SRAM's tap buffers (cells of ``SRAM_TAP_BUFFER`` between
+the tree's leaf and the pin) and copies the tree's own leaf buffer
+(``sg13g2_buf_4``) onto its feed. The moved leaves then sit one copy and one
+delay stage below the feed, as the SRAM sits one leaf buffer and one tap
+below it. The copies also take runs of neighbouring leaves, sorted by their
+place along the pin edge, in groups of equal size. With the leaves split in
+the stage's order instead, the mean lead on the global routes was 0.210 ns
+and the global setup slack +0.050 ns, against 0.192 and +0.058 ns sorted.
+
+On the global routes of release 2.3's lane (``make layout-lane_140b``, from
+the routing stage on) the stage moved 10 leaves (28 registers), and the
+least-lead rule then gave 9 of the 12 leaves one more stage::
+
+    u_arbiter_u_sram_u_macro_read_clock_0_12_113604: 1 registers at -0.130 ns from u_arbiter.u_sram.u_macro, moved from clknet_leaf_60_core_clk onto its branch
+    u_arbiter.u_sram.u_macro: 10 read leaves moved onto its branch
+    u_arbiter.u_sram.u_macro: read registers 0.139 to 0.254 ns behind it, mean 0.192 ns
+
+``make read-path-timers-140b`` on the lane's routed netlist and the slow
+parasitics of ``signoff run signoff/lane_140b.toml --only parasitics,slack
+-j 4`` (``READ_PATH_SPEF_140B`` set to that run's folder), before and after::
+
+    flow's timer, kit library       u_arbiter.read_data[21]  1.6033  8.3428  1.5255  0.0847  0.2145  -0.0201
+    OpenROAD, platform library      u_arbiter.read_data[21]  1.5875  8.3267  1.5459  0.0688  0.2137  +0.0013
+    flow's timer, kit library       u_arbiter.read_data[16]  1.6571  8.3920  1.5818  0.1599  0.2200  +0.0566
+    OpenROAD, platform library      u_arbiter.read_data[16]  1.6407  8.3753  1.6042  0.1283  0.2195  +0.0647
+
+The chip then went to GDS from its tree stage on (``make
+layout-chip_140b``), whose flat clock report passed::
+
+    slow_1p08V_125C  func  core_clk  setup  0.059  0.000  0
+    fast_1p32V_m40C  func  core_clk  hold   0.099  0.000  0
+    flat clock report passed
+
+Its worst flat path is now ``g_lane[1].u_lane/u_arbiter.read_data[16]``, a
+register of one of the 2 leaves that the tree already hung below the SRAM's
+feed, and which the least-lead rule gave one more stage. The
+lead of the SRAM over its read registers was read from the flat report's pin
+tables by ``scripts/sram_lead.py`` with the arguments of ``make
+sram-lead-140b`` and a limit of 0.2 ns, and per register from the lane clock
+report's pin tables.
+
+.. list-table:: Release 2.3's lane and chip without and with the branch stage
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Without the stage
+     - With the stage
+   * - Read path at slow, flow's timer on sign-off's parasitics
+     - -0.020 ns (``read_data[21]``)
+     - +0.057 ns (``read_data[16]``)
+   * - Read path at slow, sign-off's timer
+     - +0.001 ns
+     - +0.065 ns
+   * - Pessimism removal on that path, flow's timer
+     - 0.085 ns
+     - 0.160 ns
+   * - Sign-off setup / hold, lane (parasitics and slack only)
+     - +0.001 / +0.034 ns
+     - +0.065 / +0.036 ns
+   * - Lane setup / hold, flow's timer on its own extraction
+     - -0.040 / +0.063 ns
+     - +0.059 / +0.082 ns
+   * - Flat ``core_clk`` setup at slow / hold at fast
+     - -0.040 ns on 21 endpoints / not read
+     - +0.059 / +0.099 ns
+   * - 512x32 clock pin ahead of its read registers' mean at slow, typical,
+       fast (flat pin tables, at most 0.2 ns)
+     - not read
+     - 0.173, 0.111, 0.073 ns
+   * - Least and most lead of one read register at slow, typical, fast
+       (lane pin tables)
+     - not read
+     - 0.127 to 0.226, 0.081 to 0.145, 0.053 to 0.097 ns
+   * - Lane insertion and skew at slow (lane clock report, at most 2.0 and
+       0.4 ns)
+     - 1.344 to 1.680 ns, 0.337 ns
+     - 1.346 to 1.745 ns, 0.398 ns
+   * - Flat ``core_clk`` insertion and skew at slow
+     - 2.501 to 2.971 ns, 0.471 ns
+     - 2.535 to 3.120 ns, 0.585 ns
+   * - Lane hold buffers, share of the standard-cell area
+     - 230, 0.88%
+     - 236, 0.90%
+
+Without the stage the lane's worst path by the flow's timer was not the read
+path but ``u_records.head_read`` into ``u_front.u_parser.state_q[28]``, at
+-0.040 ns, and it set the flat figure too. After the run its data arrives at
+7.441 ns against 8.021 ns, with the same clock arrivals (1.460 and 1.520 ns
+at slow), so it keeps +0.751 ns. The routing stage's setup repair had 12
+failing endpoints to work on before (``read_data[22]`` the worst) and none
+after, and its resizing differed. Which of its moves lengthened the parser path was not
+traced.
+
+The most lead of one register, 0.226 ns at slow, is on the 4 registers
+``read_data[26]`` to ``[29]``. Their leaf was 0.139 ns behind the SRAM on the
+global routes, under the least lead by 0.001 ns, and the stage it got also
+sets the lane's latest sink (1.745 ns). The lane's skew therefore keeps only
+0.002 ns under its limit. Copies of ``sg13g2_buf_2`` in place of the leaf
+buffer were tried on the global routes only, and gave 4 added stages in place
+of 9 and a most lead of 0.243 ns against 0.254 ns. They were not taken
+further.
+
 Not checked
 -----------
 
@@ -274,3 +401,12 @@ Not checked
   copy of the cell library (revision 0.1.3), while the flow, the views and
   the flat timing read the kit's (0.1.4). Only the read path was compared
   between the two, and only at slow.
+- On release 2.3's lane only ``parasitics`` and ``slack`` of the sign-off
+  command were run, and the chip had its flat clock report only. Equivalence,
+  the bench, gate-level simulation, DRC, LVS and the other checks of either
+  level were not run on the new layout.
+- The branch stage was run on the lane's tree as the flow builds it at this
+  commit, with patches 16 and 17 of grade140b applied. Those patches may still
+  change, and a new tree may part other leaves.
+- Releases 1.0 to 2.1 set no ``LANE_SRAM_LEAF_BRANCH``, so the stage is
+  skipped there. Their layouts were not rebuilt.
