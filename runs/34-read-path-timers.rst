@@ -275,7 +275,8 @@ The branch stage found the SRAM's leaf buffer as the driver of the SRAM's
 clock net, which on this tree is the tap. It therefore hung the moved leaves
 from the tap's feed, behind two copies of the tap, each a ``sg13g2_buf_1``
 driving 4 to 8 delay stages spread over 400 um of the macro's pin edge. A
-probe of that run on the global routes traced the clock paths (condensed)::
+Tcl probe outside the flow, on that run's global-route database with
+placement parasitics, traced the clock paths (condensed)::
 
     u_arbiter.u_sram.u_macro/A_CLK  1.011 ns: clock_tap (buf_1, 1 load) < clkbuf_leaf_72 (buf_4) 0.908 < clkbuf_5_10__f 0.762
     3 registers of read_clock_0_12_0 1.254 ns: read_clock_0_12_0 (buf_1, 3 loads) < read_branch (buf_1, 8 loads) 1.081 < clkbuf_leaf_72 0.908
