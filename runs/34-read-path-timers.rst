@@ -382,9 +382,15 @@ The most lead of one register, 0.226 ns at slow, is on the 4 registers
 global routes, under the least lead by 0.001 ns, and the stage it got also
 sets the lane's latest sink (1.745 ns). The lane's skew therefore keeps only
 0.002 ns under its limit. Copies of ``sg13g2_buf_2`` in place of the leaf
-buffer were tried on the global routes only, and gave 4 added stages in place
-of 9 and a most lead of 0.243 ns against 0.254 ns. They were not taken
-further.
+buffer were tried once through the lane's layout. They gave 4 added stages in
+place of 9 on the global routes, and at slow a lane skew of 0.390 ns, a read
+lead of 0.123 to 0.222 ns (mean 0.170 ns) and a lane setup slack of +0.056 ns
+by the flow's timer. The gain of 0.008 ns of skew did not justify a cell
+outside the tree's own, so the stage keeps copying the leaf buffer.
+
+The lane's layout was then run again from the routing stage with the stage as
+committed, and gave the same routed netlist and the same lane clock report,
+and the chip's flat setup again read +0.059 ns.
 
 Not checked
 -----------
