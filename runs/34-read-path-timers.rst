@@ -408,10 +408,13 @@ Not checked
   copy of the cell library (revision 0.1.3), while the flow, the views and
   the flat timing read the kit's (0.1.4). Only the read path was compared
   between the two, and only at slow.
-- On release 2.3's lane only ``parasitics`` and ``slack`` of the sign-off
-  command were run, and the chip had its flat clock report only. Equivalence,
-  the bench, gate-level simulation, DRC, LVS and the other checks of either
-  level were not run on the new layout.
+- A whole sign-off run of release 2.3's lane with the stage (``signoff run
+  signoff/lane_140b.toml -j 4``, its own ``--out``) passed 29 checks, DRC,
+  LVS, equivalence and gate-level simulation among them, and failed only the
+  record, whose figures are release 2.2's lane (13,097 synthesized cells
+  against 14,085 from patches 16 and 17, with cell area, wire length, timed
+  endpoints and power off by the same cause). The chip had its flat clock
+  report only, and no sign-off run.
 - The branch stage was run on the lane's tree as the flow builds it at this
   commit, with patches 16 and 17 of grade140b applied. Those patches may still
   change, and a new tree may part other leaves.
