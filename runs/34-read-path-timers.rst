@@ -412,8 +412,9 @@ Not checked
   signoff/lane_140b.toml -j 4``, its own ``--out``) passed 29 checks, DRC,
   LVS, equivalence and gate-level simulation among them, and failed only the
   record, whose figures are release 2.2's lane (13,097 synthesized cells
-  against 14,085 from patches 16 and 17, with cell area, wire length, timed
-  endpoints and power off by the same cause). The chip had its flat clock
+  against 14,085 from patches 16 and 17). Cell area, wire length, timed
+  endpoints and power are off too, and how much of each the stage adds was
+  not measured against a whole run without it. The chip had its flat clock
   report only, and no sign-off run.
 - The branch stage was run on the lane's tree as the flow builds it at this
   commit, with patches 16 and 17 of grade140b applied. Those patches may still
