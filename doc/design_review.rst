@@ -22,6 +22,9 @@ program map. Findings 39 to 42 come from the review of the release 2.2
 plan, which closes release 2.1's open points, and findings 43 to 49 from the
 review of the lane change that the trace of the header latency called for,
 given the requirements, the plan and the change as written.
+Findings 50 to 54 come from the review of the release 2.3 plan, which builds
+that change, and findings 55 to 59 from the review of its design before the
+RTL was written, given the plan, the trace and findings 39 to 54.
 
 Findings
 --------
@@ -496,8 +499,12 @@ Findings
      - serious
      - The count must clear on every drop and rollback and at a syntax
        error, with an assertion that it is zero when the front is idle.
-     - Not made in release 2.2; a damaged case with a cut code after five
-       tail words, then never-converted macroblocks
+     - Made in release 2.3 (patch 16): a share leaves the count at every
+       drop, and the count's rest assertion holds with nothing pending.
+       Directed run ``cut_tail`` of ``make latency-trace-140b`` (a syntax
+       error dropping 5 ring words, then 120 emitted headers, worst 7
+       cycles). Open: no run drops a macroblock after its last code with
+       five tail words
    * - 44
      - Keeping an input word for one cycle does not return the port cycle,
        and holding input words while any header is owed holds them through
@@ -507,7 +514,11 @@ Findings
      - Packer reads take priority over input words only while a row ahead of
        an owed header is unread, with a 3-word input queue in flops that
        drives ``lin_ready`` from its registered free space.
-     - Not made; code-rate check and program-map run on the change
+     - Made in release 2.3 (patch 17): packer reads first, an input word
+       granted after 4 waits, an 8-word input queue in flops with
+       ``lin_ready`` from 4 free entries. ``make code-rate-140b`` 1.000
+       codes per cycle on every full-row case, ``make program-map-140b``
+       400.0 Mb/s paced
    * - 45
      - The bound 6 + 4 = 10 assumes a row write every cycle with the port
        free, so with four rows owed any lost port cycle makes 11; an input
@@ -515,15 +526,19 @@ Findings
      - serious
      - No input envelope; bounded priority as in finding 44, or a hold
        threshold lowered by the worst number of lost port cycles.
-     - Not made; a lane run at exactly four rows owed with the 9-beat burst
-       as the hold releases
+     - Made in release 2.3: threshold 4 from the derivation table of the
+       specification. Directed run ``owed_rows`` (40 last codes released
+       with 4 rows owed as 9 beats arrive, worst 8 cycles; 43 on release
+       2.2's lane)
    * - 46
      - One count register cannot hold two macroblocks whose record takes
        fall behind after backpressure.
      - medium
      - An accumulator, with the added figure carried with the record and
        taken off at take-in or drop.
-     - Not made; finding 34's held slice with two-word records
+     - Made in release 2.3: the count is a sum over the shares, the record
+       store and the packer. Directed run ``take_behind`` (record takes
+       held by the bench, 2 shares held for 288 cycles, worst 9 cycles)
    * - 47
      - The edge on which the early count hands over to the backlog is not
        stated; cleared one cycle early it repeats the miss, and it can
@@ -531,21 +546,120 @@ Findings
      - medium
      - The count clears on the edge at which the backlog takes in the
        record and leaves out the word already counted.
-     - Not made; an assertion that the sum never dips
+     - Made in release 2.3: the share leaves on the record take's edge, with
+       the assertion that the count does not change there
+       (``latency-term-bad-handover`` of ``make latency-terms-140b-bad``
+       fires on it)
    * - 48
      - One row per record undercounts a header of 33 bits or more (a long
        increment after a converted run), so 5 rows can be owed at a count
        of 4.
      - medium
      - Count ceil((header bits + tail bits) / 32) + 1 rows.
-     - Not made; a case of a long converted run then two emitted
-       macroblocks under the held set
+     - Made in release 2.3: each record carries its takes, a header of 33
+       bits or more two. Directed run ``long_increment`` under the held
+       output (6 headers of increment 92, at most 3 rows owed at the two
+       last codes after each)
    * - 49
      - The added term lengthens the backlog's carry chain in front of
        ``pack_behind``'s register.
      - minor
      - Saturate both terms to three bits before adding.
-     - Not made; placed timing of ``lane_140b`` at ``pack_behind``
+     - Made in release 2.3: each share saturates at 7 and the sum at 15, and
+       ``pack_behind`` is one compare of registers. Placed timing of
+       ``lane_140b``: extractor and parser loop +0.255 ns (run 35)
+   * - 50
+     - The budget as first written (pipeline plus threshold plus lost
+       cycles at most 10) cannot close with the code rate kept: on
+       ``floor_p_vector`` a header row and a tail word are owed at each last
+       code, and ring writes had no bound.
+     - serious
+     - The header is written at the later of the last code plus the
+       pipeline and the drain of the owed rows; losses count only inside the
+       drain; ring writes rank below packer reads; threshold 4.
+     - The derivation table of the specification, section Release 2.3: the
+       header rule at one code per cycle; ``make code-rate-owed-140b`` (no
+       last code held at 4, held at 16 to 228 last codes at 3); per-term
+       assertions and ``make latency-terms-140b-bad``
+   * - 51
+     - Rows owed at a last code can exceed the threshold where a pending
+       record's segments raise the count without a last code.
+     - serious
+     - One unit (packer takes) from the share to the segments, each record
+       carrying its takes, and an assertion that the count grows only by a
+       share, a unit record or a saturated share's excess.
+     - Directed run ``long_increment``; the growth assertion on in every
+       header latency run; ``latency-term-bad-growth`` fires
+   * - 52
+     - The read-path gap lies between the two timers, not between the
+       levels.
+     - medium
+     - The sign-off command reads the flow platform's cell Liberty
+       (revision 0.1.3), the flow and the flat timing the kit's (0.1.4), which
+       makes 0.0256 of the 0.0263 ns, so the flat timing stays. The read leaves that
+       the tree parts from the SRAM's branch hang from copies of the SRAM's
+       tree leaf (``LANE_SRAM_LEAF_BRANCH``).
+     - ``make read-path-timers-140b``; ``make reports-140b`` and
+       ``sram-lead-140b`` in the release run (run 36)
+   * - 53
+     - The rest assertion fires at an ordinary input stop, where a slice's
+       last macroblock stays pending with ``mb_end_unknown`` high.
+     - medium
+     - The count is zero only with no macroblock pending, held or in the
+       decider; a held candidate keeps its share, and the hold is released
+       while it waits for the bits after its last code.
+     - Directed run ``stuffing_end`` (4 stops of 400 cycles with the front
+       idle and the candidate pending, worst 7 cycles);
+       ``latency-term-bad-rest`` fires
+   * - 54
+     - The record-path tests cannot reach the states they are meant to
+       show.
+     - medium
+     - The backlog check judges the 256x32 by its port cycles per record on
+       ``floor_b_field`` with record takes held, its good and bad inputs
+       differing only in record width.
+     - ``make record-backlog-140b`` and ``record-backlog-140b-two-word``
+       (the Bronzite-TR specification, section Record backlog check)
+   * - 55
+     - The count of loads from the head record stops one short of the
+       record's takes, so the count is one high from a header's load to its
+       tail's.
+     - medium
+     - Every load but the tail step counts, up to the record's takes.
+     - ``make code-rate-owed-140b`` (the lane's count equals the bench's in
+       every cycle of the ten floor cases); the growth assertion
+   * - 56
+     - A share saturated at 7 grows the count at its record take by the
+       excess, which fires the growth assertion on long macroblocks.
+     - medium
+     - The growth assertion allows that excess at the take, and the
+       specification states it.
+     - Header latency runs of ``streams`` and ``burst``
+   * - 57
+     - The full-read-buffer assertion fires with no packer loss in a held
+       drain, where it measures words behind the header.
+     - medium
+     - It fires only while the ring words ahead of an unwritten header
+       exceed the buffered and in-flight words.
+     - Held set of ``make latency-trace-140b``; ``latency-term-bad-buffer``
+       fires
+   * - 58
+     - The rows-owed assertion samples two cycles after the last code and
+       so bounds the threshold plus two.
+     - minor
+     - It is asserted in the last code's own cycle; the specification
+       states that the share enters two cycles after the last code and is
+       read by the next hold two cycles later.
+     - ``latency-term-bad-late`` (one more register ahead of the hold)
+       fires at the link's rate
+   * - 59
+     - The wrap clause compares the count with its own cycle's sum and
+       accepts a wrapped sum as saturated.
+     - minor
+     - ``owed_q`` is compared with the saturated sum of the cycle before,
+       the sum must stay below 1,024 and the record store's takes at least
+       the head record's.
+     - ``latency-term-bad-wrap`` fires
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of
