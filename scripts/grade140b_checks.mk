@@ -200,8 +200,8 @@ enable-arc-140b-bad: $(SIGNOFF_CHIP_140B)/report.json flow/eco/enable_arc.tcl
 checks-140b: latency-trace-140b
 checks-140b-bad: latency-trace-140b-bad
 
-# the record path's backlog after a held output on floor_p_vector, the judge's bad inputs, and the series with
-# two-word records (flow/grade140b/record_backlog.mk)
+# port cycles of the 256x32 per macroblock record with record takes held back on floor_b_field, the judge's bad
+# inputs, and the series with two-word records (flow/grade140b/record_backlog.mk)
 checks-140b: record-backlog-140b
 checks-140b-bad: record-backlog-140b-bad record-backlog-140b-two-word
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Backlog of the record path after output backpressure, against the cycle table."""
+"""Port cycles of the 256x32 per macroblock record and the drain of its backlog, against the cycle table."""
 
 import argparse
 import pathlib
@@ -7,126 +7,152 @@ import re
 import sys
 
 # the cycle table: a one-word macroblock record takes one write and one read of the 256x32, 2 of the 4 cycles of a
-# shortest emitted macroblock, and a shared resource leaves at least one of the 4 spare; other records are two words
+# shortest emitted macroblock, and a shared resource leaves at least one of the 4 spare
 MACROBLOCK_RECORD_CYCLES = 2
 MACROBLOCK_RECORD_LIMIT = 3
-OTHER_RECORD_CYCLES = 4
 
 SIMULATOR_NOTE = re.compile(r"^\S+:\d+: warning: ")
 PATTERNS = {
-    "CASE": re.compile(r"^BACKLOG CASE (\S+) (\d+) beats$"),
-    "HOLD": re.compile(r"^BACKLOG HOLD slice (\d+) after (\d+) macroblocks for (\d+) cycles$"),
-    "RELEASE": re.compile(r"^BACKLOG RELEASE slice (\d+) macroblock (\d+) stored (\d+) most (\d+)$"),
-    "DRAINED": re.compile(r"^BACKLOG DRAINED cycles (\d+) macroblocks (\d+)$"),
-    "SLICE_END": re.compile(r"^BACKLOG SLICE_END slice (\d+) macroblocks (\d+) cycles (\d+) stored (\d+)$"),
-    "RECORDS": re.compile(r"^BACKLOG RECORDS macroblock (\d+) other (\d+) writes (\d+) reads (\d+)$"),
-    "END": re.compile(r"^BACKLOG END (\d+) cycles (\d+) of (\d+) beats (\d+) syntax errors (\d+) holds$"),
+    "CASE": re.compile(r"^BACKLOG CASE (\S+) (\d+) beats (take|output) held$"),
+    "SPAN": re.compile(r"^BACKLOG SPAN slice (\d+) macroblock (\d+) cycles (\d+)$"),
+    "RELEASE": re.compile(r"^BACKLOG RELEASE slice (\d+) macroblock (\d+) stored (\d+) words (\d+) most (\d+) "
+                          r"held (\d+)$"),
+    "DRAINED": re.compile(r"^BACKLOG DRAINED cycles (\d+) macroblocks (-?\d+) stored (\d+)$"),
+    "LEFT": re.compile(r"^BACKLOG LEFT cycles (\d+) macroblocks (-?\d+) stored (\d+)$"),
+    "SLICE_END": re.compile(r"^BACKLOG SLICE_END slice (\d+) macroblocks (\d+) stored (\d+)$"),
+    "RECORDS": re.compile(r"^BACKLOG RECORDS macroblock (\d+) other (\d+) stored (\d+) words (\d+)$"),
+    "PORT": re.compile(r"^BACKLOG PORT macroblock (\d+) writes (\d+) reads other (\d+) writes (\d+) reads$"),
+    "END": re.compile(r"^BACKLOG END (\d+) cycles (\d+) of (\d+) beats (\d+) syntax errors (\d+) spans$"),
     "EXIT": re.compile(r"^exit (\d+)$"),
 }
-ONCE = ("CASE", "RECORDS", "END", "EXIT")
+ONCE = ("CASE", "RECORDS", "PORT", "END", "EXIT")
 
 
 class CheckError(Exception):
     pass
 
 
-class Release:
+class Span:
     def __init__(self, values):
-        self.slice, self.macroblock, self.stored, self.most = values
-        self.drained = None
-        self.end = None
+        self.slice, self.macroblock, self.cycles = values
+        self.release = None
+        self.close = None
+
+
+def number(text):
+    return int(text) if re.fullmatch(r"-?\d+", text) else text
 
 
 def read_log(path):
     if not path.is_file():
         raise CheckError("no simulation log {}".format(path))
     found = {}
-    releases = []
-    holds = 0
-    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+    spans = []
+    slice_ends = []
+    for line_number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
         if not line.strip() or SIMULATOR_NOTE.match(line):
             continue
         if line.startswith("BACKLOG FAIL"):
-            raise CheckError("{}:{}: {}".format(path, number, line))
+            raise CheckError("{}:{}: {}".format(path, line_number, line))
         for kind, pattern in PATTERNS.items():
             match = pattern.match(line)
             if match:
                 break
         else:
-            raise CheckError("{}:{}: unparsed line: {}".format(path, number, line))
-        values = [int(value) if value.isdigit() else value for value in match.groups()]
+            raise CheckError("{}:{}: unparsed line: {}".format(path, line_number, line))
+        values = [number(value) for value in match.groups()]
         if kind in ONCE:
             if kind in found:
-                raise CheckError("{}:{}: a second {} line".format(path, number, kind))
+                raise CheckError("{}:{}: a second {} line".format(path, line_number, kind))
             found[kind] = values
-        elif kind == "HOLD":
-            holds += 1
+        elif kind == "SLICE_END":
+            slice_ends.append(values)
+        elif kind == "SPAN":
+            if spans and spans[-1].release is None:
+                raise CheckError("{}:{}: a span began before the last was released".format(path, line_number))
+            spans.append(Span(values))
+        elif not spans or (kind == "RELEASE") != (spans[-1].release is None) or spans[-1].close:
+            raise CheckError("{}:{}: {} line out of order".format(path, line_number, kind))
         elif kind == "RELEASE":
-            releases.append(Release(values))
-        elif not releases or (kind == "DRAINED" and releases[-1].drained) or releases[-1].end:
-            raise CheckError("{}:{}: {} line out of order".format(path, number, kind))
-        elif kind == "DRAINED":
-            releases[-1].drained = values
+            spans[-1].release = values
         else:
-            releases[-1].end = values
+            spans[-1].close = (kind, values)
     for kind in ONCE:
         if kind not in found:
             raise CheckError("{}: no {} line, so the run did not reach its end".format(path, kind))
     if found["EXIT"][0] != 0:
         raise CheckError("{}: the simulator exited with {}".format(path, found["EXIT"][0]))
-    if holds != found["END"][4] or len(releases) != holds:
-        raise CheckError("{}: {} holds, {} releases and {} holds counted at the end".format(
-            path, holds, len(releases), found["END"][4]))
-    return found, releases
+    if len(spans) != found["END"][4] or any(span.close is None for span in spans):
+        raise CheckError("{}: {} spans begun and {} closed, {} counted at the end".format(
+            path, len(spans), sum(span.close is not None for span in spans), found["END"][4]))
+    return found, spans, slice_ends
+
+
+def judge_run(path, label, failures, required):
+    found, spans, slice_ends = read_log(path)
+    _, _, hold = found["CASE"]
+    _, taken, beats, syntax_errors, _ = found["END"]
+    if taken != beats or syntax_errors:
+        failures.append("{}: the lane took {} of {} beats with {} syntax errors".format(
+            label, taken, beats, syntax_errors))
+    if not spans:
+        failures.append("{}: no span was made, so nothing was measured".format(label))
+
+    # every span must reach the parser's hold, the furthest that records can back up
+    unheld = [span for span in spans if span.release[5] == 0]
+    if unheld:
+        failures.append("{}: {} of {} spans never raised pack_behind, the first in slice {} at macroblock {}".format(
+            label, len(unheld), len(spans), unheld[0].slice, unheld[0].macroblock))
+
+    # a backlog left in the 256x32 drains within its slice
+    backlogs = [span for span in spans if span.release[2] or span.release[3]]
+    for span in backlogs:
+        verdict, (cycles, macroblocks, stored) = span.close
+        if verdict != "DRAINED":
+            failures.append("{}: backlog of slice {} not drained, {} records still stored in the 256x32 {} cycles "
+                            "after the release, against none by the cycle table".format(
+                                label, span.release[0], stored, cycles))
+    for slice_number, _, stored in slice_ends:
+        if stored:
+            failures.append("{}: {} records still stored in the 256x32 at the end of slice {}, against none by the "
+                            "cycle table".format(label, stored, slice_number))
+    macroblocks, others, stored, words = found["RECORDS"]
+    if stored or words:
+        failures.append("{}: {} records and {} words still stored in the 256x32 at the end of the run".format(
+            label, stored, words))
+
+    print("{}: {} spans of {} held, {} of them left records in the 256x32 (at most {} at once), pack_behind "
+          "high {} to {} cycles a span".format(label, len(spans), "record takes" if hold == "take" else "the output",
+                                 len(backlogs), max((span.release[4] for span in spans), default=0),
+                                 min((span.release[5] for span in spans), default=0),
+                                 max((span.release[5] for span in spans), default=0)))
+    drains = [span.close[1] for span in backlogs if span.close[0] == "DRAINED"]
+    if drains:
+        print("{}: {} of {} backlogs drained, within {} cycles and {} macroblocks of their release".format(
+            label, len(drains), len(backlogs), max(drain[0] for drain in drains),
+            max(drain[1] for drain in drains)))
+    print("{}: {} macroblock records and {} others through the 256x32".format(label, macroblocks, others))
+
+    # port cycles of the macroblock records, each word charged to its own record
+    writes, reads, _, _ = found["PORT"]
+    if macroblocks:
+        cost = (writes + reads) / macroblocks
+        print("{}: record port: {:.2f} cycles of the 256x32 per macroblock record ({} writes, {} reads), cycle "
+              "table {}, at most {}".format(label, cost, writes, reads, MACROBLOCK_RECORD_CYCLES,
+                                            MACROBLOCK_RECORD_LIMIT))
+        if cost > MACROBLOCK_RECORD_LIMIT:
+            failures.append("record port: {:.2f} cycles of the 256x32 per macroblock record ({}), against {} by "
+                            "the cycle table and at most {}".format(cost, label, MACROBLOCK_RECORD_CYCLES,
+                                                                   MACROBLOCK_RECORD_LIMIT))
+    elif required:
+        failures.append("record port: no macroblock record reached the 256x32 ({}), so its port cycles were not "
+                        "measured".format(label))
 
 
 def judge(options):
-    found, releases = read_log(options.log)
     failures = []
-    _, taken, beats, syntax_errors, _ = found["END"]
-    if taken != beats or syntax_errors:
-        failures.append("the lane took {} of {} beats with {} syntax errors".format(taken, beats, syntax_errors))
-    if not releases:
-        failures.append("no hold was made, so nothing was measured")
-    print("cycle table: a backlog that output backpressure leaves in the 256x32 drains within the slice; a "
-          "macroblock record costs {} of the port's 4 cycles (at most {}), any other record {}".format(
-              MACROBLOCK_RECORD_CYCLES, MACROBLOCK_RECORD_LIMIT, OTHER_RECORD_CYCLES))
-    for release in releases:
-        text = "release in slice {} at macroblock {}: {} records in the 256x32 ({} at most during the hold)".format(
-            release.slice, release.macroblock, release.stored, release.most)
-        if release.end is None:
-            failures.append("backlog: slice {} did not end after its release".format(release.slice))
-            continue
-        _, total, cycles, left = release.end
-        remaining = total - release.macroblock
-        if release.drained:
-            text += ", drained after {} cycles and {} macroblocks, {} macroblocks before the slice's end".format(
-                release.drained[0], release.drained[1], remaining - release.drained[1])
-        else:
-            text += ", not drained"
-        print(text)
-        if left or not release.drained:
-            failures.append("backlog: {} records still stored in the 256x32 at the end of slice {}, {} macroblocks "
-                            "and {} cycles after the release, against none by the cycle table".format(
-                                left, release.slice, remaining, cycles))
-    if releases and max(release.most for release in releases) == 0:
-        failures.append("backlog: no hold left a record in the 256x32, so no backlog was measured")
-    macroblocks, others, writes, reads = found["RECORDS"]
-    print("records through the 256x32: {} macroblock records and {} others, {} writes and {} reads".format(
-        macroblocks, others, writes, reads))
-    if macroblocks:
-        cost = (writes + reads - OTHER_RECORD_CYCLES * others) / macroblocks
-        print("record path: {:.2f} port cycles a macroblock record, table {}, at most {}".format(
-            cost, MACROBLOCK_RECORD_CYCLES, MACROBLOCK_RECORD_LIMIT))
-        if cost > MACROBLOCK_RECORD_LIMIT:
-            failures.append("record path: {:.2f} port cycles of the 256x32 a macroblock record, against {} by the "
-                            "cycle table and at most {}".format(cost, MACROBLOCK_RECORD_CYCLES,
-                                                               MACROBLOCK_RECORD_LIMIT))
-    else:
-        print("record path: no macroblock record passed through the 256x32, so its cost per macroblock was not "
-              "measured on this case")
-        if writes + reads != OTHER_RECORD_CYCLES * others:
-            failures.append("record path: {} port cycles for {} two-word records".format(writes + reads, others))
+    judge_run(options.takes, "record takes held", failures, required=True)
+    judge_run(options.output, "output held", failures, required=False)
     for failure in failures:
         print("FAIL " + failure)
     print("RECORD BACKLOG {}".format("FAIL" if failures else "PASS"))
@@ -135,7 +161,8 @@ def judge(options):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--log", type=pathlib.Path, required=True)
+    parser.add_argument("--takes", type=pathlib.Path, required=True, help="log of the run with record takes held")
+    parser.add_argument("--output", type=pathlib.Path, required=True, help="log of the run with the output held")
     options = parser.parse_args(argv)
     try:
         return judge(options)

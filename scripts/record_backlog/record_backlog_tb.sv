@@ -137,112 +137,178 @@ module record_backlog_tb;
         end
     end
 
-    // the record store and the parser, observed
+    // the parser, the packer and the pins of the 256x32, observed
     `define FRONT u_lane.u_front
-    `define RECORDS u_lane.u_records
+    `define PACKER u_lane.u_packer
+    `define MACRO u_lane.u_records.u_sram
+
+    localparam logic [3:0] KIND_MB = 4'd3;
+
+    bit     take_held;
+    int     first_slice;
+    int     slice_count;
+    int     span_after;
+    int     span_every;
+    int     span_count;
+    int     span_cycles;
 
     longint cycle;
     int     slice_index;
-    int     first_slice;
-    int     slice_step;
-    int     hold_count;
-    int     held_after;
-    int     hold_cycles;
-    int     holds_done;
     int     slice_macroblocks;
+    int     slice_spans;
     int     syntax_errors;
-    bit     holding;
+    int     spans_done;
+    bit     spanning;
+    int     span_left;
+    int     span_slice;
     bit     measuring;
-    bit     drained;
-    int     hold_left;
     longint release_cycle;
     int     release_slice;
     int     release_macroblock;
     int     stored_most;
+    int     span_held;
+
+    // words of the 256x32 tagged with their record at the write, so that every read is charged to its record
+    bit     word_macroblock [256];
+    bit     word_last [256];
+    bit     second_due;
+    bit     second_macroblock;
+    int     stored_records;
+    int     stored_words;
     int     macroblock_records;
     int     other_records;
-    int     port_writes;
-    int     port_reads;
+    int     macroblock_writes;
+    int     macroblock_reads;
+    int     other_writes;
+    int     other_reads;
 
-    assign out_ready = !holding;
+    assign out_ready = !(spanning && !take_held);
 
     always @(posedge core_clk) begin
         if (running) begin
             cycle++;
             if (st_syntax_error) syntax_errors++;
 
+            // port cycles of the 256x32 by record kind
+            // A word with bit 31 set is a one-word macroblock record. Any other first word carries its record's kind
+            // in bits 31 to 28 and is followed by the record's second word.
+            if (`MACRO.enable && `MACRO.write) begin
+                if (second_due) begin
+                    word_macroblock[`MACRO.addr] = second_macroblock;
+                    word_last[`MACRO.addr] = 1'b1;
+                    second_due = 1'b0;
+                end else begin
+                    word_macroblock[`MACRO.addr] = `MACRO.wdata[31] || `MACRO.wdata[31:28] == KIND_MB;
+                    word_last[`MACRO.addr] = `MACRO.wdata[31];
+                    second_due = !`MACRO.wdata[31];
+                    second_macroblock = word_macroblock[`MACRO.addr];
+                    stored_records++;
+                    if (word_macroblock[`MACRO.addr]) macroblock_records++;
+                    else other_records++;
+                end
+                stored_words++;
+                if (word_macroblock[`MACRO.addr]) macroblock_writes++;
+                else other_writes++;
+            end
+            if (`MACRO.enable && !`MACRO.write) begin
+                if (word_macroblock[`MACRO.addr]) macroblock_reads++;
+                else other_reads++;
+                if (word_last[`MACRO.addr]) stored_records--;
+                stored_words--;
+            end
+            if (stored_records > stored_most) stored_most = stored_records;
+
             // slices counted from the first, the macroblocks of each by their last codes
             if (`FRONT.u_parser.slice_begin) begin
                 if (measuring) begin
-                    finish_slice();
+                    close_release("LEFT");
+                end
+                if (slice_spans != 0) begin
+                    $display("BACKLOG SLICE_END slice %0d macroblocks %0d stored %0d", slice_index - 1,
+                             slice_macroblocks, stored_records);
                 end
                 slice_macroblocks = 0;
+                slice_spans = 0;
                 slice_index++;
             end
             if (`FRONT.mb_last) begin
                 slice_macroblocks++;
-                if (!holding && holds_done < hold_count && slice_index - 1 == first_slice + holds_done * slice_step
-                    && slice_macroblocks == held_after) begin
-                    holding = 1'b1;
-                    hold_left = hold_cycles;
-                    stored_most = 0;
-                    $display("BACKLOG HOLD slice %0d after %0d macroblocks for %0d cycles", slice_index - 1,
-                             held_after, hold_cycles);
+                if (!spanning && slice_index - 1 >= first_slice && slice_index - 1 < first_slice + slice_count
+                    && slice_spans < span_count && slice_macroblocks >= span_after + slice_spans * span_every) begin
+                    start_span();
                 end
             end
 
-            // records that pass through the 256x32, by kind, and its port cycles
-            if (`RECORDS.accept && !`RECORDS.bypass) begin
-                if (`RECORDS.rec_data[63:60] == 4'd3) macroblock_records++;
-                else other_records++;
-            end
-            if (`RECORDS.sram_enable && `RECORDS.sram_write) port_writes++;
-            if (`RECORDS.sram_enable && !`RECORDS.sram_write) port_reads++;
-            if (int'(`RECORDS.stored) > stored_most) stored_most = int'(`RECORDS.stored);
-
-            // the output held, then released with the backlog that it left in the slice being parsed
-            if (holding) begin
-                hold_left--;
-                if (hold_left == 0) begin
-                    holding = 1'b0;
-                    holds_done++;
+            // a span of record takes held back, then released with the backlog that it left
+            if (spanning) begin
+                if (u_lane.pack_behind) span_held++;
+                span_left--;
+                if (span_left == 0) begin
+                    if (take_held) begin
+                        release `PACKER.head_valid;
+                        release `PACKER.fifo_full;
+                    end
+                    spanning = 1'b0;
+                    spans_done++;
                     measuring = 1'b1;
-                    drained = 1'b0;
                     release_cycle = cycle;
                     release_slice = slice_index - 1;
                     release_macroblock = slice_macroblocks;
-                    $display("BACKLOG RELEASE slice %0d macroblock %0d stored %0d most %0d", release_slice,
-                             release_macroblock, `RECORDS.stored, stored_most);
+                    $display("BACKLOG RELEASE slice %0d macroblock %0d stored %0d words %0d most %0d held %0d",
+                             release_slice, release_macroblock, stored_records, stored_words, stored_most, span_held);
                 end
-            end else if (measuring && !drained && `RECORDS.stored == '0) begin
-                drained = 1'b1;
-                $display("BACKLOG DRAINED cycles %0d macroblocks %0d", cycle - release_cycle,
-                         slice_macroblocks - release_macroblock);
+            end else if (measuring && stored_records == 0 && stored_words == 0) begin
+                close_release("DRAINED");
             end
         end
     end
 
-    // the slice of a release ends at the next slice's start
-    task automatic finish_slice();
-        $display("BACKLOG SLICE_END slice %0d macroblocks %0d cycles %0d stored %0d", release_slice, slice_macroblocks,
-                 cycle - release_cycle, `RECORDS.stored);
+    // The packer is shown a full output FIFO and an empty record head, so it stops taking records with its own
+    // pipeline empty. The record store, the ring and the parser's hold see the packer's stop under output
+    // backpressure, and the header latency count pauses as it does there, but records collect behind the head
+    // buffer instead of in the packer until pack_behind holds the parser.
+    task automatic start_span();
+        if (measuring) begin
+            close_release("LEFT");
+        end
+        spanning = 1'b1;
+        span_left = span_cycles;
+        span_slice = slice_index - 1;
+        stored_most = stored_records;
+        span_held = 0;
+        slice_spans++;
+        if (take_held) begin
+            force `PACKER.head_valid = 1'b0;
+            force `PACKER.fifo_full = 1'b1;
+        end
+        $display("BACKLOG SPAN slice %0d macroblock %0d cycles %0d", span_slice, slice_macroblocks, span_cycles);
+    endtask
+
+    task automatic close_release(string verdict);
+        $display("BACKLOG %s cycles %0d macroblocks %0d stored %0d", verdict, cycle - release_cycle,
+                 release_slice == slice_index - 1 ? slice_macroblocks - release_macroblock : -1, stored_records);
         measuring = 1'b0;
     endtask
 
-    // one case from reset, the input full, the output held in some slices
+    // one case from reset, the input full, record takes or the output held in some slices
     initial begin
         string path;
+        string hold;
         int    idle;
 
         running = 1'b0;
-        holding = 1'b0;
+        spanning = 1'b0;
         measuring = 1'b0;
-        if (!$value$plusargs("beats=%s", path) || !$value$plusargs("slice=%d", first_slice)
-            || !$value$plusargs("step=%d", slice_step) || !$value$plusargs("holds=%d", hold_count)
-            || !$value$plusargs("after=%d", held_after) || !$value$plusargs("hold=%d", hold_cycles)) begin
-            $display("BACKLOG FAIL give +beats=FILE +slice=N +step=S +holds=K +after=M +hold=CYCLES");
+        if (!$value$plusargs("beats=%s", path) || !$value$plusargs("hold=%s", hold)
+            || !$value$plusargs("slice=%d", first_slice) || !$value$plusargs("slices=%d", slice_count)
+            || !$value$plusargs("after=%d", span_after) || !$value$plusargs("every=%d", span_every)
+            || !$value$plusargs("spans=%d", span_count) || !$value$plusargs("span=%d", span_cycles)
+            || !(hold == "take" || hold == "output") || span_cycles < 1) begin
+            $display("BACKLOG FAIL give +beats=FILE +hold=take|output +slice=N +slices=K +after=M +every=E +spans=S",
+                     " +span=CYCLES");
             $finish;
         end
+        take_held = hold == "take";
         foreach (beat_word[index]) beat_word[index] = 'x;
         beat_count = 0;
         $readmemh(path, beat_word);
@@ -262,27 +328,39 @@ module record_backlog_tb;
 
         cycle = 0;
         slice_index = 0;
+        slice_spans = 0;
         syntax_errors = 0;
-        holds_done = 0;
+        spans_done = 0;
+        second_due = 1'b0;
+        stored_records = 0;
+        stored_words = 0;
         macroblock_records = 0;
         other_records = 0;
-        port_writes = 0;
-        port_reads = 0;
+        macroblock_writes = 0;
+        macroblock_reads = 0;
+        other_writes = 0;
+        other_reads = 0;
         running = 1'b1;
-        $display("BACKLOG CASE %s %0d beats", path, beat_count);
+        $display("BACKLOG CASE %s %0d beats %s held", path, beat_count, hold);
         idle = 0;
         while (idle < IDLE_CYCLES && cycle < CASE_CYCLES) begin
             @(negedge core_clk);
-            idle = (beat_next == beat_count && st_idle && !lout_valid) ? idle + 1 : 0;
+            idle = (beat_next == beat_count && st_idle && !lout_valid && !spanning) ? idle + 1 : 0;
         end
         running = 1'b0;
         if (measuring) begin
-            finish_slice();
+            close_release("LEFT");
         end
-        $display("BACKLOG RECORDS macroblock %0d other %0d writes %0d reads %0d", macroblock_records, other_records,
-                 port_writes, port_reads);
-        $display("BACKLOG END %0d cycles %0d of %0d beats %0d syntax errors %0d holds", cycle, beat_next, beat_count,
-                 syntax_errors, holds_done);
+        if (slice_spans != 0) begin
+            $display("BACKLOG SLICE_END slice %0d macroblocks %0d stored %0d", slice_index - 1, slice_macroblocks,
+                     stored_records);
+        end
+        $display("BACKLOG RECORDS macroblock %0d other %0d stored %0d words %0d", macroblock_records, other_records,
+                 stored_records, stored_words);
+        $display("BACKLOG PORT macroblock %0d writes %0d reads other %0d writes %0d reads", macroblock_writes,
+                 macroblock_reads, other_writes, other_reads);
+        $display("BACKLOG END %0d cycles %0d of %0d beats %0d syntax errors %0d spans", cycle, beat_next, beat_count,
+                 syntax_errors, spans_done);
         $finish;
     end
 
