@@ -33,8 +33,8 @@ record-backlog-140b: $(G140B_APPLIED) $(RECORD_BACKLOG_INPUTS)
 	grep -qx "status 0" $(RECORD_BACKLOG_OUT)/r140b/result.log
 
 # the judge on the logs of record-backlog-140b with a backlog left at a slice's end, with macroblock records at
-# two words each way, with no macroblock record through the 256x32, with an assertion message and with the run
-# cut short
+# two words each way, with no macroblock record through the 256x32, with an assertion message, with a span that
+# never reached the parser's hold and with the run cut short
 RECORD_BACKLOG_JUDGED := $(RECORD_BACKLOG_OUT)/judged
 RECORD_BACKLOG_TAKES_LOG := $(RECORD_BACKLOG_OUT)/r140b/takes.log
 RECORD_BACKLOG_OUTPUT_LOG := $(RECORD_BACKLOG_OUT)/r140b/output.log
@@ -66,11 +66,16 @@ record-backlog-140b-bad: record-backlog-140b
 		> $(RECORD_BACKLOG_JUDGED)/assertion.log
 	$(call record_backlog_judged,assertion)
 	grep "^FAIL .*: unparsed line: ERROR: " $(RECORD_BACKLOG_JUDGED)/assertion.txt
+	awk '/^BACKLOG RELEASE/ && !done { $$NF = 0; done = 1 } { print }' $(RECORD_BACKLOG_TAKES_LOG) \
+		> $(RECORD_BACKLOG_JUDGED)/unheld.log
+	$(call record_backlog_judged,unheld)
+	grep "^FAIL record takes held: 1 of 24 spans never raised pack_behind, the first in slice 4 at macroblock 10" \
+		$(RECORD_BACKLOG_JUDGED)/unheld.txt
 	grep -v "^BACKLOG END " $(RECORD_BACKLOG_TAKES_LOG) > $(RECORD_BACKLOG_JUDGED)/no_end.log
 	$(call record_backlog_judged,no_end)
 	grep "^FAIL .*: no END line, so the run did not reach its end" $(RECORD_BACKLOG_JUDGED)/no_end.txt
 	@echo "record backlog check fails on a backlog left at a slice's end, on two-word macroblock records, on no" \
-		"macroblock record measured, on an assertion message and on a cut run"
+		"macroblock record measured, on an assertion message, on a span without the hold and on a cut run"
 
 # The whole series with patch 11 reversed, so that every record is two words each way again and every later patch
 # stays in place. It must build and pass the chip bench's floor run, whose held-output step runs floor_p_vector
