@@ -2842,3 +2842,65 @@ every full-row case and 2.556 bits per cycle at the lowest ``floor_single``
 unit. The packer's header latency assertion still fires in the ``streams``
 case of sets 1, 2, 3 and 5 (3, 1, 1 and 1 times), as it did before patch 15.
 That is the open item of section Parser lead and header latency.
+
+Record backlog check
+~~~~~~~~~~~~~~~~~~~~
+
+A macroblock record goes to the 256x32 only while older records wait in the
+record store's two-entry head buffer. A one-word record (patch 11) takes one
+write and one read of the port, and a two-word record takes two of each, so
+only the one-word record leaves the spare cycle in every 4-cycle macroblock
+that section Units on the macroblock path asks of each single-port SRAM.
+``make record-backlog-140b`` measures that cost on one lane fed
+``floor_b_field`` with its input full. The packer is busy about 5 of every 15
+cycles on that case, so a backlog drains at either record width and the port
+figure alone tells the two apart.
+
+Record takes are held back for 300 cycles from the last codes of macroblocks
+10, 40, 70 and 100 of each of the six target slices. The testbench forces the
+packer's ``fifo_full`` high and its ``head_valid`` low, so the packer stops at
+a record as it does under output backpressure, and its header latency count
+pauses as it does there. The packer's own pipeline runs empty, so the records
+that a held output leaves in it wait in the record store instead. The record
+store, the ring and the parser's hold act on their own state, and the RTL is
+not changed. Each word at the 256x32's pins is charged to its record. The
+check fails where a macroblock record takes more than 3 port cycles, where no
+macroblock record passed through the 256x32, and where a backlog is still
+stored at the end of its slice. A second run holds the output for 1,200
+cycles from macroblocks 10 and 60 of the same slices, without the force, and
+counts the records that reach the 256x32.
+
+.. list-table:: Record backlog check on ``floor_b_field``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2
+     - Release 2.2, patch 11 reversed
+   * - Macroblock records through the 256x32, takes held
+     - 24
+     - 24
+   * - Port cycles per macroblock record
+     - 2.00
+     - 4.00
+   * - Records stored at once, most
+     - 1
+     - 1
+   * - Cycles from the release until the 256x32 is empty
+     - 4
+     - 5
+   * - Macroblock records through the 256x32, output held
+     - 0
+     - 0
+   * - Verdict
+     - pass
+     - fail on the port figure alone
+
+In every span ``pack_behind`` holds the parser after two more last codes. The
+records of the macroblock at which the span begins and of the next one fill
+the head buffer, and the third waits in the 256x32, so one macroblock record
+is stored at a time and the 256x32 is empty 4 cycles after the release (5
+with two-word records). With the output held and no force, the packer's pipeline takes up
+the records, the hold stops the parser before the head buffer fills, and no
+macroblock record reaches the 256x32 in either series. The figures are those
+of ``make record-backlog-140b`` and ``make record-backlog-140b-two-word``.
