@@ -2872,35 +2872,63 @@ counts the records that reach the 256x32.
 
 .. list-table:: Record backlog check on ``floor_b_field``
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Release 2.2
      - Release 2.2, patch 11 reversed
+     - Release 2.3 (patches 16 and 17)
+     - Release 2.3, patch 11 reversed
    * - Macroblock records through the 256x32, takes held
+     - 24
+     - 24
      - 24
      - 24
    * - Port cycles per macroblock record
      - 2.00
      - 4.00
+     - 2.00
+     - 4.00
    * - Records stored at once, most
+     - 1
+     - 1
      - 1
      - 1
    * - Cycles from the release until the 256x32 is empty
      - 4
      - 5
+     - 4
+     - 5
    * - Macroblock records through the 256x32, output held
+     - 0
+     - 0
      - 0
      - 0
    * - Verdict
      - pass
      - fail on the port figure alone
+     - pass
+     - fail on the port figure alone
 
-In every span ``pack_behind`` holds the parser after two more last codes. The
-records of the macroblock at which the span begins and of the next one fill
-the head buffer, and the third waits in the 256x32, so one macroblock record
-is stored at a time and the 256x32 is empty 4 cycles after the release (5
-with two-word records). With the output held and no force, the packer's pipeline takes up
+In every span ``pack_behind`` holds the parser after two more last codes, with
+release 2.2's hold and with the count of patch 16 alike. The records of the
+macroblock at which the span begins and of the next one fill the head buffer,
+and the third waits in the 256x32, so one macroblock record is stored at a
+time and the 256x32 is empty 4 cycles after the release (5 with two-word
+records). With the output held and no force, the packer's pipeline takes up
 the records, the hold stops the parser before the head buffer fills, and no
-macroblock record reaches the 256x32 in either series. The figures are those
-of ``make record-backlog-140b`` and ``make record-backlog-140b-two-word``.
+macroblock record reaches the 256x32 in any of the four series. The figures
+are those of ``make record-backlog-140b`` and ``make
+record-backlog-140b-two-word``, and no assertion of the lane fired in their
+runs.
+
+The force leaves the packer's pipeline empty at the release, where a held
+output leaves it full, so the packer must load its step again before the
+first row write. On ``floor_p_vector``, where the packer has no spare cycle,
+the same force makes the packer's latency assertion fire after the first
+release, on release 2.2 and with patches 16 and 17 alike. With patches 16 and
+17, three headers were awaited at that release, and the third was written 11
+counted cycles after its last code. These were runs of the check's testbench
+with the case changed, which are not committed. The check therefore runs on
+``floor_b_field`` alone, and it judges the 256x32's port, not the header
+latency.
