@@ -239,7 +239,7 @@ module record_backlog_tb;
                 end
             end
 
-            // a span of record takes held back, then released with the backlog that it left
+            // a span of record takes or the output held back, then released with the backlog that it left
             if (spanning) begin
                 if (u_lane.pack_behind) span_held++;
                 span_left--;
