@@ -2927,8 +2927,8 @@ output leaves it full, so the packer must load its step again before the
 first row write. On ``floor_p_vector``, where the packer has no spare cycle,
 the same force makes the packer's latency assertion fire after the first
 release, on release 2.2 and with patches 16 and 17 alike. With patches 16 and
-17, three headers were awaited at that release, and the third was written 11
-counted cycles after its last code. These were runs of the check's testbench
+17, three headers were awaited at that release, and one of them was written
+11 counted cycles after its last code. These were runs of the check's testbench
 with the case changed, which are not committed. The check therefore runs on
 ``floor_b_field`` alone, and it judges the 256x32's port, not the header
 latency.
