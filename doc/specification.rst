@@ -3566,8 +3566,8 @@ The flow and the flat timing read the kit's standard-cell Liberty (revision
 On the read path the older revision gives about 0.026 ns more slack, so the
 flat timing is the one that binds there.
 
-Record backlog check
-~~~~~~~~~~~~~~~~~~~~
+Release 2.3: record backlog check
+---------------------------------
 
 A macroblock record goes to the 256x32 only while older records wait in the
 record store's two-entry head buffer. A one-word record (patch 11) takes one
