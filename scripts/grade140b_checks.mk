@@ -32,6 +32,11 @@ checks-140b-bad: scan-shift-140b-bad xcheck-140b-bad bench-random-starts-140b-ba
 checks-140b: code-rate-140b
 checks-140b-bad: code-rate-140b-bad
 
+# the lane's rows-owed count against the bench's on the floor cases, and one copy of the lane per term of the
+# header rule with that term's bound removed (flow/grade140b/code_rate.mk, flow/grade140b/latency_terms.mk)
+checks-140b: code-rate-owed-140b
+checks-140b-bad: code-rate-owed-140b-bad latency-terms-140b-bad
+
 # output bytes against release 2.0's lane with the input stopped, and the judge's bad inputs
 # (flow/grade140b/input_stops.mk)
 checks-140b: input-stops-140b
