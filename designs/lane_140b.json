@@ -31,7 +31,7 @@
         "instance": "dut.g_lane[0].u_lane",
         "plusargs": [
             "+test=workload",
-            "+test=saturate",
+            "+test=saturate +floor",
             "+test=streams",
             "+test=emergency",
             "+test=remap",
