@@ -28,6 +28,7 @@ include flow/grade140b/code_rate.mk
 include flow/grade140b/program_map.mk
 include flow/grade140b/input_stops.mk
 include flow/grade140b/latency.mk
+include flow/grade140b/latency_share.mk
 include flow/grade140b/record_backlog.mk
 include scripts/grade140b_checks.mk
 include flow/grade140b/handoff140b.mk
