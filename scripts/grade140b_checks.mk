@@ -37,6 +37,10 @@ checks-140b-bad: code-rate-140b-bad
 checks-140b: code-rate-owed-140b
 checks-140b-bad: code-rate-owed-140b-bad latency-terms-140b-bad
 
+# the floor run's codes-per-cycle step with lane mutant 7 written in, and the header latency runs with chip mutant 26
+# written in (flow/grade140b/bench140b.mk, flow/grade140b/latency_share.mk)
+checks-140b-bad: bench-floor-140b-codes-bad latency-trace-140b-share-bad
+
 # output bytes against release 2.0's lane with the input stopped, and the judge's bad inputs
 # (flow/grade140b/input_stops.mk)
 checks-140b: input-stops-140b
