@@ -3187,25 +3187,24 @@ stops), and with fewer than 24 bits after a last code every header decided
 at once entered within 7 cycles and every held candidate's within 4 of its
 deciding bits. ``make program-map-140b`` reaches 400.0 Mb/s in paced order
 with ``in_ready`` never low, and 399.3 Mb/s in random order (``in_ready``
-low 0.18% of the time). The sign-off command's bench of both levels passes
-(``make ci-lane_140b-bench``: bench 15 of 15, mutants 28 of 30 and 16 of 20
-in control logic, line coverage 97.7%; ``make ci-chip_140b-bench``: bench 17
-of 17, floor 1.165 bits per cycle, mutants 27 of 30 and 16 of 20, line
-coverage 98.0%), apart from its lock check, which compares the two limits
-files with a lock that has since changed their title line. Three survivors
-lie in the new logic and change only cycles, never bytes: the share kept only
-in its decide cycle (``!decide`` inverted in ``share_parser_q``, lane mutant
-7), input words always first (``input_forced`` stuck at 1, lane mutant 111)
-and a share's bit 2 lost (``share_sum[2]`` stuck at 0, chip mutant 26). The
-sign-off bench compares bytes at the ports, and no test that catches them
-there is written yet; whether the header latency runs catch them was not
-run.
+low 0.18% of the time). The sign-off command's bench of both levels passes (``make
+ci-lane_140b-bench``: bench 15 of 15, line coverage 97.7%; ``make
+ci-chip_140b-bench``: bench 17 of 17, floor 1.165 bits per cycle, line
+coverage 98.0%). Three mutant survivors lie in the new logic and change only
+cycles, never bytes: the share kept only in its decide cycle (lane mutant 7),
+input words always first (lane mutant 111) and a share's bit 2 lost (chip
+mutant 26). Testbench patch 52 catches the first by the floor run's codes
+per cycle, and ``make latency-trace-140b-share-bad`` shows the header latency
+runs catching the third (headers 11 and 12 cycles late). Lane mutant 111
+keeps every header within 9 cycles; the Bronzite-TR testbench reference,
+section Release 2.3, answers each survivor.
 
-Macroblock records now reach the 256x32. ``make record-backlog-140b``, which
-holds the output 1,200 cycles in five target slices of ``floor_p_vector``,
-passes 5 macroblock records and 10 other records through the macro (25 writes
-and 25 reads, 2.00 port cycles a macroblock record), where release 2.2 passed
-none, since its hold stopped the parser first.
+Macroblock records reach the 256x32 under the new hold where the output is
+held long enough: the header latency run of ``streams`` with its output held
+2,000 cycles passes 5 macroblock records through the macro. In the record
+backlog check (section Release 2.3: record backlog check), with the output
+held 1,200 cycles on ``floor_b_field``, none reaches it, and with record
+takes held back one record at a time does.
 
 Release 2.3: directed header latency runs
 -----------------------------------------

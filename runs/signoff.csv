@@ -93,16 +93,16 @@ lane_140,timed_endpoints,12782
 lane_140,wire_length_um,796502
 lane_140b,bench_input_mbps,400
 lane_140b,bench_lane_bits_per_cycle,2.857
-lane_140b,cell_area_um2,294279
+lane_140b,cell_area_um2,323742
 lane_140b,core_area_um2,608621
 lane_140b,die_area_um2,622479
 lane_140b,excepted_endpoints,8
 lane_140b,exceptions,6
-lane_140b,hold_slack_ns,0.095722
+lane_140b,hold_slack_ns,0.035715
 lane_140b,max_delays_ns,7.142
 lane_140b,period_ns,7.142
-lane_140b,power_mw,9.39886
-lane_140b,setup_slack_ns,0.020107
-lane_140b,synth_cells,13097
-lane_140b,timed_endpoints,12982
-lane_140b,wire_length_um,801759
+lane_140b,power_mw,9.95806
+lane_140b,setup_slack_ns,0.064713
+lane_140b,synth_cells,14085
+lane_140b,timed_endpoints,14296
+lane_140b,wire_length_um,849993
