@@ -637,6 +637,10 @@ program. ``lin_close`` is 0 on all other beats. The lane takes one beat per
 cycle unless its input buffer is full. A header that needs a switch marker,
 and a marker that first closes a cut start code, each hold ``lin_ready`` low
 for one more cycle.
+In release 2.3 the lane's input words wait in an 8-word queue in flops ahead
+of the 512x32, and ``lin_ready`` is also low in a cycle after which fewer
+than 4 of its entries were free. The queue fills only while the packer's
+reads hold the 512x32, for at most 4 cycles for each word.
 
 Requests
 ~~~~~~~~

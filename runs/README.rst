@@ -426,6 +426,15 @@ produced by that run.
      - 0
      - 0
      - 294,392 / 191,910
+   * - 35
+     - lane_140b, chip_140b
+     - release 2.3's lane: the header rule built in two attempts (patches 16 and 17), latency-trace-140b passes (worst 7 cycles, directed 9), the lane's reset port kept free of hold delay, read leaves copied from the SRAM's tree leaf; both levels to GDS and sign-off, lane PASS
+     - +0.065 / -
+     - 0
+     - +0.036 / -
+     - 0
+     - 0
+     - -
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
