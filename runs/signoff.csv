@@ -33,19 +33,19 @@ chip_140,wire_length_um,1.14799e+06
 chip_140b,bench_floor_bits_per_cycle,1.165
 chip_140b,bench_input_mbps,400
 chip_140b,bench_lane_bits_per_cycle,2.857
-chip_140b,cell_area_um2,194509
+chip_140b,cell_area_um2,194124
 chip_140b,core_area_um2,2.50877e+06
 chip_140b,die_area_um2,5.21666e+06
 chip_140b,excepted_endpoints,243
 chip_140b,exceptions,19
-chip_140b,hold_slack_ns,0.10772
+chip_140b,hold_slack_ns,0.099105
 chip_140b,max_delays_ns,97.142
 chip_140b,period_ns,7.142
-chip_140b,power_mw,45.1187
-chip_140b,setup_slack_ns,0.332562
-chip_140b,synth_cells,6507
+chip_140b,power_mw,46.698
+chip_140b,setup_slack_ns,0.348521
+chip_140b,synth_cells,6488
 chip_140b,timed_endpoints,9064
-chip_140b,wire_length_um,1.13506e+06
+chip_140b,wire_length_um,1.15075e+06
 chip_eco1,bench_input_mbps,400
 chip_eco1,bench_lane_bits_per_cycle,3.39
 chip_eco1,cell_area_um2,188019
