@@ -886,9 +886,39 @@ These were found by tests, mutants, reports or reading, and are not closed.
        512x32 read data, against +0.076 ns in release 2.1, after patch 15
        changed its synthesis (13,097 cells, 13,218 before).
      - accepted; met at sign-off (run 32)
-   * - The header latency rule is missed on the lane of release 2.2 by up to
-       14 counted cycles (findings 39 and 43 to 49, run 33).
-     - open; listed in ``signoff/pending``
+   * - The header latency rule was missed on the lane of release 2.2 by up
+       to 14 counted cycles (findings 39 and 43 to 49, run 33).
+     - closed in release 2.3 by patches 16 and 17 (run 35); release 2.2's
+       lane still misses
+   * - No directed header latency run drops a macroblock after its last code
+       with five tail words (finding 43's own case); ``cut_tail`` drops its
+       words before the last code.
+     - open
+   * - The input queue's overflow assertion has no bad input: no test case
+       fills the queue, even with its free-space gate and forced grant
+       removed.
+     - open
+   * - Lane mutant 111 (input words always ahead of packer reads) and chip
+       mutant 94 (ring write urgency inverted) change only cycles: their
+       worst headers are 9 and 10 counted cycles, within the rule, and no
+       port shows them.
+     - open; the testbench reference gives each reason
+   * - The floor run's bound of 0.85 codes per cycle (patch 52) is set from
+       the measured 0.930, less the input buffering's 3% and a margin, not
+       derived from the cycle table.
+     - accepted
+   * - The record backlog check holds at most one macroblock record in the
+       256x32 at a time, so only its port figure, not its drain, tells one-
+       and two-word records apart.
+     - accepted
+   * - ``lane_140b``'s clock skew in release 2.3 keeps 0.002 ns of the lane's
+       own 0.4 ns limit; the latest sinks are four read registers on a leaf
+       that the least-lead stage delayed (run 35).
+     - accepted; the flat skew is within the specification's 0.6 ns
+   * - make rebuilds a patched source tree when a patch changes or is added,
+       not when one is removed, so a build folder kept across a removed
+       patch holds stale sources.
+     - accepted; a clean build has no such folder
    * - The bond plan's package (a 9 x 9 mm body at 0.5 mm pitch, leads ending
        0.4 mm in from the body edge) is assumed, and wires are checked only
        for crossing, not for length or angle.
