@@ -91,6 +91,7 @@ lane_140,setup_slack_ns,0.046686
 lane_140,synth_cells,12734
 lane_140,timed_endpoints,12782
 lane_140,wire_length_um,796502
+lane_140b,bench_floor_bits_per_cycle,1.165
 lane_140b,bench_input_mbps,400
 lane_140b,bench_lane_bits_per_cycle,2.857
 lane_140b,cell_area_um2,323742
