@@ -119,3 +119,18 @@ chip, flow's final setup / hold           +0.307 / +0.091 ns  +0.320 / +0.089 ns
 
 The lane's clock skew keeps only 0.002 ns of its own 0.4 ns limit; the
 latest sinks are four read registers whose leaf got the least-lead stage.
+
+Random starts
+-------------
+
+The first release run of release 2.3 stopped in ``make
+bench-random-starts-140b``: 10 of its 24 seeds failed at the first
+``core_clk`` edge of a run from random start states, where the two
+assertions of patch 17 (``input queue overflow`` and ``input word waited
+more than four cycles for the port``) read the input stage's random counts
+while the lane's re-timed reset still held its start value. The lane's
+other assertions are guarded by the port's ``rst_n`` for that reason.
+Patch 18 guards these two the same way. It changes no logic: the lane's
+synthesized netlist is identical, byte for byte. With it the check passes
+24 of 24 seeds at 7.142 ns, and ``make latency-terms-140b-bad`` still
+fails every copy at its term.
