@@ -49,7 +49,7 @@ RELEASED_BENCH_CHECKS := lock,design,bench
 
 .PHONY: all lane ci ci-lane-bench ci-chip-bench ci-lane ci-lane-early ci-chip-early ci-model ci-floorplan \
 	ci-chip-floorplan ci-random-starts ci-lane_140-bench ci-chip_140-bench ci-lane_140b-bench ci-chip_140b-bench \
-	ci-constraints check-floorplan-bad rtl-check clean-lane
+	ci-constraints check-floorplan-bad check-floorplan-density-bad rtl-check clean-lane
 
 all: lane
 
@@ -105,7 +105,7 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-floorplan: | ci-constraints
-	$(MAKE) -j1 --no-print-directory lane_140b/lane-check-floorplan check-floorplan-bad
+	$(MAKE) -j1 --no-print-directory lane_140b/lane-check-floorplan check-floorplan-bad check-floorplan-density-bad
 
 ci-chip-floorplan: | ci-floorplan
 	$(MAKE) -j1 --no-print-directory chip_140b/check-chip-floorplan chip_140b/check-chip-floorplan-bad
@@ -117,6 +117,14 @@ check-floorplan-bad:
 	@! python3 scripts/check_floorplan.py $(BAD_FLOORPLAN) --settings flow/lane/lane.mk --lef $(CELL_LEF) $(LANE_MACRO_LEFS) \
 		> $(BUILD)/check_floorplan_bad.log 2>&1
 	@grep "FAIL macro .* is oriented" $(BUILD)/check_floorplan_bad.log
+
+# release 2.3's placed lane must fail against the density of 0.60 that releases 1.0 to 2.2 give the placer
+check-floorplan-density-bad:
+	@mkdir -p $(BUILD)
+	test -f $(LANE_140B)/3_4_detail.def
+	! python3 scripts/check_floorplan.py $(LANE_140B)/3_4_detail.def --settings flow/lane/lane.mk --plan flow/common/plan.mk \
+		--place-density 0.60 --lef $(CELL_LEF) $(LANE_MACRO_LEFS) > $(BUILD)/check_floorplan_density_bad.log 2>&1
+	grep "^FAIL standard cells fill .* of the free core, over the density 60%" $(BUILD)/check_floorplan_density_bad.log
 
 # the lane's RTL with the kit's cell and SRAM models
 rtl-check:

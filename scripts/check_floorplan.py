@@ -320,11 +320,15 @@ def main():
     parser.add_argument('--level', choices=('lane', 'chip'), default='lane')
     parser.add_argument('--lane-def', help='the placed lane, for the flat utilization of the chip')
     parser.add_argument('--pad-list', help='the pad list, which every pad of the chip must match')
+    parser.add_argument('--place-density', type=float, help='the placement density that the level\'s make gave the placer, where '
+                        'a release sets its own in place of the settings file\'s')
     args = parser.parse_args()
 
     settings = {}
     for path in args.settings.split(','):
         settings.update(read_settings(path))
+    if args.place_density is not None:
+        settings['LANE_PLACE_DENSITY'] = str(args.place_density)
     sizes, lef_pins = lef_macros(args.lef)
     layout = Def(args.def_file)
     failures = []

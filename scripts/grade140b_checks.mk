@@ -41,6 +41,10 @@ checks-140b-bad: code-rate-owed-140b-bad latency-terms-140b-bad
 # written in (flow/grade140b/bench140b.mk, flow/grade140b/latency_share.mk)
 checks-140b-bad: bench-floor-140b-codes-bad latency-trace-140b-share-bad
 
+# the placed lane's floorplan at the density that this release gives the placer, and at release 2.2's
+checks-140b: lane_140b/lane-check-floorplan
+checks-140b-bad: check-floorplan-density-bad
+
 # output bytes against release 2.0's lane with the input stopped, and the judge's bad inputs
 # (flow/grade140b/input_stops.mk)
 checks-140b: input-stops-140b

@@ -49,10 +49,15 @@ G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
 # from the SRAM at the root, and at the same lead they kept 0.09 ns less slack than the 21 on its branch. Release
 # 2.3's tree parts 10 of its 12 read leaves so, and with them moved the read path keeps +0.057 ns by the flow's timer
 # on sign-off's parasitics, against -0.020 ns without the stage.
+# Release 2.3's lane (14,087 cells) is too large for the density of 0.60 that releases 1.0 to 2.2 give the placer:
+# the placer raises it to the cells' uniform density of 0.72, and the placed lane fills 64.2% of its free core,
+# which the floorplan check refuses against 0.60. The setting names the density that the placer uses; the placed
+# lane is the same, DEF for DEF, with 0.60 and with 0.72 (the repair stage's incremental placement raises either
+# to 0.77).
 LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)" \
 	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14" \
 	LANE_SRAM_LEAF_BRANCH="u_arbiter.u_sram.u_macro u_arbiter.read_data* $(LANE_SETUP_MARGIN)" \
-	LANE_HOLD_FREE_PORTS=rst_n
+	LANE_HOLD_FREE_PORTS=rst_n LANE_PLACE_DENSITY=0.72
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \
 	CHIP_RTL="$(G140B_CHIP_RTL)" CHIP_SDC_FUNC=constraints/chip_140_func.sdc \

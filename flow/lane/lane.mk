@@ -152,7 +152,7 @@ lane-equivalence: $(LANE)/3_4_detail.odb
 
 lane-check-floorplan: $(LANE)/3_4_detail.odb
 	python3 scripts/check_floorplan.py $(LANE)/3_4_detail.def --settings flow/lane/lane.mk --plan flow/common/plan.mk \
-		--lef $(CELL_LEF) $(LANE_MACRO_LEFS)
+		--place-density $(LANE_PLACE_DENSITY) --lef $(CELL_LEF) $(LANE_MACRO_LEFS)
 
 lane-bench:
 	signoff run signoff/lane.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-lane-bench
