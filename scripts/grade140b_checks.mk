@@ -41,9 +41,13 @@ checks-140b-bad: code-rate-owed-140b-bad latency-terms-140b-bad
 # written in (flow/grade140b/bench140b.mk, flow/grade140b/latency_share.mk)
 checks-140b-bad: bench-floor-140b-codes-bad latency-trace-140b-share-bad
 
-# the placed lane's floorplan at the density that this release gives the placer, and at release 2.2's
-checks-140b: lane_140b/lane-check-floorplan
+# the placed lane's floorplan at the density that this release gives the placer, and at release 2.2's; the check
+# waits for the layout, so that it never builds the placed lane beside make signoff-lane_140b
+.PHONY: floorplan-140b
+checks-140b: floorplan-140b
 checks-140b-bad: check-floorplan-density-bad
+floorplan-140b: $(G140B_LAYOUT)
+	$(MAKE) --no-print-directory $(LANE_140B_SETTINGS) lane-check-floorplan
 
 # output bytes against release 2.0's lane with the input stopped, and the judge's bad inputs
 # (flow/grade140b/input_stops.mk)
