@@ -43,6 +43,8 @@ CHIP_SRAM_TAP_TOLERANCE := 0.10
 CHIP_LANE_CLOCK_REPORT :=
 CHIP_LANE_CLOCK_TAP_BUFFER := sg13g2_buf_4
 CHIP_LANE_CLOCK_TAP_TOLERANCE := 0.05
+# how much earlier than the chip's registers, by the tree stage's placement estimate, the lanes' mean stands
+CHIP_LANE_CLOCK_TAP_LEAD := 0
 # hold margin for the table inputs, which sign-off times on extracted wires that the flow only estimates
 CHIP_HOLD_MARGIN := 0.10
 CHIP_BACKEND_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* \
@@ -109,7 +111,7 @@ $(CHIP_BACKEND)/4_1_cts.odb: $(CHIP_PLACED) $(CHIP_BUILT_SDCS) flow/chip/cts.tcl
 		TEST_CLOCK_TAP_MAX_BUFFERS=$(CHIP_TEST_CLOCK_TAP_MAX_BUFFERS) \
 		SRAM_CLOCK_PIN=$(CHIP_SRAM_CLOCK_PIN) SRAM_TAP_BUFFER=$(CHIP_SRAM_TAP_BUFFER) SRAM_TAP_TOLERANCE=$(CHIP_SRAM_TAP_TOLERANCE) \
 		LANE_CLOCK_REPORT=$(CHIP_LANE_CLOCK_REPORT) LANE_CLOCK_TAP_BUFFER=$(CHIP_LANE_CLOCK_TAP_BUFFER) \
-		LANE_CLOCK_TAP_TOLERANCE=$(CHIP_LANE_CLOCK_TAP_TOLERANCE) \
+		LANE_CLOCK_TAP_TOLERANCE=$(CHIP_LANE_CLOCK_TAP_TOLERANCE) LANE_CLOCK_TAP_LEAD=$(CHIP_LANE_CLOCK_TAP_LEAD) \
 		$(call layout,flow/chip/cts.tcl,$(CHIP_BACKEND)/4_1_cts.log)
 	@$(call chip_backend_end,clock_tree)
 	@cat $(CHIP_BACKEND)/4_1_cts.summary.rpt

@@ -129,13 +129,21 @@ if {[info exists ::env(LANE_CLOCK_REPORT)] && $::env(LANE_CLOCK_REPORT) ne ""} {
     if {![string is double -strict $lane_latency]} {
         error "no slow core_clk insertion in $::env(LANE_CLOCK_REPORT)"
     }
+    # the lanes' lead on the chip's registers where the placement estimate and the extraction disagree by level
+    set lane_lead 0
+    if {[info exists ::env(LANE_CLOCK_TAP_LEAD)] && $::env(LANE_CLOCK_TAP_LEAD) ne ""} {
+        set lane_lead $::env(LANE_CLOCK_TAP_LEAD)
+        if {![string is double -strict $lane_lead]} {
+            error "LANE_CLOCK_TAP_LEAD is not a number: $lane_lead"
+        }
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(LANE_MASTER)} {
             continue
         }
         set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
         set pin [get_pins [$inst getName]/core_clk]
-        set wanted [expr {$core_mean - $lane_latency}]
+        set wanted [expr {$core_mean - $lane_latency - $lane_lead}]
         set taps 0
         while {$wanted - [arrival $pin] > $::env(LANE_CLOCK_TAP_TOLERANCE) && $taps < 4} {
             set buffer [insert_buffer -buffer_cell $::env(LANE_CLOCK_TAP_BUFFER) -load_pins $pin \

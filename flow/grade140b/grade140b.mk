@@ -65,9 +65,14 @@ CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP
 	CHIP_LANE_VIEWS=$(LANE_140B_BACKEND) PAD_LIST=doc/pad_list.csv \
 	CHIP_LANE_CLOCK_REPORT=$(LANE_140B_BACKEND)/clock_report.txt $(CHIP_140B_FLOW)
 # the spi_miso enable gate stands by its pad before global placement, as the ECO of release 1.1 placed it
+# The tree stage's placement estimate reads the chip's core_clk registers 0.254 ns later than the flat timing on
+# sign-off's extraction does, and the lane clock pins 0.096 ns later (release 2.3's chip, run 36), so lanes levelled
+# on the estimate stand 0.158 ns behind the chip's registers once routed. Release 2.3's lane spans 0.40 ns, its read
+# registers 0.28 ns after its mean, and with that lag the flat core_clk skew read 0.652 ns against 0.6. The lanes
+# are levelled 0.158 ns earlier on the estimate.
 CHIP_140B_FLOW := CHIP_PAD_GATES=u_pad_spi_miso.u_cell/c2p_en CHIP_PAD_GATE_BUFFER=sg13g2_buf_4 \
 	CHIP_PLACE_START=$(CHIP_140B)/2_4_gates.odb CHIP_RC_TCL=flow/common/layer_rc.tcl CHIP_WIRE_LAYERS= \
-	CHIP_ROUTE_ECO=1
+	CHIP_ROUTE_ECO=1 CHIP_LANE_CLOCK_TAP_LEAD=0.158
 
 # any target of the lane or chip flow, for this release: make lane_140b/TARGET, make chip_140b/TARGET
 lane_140b/%: $(G140B_APPLIED)
