@@ -38,11 +38,11 @@ chip_140b,core_area_um2,2.50877e+06
 chip_140b,die_area_um2,5.21666e+06
 chip_140b,excepted_endpoints,243
 chip_140b,exceptions,19
-chip_140b,hold_slack_ns,0.099105
+chip_140b,hold_slack_ns,0.104911
 chip_140b,max_delays_ns,97.142
 chip_140b,period_ns,7.142
-chip_140b,power_mw,46.698
-chip_140b,setup_slack_ns,0.348521
+chip_140b,power_mw,46.6766
+chip_140b,setup_slack_ns,0.323194
 chip_140b,synth_cells,6488
 chip_140b,timed_endpoints,9064
 chip_140b,wire_length_um,1.15075e+06
