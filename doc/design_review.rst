@@ -915,6 +915,14 @@ These were found by tests, mutants, reports or reading, and are not closed.
        own 0.4 ns limit; the latest sinks are four read registers on a leaf
        that the least-lead stage delayed (run 35).
      - accepted; the flat skew is within the specification's 0.6 ns
+       (0.501 ns at slow, run 36)
+   * - The chip's tree stage levels the lanes on the placement estimate,
+       which reads the chip's registers later against the lane pins than
+       sign-off's extraction does. Release 2.3's chip leads the lanes by a
+       fixed 0.158 ns for it, measured on one routed chip (run 36); without
+       it the flat ``core_clk`` skew read 0.652 ns against 0.6. A chip with
+       another tree or other wire values needs the lead measured again.
+     - accepted; the flat skew report fails where the lead is wrong
    * - make rebuilds a patched source tree when a patch changes or is added,
        not when one is removed, so a build folder kept across a removed
        patch holds stale sources.
