@@ -3560,6 +3560,14 @@ The leaf stage's least lead of 0.14 ns applies afterwards, as before.
 On release 2.3's lane the offset is 0.111 ns at typical and 0.073 ns at fast,
 and the lane's skew at slow is 0.398 ns against its limit of 0.4 ns.
 
+The lane's latest sinks stand 0.28 ns after its mean, so the chip must not
+clock the lanes later than its own registers. The chip's tree stage levels
+each lane's mean with the chip's registers on its placement estimate, which
+lags sign-off's extraction by 0.254 ns at the chip's registers and by 0.096
+ns at the lane clock pins. Release 2.3's chip therefore levels the lanes
+0.158 ns earlier on that estimate, and the flat ``core_clk`` skew at slow is
+0.501 ns against 0.6 ns (0.652 ns without the lead; run 36).
+
 The flow and the flat timing read the kit's standard-cell Liberty (revision
 0.1.4), the sign-off command the copy in the flow platform (revision 0.1.3).
 On the read path the older revision gives about 0.026 ns more slack, so the
