@@ -119,6 +119,11 @@ final DEFs of ``lane_140b`` and ``chip_140b`` with their ``FILLS`` sections
 removed (92,687 and 434,189 fill shapes) gave parasitics that differ from this
 run's only in their date line, at all three corners.
 
+The lane's timing views are written one corner a session (``make
+views-lane``, one run of ``flow/lane/views.tcl`` for each corner), and so are
+the chip's hand-off views, as ``make handoff``'s log shows; no view of this
+run was written with several corners loaded.
+
 Release 2.2 against release 2.3
 -------------------------------
 
