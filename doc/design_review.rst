@@ -921,8 +921,8 @@ These were found by tests, mutants, reports or reading, and are not closed.
        sign-off's extraction does. Release 2.3's chip leads the lanes by a
        fixed 0.158 ns for it, measured on one routed chip (run 36); without
        it the flat ``core_clk`` skew read 0.652 ns against 0.6. A chip with
-       another tree or other wire values needs the lead measured again.
-     - accepted; the flat skew report fails where the lead is wrong
+       another tree or other wire values needs that clock advance measured again.
+     - accepted; the flat skew report fails where the advance is wrong
    * - make rebuilds a patched source tree when a patch changes or is added,
        not when one is removed, so a build folder kept across a removed
        patch holds stale sources.

@@ -3566,7 +3566,7 @@ each lane's mean with the chip's registers on its placement estimate, which
 lags sign-off's extraction by 0.254 ns at the chip's registers and by 0.096
 ns at the lane clock pins. Release 2.3's chip therefore levels the lanes
 0.158 ns earlier on that estimate, and the flat ``core_clk`` skew at slow is
-0.501 ns against 0.6 ns (0.652 ns without the lead; run 36).
+0.501 ns against 0.6 ns (0.652 ns without that advance; run 36).
 
 The flow and the flat timing read the kit's standard-cell Liberty (revision
 0.1.4), the sign-off command the copy in the flow platform (revision 0.1.3).

@@ -239,7 +239,7 @@ Not checked
 
 - The path groups and the read path table were run on a scratch build whose
   final DEFs equal this run's, not in the release clone.
-- The tree stage's lead of 0.158 ns was measured on this chip only. With
+- The tree stage's clock advance of 0.158 ns was measured on this chip only. With
   it the lanes' sinks stand 0.035 to 0.071 ns after the chip's own registers
   once routed (means 2.712 to 2.748 ns at slow against 2.677 ns), since one
   tap is the least step. The flat skew is now the chip's own tree's spread:

@@ -437,7 +437,7 @@ produced by that run.
      - -
    * - 36
      - all seven levels
-     - release 2.3's release run from commit 21db6c5: make signoff passes in 50 minutes, lane_140b PASS, chip_140b OPEN on the pad's capacitance only; after the lane floorplan check's density and the chip tree stage's lane lead (flat core_clk skew 0.652 to 0.501 ns)
+     - release 2.3's release run from commit 21db6c5: make signoff passes in 50 minutes, lane_140b PASS, chip_140b OPEN on the pad's capacitance only; after the lane floorplan check's density and the chip tree stage's lane clock advance (flat core_clk skew 0.652 to 0.501 ns)
      - +0.065 / +0.323
      - 0
      - +0.036 / +0.105
