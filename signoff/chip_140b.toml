@@ -164,10 +164,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted at any time and removed through a two-stage synchroniser in each domain"
 [[crossing]]
-scheme = "reset"
-from = ["u_reset.core_released", "u_reset.if_released", "u_reset.u_core_sync.synced"]
+scheme = "synchroniser"
+from = ["u_reset.core_released", "u_reset.if_released"]
 modes = ["func"]
-reason = "either domain's reset clears both sides of each FIFO through a synchroniser in the other domain; the core domain's reset is its release flag ANDed with the synchronised rst_n"
+reason = "each domain's reset enters the other side of each FIFO through a two-stage synchroniser for both edges"
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_core_sync.synced"]
+modes = ["func"]
+reason = "the core domain's reset is its release flag ANDed with the synchronised rst_n, which clears that flag as well, so it reaches the if_clk side only through the same synchronisers"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.if_soft_toggle"]
