@@ -7,11 +7,17 @@ from pathlib import Path
 
 from model.bronzite.chip import Beat, RegisterWrite, run_case, expected_words, COUNTER_NAMES
 from model.bronzite.chip import REGISTER_MAP, REGISTER_RATE, REGISTER_CONTROL, NUM_LANES, LANE_COUNTS
+from model.bronzite.chip import CONTROL_INTERFACE_RESET
 from model.bronzite.streams import FLOOR_PICTURE_TYPES, Mix, PictureSpec, StreamSpec, StreamWriter
 from model.bronzite.syntax import PICTURE_I, PICTURE_P, PICTURE_B, TOP_FIELD, BOTTOM_FIELD, FRAME_PICTURE
+from model.bronzite.streams import extension_of
+from model.bronzite.syntax import Picture, parse_slice
 
 PACKET_BYTES = 32
 START_CODE_PREFIX = b"\x00\x00\x01"
+SEQUENCE_END = START_CODE_PREFIX + b"\xb7"
+CUT_USER_DATA = START_CODE_PREFIX + bytes([0xB2, 0x42, 0x54, 0x52, 0x24])
+INTERFACE_RESET = RegisterWrite(REGISTER_CONTROL, CONTROL_INTERFACE_RESET | 1)
 
 # codes that table B-15 leaves without an entry, less their last bit where it is free
 INVALID_TABLE_ONE = ["000000010000", "000000010011", "000000010100", "000000011000", "000000011011",
@@ -389,6 +395,13 @@ def cases(lanes=NUM_LANES):
                        [Program(number, typical_stream(width=48, height=32), 800 + number, rate=(0, 0, 2))
                         for number in range(8, 12)], seed=18))
 
+    result.append(Case("cut_prefix", "Program 0 on lane 0 alone, a sequence of one I picture and a user data unit, "
+                       "whose packet ends in the next start code prefix without an end beat. An interface soft "
+                       "reset cuts that packet, and the next packet begins a new sequence of one I picture.",
+                       [Program(0, StreamSpec(width=48, height=32, gops=[(True, [frame(PICTURE_I)])], mix=TYPICAL,
+                                              slices_per_row=1), 1600, rate=(0, 0, 2))],
+                       order="sequential", seed=26))
+
     # programs 0 and {lanes} share lane 0 and programs 1 and {lanes + 1} share lane 1, so that program 0 can leave
     # lane 0 after switches there and open again on lane 1 after switches there
     reopen_programs = [Program(0, typical_stream(width=48, height=32, gops=2), 1400, rate=(0, 0, 2))]
@@ -396,6 +409,25 @@ def cases(lanes=NUM_LANES):
                         for number in (lanes, 1, lanes + 1)]
     result.append(Case("reopen", "Programs 0 and {} on lane 0, programs 1 and {} on lane 1.".format(lanes, lanes + 1),
                        reopen_programs, seed=24))
+
+    # Program 0 shares lane 0 with programs 1 and 2 and stops after a P slice of zero-vector macroblocks without
+    # residual, so that the decider holds its last macroblock until the bits after it arrive. Each of the other
+    # two can move off the lane at its packet after its sequence header, the second while program 0 pauses just
+    # after such a macroblock in the middle of the next slice, 9 bytes after its start code.
+    move_options = dict(frame_pred_frame_dct=1, f_code=((1, 1), (1, 1)))
+    move_spec = StreamSpec(width=320, height=32, progressive=True, slices_per_row=1,
+                           gops=[(False, [frame(PICTURE_I, floor="intra", **move_options),
+                                          frame(PICTURE_P, floor="p_zero", **move_options)])],
+                           mix=Mix(skip=0.0, shortest=True))
+    mover_spec = replace(move_spec, width=48, height=16,
+                         gops=[(False, [frame(PICTURE_I, floor="intra", **move_options)])])
+    move_programs = [Program(0, move_spec, 1600, rate=(0, 0, 0))]
+    move_programs += [Program(number, mover_spec, 1600 + number, rate=(0, 0, 0)) for number in (1, 2)]
+    result.append(Case(HELD_MOVE_CASE, "Programs 0, 1 and 2 on lane 0. Programs 1 and 2 send a sequence header "
+                       "each, program 0 an I picture and the first slice of a P picture of zero-vector macroblocks "
+                       "without residual, program 1 the rest of its stream, program 0 the rest of its own and "
+                       "program 2 the rest of its stream.", move_programs, order="held_move",
+                       config=[RegisterWrite(REGISTER_MAP + number, 0) for number in range(3)], seed=26))
 
     errors_programs = [
         Program(1, typical_stream(width=64, height=32), 901, faults=("vlc", "coefficients", "escape_level"),
@@ -528,7 +560,96 @@ def inject_errors(packets):
     return [beat for beats in items for beat in beats]
 
 
+# the case of held moves: a program stopped with a conversion candidate held on its lane, and moves off that lane
+
+HELD_MOVE_CASE = "zero_vector_move"
+
+
+def held_move_picture(case, stream):
+    # The start of the staying program's second P slice, and the end of the macroblock nearest its middle that ends
+    # on a byte boundary. A cut that leaves less than a word of the slice after its start code would stop the parser
+    # at the quantiser code instead, with no macroblock decided.
+    stay = min(program.number for program in case.programs)
+    spec = next(program.spec for program in case.programs if program.number == stay)
+    picture = Picture(PICTURE_P, extension_of(spec.gops[0][1][1]))
+    pictures = [index for index in range(len(stream)) if stream.startswith(START_CODE_PREFIX + b"\x00", index)]
+    slices = [index for index in range(pictures[1], len(stream))
+              if stream.startswith(START_CODE_PREFIX, index) and 0x01 <= stream[index + 3] <= 0xAF]
+    payload = stream[slices[1] + 4:stream.index(START_CODE_PREFIX, slices[1] + 4)]
+    macroblocks = parse_slice(payload, picture).macroblocks
+    aligned = [index for index in range(1, len(macroblocks) - 1)
+               if macroblocks[index].end % 8 == 0 and macroblocks[index].end > 32]
+    middle = min(aligned, key=lambda index: abs(2 * index + 1 - len(macroblocks)))
+    return stay, [slices[1], slices[1] + 4 + macroblocks[middle].end // 8], middle
+
+
+def held_move_packets(case, streams, rng):
+    # Both other programs' sequence headers, the staying program up to the end of its first P slice, the rest of
+    # the first other program, the staying program up to the cut and on to its end, and the rest of the second
+    # other program. The staying program's stream after the cut begins with a packet that runs to the end of the
+    # slice, its last packet that begins inside a unit.
+    stay, cuts, _ = held_move_picture(case, streams[min(streams)])
+    first, second = sorted(number for number in streams if number != stay)
+    headers = {number: streams[number].index(START_CODE_PREFIX, 4) for number in (first, second)}
+    tail = streams[stay][cuts[1]:]
+    order = [Packet(number, streams[number][:headers[number]]) for number in (first, second)]
+    order += [Packet(stay, data) for data in packetize(streams[stay][:cuts[0]], rng)]
+    order += [Packet(first, data) for data in packetize(streams[first][headers[first]:], rng)]
+    order += [Packet(stay, data) for data in packetize(streams[stay][cuts[0]:cuts[1]], rng)]
+    order += [Packet(stay, tail[:tail.index(START_CODE_PREFIX)])]
+    order += [Packet(stay, data) for data in packetize(tail[tail.index(START_CODE_PREFIX):], rng)]
+    order += [Packet(second, data) for data in packetize(streams[second][headers[second]:], rng)]
+    return order
+
+
+def held_move_replay(order, stay, lanes):
+    # The testbench's order: each other program moves to the last lane at its second packet, and the staying
+    # program's last packet that begins inside a unit, with the rest of that program, waits until the second
+    # program has moved and sent the rest of its stream.
+    seconds = [index for index, packet in enumerate(order)
+               if packet.program != stay and [other.program for other in order[:index + 1]].count(packet.program) == 2]
+    paused = max(index for index, packet in enumerate(order[:seconds[1]])
+                 if packet.program == stay and packet.data[:3] != START_CODE_PREFIX)
+    if not seconds[0] < paused or any(packet.program != stay for packet in order[paused:seconds[1]]):
+        raise RuntimeError("held move: the staying program does not pause between the two moves")
+    items = []
+    for part, move in ((order[:seconds[0]], None), (order[seconds[0]:paused], order[seconds[0]].program),
+                       (order[seconds[1]:], order[seconds[1]].program), (order[paused:seconds[1]], None)):
+        if move is not None:
+            items.append(RegisterWrite(REGISTER_MAP + move, lanes - 1))
+        items += [beat for packet in part for beat in beats_of(packet)]
+    return items
+
+
+def check_held_move(case, config, beats, chip, streams):
+    # Each moving program has more to send after its sequence header than the chip holds ahead of the
+    # dispatcher, and the testbench's order with both moves gives the output of the file order. The staying
+    # program stops behind conversion candidates: the last macroblock of its first P slice, emitted once the slice
+    # ends, and the converted one in the middle of its second.
+    stay, _, middle = held_move_picture(case, streams[min(streams)])
+    order = []
+    for beat in beats:
+        if beat.start:
+            order.append(Packet(beat.data, b""))
+        else:
+            order[-1].data += bytes([beat.data])
+    for number in streams:
+        if number != stay and len(streams[number]) - streams[number].index(START_CODE_PREFIX, 4) < 32:
+            raise RuntimeError("{}: program {} has too little to send after its move".format(case.name, number))
+    moved = run_case(config, held_move_replay(order, stay, chip.num_lanes), chip.num_lanes, True)
+    if moved.outputs != chip.outputs or moved.counters() != chip.counters():
+        raise RuntimeError("{}: the moves change the output".format(case.name))
+    if moved.moves_done != len(streams) - 1:
+        raise RuntimeError("{}: {} moves of {}".format(case.name, moved.moves_done, len(streams) - 1))
+    slices = [record for record in chip.slices if record.program == stay and record.picture_coding_type == PICTURE_P]
+    actions = [[decision.action for decision in record.decisions] for record in slices]
+    if actions[0][-2:] != ["converted", "emitted"] or actions[1][middle] != "converted":
+        raise RuntimeError("{}: program {} does not stop behind conversion candidates".format(case.name, stay))
+
+
 def build(case, lanes=NUM_LANES, check_slices=True):
+    if case.name == "cut_prefix":
+        return build_cut_prefix(case, lanes, check_slices)
     rng = random.Random(case.seed)
     streams = {}
     stats = {}
@@ -545,6 +666,10 @@ def build(case, lanes=NUM_LANES, check_slices=True):
     for program in case.programs:
         if program.rate is not None:
             config += rate_writes(program.number, *program.rate)
+
+    if case.order == "held_move":
+        beats = [beat for packet in held_move_packets(case, streams, rng) for beat in beats_of(packet)]
+        return config, beats, run_case(config, beats, lanes, check_slices), stats, streams
 
     mapping = [number % lanes for number in range(64)]
     for write in config:
@@ -567,6 +692,54 @@ def build(case, lanes=NUM_LANES, check_slices=True):
     return config, beats, chip, stats, streams
 
 
+# The first sequence loses its sequence end code and ends in a user data unit and a bare prefix, in a packet
+# without an end beat. The interface soft reset is a register write between the beats, so input.hex holds none
+# of it, and a run places the reset at the start beat behind the packet without an end beat.
+def build_cut_prefix(case, lanes, check_slices):
+    rng = random.Random(case.seed)
+    program = case.programs[0]
+    writer = StreamWriter(program.seed, program.spec)
+    head = writer.stream()[:-len(SEQUENCE_END)]
+    tail = CUT_USER_DATA + START_CODE_PREFIX
+    second = writer.stream()
+    first_packets = packetize(head, rng, program.packet_bytes, program.unit_cut) + [tail]
+    second_packets = packetize(second, rng, program.packet_bytes, program.unit_cut)
+
+    first_beats = [beat for data in first_packets for beat in beats_of(Packet(program.number, data))]
+    first_beats[-1] = replace(first_beats[-1], end=0)
+    second_beats = [beat for data in second_packets for beat in beats_of(Packet(program.number, data))]
+    beats = first_beats + second_beats
+
+    config = rate_writes(program.number, *program.rate)
+    chip = run_case(config, first_beats + [INTERFACE_RESET] + second_beats, lanes, check_slices)
+    return config, beats, chip, {program.number: writer.stats}, {program.number: head + tail + second}
+
+
+def check_cut_prefix(config, beats, chip):
+    # sent without the reset, the start beat cuts the packet as a framing error and the output is the same
+    cut = next(index for index in range(1, len(beats)) if beats[index].start and not beats[index - 1].end)
+    framing = run_case(config, beats, chip.num_lanes, False)
+    if framing.outputs != chip.outputs:
+        raise RuntimeError("cut_prefix: the output differs when a start beat cuts the packet")
+    counts = chip.counters()
+    counts[1] += 1
+    if framing.counters() != counts:
+        raise RuntimeError("cut_prefix: counters {} with a start beat, {} with the reset".format(
+            framing.counters(), chip.counters()))
+
+    # the second sequence header leaves whole, behind the user data unit
+    program = beats[0].data
+    header = bytes(beat.data for beat in beats[cut + 1:cut + 13])
+    if bytes(chip.outputs[program]).find(CUT_USER_DATA + header) < 0:
+        raise RuntimeError("cut_prefix: the sequence header after the reset does not follow the user data unit")
+
+    # without the close beat the prefix takes the sequence header into a picture start code
+    unclosed = run_case(config, beats[:cut] + [INTERFACE_RESET] + beats[cut:], chip.num_lanes, False,
+                        close_cut=False)
+    if bytes(unclosed.outputs[program]).find(CUT_USER_DATA + START_CODE_PREFIX + header) < 0:
+        raise RuntimeError("cut_prefix: the case does not show the swallowed sequence header without the close beat")
+
+
 def self_checks(case, config, beats, chip, stats, streams):
     # conditions that each case is built to meet
     counts = dict(zip(COUNTER_NAMES, chip.counters()))
@@ -586,6 +759,10 @@ def self_checks(case, config, beats, chip, stats, streams):
         raise RuntimeError("emergency: no emergency picture")
     if case.name == "remap":
         check_remap(config, beats, chip)
+    if case.name == "cut_prefix":
+        check_cut_prefix(config, beats, chip)
+    if case.name == HELD_MOVE_CASE:
+        check_held_move(case, config, beats, chip, streams)
     if case.name == "egress" and any(chip.map[number] == 0 for number in chip.outputs if number != 0):
         raise RuntimeError("egress: lane 0 carries more than program 0")
     if case.name == "disabled":
@@ -741,6 +918,17 @@ Notes on single cases
   and ``counts.hex`` of ``reset_second`` holds its own events alone, so the
   counters should be cleared once the reset has ended.
 
+``cut_prefix``
+  The packet without an end beat ends in the bare prefix 00 00 01 behind the
+  user data unit, and the next packet begins with the second sequence
+  header. Send the beats up to that packet's last byte, let them reach the
+  dispatcher and the output drain, write CONTROL = 0x0201 and send the rest
+  once the reset has ended. The expected files hold that run, in which the
+  dispatcher follows the cut packet with a close beat, so the prefix closes
+  the unit and the sequence header leaves whole. Sent without the reset, the
+  start beat cuts the packet instead, and the output is the same with one
+  more ERR_FRAMING.
+
 ``burst``
   Programs {lanes} and {crowd_last} share lane 0 with program 0. Their packets hold at most 8
   bytes and each of their units begins a packet, so a switch marker and a program word
@@ -752,6 +940,15 @@ Notes on single cases
   stuffing bits follow it, the packet ends after the two zero bytes of the next start
   code, so 21 or 22 zero bits stand behind the last code. The rest of the start code
   follows one packet of each other program later.
+
+``zero_vector_move``
+  The remap run moves programs 1 and 2 off lane 0 at their second packets,
+  each of which begins with a start code. Program 0 pauses after its packet
+  that ends with its eleventh macroblock in its second P slice, 9 bytes after
+  the slice's start code, until program 2 has moved and sent the rest of its
+  stream. With less than a word of the slice in the lane, the parser would
+  wait at the quantiser code and no macroblock would be decided. The output is
+  the same with and without the moves and the pause.
 
 ``errors``
   Map entry 9 points at lane {lanes}, one past the last lane, so every packet of

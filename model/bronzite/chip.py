@@ -22,6 +22,7 @@ REGISTER_CONVERTED = 0x0015
 REGISTER_EMERGENCIES = 0x0016
 REGISTER_MAP = 0x0100
 REGISTER_RATE = 0x0200
+CONTROL_INTERFACE_RESET = 0x0200
 
 COUNTER_NAMES = ["ERR_HEADER", "ERR_FRAMING", "ERR_SWITCH", "ERR_SYNTAX", "ERR_MAP",
                  "CONVERTED", "EMERGENCIES"]
@@ -68,8 +69,10 @@ class SliceRecord:
 
 
 class Chip:
-    def __init__(self, num_lanes=NUM_LANES, check_slices=True):
+    # close_cut=False gives the dispatcher of release 2.3 and earlier, which sends no close beat after a cut packet
+    def __init__(self, num_lanes=NUM_LANES, check_slices=True, close_cut=True):
         self.num_lanes = num_lanes
+        self.close_cut = close_cut
         self.enable = True
         self.map = [program % num_lanes for program in range(PROGRAMS)]
         self.rate = RateController(PROGRAMS)
@@ -93,6 +96,8 @@ class Chip:
         data &= 0xFFFF
         if address == REGISTER_CONTROL:
             self.enable = bool(data & 1)
+            if data & CONTROL_INTERFACE_RESET:
+                self.interface_reset()
         elif REGISTER_MAP <= address < REGISTER_MAP + PROGRAMS:
             self.map[address - REGISTER_MAP] = data & 7
         elif REGISTER_RATE <= address < REGISTER_RATE + 4 * PROGRAMS:
@@ -165,6 +170,12 @@ class Chip:
         if beat.end:
             self.finish_packet()
 
+    # The dispatcher ends the packet in progress after its last received byte. Beats still in the ingress FIFO are
+    # lost with the reset, so a run must let every beat reach the dispatcher before it writes CONTROL.
+    def interface_reset(self):
+        if self.in_packet is not None:
+            self.finish_packet(cut=True)
+
     def finish_packet(self, cut=False):
         header, data = self.in_packet
         self.in_packet = None
@@ -176,19 +187,25 @@ class Chip:
         if not data:
             if not cut:
                 self.errors.framing += 1
+            elif self.close_cut:
+                self.close_empty(header & 0x3F)
             return
-        self.dispatch(header, bytes(data))
+        lane = self.dispatch(header, bytes(data))
+
+        # a close beat follows a forwarded packet that no end beat closed
+        if cut and self.close_cut and lane is not None:
+            self.close_lane(lane)
 
     # dispatcher
 
     def dispatch(self, header, data):
         if header >> 6:
             self.errors.header += 1
-            return
+            return None
         program = header & 0x3F
         if self.map[program] >= self.num_lanes:
             self.errors.map += 1
-            return
+            return None
         begins_with_start_code = data[:3] == START_CODE_PREFIX
         lane = self.map[program]
         old = self.assigned[program]
@@ -197,15 +214,28 @@ class Chip:
                 lane = old
             else:
                 if self.open[old] == program:
-                    self.lanes[old].close()
-                    self.open[old] = None
+                    self.close_lane(old)
                 self.moves_done += 1
         if self.open[lane] != program and not begins_with_start_code:
             self.errors.switch += 1
-            return
+            return None
         self.lanes[lane].packet(program, data)
         self.open[lane] = program
         self.assigned[program] = lane
+        return lane
+
+    def close_lane(self, lane):
+        self.lanes[lane].close()
+        self.open[lane] = None
+
+    # a packet cut before its first stream byte closes its program on the lane that a packet of it would take
+    def close_empty(self, program):
+        lane = self.map[program]
+        old = self.assigned[program]
+        if old is not None and old != lane:
+            lane = old
+        if lane < self.num_lanes and self.open[lane] == program:
+            self.close_lane(lane)
 
     # lane services
 
@@ -246,8 +276,8 @@ class Chip:
         return self
 
 
-def run_case(config, beats, num_lanes=NUM_LANES, check_slices=True):
-    chip = Chip(num_lanes, check_slices)
+def run_case(config, beats, num_lanes=NUM_LANES, check_slices=True, close_cut=True):
+    chip = Chip(num_lanes, check_slices, close_cut)
     chip.run(config)
     chip.run(beats)
     return chip

@@ -5,6 +5,8 @@ import pytest
 from model import generate
 from model.generate import packetize
 from model.bronzite.chip import Beat, Chip, RegisterWrite, REGISTER_MAP, NUM_LANES, LANE_COUNTS
+from model.bronzite.chip import REGISTER_CONTROL, CONTROL_INTERFACE_RESET
+from model.bronzite.lane import ProgramState, START_CODE_PREFIX
 from model.bronzite.rate import RateController
 from model.bronzite.streams import StreamSpec, StreamWriter, PictureSpec
 
@@ -132,3 +134,64 @@ def test_cases_fit_every_lane_count(lanes):
 
     mapped = [write.data for write in designs["errors"].config if write.address == REGISTER_MAP + 9]
     assert mapped and mapped[0] >= lanes
+
+
+# sequence headers of 720x576 (45 macroblocks a row) and 352x288 (22)
+WIDE_HEADER = bytes.fromhex("000001b32d02403511bdb9c8")
+NARROW_HEADER = bytes.fromhex("000001b31601203511bdb9c8")
+USER_DATA = b"\x00\x00\x01\xb2\x12\x34"
+INTERFACE_RESET = RegisterWrite(REGISTER_CONTROL, CONTROL_INTERFACE_RESET | 1)
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+@pytest.mark.parametrize("close_cut", [True, False])
+def test_cut_prefix_after_interface_reset(lanes, close_cut):
+    chip = Chip(lanes, close_cut=close_cut)
+    chip.run(packet(0, WIDE_HEADER + USER_DATA + START_CODE_PREFIX, end=False) + [INTERFACE_RESET])
+
+    # the close beat writes the resume record of the first sequence and frees the lane
+    record = ProgramState.from_record(chip.resume[0])
+    assert (record.mb_width, chip.open[0]) == ((45, None) if close_cut else (0, 0))
+
+    chip.run(packet(0, NARROW_HEADER + SEQUENCE_END))
+    output = bytes(chip.outputs[0])
+    if close_cut:
+        assert output == WIDE_HEADER + USER_DATA + NARROW_HEADER + SEQUENCE_END
+    else:
+        assert output == WIDE_HEADER + USER_DATA + START_CODE_PREFIX + NARROW_HEADER + SEQUENCE_END
+    assert chip.counters()[:5] == [0, 0, 0, 0, 0]
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_cut_prefix_after_start_beat(lanes):
+    first = packet(0, WIDE_HEADER + USER_DATA + START_CODE_PREFIX, end=False)
+    second = packet(0, NARROW_HEADER + SEQUENCE_END)
+    framing = Chip(lanes).run(first + second)
+    reset = Chip(lanes).run(first + [INTERFACE_RESET] + second)
+    assert bytes(framing.outputs[0]) == WIDE_HEADER + USER_DATA + NARROW_HEADER + SEQUENCE_END
+    assert framing.outputs == reset.outputs
+    assert framing.counters()[:5] == [0, 1, 0, 0, 0]
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+@pytest.mark.parametrize("cut", ["start beat", "interface reset"])
+def test_empty_cut_closes_open_unit(lanes, cut):
+    # a packet cut before its first stream byte closes its program's open unit, so the next packet needs a start code
+    chip = Chip(lanes)
+    beats = packet(0, USER_DATA) + [Beat(1, 0, 0)]
+    beats += packet(1, SEQUENCE_END) if cut == "start beat" else [INTERFACE_RESET]
+    beats += packet(0, b"\x56") + packet(0, SEQUENCE_END)
+    chip.run(beats)
+    assert bytes(chip.outputs[0]) == USER_DATA + SEQUENCE_END
+    assert chip.counters()[:5] == [0, int(cut == "start beat"), 1, 0, 0]
+    assert chip.open[0] == 0
+
+
+def test_empty_cut_leaves_other_program_open():
+    # the close goes only where the cut packet's own program is open
+    chip = Chip()
+    chip.run(packet(0, USER_DATA) + [Beat(1, 0, 3), INTERFACE_RESET] + packet(0, b"\x56"))
+    assert bytes(chip.outputs.get(0, b"")) == b""
+    chip.run(packet(0, SEQUENCE_END))
+    assert bytes(chip.outputs[0]) == USER_DATA + b"\x56" + SEQUENCE_END
+    assert chip.counters()[:5] == [0, 0, 0, 0, 0]

@@ -44,6 +44,13 @@ class RecordingLane(Lane):
         self.chip.forwarded.setdefault(program, bytearray()).extend(data)
         super().packet(program, data)
 
+    # a bare prefix that a close marker completes belongs to no unit of the program's stream
+    def close(self):
+        forwarded = self.chip.forwarded.get(self.last_program)
+        if forwarded is not None and forwarded.endswith(START_CODE_PREFIX):
+            del forwarded[-len(START_CODE_PREFIX):]
+        super().close()
+
 
 def run_model(config, beats):
     chip = Chip(check_slices=False)
