@@ -31,6 +31,7 @@ include flow/grade140b/latency.mk
 include flow/grade140b/latency_terms.mk
 include flow/grade140b/latency_share.mk
 include flow/grade140b/record_backlog.mk
+include flow/grade140b/reset_phase.mk
 include scripts/grade140b_checks.mk
 include flow/grade140b/handoff140b.mk
 include flow/grade140b/rate_controller.mk

@@ -49,10 +49,10 @@ checks-140b-bad: check-floorplan-density-bad
 floorplan-140b: $(G140B_LAYOUT)
 	$(MAKE) --no-print-directory $(LANE_140B_SETTINGS) lane-check-floorplan
 
-# output bytes against release 2.0's lane with the input stopped, and the judge's bad inputs
-# (flow/grade140b/input_stops.mk)
+# output bytes against release 2.0's lane with the input stopped, st_idle at every quiet stop, the judges' bad
+# inputs, and release 2.3's front, which must fall quiet with st_idle low (flow/grade140b/input_stops.mk)
 checks-140b: input-stops-140b
-checks-140b-bad: input-stops-140b-bad
+checks-140b-bad: input-stops-140b-bad input-stops-140b-idle-bad
 
 checks-bad: checks-140b-bad
 
@@ -225,3 +225,8 @@ checks-140b-bad: record-backlog-140b-bad record-backlog-140b-two-word
 # patch 13's short take without each guard term changes the output of the input-stop comparison
 # (flow/grade140b/input_stops.mk)
 checks-140b-bad: input-stops-140b-terms
+
+# soft resets in mid traffic against the clock edges of both FIFOs' outputs, and the same with release 2.3's FIFO
+# (flow/grade140b/reset_phase.mk)
+checks-140b: reset-phase-140b
+checks-140b-bad: reset-phase-140b-bad

@@ -1,5 +1,6 @@
 # output bytes of release 2.0's and release 2.1's lanes on every test case, with the input stopped after random
-# beats, each stop ending a packet; any difference fails
+# beats, each stop ending a packet; any difference fails, and so does a stop in which the newer lane falls quiet
+# with all its input taken and st_idle low
 INPUT_STOPS := scripts/input_stops/input_stops.py
 INPUT_STOPS_TB := scripts/input_stops/input_stops_tb.sv
 INPUT_STOPS_OUT := $(BUILD)/input_stops
@@ -38,16 +39,19 @@ input-stops-140b: $(G140_APPLIED) $(G140B_APPLIED) $(INPUT_STOPS_INPUTS)
 		python3 $(INPUT_STOPS) compare --cases-file $$folder/cases.txt --before $$folder/r140/simulation.log \
 			--after $$folder/r140b/simulation.log > $$folder/result.log || status=1; \
 		grep -v "^PASS " $$folder/result.log; \
+		python3 $(INPUT_STOPS) idle --cases-file $$folder/cases.txt --log $$folder/r140b/simulation.log \
+			> $$folder/idle.log || status=1; \
+		grep -v "^PASS " $$folder/idle.log; \
 	done; exit $$status
 
-# $(call input_stops_pair,FOLDER): release 2.0's lane, then release 2.1's with the header latency probe
+# $(call input_stops_pair,FOLDER): release 2.0's lane, then release 2.1's with the latency probe and the idle watch
 define input_stops_pair
 	$(call input_stops_run,$(1)/r140,$(1)/cases.txt,$(G140_SRC),$(G140_LANE_RTL),)
-	$(call input_stops_run,$(1)/r140b,$(1)/cases.txt,$(G140B_SRC),$(G140B_LANE_RTL),+define+HEADER_LATENCY)
+	$(call input_stops_run,$(1)/r140b,$(1)/cases.txt,$(G140B_SRC),$(G140B_LANE_RTL),+define+HEADER_LATENCY +define+IDLE_AT_STOPS)
 
 endef
 
-# the judge must fail on one output byte changed and on a case that did not reach its end
+# the judges must fail on one output byte changed and on a case that did not reach its end
 INPUT_STOPS_BAD := $(INPUT_STOPS_OUT)/bad
 input-stops-140b-bad: input-stops-140b
 	rm -rf $(INPUT_STOPS_BAD) && mkdir -p $(INPUT_STOPS_BAD)
@@ -62,6 +66,10 @@ input-stops-140b-bad: input-stops-140b
 		--before $(INPUT_STOPS_OUT)/seed_1/r140/simulation.log --after $(INPUT_STOPS_BAD)/no_end.log \
 		> $(INPUT_STOPS_BAD)/no_end.txt
 	grep "^FAIL workload: the release 2.1 run did not reach its end" $(INPUT_STOPS_BAD)/no_end.txt
+	grep -v "^IDLE workload " $(INPUT_STOPS_OUT)/seed_1/r140b/simulation.log > $(INPUT_STOPS_BAD)/no_idle.log
+	! python3 $(INPUT_STOPS) idle --cases-file $(INPUT_STOPS_OUT)/seed_1/cases.txt --log $(INPUT_STOPS_BAD)/no_idle.log \
+		> $(INPUT_STOPS_BAD)/no_idle.txt
+	grep "^FAIL workload: the run did not reach its end" $(INPUT_STOPS_BAD)/no_idle.txt
 
 # patch 13's short take without each of its two guard terms, each in a copy of its own: the increment's invalid flag
 # (code_invalid) and the one among the valid bits. On the targeted set each copy must change the output of the case
@@ -98,3 +106,21 @@ input-stops-140b-terms: $(G140_APPLIED) $(G140B_APPLIED) $(INPUT_STOPS_INPUTS)
 	$(call input_stops_term,invalid)
 	$(call input_stops_term,one)
 	@echo "each guard term of the short take changes the output where its place is stopped"
+
+# Release 2.3's front, which counts the decider's HOLD state as busy, in a copy with patch 19 reversed: on the
+# targeted set its lane must fall quiet with st_idle low behind a held candidate.
+INPUT_STOPS_IDLE_BAD := $(INPUT_STOPS_OUT)/idle_bad
+INPUT_STOPS_IDLE_PATCH := eco/grade140b/19-held-candidate-idle.rtl.patch
+
+.PHONY: input-stops-140b-idle-bad
+input-stops-140b-idle-bad: $(G140B_APPLIED) $(INPUT_STOPS_INPUTS) $(INPUT_STOPS_IDLE_PATCH)
+	rm -rf $(INPUT_STOPS_IDLE_BAD) && mkdir -p $(INPUT_STOPS_IDLE_BAD)/src
+	IFS=: read seed low high <<< "$(INPUT_STOPS_TARGETED)"; \
+		python3 $(INPUT_STOPS) prepare --out $(INPUT_STOPS_IDLE_BAD)/set --seed $$seed --targeted --hold-low $$low --hold-high $$high
+	cp -r $(G140B_SRC)/rtl $(INPUT_STOPS_IDLE_BAD)/src/
+	patch -d $(INPUT_STOPS_IDLE_BAD)/src -p1 -R --no-backup-if-mismatch < $(INPUT_STOPS_IDLE_PATCH)
+	$(call input_stops_run,$(INPUT_STOPS_IDLE_BAD),$(INPUT_STOPS_IDLE_BAD)/set/cases.txt,$(INPUT_STOPS_IDLE_BAD)/src,$(sort $(wildcard $(G140B_SRC)/rtl/common/*.sv)) $(patsubst $(G140B_SRC)/%,$(INPUT_STOPS_IDLE_BAD)/src/%,$(sort $(wildcard $(G140B_SRC)/rtl/lane/*.sv))),+define+IDLE_AT_STOPS)
+	! python3 $(INPUT_STOPS) idle --cases-file $(INPUT_STOPS_IDLE_BAD)/set/cases.txt \
+		--log $(INPUT_STOPS_IDLE_BAD)/simulation.log > $(INPUT_STOPS_IDLE_BAD)/result.log
+	grep "^FAIL \|^waits \|^INPUT STOPS IDLE" $(INPUT_STOPS_IDLE_BAD)/result.log
+	grep -q "^waits with st_idle low: parser MB_INCREMENT, decider HOLD: " $(INPUT_STOPS_IDLE_BAD)/result.log

@@ -107,6 +107,8 @@ def read_log(path):
         if line.startswith("CASE "):
             current = line.split()[1]
             continue
+        if line.startswith(("IDLE ", "STOP ")):
+            continue
         if "error" in line.lower():
             errors.append(f"{current}: {line.rsplit(': ', 1)[-1]}")
     return outputs, ends, latency, errors
@@ -154,6 +156,53 @@ def compare(args):
     return 0
 
 
+def idle(args):
+    cases = [line.split()[0] for line in pathlib.Path(args.cases_file).read_text().splitlines() if line.strip()]
+    pattern_idle = re.compile(r"^IDLE (\S+) judged (\d+) failed (\d+) slowest (\d+)$")
+    pattern_stop = re.compile(r"^STOP (\S+) beat (\d+) cycles (\d+) quiet (\d+) parser (\S+) decider (\S+) (.*)$")
+    summaries = {}
+    stops = []
+    for line in pathlib.Path(args.log).read_text(errors="replace").splitlines():
+        match = pattern_idle.match(line)
+        if match:
+            summaries[match.group(1)] = tuple(int(value) for value in match.group(2, 3, 4))
+            continue
+        match = pattern_stop.match(line)
+        if match:
+            stops.append(match.groups())
+    failures = 0
+    for case in cases:
+        if case not in summaries:
+            print(f"FAIL {case}: the run did not reach its end")
+            failures += 1
+        elif summaries[case][1]:
+            print(f"FAIL {case}: st_idle stayed low in {summaries[case][1]} of {summaries[case][0]} quiet stops")
+            failures += 1
+        elif summaries[case][0] == 0:
+            print(f"PASS {case}: no quiet stop")
+        else:
+            print(f"PASS {case}: st_idle rose in all {summaries[case][0]} quiet stops, at most "
+                  f"{summaries[case][2]} cycles after the lane fell quiet")
+    waits = {}
+    for case, beat, cycles, quiet, parser, decider, terms in stops:
+        print(f"stop {case} beat {beat}: {cycles} cycles, quiet from cycle {quiet}, parser {parser}, "
+              f"decider {decider}, {terms}")
+        waits[(parser, decider)] = waits.get((parser, decider), 0) + 1
+    for (parser, decider), count in sorted(waits.items(), key=lambda item: -item[1]):
+        print(f"waits with st_idle low: parser {parser}, decider {decider}: {count} stops")
+    if failures or not cases:
+        print(f"INPUT STOPS IDLE FAIL {failures} of {len(cases)} cases, {len(stops)} stops with st_idle low")
+        return 1
+    judged = sum(summary[0] for summary in summaries.values())
+    if judged == 0:
+        print(f"INPUT STOPS IDLE PASS {len(cases)} cases, no stop long enough for the lane to fall quiet")
+        return 0
+    slowest = max(summary[2] for summary in summaries.values())
+    print(f"INPUT STOPS IDLE PASS {len(cases)} cases, {judged} quiet stops, st_idle at most {slowest} cycles after "
+          f"the lane fell quiet")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -170,10 +219,15 @@ def main():
     judging.add_argument("--cases-file", required=True)
     judging.add_argument("--before", required=True)
     judging.add_argument("--after", required=True)
+    waiting = commands.add_parser("idle")
+    waiting.add_argument("--cases-file", required=True)
+    waiting.add_argument("--log", required=True)
     args = parser.parse_args()
     if args.command == "prepare":
         prepare(args)
         return 0
+    if args.command == "idle":
+        return idle(args)
     return compare(args)
 
 

@@ -199,6 +199,76 @@ module input_stops_tb;
     end
 `endif
 
+    // A stop whose last IDLE_MARGIN cycles find the lane's input buffer and prefetch FIFO empty and no output beat
+    // leaving the lane must see st_idle in those cycles, since the lane has then taken all its input and has nothing
+    // left to send. A stop that fails is listed with the states that the lane waits in.
+`ifdef IDLE_AT_STOPS
+    localparam int IDLE_MARGIN = 256;
+    localparam string PARSER_STATES [33] = '{"SYNC", "START_CODE", "SWITCH", "RESUME_WRITE", "RESUME_READ",
+        "PICTURE_WAIT", "PICTURE_REQUEST", "PICTURE_START", "COPY", "CLOSE_BITS", "CLOSE_END", "SLICE_QUANTISER",
+        "SLICE_EXTRA", "SLICE_FLUSH", "MB_INCREMENT", "MB_TYPE", "MB_FIELDS", "MV_SELECT", "MV_CODE", "MV_RESIDUAL",
+        "MV_DMV", "MARKER", "PATTERN", "BLOCK_DC", "BLOCK_FIRST", "BLOCK_COEFFICIENT", "ABORT", "SLICE_END",
+        "START_RECORD", "CLOSE_FLUSH", "SLICE_BITS", "ABORT_DROP", "RESUME_DONE"};
+    localparam string DECIDER_STATES [5] = '{"IDLE", "DECIDE", "SYNTH", "ISSUE", "HOLD"};
+    `define IDLE_FRONT u_lane.u_front
+    int stop_cycle;
+    int quiet_cycle;
+    int idle_cycle;
+    int stop_beat;
+    int idle_judged;
+    int idle_failed;
+    int idle_slowest;
+
+    function automatic string parser_state();
+        string names;
+
+        names = "";
+        for (int index = 0; index < 33; index++)
+            if (`IDLE_FRONT.u_parser.state_q[index])
+                names = {names, names == "" ? "" : "+", PARSER_STATES[index]};
+        return names == "" ? "none" : names;
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (!running) begin
+            stop_cycle = 0;
+        end else if (stop_left != 0) begin
+            if (stop_cycle == 0) begin
+                stop_beat = beat_next - 1;
+                quiet_cycle = -1;
+            end
+            stop_cycle++;
+            if (!u_lane.input_empty || !u_lane.prefetch_empty || lout_valid) begin
+                quiet_cycle = -1;
+            end else if (quiet_cycle < 0) begin
+                quiet_cycle = stop_cycle;
+                idle_cycle = -1;
+            end
+            if (quiet_cycle >= 0 && idle_cycle < 0 && st_idle)
+                idle_cycle = stop_cycle;
+            if (stop_left == 1) begin
+                if (quiet_cycle >= 0 && stop_cycle - quiet_cycle >= IDLE_MARGIN) begin
+                    idle_judged++;
+                    if (idle_cycle < 0) begin
+                        idle_failed++;
+                        $write("STOP %s beat %0d cycles %0d quiet %0d parser %s decider %s ", case_name, stop_beat,
+                               stop_cycle, quiet_cycle, parser_state(), DECIDER_STATES[`IDLE_FRONT.u_decider.state_q]);
+                        $write("front_idle %0d parser_waiting %0d decider_busy %0d decider_holding %0d ",
+                               u_lane.front_idle, `IDLE_FRONT.parser_waiting, `IDLE_FRONT.decider_busy,
+                               `IDLE_FRONT.decider_holding);
+                        $write("pf_valid %0d out_drained %0d rs_req %0d pic_req %0d ", `IDLE_FRONT.pf_valid,
+                               `IDLE_FRONT.out_drained, `IDLE_FRONT.rs_req, `IDLE_FRONT.pic_req);
+                        $display("pack_idle %0d lout_packet_ready %0d", u_lane.pack_idle, lout_packet_ready);
+                    end else if (idle_cycle - quiet_cycle > idle_slowest) begin
+                        idle_slowest = idle_cycle - quiet_cycle;
+                    end
+                end
+                stop_cycle = 0;
+            end
+        end
+    end
+`endif
+
     // each case from reset
     initial begin
         string list;
@@ -236,6 +306,11 @@ module input_stops_tb;
             wait (table_ready);
             @(negedge core_clk);
 
+`ifdef IDLE_AT_STOPS
+            idle_judged = 0;
+            idle_failed = 0;
+            idle_slowest = 0;
+`endif
             running = 1'b1;
             $display("CASE %s %0d beats", case_name, beat_count);
             idle = 0;
@@ -246,6 +321,9 @@ module input_stops_tb;
             running = 1'b0;
             $display("END %s %0d cycles %0d of %0d beats %0d stops", case_name, cycle, beat_next, beat_count,
                      stop_next);
+`ifdef IDLE_AT_STOPS
+            $display("IDLE %s judged %0d failed %0d slowest %0d", case_name, idle_judged, idle_failed, idle_slowest);
+`endif
         end
         $fclose(file);
         $display("DONE");
