@@ -18,8 +18,16 @@ RESET_PHASE_CAPTURE_RESETS := 6
 RESET_PHASE_CAPTURE_ARGS := +core_period_ns=$(CORE_PERIOD_140) +if_period_ns=$(RESET_PHASE_IF_PERIOD) +capture \
 	+resets=$(RESET_PHASE_CAPTURE_RESETS)
 
+# The stall runs hold the lanes until the dispatcher waits in HEADER and then reset the interface: the waiting packet
+# must end with the bytes it holds, a close beat must follow, and no framing error may count.
+RESET_PHASE_STALL_SEEDS := 1 2 3
+RESET_PHASE_STALL_RESETS := 6
+RESET_PHASE_STALL_ARGS := +core_period_ns=$(CORE_PERIOD_140) +if_period_ns=$(RESET_PHASE_IF_PERIOD) +stall \
+	+resets=$(RESET_PHASE_STALL_RESETS)
+
 RESET_PHASE_LOGS = $(foreach seed,$(RESET_PHASE_SEEDS),$(1)/seed_$(seed).log) \
-	$(foreach seed,$(RESET_PHASE_CAPTURE_SEEDS),$(1)/capture_$(seed).log)
+	$(foreach seed,$(RESET_PHASE_CAPTURE_SEEDS),$(1)/capture_$(seed).log) \
+	$(foreach seed,$(RESET_PHASE_STALL_SEEDS),$(1)/stall_$(seed).log)
 
 # $(call reset_phase_runs,OUTDIR,SOURCES)
 define reset_phase_runs
@@ -31,6 +39,9 @@ define reset_phase_runs
 	for seed in $(RESET_PHASE_CAPTURE_SEEDS); do \
 		$(call simulate_logged,reset_phase_tb,$(1)/files.f,+seed=$$seed $(RESET_PHASE_CAPTURE_ARGS), \
 			$(1)/capture_$$seed.log); \
+	done
+	for seed in $(RESET_PHASE_STALL_SEEDS); do \
+		$(call simulate_logged,reset_phase_tb,$(1)/files.f,+seed=$$seed $(RESET_PHASE_STALL_ARGS),$(1)/stall_$$seed.log); \
 	done
 endef
 
@@ -63,6 +74,10 @@ reset-phase-140b: $(G140B_APPLIED) $(RESET_PHASE_TB)
 		grep "^falls of u_egress.u_fifo.wr_active off a core_clk edge: 0, captures forced: 0$$" $$log || exit 1; \
 		grep "^packets offered at the edge before an interface soft reset: $(RESET_PHASE_AIMED)$$" $$log || exit 1; \
 	done
+	for seed in $(RESET_PHASE_STALL_SEEDS); do log=$(RESET_PHASE_PATCHED)/stall_$$seed.log; \
+		grep "^packets that waited for a stalled lane through an interface soft reset: $(RESET_PHASE_STALL_RESETS)$$" \
+			$$log || exit 1; \
+	done
 
 # this release's sources without patch 20, so that release 2.3's FIFO is the only file that differs
 RESET_PHASE_FAR_SYNC := eco/grade140b/20-far-reset-sync.rtl.patch
@@ -83,7 +98,7 @@ $(RESET_PHASE_OLD_APPLIED): $(G140B_PATCHES) $(ECO1_SOURCES)
 # a core soft reset, and every capture run must stop out_ at selected = 3. The judge must also refuse the passing
 # runs with one log cut off before its pass line and another missing.
 RESET_PHASE_CUT := $(RESET_PHASE_OUT)/cut
-RESET_PHASE_RUNS := $(words $(RESET_PHASE_SEEDS) $(RESET_PHASE_CAPTURE_SEEDS))
+RESET_PHASE_RUNS := $(words $(RESET_PHASE_SEEDS) $(RESET_PHASE_CAPTURE_SEEDS) $(RESET_PHASE_STALL_SEEDS))
 reset-phase-140b-bad: reset-phase-140b $(RESET_PHASE_OLD_APPLIED)
 	rm -rf $(RESET_PHASE_CUT) && cp -r $(RESET_PHASE_PATCHED) $(RESET_PHASE_CUT)
 	head -n -2 $(RESET_PHASE_PATCHED)/seed_1.log > $(RESET_PHASE_CUT)/seed_1.log
@@ -109,3 +124,35 @@ reset-phase-140b-bad: reset-phase-140b $(RESET_PHASE_OLD_APPLIED)
 	done
 	@echo "release 2.3's FIFO changes its outputs off their own clock's edges, the forced capture stops out_, and" \
 		"the judge refuses a cut-off and a missing log"
+
+# this release's sources without patch 21, whose dispatcher leaves a packet that waits for its lane open through an
+# interface soft reset: every stall run must count the next start beat as a framing error and send no close beat
+RESET_PHASE_CUT_CLOSE := eco/grade140b/21-cut-close.rtl.patch
+RESET_PHASE_NO_CLOSE := $(RESET_PHASE_OUT)/dispatcher_2.3
+RESET_PHASE_NO_CLOSE_SRC := $(RESET_PHASE_NO_CLOSE)/src
+RESET_PHASE_NO_CLOSE_APPLIED := $(RESET_PHASE_NO_CLOSE_SRC)/applied.txt
+
+$(RESET_PHASE_NO_CLOSE_APPLIED): $(G140B_PATCHES) $(ECO1_SOURCES)
+	rm -rf $(RESET_PHASE_NO_CLOSE_SRC) && mkdir -p $(RESET_PHASE_NO_CLOSE_SRC)
+	cp -r rtl tb $(RESET_PHASE_NO_CLOSE_SRC)/
+	for patch in $(filter-out $(RESET_PHASE_CUT_CLOSE),$(G140B_PATCHES)); do \
+		patch -d $(RESET_PHASE_NO_CLOSE_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+		echo "$$patch" >> $@.part; \
+	done
+	mv $@.part $@
+
+.PHONY: reset-phase-140b-stall-bad
+checks-140b-bad: reset-phase-140b-stall-bad
+reset-phase-140b-stall-bad: $(RESET_PHASE_NO_CLOSE_APPLIED) $(RESET_PHASE_TB)
+	rm -rf $(RESET_PHASE_NO_CLOSE)/runs && mkdir -p $(RESET_PHASE_NO_CLOSE)/runs
+	test "$$(diff -rq $(G140B_SRC)/rtl $(RESET_PHASE_NO_CLOSE_SRC)/rtl)" = \
+		"Files $(G140B_SRC)/rtl/chip/bronzite_dispatcher.sv and $(RESET_PHASE_NO_CLOSE_SRC)/rtl/chip/bronzite_dispatcher.sv differ"
+	printf '%s\n' $(addprefix $(RESET_PHASE_NO_CLOSE_SRC)/,$(RESET_PHASE_MODULES)) $(CELL_MODELS) $(RESET_PHASE_TB) \
+		> $(RESET_PHASE_NO_CLOSE)/runs/files.f
+	for seed in $(RESET_PHASE_STALL_SEEDS); do log=$(RESET_PHASE_NO_CLOSE)/runs/stall_$$seed.log; \
+		$(call simulate_logged,reset_phase_tb,$(RESET_PHASE_NO_CLOSE)/runs/files.f,+seed=$$seed $(RESET_PHASE_STALL_ARGS),$$log); \
+		grep "^RESET PHASE FAIL seed $$seed" $$log || exit 1; \
+		grep -m1 "^FAIL 1 framing errors counted after the packet that waited at lane [0-2] through the reset" $$log || exit 1; \
+		grep -m1 "^FAIL no close beat at lane [0-2] " $$log || exit 1; \
+	done
+	@echo "release 2.3's dispatcher counts a framing error after a packet that waited through an interface soft reset"

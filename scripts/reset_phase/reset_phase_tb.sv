@@ -23,6 +23,7 @@ module reset_phase_tb;
     real     if_phase;
     int      reset_count;
     bit      capture;
+    bit      stall;
     int      offering_mask;
     bit      configured = 1'b0;
 
@@ -55,6 +56,7 @@ module reset_phase_tb;
             reset_count = 24;
         end
         capture = $test$plusargs("capture");
+        stall = $test$plusargs("stall");
 
         // the capture run needs a lane 1 and a lane 2 that take turns
         offering_mask = capture ? 'b110 : (1 << NUM_LANES) - 1;
@@ -62,7 +64,8 @@ module reset_phase_tb;
         core_phase = real'(draw(0, int'(core_period * 1000.0) - 1)) / 1000.0;
         if_phase = real'(draw(0, int'(if_period * 1000.0) - 1)) / 1000.0;
         $display("reset phase, seed %0d, core_clk period %.3f ns, if_clk period %.3f ns, phases %.3f ns and %.3f ns%s",
-                 seed, core_period, if_period, core_phase, if_phase, capture ? ", forced capture" : "");
+                 seed, core_period, if_period, core_phase, if_phase,
+                 capture ? ", forced capture" : stall ? ", lanes stalled" : "");
         configured = 1'b1;
     end
 
@@ -387,38 +390,48 @@ module reset_phase_tb;
     endfunction
 
     always @(posedge if_clk) begin
-        if (in_valid && in_ready) begin
-            in_taken++;
-            if (!core_rst_n) begin
-                in_taken_in_core_reset++;
+        // with the lanes stalled the source offers a new packet from inside each interface soft reset
+        if (stall && !if_rst_n) begin
+            in_position = 0;
+            in_valid <= 1'b1;
+            in_data <= source_byte(0, in_program);
+            in_start <= 1'b1;
+            in_end <= 1'b0;
+        end else begin
+            if (in_valid && in_ready) begin
+                in_taken++;
+                if (!core_rst_n) begin
+                    in_taken_in_core_reset++;
+                end
+                in_position++;
+                if (in_position > in_packet_length || in_position > 4 && !stall && draw(0, 39) == 0) begin
+                    in_position = 0;
+                    in_packet_length = draw(4, 12);
+                    in_program = draw(0, 5);
+                end
             end
-            in_position++;
-            if (in_position > in_packet_length || in_position > 4 && draw(0, 39) == 0) begin
-                in_position = 0;
-                in_packet_length = draw(4, 12);
-                in_program = draw(0, 5);
-            end
-        end
-        if (!in_valid || in_ready) begin
-            if (draw(0, 9) == 0) begin
-                in_valid <= 1'b0;
-            end else begin
-                in_valid <= 1'b1;
-                in_data <= source_byte(in_position, in_program);
-                in_start <= in_position == 0;
-                in_end <= in_position == in_packet_length;
+            if (!in_valid || in_ready) begin
+                if (draw(0, 9) == 0) begin
+                    in_valid <= 1'b0;
+                end else begin
+                    in_valid <= 1'b1;
+                    in_data <= source_byte(in_position, in_program);
+                    in_start <= in_position == 0;
+                    in_end <= in_position == in_packet_length;
+                end
             end
         end
     end
 
     // lanes at lin_: every packet has its start and its end
     int lin_packets = 0;
+    bit stalling = 1'b0;
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lin
         bit open = 1'b0;
 
         always @(posedge core_clk) begin
-            lin_ready[lane] <= draw(0, 3) != 0;
+            lin_ready[lane] <= !stalling && draw(0, 3) != 0;
             if (!core_rst_n) begin
                 open = 1'b0;
             end else if (lin_valid[lane] && lin_ready[lane]) begin
@@ -734,6 +747,100 @@ module reset_phase_tb;
         endcase
     endfunction
 
+    // A packet that waits for its lane through an interface soft reset ends there with the bytes it holds, a close
+    // beat follows it to that lane, and no framing error is counted.
+    localparam logic [2:0] DISPATCHER_HEADER = 3'd6;
+    localparam int STALL_WAIT_CYCLES = 20000;
+
+    bit watching = 1'b0;
+    int watch_lane;
+    int watch_stage;
+    int watch_bytes;
+    int watch_framing;
+    int stalled_resets = 0;
+
+    always @(posedge core_clk) begin
+        if (watching && err_framing) begin
+            watch_framing++;
+        end
+        if (watching && lin_valid[watch_lane] && lin_ready[watch_lane]) begin
+            case (watch_stage)
+                0: begin
+                    if (lin_start && !lin_close) begin
+                        watch_bytes = 0;
+                        watch_stage = lin_end ? 2 : 1;
+                    end
+                end
+                1: begin
+                    watch_bytes++;
+                    if (lin_end) begin
+                        watch_stage = 2;
+                    end
+                end
+                2: begin
+                    if (!(lin_start && lin_end && lin_close)) begin
+                        fail($sformatf("no close beat at lane %0d at %.3f ns after the packet that the reset cut",
+                                       watch_lane, $realtime));
+                    end
+                    watch_stage = 3;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // The lanes stall with one cycle of ready now and then, until the dispatcher waits in HEADER behind the last beat
+    // of the packet before. The flag changes on falling edges, away from the lanes' ready registers.
+    task automatic stall_before_reset();
+        int cycles;
+
+        @(negedge core_clk);
+        stalling = 1'b1;
+        cycles = 0;
+        while (cycles < STALL_WAIT_CYCLES) begin
+            repeat (30) @(negedge core_clk);
+            cycles += 30;
+            if (u_dispatcher.state == DISPATCHER_HEADER) begin
+                break;
+            end
+            stalling = 1'b0;
+            @(negedge core_clk);
+            stalling = 1'b1;
+        end
+        if (u_dispatcher.state != DISPATCHER_HEADER) begin
+            fail("the dispatcher never waited for a stalled lane");
+        end
+        watch_lane = int'(u_dispatcher.target);
+        watch_stage = 0;
+        watch_framing = 0;
+        watching = 1'b1;
+    endtask
+
+    task automatic check_stalled_packet(realtime written);
+        int cycles;
+
+        repeat (20) @(negedge core_clk);
+        stalling = 1'b0;
+        cycles = 0;
+        while (watch_stage != 3 && cycles < STALL_WAIT_CYCLES) begin
+            @(negedge core_clk);
+            cycles++;
+        end
+        watching = 1'b0;
+        stalled_resets++;
+        if (watch_stage != 3) begin
+            fail($sformatf("the packet that waited at lane %0d through the reset written at %.3f ns never ended",
+                           watch_lane, written));
+        end else if (watch_bytes > 3) begin
+            fail($sformatf("the packet that waited at lane %0d through the reset written at %.3f ns took %0d bytes",
+                           watch_lane, written, watch_bytes));
+        end
+        if (watch_framing != 0) begin
+            fail($sformatf("%0d framing errors counted after the packet that waited at lane %0d through the reset %s",
+                           watch_framing, watch_lane, $sformatf("written at %.3f ns", written)));
+        end
+    endtask
+
     // soft resets at random times in mid traffic
     int counts [logic [15:0]];
 
@@ -752,7 +859,7 @@ module reset_phase_tb;
         for (int index = 0; index < reset_count && !stopped; index++) begin
             repeat (draw(0, 200)) @(posedge core_clk);
             pick = draw(0, 19);
-            if (capture || index == 0) begin
+            if (capture || stall || index == 0) begin
                 value = INTERFACE_SOFT_RESET;
             end else if (index == 1) begin
                 value = CORE_SOFT_RESET;
@@ -767,12 +874,18 @@ module reset_phase_tb;
                 repeat (20) @(posedge core_clk);
                 aiming = 1'b1;
             end
+            if (stall) begin
+                stall_before_reset();
+            end
             written = $realtime;
             resets_written++;
             $display("soft reset %0d: %s written at %.3f ns", resets_written, reset_name(value), written);
             counts[value] = counts.exists(value) ? counts[value] + 1 : 1;
             write_control(value);
             await_reset(value);
+            if (stall) begin
+                check_stalled_packet(written);
+            end
             if (capture) begin
                 aiming = 1'b0;
                 @(posedge core_clk);
@@ -806,6 +919,9 @@ module reset_phase_tb;
                  out_packets[1], out_packets[2], out_cuts);
         $display("in_: %0d beats taken, %0d of them while core_rst_n was low; lin_: %0d packets", in_taken,
                  in_taken_in_core_reset, lin_packets);
+        if (stall) begin
+            $display("packets that waited for a stalled lane through an interface soft reset: %0d", stalled_resets);
+        end
         if (capture) begin
             $display("packets offered at the edge before an interface soft reset: %0d, %0d of them started", aimed,
                      aimed_starts);
