@@ -24,7 +24,9 @@ review of the lane change that the trace of the header latency called for,
 given the requirements, the plan and the change as written.
 Findings 50 to 54 come from the review of the release 2.3 plan, which builds
 that change, and findings 55 to 59 from the review of its design before the
-RTL was written, given the plan, the trace and findings 39 to 54.
+RTL was written, given the plan, the trace and findings 39 to 54. Findings 60
+to 62 are faults of release 2.3 that legal input reaches at the ports, and
+findings 63 and 64 were found by reading the mends of release 2.4.
 
 Findings
 --------
@@ -660,6 +662,66 @@ Findings
        the sum must stay below 1,024 and the record store's takes at least
        the head record's.
      - ``latency-term-bad-wrap`` fires
+   * - 60
+     - Programs a and b share lane X, a's slice ends in a conversion
+       candidate and a stops there, the host moves b to lane Y, and b sends a
+       packet that begins with a start code. The candidate waits in the
+       decider's HOLD state for the 23 bits after it, which lie behind the
+       held packet, and the front counted that state as busy, so ``st_idle``
+       never rose and the input stopped for good.
+     - serious
+     - The front counts the HOLD state as idle (patch 19), as it does the
+       parser's own waits for input.
+     - Directed move of ``remap`` on case ``zero_vector_move``; the idle
+       judge of ``make input-stops-140b``, which requires ``st_idle`` at
+       every stop of the lane's input on every case
+   * - 61
+     - Each FIFO side was cleared at once by the other domain's reset, so
+       the egress's ``busy``, ``selected`` and ``lout_ready``, the
+       dispatcher's state and ``in_ready`` sampled an asynchronous fall. At a
+       packet start ``selected`` could take 3 on a three-lane chip and stop
+       ``out_`` until a core soft reset.
+     - serious
+     - Each side takes the far domain's reset through a two-stage
+       synchroniser for both edges (patch 20). The crossing entry names
+       these synchronisers, and no reset scheme covers the domain resets
+       any more.
+     - ``make reset-phase-140b`` (every FIFO output and its readers change
+       at their own clock's edges only, and ``out_`` goes on after each
+       interface soft reset); ``reset-phase-140b-bad`` fails release 2.3's
+       FIFO, and its forced capture stops ``out_``; the sign-off crossing
+       check with release 2.4's entries fails on release 2.3's chip
+   * - 62
+     - A packet that an interface soft reset or a start beat cut after
+       00 00 01 left the prefix open at the lane, so the program's next
+       packet, a sequence header, was read as a picture start code.
+     - serious
+     - The dispatcher follows a cut packet with a close beat to the lane
+       where its program is open (patch 21).
+     - Case ``cut_prefix`` in ``if_reset``, with the reset and with a start
+       beat; the model's tests of the cut rule
+   * - 63
+     - An interface soft reset that falls while a packet waits for its
+       lookup, its lane or a move went unseen by the dispatcher, so the
+       packet took the next packet's bytes after the reset, and that
+       packet's start beat counted ERR_FRAMING.
+     - medium
+     - Every state with an open packet ends it at the reset (patch 21).
+     - Stall runs of ``make reset-phase-140b`` (the dispatcher waits in
+       ``HEADER`` through each interface soft reset; the packet ends with the
+       bytes it holds, a close beat follows and no framing error counts);
+       ``reset-phase-140b-stall-bad`` fails release 2.3's dispatcher
+   * - 64
+     - With the far reset synchronised, a side's pointers clear while the
+       far side still runs for up to two of its cycles. Where the pointer
+       synchroniser resolves a cycle before the reset's, the read side can
+       load one stale entry at the edge at which its reset asserts.
+     - minor
+     - None. The load is cleared in the same cycle, so no register outside
+       the FIFO samples it, and a soft reset lasts 16 cycles against the two
+       that the far side needs.
+     - Reasoning only; a zero-delay simulation cannot resolve the two
+       synchronisers apart
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of

@@ -210,9 +210,13 @@ The SPI slave works in mode 0, MSB first. A frame is the time in which
 A read takes its address after the 16th rising edge. Bit 15 of the read data
 is launched on the falling edge that follows the 24th rising edge, and each
 later falling edge launches the next bit. The value read is the register's
-value at one instant between the 16th and the 24th rising edge. A write takes
-effect after the 40th rising edge. A frame that ends before its 40th rising
-edge writes nothing. Reads have no side effects.
+value at one instant between the 16th and the 24th rising edge. A read needs
+``core_clk`` at least four times as fast as ``spi_sck``, because its answer
+must reach the SPI logic before the 22nd rising edge and can take 16
+``core_clk`` cycles after the 16th (a rate register behind a lane operation
+already started). A write takes effect after the 40th rising edge. A frame
+that ends before its 40th rising edge writes nothing. Reads have no side
+effects.
 
 The output enable of ``spi_miso`` is ``test_mode`` OR NOT ``spi_cs_n``. It
 is combinational, with no register between the ``spi_cs_n`` pin and the
@@ -336,7 +340,8 @@ unused bits read 0, and writes to them are ignored. p is a program number from
      - R, write clears
      - 0x0000
      - macroblocks converted to skipped, all lanes, the skipped middle
-       macroblocks of emergency slices included
+       macroblocks of emergency slices included, counted at each decision,
+       also where a later syntax error drops the conversion
    * - 0x0016
      - EMERGENCIES
      - R, write clears
@@ -377,6 +382,11 @@ bit 8 starts a core soft reset, and writing 1 to bit 9 starts an interface
 soft reset. Both bits read 0, and a write with both starts both resets. A
 write always writes bit 0, so 0x0101 and 0x0201 start a soft reset and keep
 the lanes enabled.
+
+A core soft reset starts within 5 ``core_clk`` cycles of the frame's 40th
+rising edge of ``spi_sck``, and an interface soft reset within 4 ``core_clk``
+and 3 ``if_clk`` cycles. A beat taken at ``in_`` before ``in_ready`` falls is
+lost with the FIFO's content, unless the dispatcher has already passed it on.
 
 STATUS
 ~~~~~~
@@ -711,16 +721,21 @@ resource. Where it says the order is free, a check must accept either order.
        frame uses the new entry.
    * - Two errors on one packet
      - The dispatcher rules apply in their order, and the first that matches
-       counts the packet once. A single-beat packet with a bad header byte
-       counts ERR_HEADER.
+       counts the packet once, besides the ERR_FRAMING of a start beat that
+       cut it. A single-beat packet with a bad header byte counts ERR_HEADER.
    * - A bad header byte
      - The packet is dropped up to its end beat or the next start beat, and
        ERR_HEADER counts once.
    * - A stream byte outside a packet
      - Each such byte is dropped and counts ERR_FRAMING.
    * - A start beat inside an open packet
-     - The open packet ends after its last byte and is handled as a packet,
-       ERR_FRAMING counts once, and the new packet goes on.
+     - The open packet ends after its last byte and is handled as a packet.
+       A start beat inside an open packet counts ERR_FRAMING once. The packet
+       it ends then counts ERR_HEADER, ERR_MAP or ERR_SWITCH where rule 1, 3
+       or 5 drops it, and nothing more where it has no stream byte. Where its
+       program was open on its lane, the program's next packet must begin
+       with a start code (the Bronzite-TR specification, section Dispatcher).
+       The new packet goes on.
    * - A packet without a stream byte
      - Dropped, ERR_FRAMING counts once.
    * - A map entry at or above ``NUM_LANES``
@@ -780,6 +795,10 @@ resource. Where it says the order is free, a check must accept either order.
    * - A core soft reset while a move is pending
      - The held packet is lost and no move is pending afterwards. The
        program's next packet goes to MAP[p] and must begin with a start code.
+   * - An interface soft reset while a move is pending
+     - The move stays pending, and the held packet goes to the new lane once
+       the old lane is idle. What it carries after its first three stream
+       bytes is not defined.
    * - Both soft resets in one write
      - Each domain is reset for 16 cycles of its own clock.
    * - A write of CONTROL.enable while a lane is in a picture

@@ -323,9 +323,9 @@ makes the decoder predict as section 7.6.6 of the standard gives, and it
 cannot reproduce those predictions.
 
 The B skip state copies what a decoder of the output stream would use for a
-skipped macroblock. Each coded non-intra macroblock of the output with a
-single-vector prediction of the picture's kind sets it to that macroblock's
-directions and reconstructed vectors. An intra macroblock, any other
+skipped macroblock. Each emitted non-intra macroblock of the output, with or
+without a coded pattern, with a single-vector prediction of the picture's kind
+sets it to that macroblock's directions and reconstructed vectors. An intra macroblock, any other
 prediction and the start of a slice make it invalid. Skipped macroblocks keep
 it.
 
@@ -453,11 +453,14 @@ A syntax error is any of the following in a rewritten slice:
 * a variable-length code with no table entry,
 * a motion type of 00,
 * a block with more than 64 coefficients, the intra DC counted,
+* a coefficient whose run passes position 63,
 * an escape level of 0 or -2048,
 * a concealment marker bit of 0,
 * a start code inside a macroblock.
 
-The coded_block_pattern code for no blocks is accepted.
+The coded_block_pattern code for no blocks, which Table B.9 forbids in 4:2:0,
+is accepted and rewritten. Such a macroblock has 3 codes, and the header
+latency rule and the packer's assertions do not cover it.
 
 The rest of the slice is dropped from the start of the failing macroblock,
 and the output slice ends there with zero bits up to the byte boundary.
@@ -641,9 +644,12 @@ lane's ``lin_`` port.
 
 Both asynchronous FIFOs, at the ingress and at the egress, are reset on both
 sides by a reset of either clock domain. Each domain's reset reaches the far
-side through a synchroniser, and a FIFO stays empty and refuses transfers
-until both of its sides are out of reset. Resetting one side alone would leave
-the Gray pointers apart, and the far side would replay stale entries.
+side through a two-stage synchroniser for both edges, so each side enters and
+leaves reset at edges of its own clock, and logic outside the FIFO's reset
+that reads it sees no change between them. A FIFO stays empty and refuses
+transfers until both of its sides are out of reset. Resetting one side alone
+would leave the Gray pointers apart, and the far side would replay stale
+entries.
 
 .. _dispatcher-rules:
 
@@ -661,9 +667,11 @@ described in the Bronzite-TR interface, section Registers.
    ERR_HEADER.
 #. A byte with ``in_valid`` and without ``in_start`` outside a packet is
    dropped and counts ERR_FRAMING. An ``in_start`` inside an open packet ends
-   that packet before the new beat and counts ERR_FRAMING once, and the new
-   packet goes on. A packet without a stream byte (start and end on the
-   header) is dropped and counts ERR_FRAMING.
+   that packet before the new beat and counts ERR_FRAMING once. The packet it
+   ends then counts ERR_HEADER, ERR_MAP or ERR_SWITCH where rule 1, 3 or 5
+   drops it, and nothing more where it has no stream byte. The new packet
+   goes on. A packet without a stream byte (start and end on the header) is
+   dropped and counts ERR_FRAMING.
 #. A packet whose program p has MAP[p] at or above ``NUM_LANES`` is dropped
    and counts ERR_MAP.
 #. When ``assigned[p]`` is valid and differs from MAP[p], a move is pending.
@@ -690,6 +698,14 @@ A close beat is a single ``lin_`` beat with start, end and close high and the
 program byte as data. It makes the lane write its close marker, which ends the
 program's open unit and writes its resume record back, so the move cannot wait
 for a start code that is itself held.
+
+The lane cannot tell a cut packet from one that ended, so the dispatcher
+follows a packet that a start beat or an interface soft reset cuts with a close
+beat to the lane where the packet's program is open. This also holds for a cut
+packet without a stream byte. A start code that the cut left without its value
+byte thus becomes a close marker (see Input stage and markers), and
+``open[L]`` becomes none, so the program's next packet must begin with a start
+code.
 
 Egress
 ~~~~~~
@@ -847,8 +863,11 @@ synchroniser in the ``core_clk`` domain and another in the ``if_clk`` domain.
 Each lane re-times its reset through two more stages. The core soft reset and
 the interface soft reset are started by a write to CONTROL, and each lasts 16
 cycles of its own domain. No port accepts a transfer while the logic behind it
-is in reset. ``in_ready`` is low while either side of the ingress FIFO is in
-reset, and ``out_valid`` is low while the egress FIFO is in reset.
+is in reset. Each side of a FIFO enters reset with its own domain, and within
+two edges of its own clock after the other domain. ``in_ready`` is low while
+the ingress FIFO's ``if_clk`` side is in reset and until both sides are out of
+reset, and ``out_valid`` is low while the egress FIFO's ``if_clk`` side is in
+reset.
 
 Every register that has a reset value is cleared asynchronously, and the
 clear acts as a level, so the chip is in reset from any power-up state while
@@ -881,9 +900,13 @@ until the first ``core_clk`` edge.
      - the ``if_clk`` domain
      - The pad registers and both FIFOs, on both sides, are reset. The
        dispatcher ends a packet that the reset cut at the ingress after the
-       last byte it received. The core side of the egress discards the rest of
-       a packet that the reset cut, so ``out_`` never shows a packet without
-       its start.
+       last byte it received, and follows it with a close beat where its
+       program is open on its lane. No error counts the cut. A packet cut
+       before its first stream byte is dropped without a count, and one or
+       two stream bytes of a program that is not open on its lane count
+       ERR_SWITCH. The core side of the egress discards the rest of a packet
+       that the reset cut, so ``out_`` never shows a packet without its
+       start.
    * - ``spi_cs_n`` high
      - the SPI shift logic
      - The bit count and any unfinished request are cleared.
@@ -2937,7 +2960,8 @@ hand in Yosys, assertions left out), so no adder sits between a register and
 ``hold_q`` and the extractor loop gains no logic.
 
 The hold of a last code in cycle c reads the sum of cycle c-2. No other last
-code falls in between, because a macroblock has at least 4 codes, and a unit
+code falls in between, because a macroblock of a main-profile stream has at
+least 4 codes, and a unit
 record is taken at least 3 cycles before the next last code. Every other
 change of the count in that span is a take, an exit or the refinement of a
 waiting parser share, so the count's growth there is zero, and the parser
@@ -3662,3 +3686,69 @@ release, on release 2.2 and with patches 16 and 17 alike. With patches 16 and
 with the case changed, which are not committed. The check therefore runs on
 ``floor_b_field`` alone, and it judges the 256x32's port, not the header
 latency.
+
+Release 2.4: mends at the ports
+-------------------------------
+
+Release 2.4 keeps release 2.3's levels, clock, pads, outline, floorplan and
+targets, and mends three faults that legal input reaches at the ports. Each
+rule stands in its own section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Patch
+     - Change
+     - Rule
+   * - 19
+     - The front counts the decider's ``HOLD`` state as idle.
+     - A candidate that waits for the bits after its last code waits for
+       input, so ``st_idle`` rises and a program move off its lane completes
+       (Bronzite-TR interface, section Idle).
+   * - 20
+     - Each asynchronous FIFO takes the far domain's reset through a
+       two-stage synchroniser for both edges.
+     - Each side enters reset at an edge of its own clock (sections Ingress
+       and Clocks and resets).
+   * - 21
+     - The dispatcher follows a cut packet with a close beat to the lane
+       where its program is open, and an interface soft reset ends a packet
+       in any state that holds one.
+     - A start code that the cut left open becomes a close marker (sections
+       Input stage and markers and Dispatcher).
+
+The crossing entry of ``chip_140b`` names the synchronisers of patch 20 and
+keeps a reset scheme for the synchronised ``rst_n`` alone. The other settings
+of the flow are release 2.3's.
+
+Verification of release 2.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test below fails on release 2.3's sources and passes on release 2.4's.
+The Bronzite-TR testbench reference, section Release 2.4, gives their steps
+and results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Test
+     - Checks
+   * - ``remap`` run, case ``zero_vector_move``
+     - Two moves off a lane whose other program stands after a candidate,
+       at a slice end and in mid slice, each within 20 us
+   * - ``if_reset`` run, case ``cut_prefix``
+     - A packet cut after 00 00 01 by an interface soft reset and by a start
+       beat, every output byte against the model
+   * - ``make input-stops-140b``
+     - ``st_idle`` wherever the lane falls quiet with its input taken, on
+       every case in five sets of stops
+   * - ``make reset-phase-140b``
+     - FIFO outputs and their readers change at their own clock's edges
+       through 144 soft resets, ``out_`` goes on after each, and a packet
+       that waits for its lane through an interface soft reset ends there
+   * - crossing check of ``chip_140b``
+     - With release 2.4's entries it fails on release 2.3's routed chip,
+       where each domain's reset reaches the far side's reset synchronisers
+       unsynchronised (8 crossings)
