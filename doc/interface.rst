@@ -797,8 +797,9 @@ resource. Where it says the order is free, a check must accept either order.
        program's next packet goes to MAP[p] and must begin with a start code.
    * - An interface soft reset while a move is pending
      - The move stays pending, and the held packet goes to the new lane once
-       the old lane is idle. What it carries after its first three stream
-       bytes is not defined.
+       the old lane is idle. Where the reset falls while the packet is held,
+       it ends after its first three stream bytes and a close beat follows it
+       to the new lane.
    * - Both soft resets in one write
      - Each domain is reset for 16 cycles of its own clock.
    * - A write of CONTROL.enable while a lane is in a picture
