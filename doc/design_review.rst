@@ -856,6 +856,16 @@ These were found by tests, mutants, reports or reading, and are not closed.
 
    * - Weakness
      - State
+   * - No simulation of the RTL reaches the dispatcher's close of a packet
+       cut before its first stream byte (patch 21); only the model's tests
+       of the cut rule cover it.
+     - open
+   * - After a core soft reset starts, ``in_`` takes beats for up to three
+       more ``if_clk`` edges, until the far-reset synchroniser of patch 20
+       has reset the ingress FIFO's ``if_clk`` side, and those beats are lost
+       with the FIFO's content (``make reset-phase-140b``: 200 beats over 74
+       core soft resets, against 55 over 68 with release 2.3's FIFO).
+     - accepted; the Bronzite-TR interface, section CONTROL, states it
    * - The sign-off extraction leaves out the metal fill that the DEF
        carries, so its slack holds no fill coupling (finding 19).
      - open, listed in ``signoff/pending``; the fill timing check of each
