@@ -444,6 +444,15 @@ produced by that run.
      - 0
      - 0
      - -
+   * - 37
+     - all seven levels
+     - release 2.4's release run from commit 8054e43: make signoff passes in 124 minutes beside a CI run, lane_140b PASS, chip_140b OPEN on the pad's capacitance only; the three faults at the ports mended (patches 19 to 21), each with a test that fails on release 2.3
+     - +0.064 / +0.283
+     - 0
+     - +0.072 / +0.103
+     - 0
+     - 0
+     - 325,300 / 197,472
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).
