@@ -175,6 +175,10 @@ modes = ["func"]
 reason = "the core domain's reset is its release flag ANDed with the synchronised rst_n, which clears that flag as well, so it reaches the if_clk side only through the same synchronisers"
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reset.core_stop", "u_reset.hold_seen"]
+reason = "request and acknowledge of the hold of in_ready ahead of a core soft reset, each a level held until the other side answers"
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_registers.if_soft_toggle"]
 reason = "the interface soft reset is started by a toggle from the register file"
 
