@@ -5,6 +5,7 @@ import textwrap
 from dataclasses import dataclass, field, replace
 from pathlib import Path
 
+from model.bronzite.bits import bits_to_bytes, unsigned
 from model.bronzite.chip import Beat, RegisterWrite, run_case, expected_words, COUNTER_NAMES
 from model.bronzite.chip import REGISTER_MAP, REGISTER_RATE, REGISTER_CONTROL, NUM_LANES, LANE_COUNTS
 from model.bronzite.chip import CONTROL_INTERFACE_RESET
@@ -402,6 +403,23 @@ def cases(lanes=NUM_LANES):
                                               slices_per_row=1), 1600, rate=(0, 0, 2))],
                        order="sequential", seed=26))
 
+    # program 0 at RATE_BASE 255 without a budget, so that the new lane's rewriting of its P slices shows, and a
+    # picture of program {lanes} on the same lane after the cut
+    cut_header_options = dict(frame_pred_frame_dct=1, f_code=((2, 2), (1, 1)))
+    cut_header_spec = StreamSpec(width=64, height=80, progressive=True, slices_per_row=1,
+                                 gops=[(False, [frame(PICTURE_I, floor="intra", **cut_header_options),
+                                                frame(PICTURE_P, **cut_header_options)])],
+                                 mix=replace(TYPICAL, convertible=0.8))
+    follower_spec = StreamSpec(width=16, height=16, progressive=True,
+                               gops=[(False, [frame(PICTURE_I, frame_pred_frame_dct=1)])])
+    result.append(Case(CUT_HEADER_CASE, "Program 0 on lane 0 at RATE_BASE 255 without a budget, an I and a P "
+                       "picture of 64x80. The packet of the second P slice ends after the first byte of its 15-bit "
+                       "header without an end beat. An interface soft reset cuts that packet, and the next packets "
+                       "hold the picture's three other slices and the sequence end code. Program {} then sends a "
+                       "picture of 16x16 on lane 0.".format(lanes),
+                       [Program(0, cut_header_spec, 1700, rate=(0, 0, 255)), Program(lanes, follower_spec, 1701)],
+                       order="sequential", seed=27))
+
     # programs 0 and {lanes} share lane 0 and programs 1 and {lanes + 1} share lane 1, so that program 0 can leave
     # lane 0 after switches there and open again on lane 1 after switches there
     reopen_programs = [Program(0, typical_stream(width=48, height=32, gops=2), 1400, rate=(0, 0, 2))]
@@ -650,6 +668,8 @@ def check_held_move(case, config, beats, chip, streams):
 def build(case, lanes=NUM_LANES, check_slices=True):
     if case.name == "cut_prefix":
         return build_cut_prefix(case, lanes, check_slices)
+    if case.name == CUT_HEADER_CASE:
+        return build_cut_header(case, lanes, check_slices)
     rng = random.Random(case.seed)
     streams = {}
     stats = {}
@@ -740,6 +760,88 @@ def check_cut_prefix(config, beats, chip):
         raise RuntimeError("cut_prefix: the case does not show the swallowed sequence header without the close beat")
 
 
+# The second slice of the P picture keeps its start code and the first byte of a 15-bit header (quantiser_scale_code
+# 14, intra_slice_flag 1, intra_slice 0 and the first reserved bit) in a packet without an end beat, and the rest of
+# that slice is never sent. As in cut_prefix, the interface soft reset is a register write between the beats, and so
+# is the map write that then moves program 0 to the next lane, so input.hex holds neither.
+CUT_HEADER_CASE = "cut_header"
+CUT_HEADER_BYTE = unsigned(14, 5) + "1" + "0" + "0"
+
+
+def cut_header_parts(stream):
+    # the stream ahead of the second slice of its last picture, that slice's start code, and the stream from the
+    # third slice on
+    picture = stream.rindex(START_CODE_PREFIX + b"\x00")
+    slices = [index for index in range(picture, len(stream))
+              if stream.startswith(START_CODE_PREFIX, index) and 0x01 <= stream[index + 3] <= 0xAF]
+    return stream[:slices[1]], stream[slices[1]:slices[1] + 4], stream[slices[2]:]
+
+
+def cut_header_move(program, lanes):
+    return RegisterWrite(REGISTER_MAP + program, (program + 1) % lanes)
+
+
+def build_cut_header(case, lanes, check_slices):
+    rng = random.Random(case.seed)
+    program, follower = case.programs
+    writer = StreamWriter(program.seed, program.spec)
+    head, start, rest = cut_header_parts(writer.stream())
+    cut = start + bits_to_bytes(CUT_HEADER_BYTE)
+    writer.stats.faults.append("cut")
+    follower_writer = StreamWriter(follower.seed, follower.spec)
+    follower_stream = follower_writer.stream()
+
+    def packet_beats(number, packets):
+        return [beat for data in packets for beat in beats_of(Packet(number, data))]
+
+    # every packet after the cut begins a unit, so the first of them takes the new lane
+    first_beats = packet_beats(program.number, packetize(head, rng, program.packet_bytes, program.unit_cut))
+    cut_beats = packet_beats(program.number, [cut])
+    cut_beats[-1] = replace(cut_beats[-1], end=0)
+    rest_beats = packet_beats(program.number, packetize(rest, rng, program.packet_bytes, 1.0))
+    follower_beats = packet_beats(follower.number, packetize(follower_stream, rng, follower.packet_bytes,
+                                                             follower.unit_cut))
+    beats = first_beats + cut_beats + rest_beats + follower_beats
+
+    config = rate_writes(program.number, *program.rate)
+    items = first_beats + cut_beats + [INTERFACE_RESET, cut_header_move(program.number, lanes)]
+    chip = run_case(config, items + rest_beats + follower_beats, lanes, check_slices)
+    stats = {program.number: writer.stats, follower.number: follower_writer.stats}
+    return config, beats, chip, stats, {program.number: head + cut + rest, follower.number: follower_stream}
+
+
+def check_cut_header(config, beats, chip, streams):
+    # sent without the reset, the start beat cuts the packet as a framing error and the output is the same
+    program = beats[0].data
+    cut = next(index for index in range(1, len(beats)) if beats[index].start and not beats[index - 1].end)
+    move = cut_header_move(program, chip.num_lanes)
+    framing = run_case(config, beats[:cut + 1] + [move] + beats[cut + 1:], chip.num_lanes, False)
+    counts = chip.counters()
+    counts[1] += 1
+    if framing.outputs != chip.outputs or framing.counters() != counts:
+        raise RuntimeError("cut_header: counters {} with a start beat, {} with the reset".format(
+            framing.counters(), chip.counters()))
+
+    # the move happens once, and the output is the same without it
+    staying = run_case(config, beats[:cut] + [INTERFACE_RESET] + beats[cut:], chip.num_lanes, False)
+    if (chip.moves_done, framing.moves_done, staying.moves_done) != (1, 1, 0):
+        raise RuntimeError("cut_header: {} and {} moves".format(chip.moves_done, framing.moves_done))
+    if staying.outputs != chip.outputs or staying.counters() != chip.counters():
+        raise RuntimeError("cut_header: the move changes the output")
+
+    # the cut slice leaves as its start code and header byte, right ahead of the next slice
+    head, start, rest = cut_header_parts(streams[program])
+    if bytes(chip.outputs[program]).find(start + bits_to_bytes(CUT_HEADER_BYTE) + rest[:4]) < 0:
+        raise RuntimeError("cut_header: the cut slice does not leave as its start code and header byte")
+
+    # every later slice of the picture converts a macroblock, so the new lane must rewrite it
+    slices = [record for record in chip.slices if record.program == program and record.picture_coding_type == PICTURE_P]
+    if [record.fault for record in slices] != [None, "start_code", None, None, None]:
+        raise RuntimeError("cut_header: P slices with faults {}".format([record.fault for record in slices]))
+    if any(record.converted == 0 for record in slices[2:]):
+        raise RuntimeError("cut_header: a later slice converts no macroblock")
+
+
 def self_checks(case, config, beats, chip, stats, streams):
     # conditions that each case is built to meet
     counts = dict(zip(COUNTER_NAMES, chip.counters()))
@@ -761,6 +863,8 @@ def self_checks(case, config, beats, chip, stats, streams):
         check_remap(config, beats, chip)
     if case.name == "cut_prefix":
         check_cut_prefix(config, beats, chip)
+    if case.name == CUT_HEADER_CASE:
+        check_cut_header(config, beats, chip, streams)
     if case.name == HELD_MOVE_CASE:
         check_held_move(case, config, beats, chip, streams)
     if case.name == "egress" and any(chip.map[number] == 0 for number in chip.outputs if number != 0):
@@ -928,6 +1032,20 @@ Notes on single cases
   the unit and the sequence header leaves whole. Sent without the reset, the
   start beat cuts the packet instead, and the output is the same with one
   more ERR_FRAMING.
+
+``cut_header``
+  The packet without an end beat holds the second P slice's start code and
+  the first byte of its header, 74, whose intra_slice_flag makes the header
+  15 bits long. Send the beats up to that packet's last byte and let them
+  reach the dispatcher, write CONTROL = 0x0201, and once the reset has ended
+  move program 0 to lane 1 and send the rest of its beats. Every one of its
+  packets after the cut begins with a start code, so the first takes the new
+  lane. Program {lanes} then sends its picture on lane 0. The expected files hold
+  that run. The cut slice leaves as 00 00 01 02 74 and counts a syntax error,
+  and lane 1 rewrites the three later slices with the state of the P picture,
+  which the close beat wrote back to the resume record. Sent without the
+  reset, the start beat cuts the packet instead, and the output is the same
+  with one more ERR_FRAMING. The output is also the same without the move.
 
 ``burst``
   Programs {lanes} and {crowd_last} share lane 0 with program 0. Their packets hold at most 8

@@ -66,6 +66,14 @@ def check_slice(input_payload, output_payload, picture, emergency):
 
     if output_payload.find(b"\x00\x00\x01") >= 0:
         fail("output holds a start code")
+
+    # a slice that ends before its first macroblock keeps its header bits, as far as they go, and zero padding
+    if not input_parse.macroblocks:
+        header = bytes_to_bits(input_payload)[:input_parse.header_end]
+        if bytes_to_bits(output_payload) != header + "0" * (-len(header) % 8):
+            fail("output {} of a slice without macroblocks, header bits {}".format(output_payload.hex(), header))
+        return
+
     if output_parse.fault:
         fail("output does not parse ({})".format(output_parse.fault))
     if input_parse.fault is None and source and (not result or result[-1].address != source[-1].address):

@@ -323,8 +323,11 @@ class SliceParse:
 
 def parse_slice(payload, picture):
     # macroblocks up to the first one followed by 23 zero bits, or up to a fault.
+    # a header that the next start code cuts ends at that start code
     reader = BitReader(payload)
     quantiser_scale_code = parse_slice_header(reader)
+    if reader.overrun():
+        return SliceParse(quantiser_scale_code, reader.limit, [], "start_code", reader.limit)
     result = SliceParse(quantiser_scale_code, reader.position, [])
     while True:
         start = reader.position

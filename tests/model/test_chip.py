@@ -8,7 +8,9 @@ from model.bronzite.chip import Beat, Chip, RegisterWrite, REGISTER_MAP, NUM_LAN
 from model.bronzite.chip import REGISTER_CONTROL, CONTROL_INTERFACE_RESET
 from model.bronzite.lane import ProgramState, START_CODE_PREFIX
 from model.bronzite.rate import RateController
+from model.bronzite.bits import bits_to_bytes
 from model.bronzite.streams import StreamSpec, StreamWriter, PictureSpec
+from model.bronzite.streams import picture_coding_extension, picture_header, sequence_extension, sequence_header
 
 SEQUENCE_END = b"\x00\x00\x01\xb7"
 
@@ -195,3 +197,34 @@ def test_empty_cut_leaves_other_program_open():
     chip.run(packet(0, SEQUENCE_END))
     assert bytes(chip.outputs[0]) == USER_DATA + b"\x56" + SEQUENCE_END
     assert chip.counters()[:5] == [0, 0, 0, 0, 0]
+
+
+# a P picture of 64x16 with frame_pred_frame_dct 1 and f_code 1, the first byte of a 15-bit slice header
+# (quantiser_scale_code 14, intra_slice_flag 1), and three MC not coded macroblocks with the vectors +1, 0 and +1
+P_PICTURE = (sequence_header(64, 16) + sequence_extension(True) + picture_header(0, 2)
+             + picture_coding_extension(PictureSpec(2, f_code=((1, 1), (1, 1)), frame_pred_frame_dct=1), True))
+CUT_SLICE = START_CODE_PREFIX + bytes([0x02, 0x74])
+FIRST = "1" + "001" + "010" + "1"
+ZERO = "1" + "001" + "011" + "1"
+
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+@pytest.mark.parametrize("cut", ["start beat", "interface reset"])
+def test_cut_header_state_reaches_next_lane(lanes, cut):
+    # the close after the cut slice writes the P picture's state back, so the new lane rewrites the next slice
+    slice_three = START_CODE_PREFIX + b"\x03" + bits_to_bytes("01000" + "0" + FIRST + ZERO + FIRST)
+    rewritten = START_CODE_PREFIX + b"\x03" + bits_to_bytes("01000" + "0" + FIRST + "011" + FIRST[1:])
+    first = packet(0, P_PICTURE) + packet(0, CUT_SLICE, end=False)
+    second = packet(0, slice_three + SEQUENCE_END)
+    move = RegisterWrite(REGISTER_MAP, 1)
+    if cut == "interface reset":
+        items = first + [INTERFACE_RESET, move] + second
+    else:
+        items = first + second[:1] + [move] + second[1:]
+    chip = Chip(lanes).run(items)
+
+    record = ProgramState.from_record(chip.resume[0])
+    assert (record.picture_coding_type, record.pce_valid) == (2, True)
+    assert chip.moves_done == 1
+    assert bytes(chip.outputs[0]) == P_PICTURE + CUT_SLICE + rewritten + SEQUENCE_END
+    assert chip.counters() == [0, int(cut == "start beat"), 0, 1, 0, 1, 0]

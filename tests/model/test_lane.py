@@ -175,6 +175,38 @@ def test_syntax_error_ends_slice():
     assert result.output == expected([first])
 
 
+# slice headers that the next start code cuts: quantiser_scale_code 14 or 27, and where the header is 15 bits long,
+# intra_slice_flag 1, intra_slice 0 and reserved_bits 1100100
+QUANTISER_14 = "01110"
+INTRA_SLICE_27 = "11011" + "1" + "0" + "1100100"
+
+
+@pytest.mark.parametrize("header, output", [
+    ("", ""),
+    (QUANTISER_14 + "1" + "0" + "0", "74"),
+    (INTRA_SLICE_27 + "1" + "0", "dd92"),
+    (INTRA_SLICE_27 + "1" + "11100010" + "1", "dd93c5"),
+    (INTRA_SLICE_27 + "1" + "11100010" + "1" + "01100010", "dd93c562"),
+    (INTRA_SLICE_27 + "0" + "1", "dd90"),
+    (QUANTISER_14 + "0" + "10", "70"),
+    (QUANTISER_14 + "0" + "00", "70"),
+])
+def test_cut_header_keeps_its_bits(header, output):
+    # the header's bits up to the cut and zero padding leave, and the slice counts as a syntax error
+    payload = bits_to_bytes(header)
+    result = rewrite_slice(0x1F, payload, picture(2), 1020, False)
+    check_slice(payload, result.output[4:], picture(2), False)
+    assert result.output == b"\x00\x00\x01\x1f" + bytes.fromhex(output)
+    assert (result.macroblocks, result.converted) == (0, 0)
+    assert result.fault is not None
+
+
+def test_check_refuses_zeros_after_cut_header():
+    # the slice of release 2.4's parser, whose header step took a zero byte of the next start code
+    with pytest.raises(CheckFailure):
+        check_slice(bytes.fromhex("dd93c562"), bytes.fromhex("dd93c56200"), picture(2), False)
+
+
 def test_resume_record_round_trip():
     state = ProgramState(3, PictureCodingExtension(((7, 5), (6, 4)), 2, 2, 1, 0, 1, 1, 1, 0), True, 120,
                          True, 4095)
