@@ -226,7 +226,7 @@ checks-140b-bad: record-backlog-140b-bad record-backlog-140b-two-word
 # (flow/grade140b/input_stops.mk)
 checks-140b-bad: input-stops-140b-terms
 
-# soft resets in mid traffic against the clock edges of both FIFOs' outputs, and the same with release 2.3's FIFO
-# (flow/grade140b/reset_phase.mk)
+# soft resets in mid traffic against the clock edges of both FIFOs' outputs and the beats taken at in_, and the same
+# with release 2.3's FIFO and with release 2.4's reset control and ingress (flow/grade140b/reset_phase.mk)
 checks-140b: reset-phase-140b
-checks-140b-bad: reset-phase-140b-bad
+checks-140b-bad: reset-phase-140b-bad reset-phase-140b-hold-bad

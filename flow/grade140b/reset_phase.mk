@@ -1,6 +1,7 @@
 # soft resets in mid traffic through the chip's reset control, register file, ingress, dispatcher and egress with
 # their asynchronous FIFOs: every FIFO output, and what outside the FIFO's reset reads it, changes only at an edge
-# of its own clock, and out_ goes on after each reset with no packet that lacks its start
+# of its own clock, in_ takes no beat while either side of the ingress FIFO is in reset, and out_ goes on after each
+# reset with no packet that lacks its start
 RESET_PHASE_TB := scripts/reset_phase/reset_phase_tb.sv
 RESET_PHASE_OUT := $(BUILD)/reset_phase
 RESET_PHASE_MODULES := rtl/common/bronzite_reset_mux.sv rtl/common/bronzite_reset_sync.sv rtl/common/bronzite_sync.sv \
@@ -156,3 +157,50 @@ reset-phase-140b-stall-bad: $(RESET_PHASE_NO_CLOSE_APPLIED) $(RESET_PHASE_TB)
 		grep -m1 "^FAIL no close beat at lane [0-2] " $$log || exit 1; \
 	done
 	@echo "release 2.3's dispatcher counts a framing error after a packet that waited through an interface soft reset"
+
+# this release's sources without patch 23, whose reset control starts the core domain's reset before in_ready falls;
+# the copies of that reset control and ingress get an in_hold port held at 0, so that the check's wiring elaborates
+RESET_PHASE_HOLD := eco/grade140b/23-core-reset-hold.rtl.patch
+RESET_PHASE_NO_HOLD := $(RESET_PHASE_OUT)/hold_2.4
+RESET_PHASE_NO_HOLD_SRC := $(RESET_PHASE_NO_HOLD)/src
+RESET_PHASE_NO_HOLD_APPLIED := $(RESET_PHASE_NO_HOLD_SRC)/applied.txt
+RESET_PHASE_WIRED := $(RESET_PHASE_NO_HOLD)/wired
+
+$(RESET_PHASE_NO_HOLD_APPLIED): $(G140B_PATCHES) $(ECO1_SOURCES)
+	rm -rf $(RESET_PHASE_NO_HOLD_SRC) && mkdir -p $(RESET_PHASE_NO_HOLD_SRC)
+	cp -r rtl tb $(RESET_PHASE_NO_HOLD_SRC)/
+	for patch in $(filter-out $(RESET_PHASE_HOLD),$(G140B_PATCHES)); do \
+		patch -d $(RESET_PHASE_NO_HOLD_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+		echo "$$patch" >> $@.part; \
+	done
+	mv $@.part $@
+
+# Every seed takes beats at in_ after a core soft reset has started and must fail on the in_ judge alone. The
+# capture and stall runs write interface soft resets only, which stop in_ready at once, so they pass.
+.PHONY: reset-phase-140b-hold-bad
+RESET_PHASE_HOLD_PASSING := $(words $(RESET_PHASE_CAPTURE_SEEDS) $(RESET_PHASE_STALL_SEEDS))
+reset-phase-140b-hold-bad: $(RESET_PHASE_NO_HOLD_APPLIED) $(RESET_PHASE_TB)
+	test "$$(diff -rq $(G140B_SRC)/rtl $(RESET_PHASE_NO_HOLD_SRC)/rtl \
+		| cut -d' ' -f2 | xargs -n1 basename | xargs)" = "bronzite_chip.sv bronzite_ingress.sv bronzite_reset_control.sv"
+	rm -rf $(RESET_PHASE_WIRED) && mkdir -p $(RESET_PHASE_WIRED)
+	cp -r $(RESET_PHASE_NO_HOLD_SRC)/rtl $(RESET_PHASE_WIRED)/
+	sed -i -e "s/^    output logic if_rst_n$$/    output logic if_rst_n,\n    output logic in_hold/" \
+		-e "s/^endmodule$$/    assign in_hold = 1'b0;\n\nendmodule/" \
+		$(RESET_PHASE_WIRED)/rtl/chip/bronzite_reset_control.sv
+	sed -i "s/^    input  logic       if_rst_n,$$/&\n    input  logic       in_hold,/" \
+		$(RESET_PHASE_WIRED)/rtl/chip/bronzite_ingress.sv
+	test "$$(diff $(RESET_PHASE_NO_HOLD_SRC)/rtl/chip/bronzite_reset_control.sv \
+		$(RESET_PHASE_WIRED)/rtl/chip/bronzite_reset_control.sv | grep -c '^>')" = 4
+	test "$$(diff $(RESET_PHASE_NO_HOLD_SRC)/rtl/chip/bronzite_ingress.sv \
+		$(RESET_PHASE_WIRED)/rtl/chip/bronzite_ingress.sv | grep -c '^>')" = 1
+	$(call reset_phase_runs,$(RESET_PHASE_NO_HOLD)/runs,$(RESET_PHASE_WIRED))
+	@! { $(call reset_phase_judge,$(RESET_PHASE_NO_HOLD)/runs); } > $(RESET_PHASE_NO_HOLD)/judge.log
+	grep "^RESET PHASE $(RESET_PHASE_HOLD_PASSING) of $(RESET_PHASE_RUNS) runs passed" \
+		$(RESET_PHASE_NO_HOLD)/runs/result.log
+	for seed in $(RESET_PHASE_SEEDS); do log=$(RESET_PHASE_NO_HOLD)/runs/seed_$$seed.log; \
+		grep "^RESET PHASE FAIL seed $$seed" $$log || exit 1; \
+		grep -m1 "^FAIL in_ took a beat at [0-9.]* ns with the ingress FIFO's core_clk side in reset$$" $$log \
+			|| exit 1; \
+		! grep "^FAIL " $$log | grep -v "^FAIL in_ took a beat at " || exit 1; \
+	done
+	@echo "release 2.4's reset control starts the core domain's reset with in_ready high, and in_ takes beats in it"

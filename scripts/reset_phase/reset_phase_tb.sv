@@ -91,6 +91,7 @@ module reset_phase_tb;
     logic        if_rst_n;
     logic        core_soft_start;
     logic        if_soft_toggle;
+    logic        in_hold;
     logic        cmd_valid = 1'b0;
     logic        cmd_write = 1'b0;
     logic [14:0] cmd_addr = '0;
@@ -124,7 +125,8 @@ module reset_phase_tb;
         .if_soft_toggle  (if_soft_toggle),
         .core_hard_rst_n (core_hard_rst_n),
         .core_rst_n      (core_rst_n),
-        .if_rst_n        (if_rst_n)
+        .if_rst_n        (if_rst_n),
+        .in_hold         (in_hold)
     );
 
     bronzite_registers #(.NUM_LANES(NUM_LANES)) u_registers (
@@ -188,6 +190,7 @@ module reset_phase_tb;
         .test_mode   (1'b0),
         .if_clk      (if_clk),
         .if_rst_n    (if_rst_n),
+        .in_hold     (in_hold),
         .in_data     (in_data),
         .in_valid    (in_valid),
         .in_start    (in_start),
@@ -419,6 +422,27 @@ module reset_phase_tb;
                     in_start <= in_position == 0;
                     in_end <= in_position == in_packet_length;
                 end
+            end
+        end
+    end
+
+    // no beat at in_ while either side of the ingress FIFO is in reset
+    int in_taken_in_fifo_reset = 0;
+
+    function automatic string ingress_sides_in_reset();
+        if (!u_ingress.u_fifo.wr_side_rst_n && !u_ingress.u_fifo.rd_side_rst_n) begin
+            return "if_clk and core_clk sides";
+        end
+        return u_ingress.u_fifo.rd_side_rst_n ? "if_clk side" : "core_clk side";
+    endfunction
+
+    always @(posedge if_clk) begin
+        if (in_valid && in_ready && !(u_ingress.u_fifo.wr_side_rst_n && u_ingress.u_fifo.rd_side_rst_n)) begin
+            in_taken_in_fifo_reset++;
+            failures++;
+            if (in_taken_in_fifo_reset <= MESSAGES_PER_SIGNAL) begin
+                $display("FAIL in_ took a beat at %.3f ns with the ingress FIFO's %s in reset", $realtime,
+                         ingress_sides_in_reset());
             end
         end
     end
@@ -919,6 +943,7 @@ module reset_phase_tb;
                  out_packets[1], out_packets[2], out_cuts);
         $display("in_: %0d beats taken, %0d of them while core_rst_n was low; lin_: %0d packets", in_taken,
                  in_taken_in_core_reset, lin_packets);
+        $display("beats taken at in_ with a side of the ingress FIFO in reset: %0d", in_taken_in_fifo_reset);
         if (stall) begin
             $display("packets that waited for a stalled lane through an interface soft reset: %0d", stalled_resets);
         end
