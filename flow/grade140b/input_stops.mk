@@ -13,6 +13,10 @@ INPUT_STOPS_SETS := 1:0.05:40:400 2:0.2:1:20 3:0.05:5:3000 4:0.1:1:200
 # the parser to reach it, since these places are where patch 13's short take reads bits that have not arrived.
 INPUT_STOPS_TARGETED := 5:400:1500
 
+# Release 2.0's lane takes bits of the next start code into a slice header that the start code cuts, which patch 22
+# mends, so the newer lane's output of these cases is compared with the reference model's instead.
+INPUT_STOPS_MODEL := --model cut_header
+
 # $(call input_stops_run,OUTDIR,CASES_FILE,SOURCES,LANE_RTL,PLUSARGS)
 define input_stops_run
 	mkdir -p $(1)
@@ -37,7 +41,7 @@ input-stops-140b: $(G140_APPLIED) $(G140B_APPLIED) $(INPUT_STOPS_INPUTS)
 	status=0; for set in $(INPUT_STOPS_SETS) $(INPUT_STOPS_TARGETED); do \
 		folder=$(INPUT_STOPS_OUT)/seed_$${set%%:*}; echo "seed $${set%%:*}:"; \
 		python3 $(INPUT_STOPS) compare --cases-file $$folder/cases.txt --before $$folder/r140/simulation.log \
-			--after $$folder/r140b/simulation.log > $$folder/result.log || status=1; \
+			--after $$folder/r140b/simulation.log $(INPUT_STOPS_MODEL) > $$folder/result.log || status=1; \
 		grep -v "^PASS " $$folder/result.log; \
 		python3 $(INPUT_STOPS) idle --cases-file $$folder/cases.txt --log $$folder/r140b/simulation.log \
 			> $$folder/idle.log || status=1; \
@@ -59,13 +63,17 @@ input-stops-140b-bad: input-stops-140b
 		$(INPUT_STOPS_OUT)/seed_1/r140b/simulation.log > $(INPUT_STOPS_BAD)/changed.log
 	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_OUT)/seed_1/cases.txt \
 		--before $(INPUT_STOPS_OUT)/seed_1/r140/simulation.log --after $(INPUT_STOPS_BAD)/changed.log \
-		> $(INPUT_STOPS_BAD)/changed.txt
+		$(INPUT_STOPS_MODEL) > $(INPUT_STOPS_BAD)/changed.txt
 	grep "^FAIL floor_p_vector: output differs at byte 0 " $(INPUT_STOPS_BAD)/changed.txt
 	grep -v "^END workload " $(INPUT_STOPS_OUT)/seed_1/r140b/simulation.log > $(INPUT_STOPS_BAD)/no_end.log
 	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_OUT)/seed_1/cases.txt \
 		--before $(INPUT_STOPS_OUT)/seed_1/r140/simulation.log --after $(INPUT_STOPS_BAD)/no_end.log \
-		> $(INPUT_STOPS_BAD)/no_end.txt
+		$(INPUT_STOPS_MODEL) > $(INPUT_STOPS_BAD)/no_end.txt
 	grep "^FAIL workload: the release 2.1 run did not reach its end" $(INPUT_STOPS_BAD)/no_end.txt
+	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_OUT)/seed_5/cases.txt \
+		--before $(INPUT_STOPS_OUT)/seed_5/r140/simulation.log --after $(INPUT_STOPS_OUT)/seed_5/r140/simulation.log \
+		$(INPUT_STOPS_MODEL) > $(INPUT_STOPS_BAD)/header.txt
+	grep "^FAIL cut_header: program 0 differs from the model at byte " $(INPUT_STOPS_BAD)/header.txt
 	grep -v "^IDLE workload " $(INPUT_STOPS_OUT)/seed_1/r140b/simulation.log > $(INPUT_STOPS_BAD)/no_idle.log
 	! python3 $(INPUT_STOPS) idle --cases-file $(INPUT_STOPS_OUT)/seed_1/cases.txt --log $(INPUT_STOPS_BAD)/no_idle.log \
 		> $(INPUT_STOPS_BAD)/no_idle.txt
@@ -91,7 +99,7 @@ define input_stops_term
 	$(call input_stops_run,$(INPUT_STOPS_TERMS)/$(1),$(INPUT_STOPS_TERM_SET)/cases.txt,$(INPUT_STOPS_TERMS)/$(1)/src,$(sort $(wildcard $(G140B_SRC)/rtl/common/*.sv)) $(patsubst $(G140B_SRC)/%,$(INPUT_STOPS_TERMS)/$(1)/src/%,$(sort $(wildcard $(G140B_SRC)/rtl/lane/*.sv))),)
 	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_TERM_SET)/cases.txt \
 		--before $(INPUT_STOPS_TERM_SET)/r140/simulation.log --after $(INPUT_STOPS_TERMS)/$(1)/simulation.log \
-		> $(INPUT_STOPS_TERMS)/$(1)/result.log
+		$(INPUT_STOPS_MODEL) > $(INPUT_STOPS_TERMS)/$(1)/result.log
 	grep "^FAIL " $(INPUT_STOPS_TERMS)/$(1)/result.log
 	grep -q "^FAIL $(input_stops_term_case_$(1)): output differs at byte " $(INPUT_STOPS_TERMS)/$(1)/result.log
 

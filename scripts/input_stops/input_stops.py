@@ -20,6 +20,10 @@ def split_at(beats, stops, rng, hold_low, hold_high):
     for index, word in enumerate(beats):
         start = bool(word & 0x200)
         end = bool(word & 0x100)
+        # A packet that a start beat cuts ends at its last stream byte, as the dispatcher ends it for the lane. The
+        # lane takes only whole packets and drops the bytes of a word that no end beat finishes.
+        if start and out and not (out[-1] & 0x300):
+            out[-1] |= 0x100
         if start:
             program = word & 0xFF
         if index in stops and not start and program is not None:
@@ -114,8 +118,60 @@ def read_log(path):
     return outputs, ends, latency, errors
 
 
+def lane_streams(entries):
+    """Output bytes of each program from a lane's output beats, whose packets begin with the program byte."""
+    streams = {}
+    program = None
+    for entry in entries:
+        if entry[0] == "1":
+            program = int(entry[2:], 16)
+        else:
+            streams.setdefault(program, bytearray()).append(int(entry[2:], 16))
+    return streams
+
+
+def model_streams(beats_path):
+    """The reference model's output for a lane that takes every beat as it comes: no dispatcher, so neither a close
+    nor a switch error, and the rate table at its reset values, as the bench serves the lane."""
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
+    from model.bronzite.chip import Chip
+
+    chip = Chip(1, check_slices=False)
+    lane = chip.lanes[0]
+    program = None
+    data = bytearray()
+    for word in read_beats(pathlib.Path(beats_path)):
+        if word & 0x200:
+            if data:
+                lane.packet(program, bytes(data))
+            program = word & 0x3F
+            data = bytearray()
+        else:
+            data.append(word & 0xFF)
+    if data:
+        lane.packet(program, bytes(data))
+    return chip.outputs
+
+
+def compare_model(case, beats_path, entries, stops):
+    expected = model_streams(beats_path)
+    got = lane_streams(entries)
+    for program in sorted(set(expected) | set(got)):
+        first = bytes(expected.get(program, b""))
+        second = bytes(got.get(program, b""))
+        if first != second:
+            index = next((i for i, (a, b) in enumerate(zip(first, second)) if a != b), min(len(first), len(second)))
+            print(f"FAIL {case}: program {program} differs from the model at byte {index} ({len(first)} and "
+                  f"{len(second)} bytes)")
+            return 1
+    print(f"PASS {case}: {sum(len(data) for data in got.values())} output bytes equal to the model's, {stops} stops")
+    return 0
+
+
 def compare(args):
-    cases = [line.split()[0] for line in pathlib.Path(args.cases_file).read_text().splitlines() if line.strip()]
+    lines = [line.split() for line in pathlib.Path(args.cases_file).read_text().splitlines() if line.strip()]
+    cases = [fields[0] for fields in lines]
+    beats_paths = {fields[0]: fields[1] for fields in lines}
     before, before_ends, _, before_errors = read_log(args.before)
     after, after_ends, latency, after_errors = read_log(args.after)
     for name, errors in (("release 2.0", before_errors), ("release 2.1", after_errors)):
@@ -134,6 +190,9 @@ def compare(args):
         if case not in before_ends or case not in after_ends:
             continue
         stops += after_ends[case][3]
+        if case in args.model:
+            failures += compare_model(case, beats_paths[case], after.get(case, []), after_ends[case][3])
+            continue
         first = before.get(case, [])
         second = after.get(case, [])
         if first != second:
@@ -219,6 +278,8 @@ def main():
     judging.add_argument("--cases-file", required=True)
     judging.add_argument("--before", required=True)
     judging.add_argument("--after", required=True)
+    judging.add_argument("--model", action="append", default=[], metavar="CASE",
+                         help="compare the newer run of CASE with the reference model instead of the older run")
     waiting = commands.add_parser("idle")
     waiting.add_argument("--cases-file", required=True)
     waiting.add_argument("--log", required=True)
