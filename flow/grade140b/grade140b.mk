@@ -55,9 +55,10 @@ G140B_SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
 # lane is the same, DEF for DEF, with 0.60 and with 0.72 (the repair stage's incremental placement raises either
 # to 0.77).
 LANE_140B_FLOW := LANE_VIEW_SPEF_SCALES="$(G140B_SPEF_SCALES)" \
-	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14" \
+	LANE_SRAM_LEAF_LEAST="u_arbiter.u_sram.u_macro u_arbiter.read_data* 0.14 $(LANE_SETUP_MARGIN)" \
 	LANE_SRAM_LEAF_BRANCH="u_arbiter.u_sram.u_macro u_arbiter.read_data* $(LANE_SETUP_MARGIN)" \
-	LANE_HOLD_FREE_PORTS=rst_n LANE_PLACE_DENSITY=0.72
+	LANE_HOLD_FREE_PORTS=rst_n LANE_PLACE_DENSITY=0.72 LANE_RC_TCL=flow/common/layer_rc.tcl \
+	LANE_RCX_RULES=$(CHIP_ECO_RCX_RULES) LANE_RCX_CUT_RESISTANCE="$(CHIP_ECO_CUT_RESISTANCE)"
 
 CHIP_140B_SETTINGS = $(LANE_140B_SETTINGS) CHIP=$(CHIP_140B) CHIP_BACKEND=$(CHIP_140B_BACKEND) \
 	CHIP_RTL="$(G140B_CHIP_RTL)" CHIP_SDC_FUNC=constraints/chip_140_func.sdc \

@@ -34,6 +34,7 @@ LANE_ANTENNA_MARGIN := 30
 LANE_ROUTE_SETUP_FLOOR := -0.10
 
 LANE_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+LANE_RCX_CUT_RESISTANCE :=
 
 # finishing
 LANE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -96,8 +97,8 @@ $(LANE_BACKEND)/6_1_final.odb $(LANE_BACKEND)/6_1_final.v $(LANE_BACKEND)/6_1_fi
 	@$(call backend_start,finishing)
 	$(LANE_BACKEND_ENV) STAGE_IN=$< STAGE_OUT=$(LANE_BACKEND)/6_1_final ROUTE_LAYERS=$(LANE_ROUTE_LAYERS) \
 		ANTENNA_CELL=$(LANE_ANTENNA_CELL) ANTENNA_MARGIN=$(LANE_ANTENNA_MARGIN) FILL_CELLS="$(LANE_FILL_CELLS)" \
-		RCX_RULES=$(LANE_RCX_RULES) $(LANE_METAL_FILL) \
-		$(call layout,flow/lane/finish.tcl,$(LANE_BACKEND)/6_1_final.log)
+		RCX_RULES=$(LANE_RCX_RULES) $(if $(LANE_RCX_CUT_RESISTANCE),RCX_CUT_RESISTANCE="$(LANE_RCX_CUT_RESISTANCE)") \
+		$(LANE_METAL_FILL) $(call layout,flow/lane/finish.tcl,$(LANE_BACKEND)/6_1_final.log)
 	@$(call backend_end,finishing)
 	@cat $(LANE_BACKEND)/6_1_final.summary.rpt
 

@@ -33,9 +33,21 @@ source [file join $::env(FLOW_COMMON) metal_fill.tcl]
 source [file join $::env(FLOW_COMMON) save_stage.tcl]
 write_verilog -remove_cells $::env(FILL_CELLS) $stem.v
 
-# parasitics with the platform's one rule set, which serves every corner
+# parasitics with one rule set, which serves every corner, and the cut resistances that sign-off's extraction
+# uses where RCX_CUT_RESISTANCE gives them
+set kept {}
+if {[info exists ::env(RCX_CUT_RESISTANCE)]} {
+    foreach {name ohms} $::env(RCX_CUT_RESISTANCE) {
+        set layer [[ord::get_db_tech] findLayer $name]
+        lappend kept $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stem.spef
+foreach {layer ohms} $kept {
+    $layer setResistance $ohms
+}
 read_spef $stem.spef
 write_reports $stem
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical.rpt

@@ -156,11 +156,14 @@ if {[info exists ::env(SRAM_LEAF_BRANCH)] && $::env(SRAM_LEAF_BRANCH) ne ""} {
     puts "$macro: [llength $inputs] read leaves moved onto its branch"
 }
 
-# With SRAM_LEAF_LEAST (SRAM, register pattern, least lead), each clock leaf of an SRAM's read registers whose
-# earliest register is behind the SRAM by less than the least, on the global routes, gets one more stage: the
-# tree stage holds only the registers' mean, and its placement estimate misses an early leaf.
+# With SRAM_LEAF_LEAST (SRAM, register pattern, least lead, and optionally least slack), each clock leaf of an
+# SRAM's read registers whose earliest register is behind the SRAM by less than the least, on the global routes,
+# gets one more stage: the tree stage holds only the registers' mean, and its placement estimate misses an early
+# leaf. A leaf that parts from the SRAM at the root can keep the lead and still miss the least slack, because the
+# derates act on the whole clock path on each side. The branch stage's moves delay the SRAM's clock and can leave
+# such a leaf there, so it gets the stage too.
 if {[info exists ::env(SRAM_LEAF_LEAST)] && $::env(SRAM_LEAF_LEAST) ne ""} {
-    lassign $::env(SRAM_LEAF_LEAST) macro pattern least
+    lassign $::env(SRAM_LEAF_LEAST) macro pattern least least_slack
     set sram_pin [get_pins $macro/$::env(SRAM_CLOCK_PIN)]
     set sram_arrival [get_property $sram_pin arrival_max_rise]
     set leaves {}
@@ -176,11 +179,14 @@ if {[info exists ::env(SRAM_LEAF_LEAST)] && $::env(SRAM_LEAF_LEAST) ne ""} {
     set index 0
     foreach {net loads} $leaves {
         set lead [expr {[tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_max_rise}]] - $sram_arrival}]
-        if {$lead < $least} {
+        set path [lindex [find_timing_paths -from [get_cells $macro] -to [get_cells -of_objects $loads] -path_delay max] 0]
+        set slack [get_property $path slack]
+        if {$lead < $least || ($least_slack ne "" && $slack < $least_slack)} {
             set buffer [insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -load_pins $loads \
                 -buffer_name ${label_base}_$index -net_name ${label_base}_$index]
             set_dont_touch $buffer
-            puts "$net: [llength $loads] registers [format %.3f $lead] ns behind $macro, one more stage"
+            puts "$net: [llength $loads] registers [format %.3f $lead] ns behind $macro at\
+[format %.3f $slack] ns of slack, one more stage"
         }
         incr index
     }
