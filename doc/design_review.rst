@@ -26,7 +26,8 @@ Findings 50 to 54 come from the review of the release 2.3 plan, which builds
 that change, and findings 55 to 59 from the review of its design before the
 RTL was written, given the plan, the trace and findings 39 to 54. Findings 60
 to 62 are faults of release 2.3 that legal input reaches at the ports, and
-findings 63 and 64 were found by reading the mends of release 2.4.
+findings 63 and 64 were found by reading the mends of release 2.4. Findings
+65 and 66 are faults of release 2.4 at the ports.
 
 Findings
 --------
@@ -722,6 +723,33 @@ Findings
        that the far side needs.
      - Reasoning only; a zero-delay simulation cannot resolve the two
        synchronisers apart
+   * - 65
+     - A slice header with intra_slice_flag 1 that a reset or a start beat
+       cut after its first byte took six zero bits of the close marker that
+       followed. The parser then waited in the header for later input with
+       ``st_idle`` high, so a move of the program read a resume record that
+       was never written, and the marker was lost. The cut slice left after
+       the program's later units.
+     - serious
+     - Each slice header step stops at a start code that begins inside its
+       bits, keeps the bits before it, and ends the slice there as a syntax
+       error (patch 22).
+     - Case ``cut_header`` in ``if_reset``, with the reset and with a start
+       beat, followed by a move; the model comparison of
+       ``make input-stops-140b`` on that case; the model's tests of a cut
+       header at every length
+   * - 66
+     - A core soft reset reached the ingress FIFO's ``if_clk`` side through
+       that side's far-reset synchroniser, so ``in_`` took beats for up to
+       three ``if_clk`` edges while the FIFO's core side was in reset.
+     - minor
+     - The reset control holds ``in_ready`` low through a synchroniser into
+       ``if_clk`` and starts the core domain's reset once the hold has come
+       back (patch 23).
+     - The hold step of ``core_reset`` (``in_ready`` low from two
+       ``if_clk`` edges before ``out_valid`` falls); the ``in_`` judge of
+       ``make reset-phase-140b``, which ``reset-phase-140b-hold-bad`` fails
+       on release 2.4's reset control
 
 The review also recomputed these budgets and found them sufficient: the pad
 ring length, the stream clock-to-output, the stream input hold at 1.5 ns of
@@ -860,12 +888,11 @@ These were found by tests, mutants, reports or reading, and are not closed.
        cut before its first stream byte (patch 21); only the model's tests
        of the cut rule cover it.
      - open
-   * - After a core soft reset starts, ``in_`` takes beats for up to three
-       more ``if_clk`` edges, until the far-reset synchroniser of patch 20
-       has reset the ingress FIFO's ``if_clk`` side, and those beats are lost
-       with the FIFO's content (``make reset-phase-140b``: 200 beats over 74
-       core soft resets, against 55 over 68 with release 2.3's FIFO).
-     - accepted; the Bronzite-TR interface, section CONTROL, states it
+   * - A core soft reset does not start while ``if_clk`` is stopped,
+       because the core domain's reset waits for the hold of ``in_ready``
+       to come back from the ``if_clk`` domain (patch 23). ``rst_n`` resets
+       the chip without it.
+     - accepted; the specification, section Clocks and resets, states it
    * - The sign-off extraction leaves out the metal fill that the DEF
        carries, so its slack holds no fill coupling (finding 19).
      - open, listed in ``signoff/pending``; the fill timing check of each

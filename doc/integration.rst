@@ -181,7 +181,8 @@ converts more macroblocks.
 
 A core soft reset (CONTROL 0x0101) clears the state and buffer fullness of
 all programs but keeps the registers. Each program must then restart at a start
-code, preferably at a sequence header. An interface soft reset (CONTROL
+code, preferably at a sequence header. It first stops ``in_``, so ``if_clk``
+must be running for it to start. An interface soft reset (CONTROL
 0x0201) resets only the pad-side logic of the packet ports. It ends the open
 unit of each program whose input packet it cuts, so such a program must also
 restart at a start code.

@@ -383,10 +383,14 @@ soft reset. Both bits read 0, and a write with both starts both resets. A
 write always writes bit 0, so 0x0101 and 0x0201 start a soft reset and keep
 the lanes enabled.
 
-A core soft reset starts within 5 ``core_clk`` cycles of the frame's 40th
-rising edge of ``spi_sck``, and an interface soft reset within 4 ``core_clk``
-and 3 ``if_clk`` cycles. A beat taken at ``in_`` before ``in_ready`` falls is
-lost with the FIFO's content, unless the dispatcher has already passed it on.
+A core soft reset first takes ``in_ready`` low, within 5 ``core_clk`` and 3
+``if_clk`` cycles of the frame's 40th rising edge of ``spi_sck``, and the core
+domain's reset starts 2 to 3 ``core_clk`` cycles after ``in_ready`` falls,
+within 8 ``core_clk`` and 3 ``if_clk`` cycles of that edge. No beat is taken
+at ``in_`` while the core domain is in reset. ``if_clk`` must run for the
+reset to start. An interface soft reset starts within 4 ``core_clk`` and 3
+``if_clk`` cycles. A beat taken at ``in_`` before ``in_ready`` falls is lost
+with the FIFO's content, unless the dispatcher has already passed it on.
 
 STATUS
 ~~~~~~

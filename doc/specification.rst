@@ -468,7 +468,11 @@ Pending conversions and a pending quantiser code are dropped,
 ``st_syntax_error`` pulses, and bytes up to the next start code are discarded.
 
 A cut or empty slice, whose start code is followed directly by the next start
-code, is output as its start code alone and counts as a syntax error.
+code, is output as its start code alone and counts as a syntax error. A slice
+whose header the next start code cuts is output with its header bits up to
+that start code and zero bits to the byte boundary, and counts as a syntax
+error. The start code is then read whole, so a close or switch marker that
+follows the cut acts as usual.
 
 Re-encoder and bit packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -865,9 +869,19 @@ the interface soft reset are started by a write to CONTROL, and each lasts 16
 cycles of its own domain. No port accepts a transfer while the logic behind it
 is in reset. Each side of a FIFO enters reset with its own domain, and within
 two edges of its own clock after the other domain. ``in_ready`` is low while
-the ingress FIFO's ``if_clk`` side is in reset and until both sides are out of
+either side of the ingress FIFO is in reset and until both sides are out of
 reset, and ``out_valid`` is low while the egress FIFO's ``if_clk`` side is in
 reset.
+
+A core soft reset stops ``in_`` first. The request reaches the ``if_clk``
+domain through a two-stage synchroniser and holds ``in_ready`` low there. The
+register that follows the hold returns through a second synchroniser, and the
+core domain enters reset only once it has arrived, so ``in_ready`` is already
+low at the first ``if_clk`` edge at which the ingress FIFO's core side is in
+reset. The request ends with the reset, and the hold two ``if_clk`` edges
+later. A second request waits until the first one's hold has been seen to
+end, and a request during the reset restarts its 16 cycles. The core soft
+reset needs ``if_clk`` running to start.
 
 Every register that has a reset value is cleared asynchronously, and the
 clear acts as a level, so the chip is in reset from any power-up state while
@@ -893,9 +907,10 @@ until the first ``core_clk`` edge.
      - Lanes and dispatcher are reset, so all open units, held packets and
        buffered bytes are lost. The resume table and all programs' fullness
        values are cleared. Map, rate settings, enable, interrupt
-       and counter registers are kept. Both FIFOs are emptied on both sides,
-       and ``in_ready`` stays low until the reset ends. A packet in transit
-       at ``out_`` is cut without its last beat.
+       and counter registers are kept. ``in_ready`` falls before the reset
+       starts and stays low until it ends. Both FIFOs are emptied on both
+       sides, with the beats that ``in_`` took before ``in_ready`` fell. A
+       packet in transit at ``out_`` is cut without its last beat.
    * - Interface soft reset (CONTROL bit 9)
      - the ``if_clk`` domain
      - The pad registers and both FIFOs, on both sides, are reset. The
@@ -3752,3 +3767,93 @@ and results.
      - With release 2.4's entries it fails on release 2.3's routed chip,
        where each domain's reset reaches the far side's reset synchronisers
        unsynchronised (8 crossings)
+
+Release 2.5: a cut slice header and the hold of ``in_``
+-------------------------------------------------------
+
+Release 2.5 keeps release 2.4's levels, clock, pads, outline, floorplan and
+targets, and mends two faults that legal input reaches at the ports. Each
+rule stands in its own section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Patch
+     - Change
+     - Rule
+   * - 22
+     - Each step of the parser's slice header stops at a start code that
+       begins inside its bits.
+     - A slice whose header the next start code cuts ends there as a
+       syntax error, and the start code is read whole (section Syntax
+       errors).
+   * - 23
+     - The reset control holds ``in_ready`` low through a synchroniser into
+       ``if_clk`` and starts the core domain's reset once the hold has come
+       back.
+     - No beat is taken at ``in_`` while either side of the ingress FIFO is
+       in reset (section Clocks and resets).
+
+The crossing entries of ``chip_140b`` add the request and acknowledge of
+patch 23 under scheme ``synchroniser``.
+
+Three settings of the lane's flow change, for ``lane_140b`` alone.
+
+* The lane's placement, tree and routing stages estimate wires with the
+  layer values fitted to sign-off's extraction at slow, which the chip's
+  flow already reads, in place of the platform's values. Those read a wire
+  about a fifth lighter, so the repair met paths with long wires that the
+  lane's timing view then missed. On a layout of release 2.5's sources
+  without this change and the next (run 38), the view gave the lane a
+  minimum period of 7.398 ns, from a parser path that the flow's final
+  report had met by 0.037 ns, so the chip's sign-off would fail the lane
+  clock pin's minimum period.
+* The final extraction, which the timing views read, uses sign-off's rule
+  set and cut resistances, as the chip's routing ECO does. With the
+  platform's rule set scaled to the slow corner, that path read 0.18 ns
+  more delay than on sign-off's parasitics.
+* The read-leaf stage also gives one more clock stage to a read leaf of the
+  512x32 whose read path keeps less than the lane's setup margin of 0.05
+  ns on the global routes, besides a leaf that is less than 0.14 ns behind
+  the SRAM. A leaf that parts from the SRAM at the clock root can be more
+  than 0.14 ns behind it and still miss the margin, because the derates act
+  on the whole clock path on each side and the moves of the branch stage
+  delay the SRAM's clock. On the first layout of release 2.5 such a leaf
+  ended with 0.012 ns of setup slack (run 38).
+
+The other settings of the flow are release 2.4's. The lane view's minimum
+period is 7.106 ns at slow against the period of 7.142 ns (run 38).
+
+Verification of release 2.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test below fails on release 2.4's sources and passes on release 2.5's.
+The Bronzite-TR testbench reference, section Release 2.5, gives their steps
+and results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Test
+     - Checks
+   * - ``if_reset`` run, case ``cut_header``
+     - A 15-bit slice header cut after its first byte by an interface soft
+       reset and by a start beat, then a move of the program to the next
+       lane: every output byte against the model, the order of the
+       program's units, the conversions and the counters
+   * - ``core_reset`` run, hold of ``in_``
+     - With a beat offered in every ``if_clk`` cycle, ``in_ready`` is low
+       from at least two ``if_clk`` edges before ``out_valid`` falls in a
+       core soft reset
+   * - ``make reset-phase-140b``
+     - No beat is taken at ``in_`` while either side of the ingress FIFO is
+       in reset, in every run; ``reset-phase-140b-hold-bad`` runs release
+       2.4's reset control
+   * - ``make input-stops-140b``
+     - The lane's output on case ``cut_header`` equals the model's in every
+       set of stops
+   * - model tests
+     - A slice header cut at every length keeps its bits, and the program's
+       state reaches the next lane after the cut and a move
