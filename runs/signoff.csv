@@ -33,19 +33,19 @@ chip_140,wire_length_um,1.14799e+06
 chip_140b,bench_floor_bits_per_cycle,1.165
 chip_140b,bench_input_mbps,400
 chip_140b,bench_lane_bits_per_cycle,2.857
-chip_140b,cell_area_um2,197472
+chip_140b,cell_area_um2,199755
 chip_140b,core_area_um2,2.50877e+06
 chip_140b,die_area_um2,5.21666e+06
-chip_140b,excepted_endpoints,235
+chip_140b,excepted_endpoints,239
 chip_140b,exceptions,19
-chip_140b,hold_slack_ns,0.102758
+chip_140b,hold_slack_ns,0.110457
 chip_140b,max_delays_ns,97.142
 chip_140b,period_ns,7.142
 chip_140b,power_mw,47.0533
-chip_140b,setup_slack_ns,0.283062
-chip_140b,synth_cells,6567
-chip_140b,timed_endpoints,9124
-chip_140b,wire_length_um,1.14863e+06
+chip_140b,setup_slack_ns,0.31957
+chip_140b,synth_cells,6560
+chip_140b,timed_endpoints,9172
+chip_140b,wire_length_um,1.16044e+06
 chip_eco1,bench_input_mbps,400
 chip_eco1,bench_lane_bits_per_cycle,3.39
 chip_eco1,cell_area_um2,188019
@@ -94,16 +94,16 @@ lane_140,wire_length_um,796502
 lane_140b,bench_floor_bits_per_cycle,1.165
 lane_140b,bench_input_mbps,400
 lane_140b,bench_lane_bits_per_cycle,2.857
-lane_140b,cell_area_um2,325300
+lane_140b,cell_area_um2,328410
 lane_140b,core_area_um2,608621
 lane_140b,die_area_um2,622479
 lane_140b,excepted_endpoints,8
 lane_140b,exceptions,6
-lane_140b,hold_slack_ns,0.07201
+lane_140b,hold_slack_ns,0.04755
 lane_140b,max_delays_ns,7.142
 lane_140b,period_ns,7.142
-lane_140b,power_mw,9.98508
-lane_140b,setup_slack_ns,0.064485
-lane_140b,synth_cells,14155
-lane_140b,timed_endpoints,14296
-lane_140b,wire_length_um,850207
+lane_140b,power_mw,9.7226
+lane_140b,setup_slack_ns,0.049854
+lane_140b,synth_cells,14267
+lane_140b,timed_endpoints,14314
+lane_140b,wire_length_um,858412

@@ -9,7 +9,7 @@ handoff: handoff-140b
 
 checks-140b-bad: handoff-140b-bad reports-140b-bad
 
-# hand-off views of release 2.4, both levels from their own layout
+# hand-off views of release 2.5, both levels from their own layout
 # $(call handoff_140b_level,LEVEL)
 handoff_140b_level = gds/bronzite_$(1).gds lef/bronzite_$(1).lef verilog/bronzite_$(1).v verilog/bronzite_$(1)_supply.v \
 	$(foreach corner,$(HANDOFF_CORNERS),spef/bronzite_$(1)_$(corner).spef lib/bronzite_$(1)_$(corner).lib) \
@@ -24,7 +24,7 @@ handoff-140b: $(SIGNOFF_LANE_140B)/report.json $(SIGNOFF_CHIP_140B)/report.json 
 
 $(HANDOFF_140B)/MANIFEST.tsv: $(HANDOFF_140B_FILES) scripts/handoff_manifest.py flow/grade140b/manifest_notes.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF_140B) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-		--expect $(words $(HANDOFF_140B_FILES)) --notes flow/grade140b/manifest_notes.txt --release 2.4 --out $@
+		--expect $(words $(HANDOFF_140B_FILES)) --notes flow/grade140b/manifest_notes.txt --release 2.5 --out $@
 
 # lane
 $(HANDOFF_140B)/gds/bronzite_lane.gds: $(LANE_140B_BACKEND)/bronzite_lane.gds
@@ -122,7 +122,7 @@ handoff-140b-bad: handoff-140b
 		$(HANDOFF_140B_BAD)/manifest.log
 	test ! -e $(HANDOFF_140B_BAD)/MANIFEST.tsv
 
-# clock domains with every SRAM clock pin, hold buffers, static drop and utilization of release 2.4, flat across
+# clock domains with every SRAM clock pin, hold buffers, static drop and utilization of release 2.5, flat across
 # the levels at every corner, with the sign-off parasitics of both levels
 FLAT_CLOCK_VIEWS_140B := $(subst $(CHIP_LANE_NETLIST),$(LANE_140B_FINAL).v,$(subst $(CHIP_LANE_SPEF),$(SIGNOFF_LANE_140B)/parasitics/{corner}.spef,$(subst \
 	$(CHIP_SDC_FUNC),$(CHIP_140B_SDC_FUNC),$(subst $(CHIP_SDC_SHIFT),constraints/chip_140_shift.sdc,$(CHIP_FLAT_CLOCK_VIEWS)))))

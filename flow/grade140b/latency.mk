@@ -117,7 +117,7 @@ latency-runs-140b: $(G140_APPLIED) $(G140B_APPLIED) $(TRACE_LATENCY_INPUTS)
 	$(call latency_cases,$(TRACE_LATENCY_OUT)/r140b/link_118,$(TRACE_LATENCY_OUT)/r140b/files.f,+define+END_UNKNOWN \
 		+rate=$(TRACE_LATENCY_LINK_118) +depth=$(TRACE_LATENCY_BURST) +trace=2)
 	python3 $(TRACE_LATENCY) summary $(call latency_sets,release 1.0,r10) $(call latency_sets,release 2.0,r140) \
-		$(call latency_sets,release 2.4,r140b) --set "release 2.4 link at 0.424=$(TRACE_LATENCY_OUT)/r140b/link_118" \
+		$(call latency_sets,release 2.5,r140b) --set "release 2.5 link at 0.424=$(TRACE_LATENCY_OUT)/r140b/link_118" \
 		> $(TRACE_LATENCY_OUT)/summary.txt; status=$$?; \
 		cat $(TRACE_LATENCY_OUT)/summary.txt; exit $$status
 
@@ -125,8 +125,8 @@ latency-runs-140b: $(G140_APPLIED) $(G140B_APPLIED) $(TRACE_LATENCY_INPUTS)
 TRACE_LATENCY_BAD := $(TRACE_LATENCY_OUT)/bad
 # the same summary with this release's sets judged against the 10-cycle rule
 latency-trace-140b: latency-runs-140b
-	python3 $(TRACE_LATENCY) summary $(call latency_sets,release 2.4,r140b) \
-		--set "release 2.4 link at 0.424=$(TRACE_LATENCY_OUT)/r140b/link_118" --judge "release 2.4" \
+	python3 $(TRACE_LATENCY) summary $(call latency_sets,release 2.5,r140b) \
+		--set "release 2.5 link at 0.424=$(TRACE_LATENCY_OUT)/r140b/link_118" --judge "release 2.5" \
 		> $(TRACE_LATENCY_OUT)/judged.txt; status=$$?; tail -2 $(TRACE_LATENCY_OUT)/judged.txt; exit $$status
 
 latency-trace-140b-bad: latency-runs-140b
