@@ -5,11 +5,11 @@ import textwrap
 from dataclasses import dataclass, field, replace
 from pathlib import Path
 
-from model.bronzite.bits import bits_to_bytes, unsigned
+from model.bronzite.bits import bits_to_bytes, bytes_to_bits, unsigned
 from model.bronzite.chip import Beat, RegisterWrite, run_case, expected_words, COUNTER_NAMES
 from model.bronzite.chip import REGISTER_MAP, REGISTER_RATE, REGISTER_CONTROL, NUM_LANES, LANE_COUNTS
 from model.bronzite.chip import CONTROL_INTERFACE_RESET
-from model.bronzite.streams import FLOOR_PICTURE_TYPES, Mix, PictureSpec, StreamSpec, StreamWriter
+from model.bronzite.streams import FLOOR_PICTURE_TYPES, START_CODE_ZEROS, Mix, PictureSpec, StreamSpec, StreamWriter
 from model.bronzite.syntax import PICTURE_I, PICTURE_P, PICTURE_B, TOP_FIELD, BOTTOM_FIELD, FRAME_PICTURE
 from model.bronzite.streams import extension_of
 from model.bronzite.syntax import Picture, parse_slice
@@ -420,6 +420,19 @@ def cases(lanes=NUM_LANES):
                        [Program(0, cut_header_spec, 1700, rate=(0, 0, 255)), Program(lanes, follower_spec, 1701)],
                        order="sequential", seed=27))
 
+    # every slice header with intra_slice_flag 1, and half of the P slices cut inside their extra_bit_slice steps
+    cut_extra_spec = StreamSpec(width=48, height=16 * 2 * len(CUT_EXTRA_PLAN), progressive=True, slices_per_row=1,
+                                gops=[(False, [frame(PICTURE_I, floor="intra", **cut_header_options),
+                                               frame(PICTURE_P, **cut_header_options)])],
+                                mix=replace(TYPICAL, convertible=0.9, not_coded=0.8))
+    result.append(Case(CUT_EXTRA_CASE, "Program 0 on lane 0 alone at RATE_BASE 255 without a budget, an I and a P "
+                       "picture of 48x320 with a slice a row, every slice header with intra_slice_flag 1 and up to 7 "
+                       "extra_information_slice bytes. Each even P slice holds only header bits up to the next "
+                       "slice's start code, which begins at an extra_bit_slice on a byte boundary, inside the nine "
+                       "bits of an extra_bit_slice of 1 and its byte at each of the eight bit phases, or right after "
+                       "a whole header of one extra byte. The odd P slices are whole.",
+                       [Program(0, cut_extra_spec, 1806, rate=(0, 0, 255))], order="sequential", seed=28))
+
     # programs 0 and {lanes} share lane 0 and programs 1 and {lanes + 1} share lane 1, so that program 0 can leave
     # lane 0 after switches there and open again on lane 1 after switches there
     reopen_programs = [Program(0, typical_stream(width=48, height=32, gops=2), 1400, rate=(0, 0, 2))]
@@ -670,6 +683,8 @@ def build(case, lanes=NUM_LANES, check_slices=True):
         return build_cut_prefix(case, lanes, check_slices)
     if case.name == CUT_HEADER_CASE:
         return build_cut_header(case, lanes, check_slices)
+    if case.name == CUT_EXTRA_CASE:
+        return build_cut_extra(case, lanes, check_slices)
     rng = random.Random(case.seed)
     streams = {}
     stats = {}
@@ -842,6 +857,121 @@ def check_cut_header(config, beats, chip, streams):
         raise RuntimeError("cut_header: a later slice converts no macroblock")
 
 
+# Each even slice of the P picture keeps its header up to the next slice's start code, which begins on a byte
+# boundary inside the header's extra_bit_slice steps, and loses its macroblocks. The steps are 9 bits long and the
+# first begins 14 bits in, so after k extra bytes the next extra_bit_slice stands at bit phase (6 + k) mod 8.
+# A "boundary" cut puts the start code where an extra_bit_slice would begin, an "inside" cut puts it inside the nine
+# bits of an extra_bit_slice of 1 and its byte, and an "ended" slice has a whole header whose extra_bit_slice of 0
+# is the last bit before the start code.
+CUT_EXTRA_CASE = "cut_extra"
+CUT_EXTRA_PLAN = [("boundary", 2)] + [("inside", count) for count in range(8)] + [("ended", 1)]
+
+
+def extra_phase(count):
+    return (14 + 9 * count) % 8
+
+
+def extra_header(quantiser, intra_slice, extras):
+    # the header up to its last extra_bit_slice, with intra_slice_flag 1 and reserved_bits 0
+    steps = "".join("1" + unsigned(value, 8) for value in extras)
+    return unsigned(quantiser, 5) + "1" + str(intra_slice) + "0" * 7 + steps
+
+
+def cut_extra_header(quantiser, kind, count, rng):
+    extras = [rng.randint(1, 255) for _ in range(count + 1)]
+    bits = extra_header(quantiser, 0, extras[:count])
+    if kind == "inside":
+        bits += ("1" + unsigned(extras[count], 8))[:8 - extra_phase(count)]
+    elif kind == "ended":
+        bits += "0"
+    if len(bits) % 8:
+        raise RuntimeError("cut_extra: a {} cut after {} extra bytes ends {} bits past a byte boundary".format(
+            kind, count, len(bits) % 8))
+    return bits
+
+
+def stream_units(stream):
+    starts = [index for index in range(len(stream) - 3) if stream.startswith(START_CODE_PREFIX, index)]
+    return [(stream[index + 3], stream[index + 4:end]) for index, end in zip(starts, starts[1:] + [len(stream)])]
+
+
+def cut_extra_stream(program):
+    # the writer's stream with every slice header replaced, and the macroblocks of each cut slice dropped
+    rng = random.Random(program.seed)
+    writer = StreamWriter(program.seed, program.spec)
+    pictures = [picture for _, sequence in program.spec.gops for picture in sequence]
+    output = bytearray()
+    number = -1
+    row = 0
+    for value, payload in stream_units(writer.stream()):
+        if value == 0x00:
+            number += 1
+            row = 0
+        if not 0x01 <= value <= 0xAF:
+            output += START_CODE_PREFIX + bytes([value]) + payload
+            continue
+
+        picture_spec = pictures[number]
+        picture = Picture(picture_spec.picture_coding_type, extension_of(picture_spec))
+        parse = parse_slice(payload, picture)
+        if parse.fault:
+            raise RuntimeError("cut_extra: the writer's slice {:02x} has fault {}".format(value, parse.fault))
+        intra = picture_spec.picture_coding_type == PICTURE_I
+        if not intra and row % 2 == 0:
+            kind, count = CUT_EXTRA_PLAN[row // 2]
+            bits = cut_extra_header(parse.quantiser_scale_code, kind, count, rng)
+            writer.stats.macroblocks -= len(parse.macroblocks)
+            writer.stats.faults.append("cut")
+        else:
+            count = row % 3 if intra else (row // 2) % 8
+            extras = [rng.randint(1, 255) for _ in range(count)]
+            body = bytes_to_bits(payload)[parse.header_end:parse.macroblocks[-1].end]
+            bits = extra_header(parse.quantiser_scale_code, int(intra), extras) + "0" + body
+        if START_CODE_ZEROS in bits:
+            raise RuntimeError("cut_extra: slice {:02x} holds 23 zeros".format(value))
+        output += START_CODE_PREFIX + bytes([value]) + bits_to_bytes(bits)
+        row += 1
+    return writer.stats, bytes(output)
+
+
+def build_cut_extra(case, lanes, check_slices):
+    rng = random.Random(case.seed)
+    program = case.programs[0]
+    stats, stream = cut_extra_stream(program)
+    packets = packetize(stream, rng, program.packet_bytes, program.unit_cut)
+    beats = [beat for data in packets for beat in beats_of(Packet(program.number, data))]
+    config = rate_writes(program.number, *program.rate)
+    chip = run_case(config, beats, lanes, check_slices)
+    return config, beats, chip, {program.number: stats}, {program.number: stream}
+
+
+def check_cut_extra(config, beats, chip, streams):
+    # the plan gives every bit phase once inside an extra step, and a byte boundary at an extra_bit_slice
+    phases = sorted(extra_phase(count) for kind, count in CUT_EXTRA_PLAN if kind == "inside")
+    boundary = [extra_phase(count) for kind, count in CUT_EXTRA_PLAN if kind == "boundary"]
+    if phases != list(range(8)) or boundary != [0]:
+        raise RuntimeError("cut_extra: cuts at phases {} and {}".format(phases, boundary))
+
+    # each cut slice leaves as it came, its header bits right ahead of the next slice's start code
+    program = beats[0].data
+    output = bytes(chip.outputs[program])
+    units = stream_units(streams[program])
+    pictures = [index for index, (value, _) in enumerate(units) if value == 0x00]
+    slices = [unit for unit in units[pictures[1]:] if 0x01 <= unit[0] <= 0xAF]
+    for value, payload in slices[0::2]:
+        if output.find(START_CODE_PREFIX + bytes([value]) + payload + START_CODE_PREFIX) < 0:
+            raise RuntimeError("cut_extra: the cut slice {:02x} does not leave as its header bytes".format(value))
+
+    # every whole P slice converts a macroblock, at the case's threshold and at the reset threshold of 0
+    reset_rates = run_case([], beats, chip.num_lanes, False)
+    for run, name in ((chip, "RATE_BASE 255"), (reset_rates, "RATE_BASE 0")):
+        records = [record for record in run.slices if record.program == program
+                   and record.picture_coding_type == PICTURE_P]
+        if [record.fault is None for record in records] != [False, True] * len(CUT_EXTRA_PLAN):
+            raise RuntimeError("cut_extra: P slices with faults {}".format([record.fault for record in records]))
+        if any(record.converted == 0 for record in records[1::2]):
+            raise RuntimeError("cut_extra: a whole P slice converts no macroblock at {}".format(name))
+
 def self_checks(case, config, beats, chip, stats, streams):
     # conditions that each case is built to meet
     counts = dict(zip(COUNTER_NAMES, chip.counters()))
@@ -865,6 +995,8 @@ def self_checks(case, config, beats, chip, stats, streams):
         check_cut_prefix(config, beats, chip)
     if case.name == CUT_HEADER_CASE:
         check_cut_header(config, beats, chip, streams)
+    if case.name == CUT_EXTRA_CASE:
+        check_cut_extra(config, beats, chip, streams)
     if case.name == HELD_MOVE_CASE:
         check_held_move(case, config, beats, chip, streams)
     if case.name == "egress" and any(chip.map[number] == 0 for number in chip.outputs if number != 0):
@@ -1046,6 +1178,21 @@ Notes on single cases
   which the close beat wrote back to the resume record. Sent without the
   reset, the start beat cuts the packet instead, and the output is the same
   with one more ERR_FRAMING. The output is also the same without the move.
+
+``cut_extra``
+  The ten even P slices are cut in their headers by the next slice's start
+  code, which the stream itself holds, so no reset or start beat is needed.
+  Slice 01 keeps 32 bits (two extra bytes), and the start code begins where
+  its next extra_bit_slice would, so that bit is the first zero of the start
+  code. Slices 03 to 11 keep 0 to 7 whole extra bytes, then the
+  extra_bit_slice of 1 at bit phase 6, 7 and 0 to 5 and the bits of its byte
+  up to the byte boundary, 16 to 80 header bits in all. Slice 13 has a whole
+  24-bit header of one extra byte whose extra_bit_slice of 0 is the last bit
+  before the start code. Each of them leaves exactly as it came and counts
+  a syntax error. The whole slices have 0 to 7 extra bytes (I slices 0 to 2),
+  and every whole P slice converts at least one macroblock at RATE_BASE 255
+  and also with the rate table at its reset values, so a lane must rewrite
+  it in either setting.
 
 ``burst``
   Programs {lanes} and {crowd_last} share lane 0 with program 0. Their packets hold at most 8

@@ -49,8 +49,9 @@ checks-140b-bad: check-floorplan-density-bad
 floorplan-140b: $(G140B_LAYOUT)
 	$(MAKE) --no-print-directory $(LANE_140B_SETTINGS) lane-check-floorplan
 
-# output bytes against release 2.0's lane with the input stopped, st_idle at every quiet stop, the judges' bad
-# inputs, and release 2.3's front, which must fall quiet with st_idle low (flow/grade140b/input_stops.mk)
+# output bytes against release 2.0's lane or the model with the input stopped, st_idle at every quiet stop, the
+# judges' bad inputs with release 2.4's parser on the cut header cases, and release 2.3's front, which must fall quiet
+# with st_idle low (flow/grade140b/input_stops.mk)
 checks-140b: input-stops-140b
 checks-140b-bad: input-stops-140b-bad input-stops-140b-idle-bad
 

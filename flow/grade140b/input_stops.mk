@@ -15,7 +15,7 @@ INPUT_STOPS_TARGETED := 5:400:1500
 
 # Release 2.0's lane takes bits of the next start code into a slice header that the start code cuts, which patch 22
 # mends, so the newer lane's output of these cases is compared with the reference model's instead.
-INPUT_STOPS_MODEL := --model cut_header
+INPUT_STOPS_MODEL := --model cut_header --model cut_extra
 
 # $(call input_stops_run,OUTDIR,CASES_FILE,SOURCES,LANE_RTL,PLUSARGS)
 define input_stops_run
@@ -55,8 +55,12 @@ define input_stops_pair
 
 endef
 
-# the judges must fail on one output byte changed and on a case that did not reach its end
+# the judges must fail on one output byte changed and on a case that did not reach its end, and on the targeted set
+# the lanes of release 2.0 and of release 2.4 (patch 22 reversed in a copy) must differ from the model on both cut
+# header cases
 INPUT_STOPS_BAD := $(INPUT_STOPS_OUT)/bad
+INPUT_STOPS_CUT_BAD := $(INPUT_STOPS_BAD)/cut
+INPUT_STOPS_CUT_PATCH := eco/grade140b/22-header-cut.rtl.patch
 input-stops-140b-bad: input-stops-140b
 	rm -rf $(INPUT_STOPS_BAD) && mkdir -p $(INPUT_STOPS_BAD)
 	awk '/^OUT floor_p_vector / && !done { $$4 = ($$4 == "00") ? "01" : "00"; done = 1 } { print }' \
@@ -74,6 +78,17 @@ input-stops-140b-bad: input-stops-140b
 		--before $(INPUT_STOPS_OUT)/seed_5/r140/simulation.log --after $(INPUT_STOPS_OUT)/seed_5/r140/simulation.log \
 		$(INPUT_STOPS_MODEL) > $(INPUT_STOPS_BAD)/header.txt
 	grep "^FAIL cut_header: program 0 differs from the model at byte " $(INPUT_STOPS_BAD)/header.txt
+	grep "^FAIL cut_extra: program 0 differs from the model at byte " $(INPUT_STOPS_BAD)/header.txt
+	rm -rf $(INPUT_STOPS_CUT_BAD) && mkdir -p $(INPUT_STOPS_CUT_BAD)/src
+	cp -r $(G140B_SRC)/rtl $(INPUT_STOPS_CUT_BAD)/src/
+	patch -d $(INPUT_STOPS_CUT_BAD)/src -p1 -R --no-backup-if-mismatch < $(INPUT_STOPS_CUT_PATCH)
+	grep -E "^(cut_header|cut_extra) " $(INPUT_STOPS_OUT)/seed_5/cases.txt > $(INPUT_STOPS_CUT_BAD)/cases.txt
+	$(call input_stops_run,$(INPUT_STOPS_CUT_BAD),$(INPUT_STOPS_CUT_BAD)/cases.txt,$(INPUT_STOPS_CUT_BAD)/src,$(patsubst $(G140B_SRC)/%,$(INPUT_STOPS_CUT_BAD)/src/%,$(G140B_LANE_RTL)),)
+	! python3 $(INPUT_STOPS) compare --cases-file $(INPUT_STOPS_CUT_BAD)/cases.txt \
+		--before $(INPUT_STOPS_OUT)/seed_5/r140/simulation.log --after $(INPUT_STOPS_CUT_BAD)/simulation.log \
+		$(INPUT_STOPS_MODEL) > $(INPUT_STOPS_CUT_BAD)/result.txt
+	grep "^FAIL cut_header: program 0 differs from the model at byte " $(INPUT_STOPS_CUT_BAD)/result.txt
+	grep "^FAIL cut_extra: program 0 differs from the model at byte " $(INPUT_STOPS_CUT_BAD)/result.txt
 	grep -v "^IDLE workload " $(INPUT_STOPS_OUT)/seed_1/r140b/simulation.log > $(INPUT_STOPS_BAD)/no_idle.log
 	! python3 $(INPUT_STOPS) idle --cases-file $(INPUT_STOPS_OUT)/seed_1/cases.txt --log $(INPUT_STOPS_BAD)/no_idle.log \
 		> $(INPUT_STOPS_BAD)/no_idle.txt
