@@ -735,9 +735,10 @@ Findings
        bits, keeps the bits before it, and ends the slice there as a syntax
        error (patch 22).
      - Case ``cut_header`` in ``if_reset``, with the reset and with a start
-       beat, followed by a move; the model comparison of
-       ``make input-stops-140b`` on that case; the model's tests of a cut
-       header at every length
+       beat, followed by a move; case ``cut_extra`` in ``errors``, whose
+       headers are cut inside their extra_bit_slice steps at every bit
+       phase; the model comparison of ``make input-stops-140b`` on both
+       cases; the model's tests of a cut header at every length
    * - 66
      - A core soft reset reached the ingress FIFO's ``if_clk`` side through
        that side's far-reset synchroniser, so ``in_`` took beats for up to

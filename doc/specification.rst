@@ -472,7 +472,9 @@ code, is output as its start code alone and counts as a syntax error. A slice
 whose header the next start code cuts is output with its header bits up to
 that start code and zero bits to the byte boundary, and counts as a syntax
 error. The start code is then read whole, so a close or switch marker that
-follows the cut acts as usual.
+follows the cut acts as usual. A slice whose whole header is followed
+directly by the next start code is output with its header bits and zero bits
+to the byte boundary, and counts as a syntax error too.
 
 Re-encoder and bit packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3843,6 +3845,10 @@ and results.
        reset and by a start beat, then a move of the program to the next
        lane: every output byte against the model, the order of the
        program's units, the conversions and the counters
+   * - ``errors`` run, case ``cut_extra``
+     - Slice headers that the next start code cuts inside their
+       extra_bit_slice steps, at every bit phase and on a byte boundary:
+       every output byte against the model and the counters
    * - ``core_reset`` run, hold of ``in_``
      - With a beat offered in every ``if_clk`` cycle, ``in_ready`` is low
        from at least two ``if_clk`` edges before ``out_valid`` falls in a
@@ -3852,8 +3858,8 @@ and results.
        in reset, in every run; ``reset-phase-140b-hold-bad`` runs release
        2.4's reset control
    * - ``make input-stops-140b``
-     - The lane's output on case ``cut_header`` equals the model's in every
-       set of stops
+     - The lane's output on cases ``cut_header`` and ``cut_extra`` equals
+       the model's in every set of stops
    * - model tests
      - A slice header cut at every length keeps its bits, and the program's
        state reaches the next lane after the cut and a move

@@ -453,6 +453,15 @@ produced by that run.
      - 0
      - 0
      - 325,300 / 197,472
+   * - 38
+     - all seven levels
+     - release 2.5's release run from commit d67e135: make signoff passes in 123 minutes beside make checks-bad in a second clone, lane_140b PASS, chip_140b OPEN on the pad's capacitance only; the cut slice header and the hold of in_ mended (patches 22 and 23), and the lane's flow estimates and extracts its wires as sign-off does
+     - +0.050 / +0.320
+     - 0
+     - +0.048 / +0.110
+     - 0
+     - 0
+     - 328,410 / 199,755
 
 Sign-off figures recorded for the record check are in ``signoff.csv``
 (written by the sign-off command with ``--record``).

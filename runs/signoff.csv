@@ -41,7 +41,7 @@ chip_140b,exceptions,19
 chip_140b,hold_slack_ns,0.110457
 chip_140b,max_delays_ns,97.142
 chip_140b,period_ns,7.142
-chip_140b,power_mw,47.0533
+chip_140b,power_mw,46.1661
 chip_140b,setup_slack_ns,0.31957
 chip_140b,synth_cells,6560
 chip_140b,timed_endpoints,9172
