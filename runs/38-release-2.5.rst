@@ -70,8 +70,8 @@ touched, and the fourth is the one that this run rebuilds.
      - The four registers hang from a read leaf that parts from the SRAM at
        the clock root. The branch stage judged it at or above its 0.05 ns
        before its moves onto the SRAM's feed, which delayed the SRAM's clock
-       and left the leaf at 0.021 ns; the lead stage, which judges arrival
-       only, saw it 0.175 ns behind the SRAM. The lead stage now also takes
+       and left the leaf at 0.021 ns; the extra-stage step, which judges arrival
+       only, saw it 0.175 ns behind the SRAM. That step now also takes
        a leaf below the setup margin. A first form that judged the branch
        stage again after its moves stopped at the feed's fanout limit of 8,
        with 8 more leaves below the margin.

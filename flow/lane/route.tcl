@@ -159,9 +159,9 @@ if {[info exists ::env(SRAM_LEAF_BRANCH)] && $::env(SRAM_LEAF_BRANCH) ne ""} {
 # With SRAM_LEAF_LEAST (SRAM, register pattern, least lead, and optionally least slack), each clock leaf of an
 # SRAM's read registers whose earliest register is behind the SRAM by less than the least, on the global routes,
 # gets one more stage: the tree stage holds only the registers' mean, and its placement estimate misses an early
-# leaf. A leaf that parts from the SRAM at the root can keep the lead and still miss the least slack, because the
-# derates act on the whole clock path on each side. The branch stage's moves delay the SRAM's clock and can leave
-# such a leaf there, so it gets the stage too.
+# leaf. A leaf that parts from the SRAM at the root can stand far enough behind it and still miss the least slack,
+# because the derates act on the whole clock path on each side. The branch stage's moves delay the SRAM's clock and
+# can leave such a leaf there, so it gets the stage too.
 if {[info exists ::env(SRAM_LEAF_LEAST)] && $::env(SRAM_LEAF_LEAST) ne ""} {
     lassign $::env(SRAM_LEAF_LEAST) macro pattern least least_slack
     set sram_pin [get_pins $macro/$::env(SRAM_CLOCK_PIN)]
